@@ -348,7 +348,13 @@ A four-entry CQ-state cache in flops stands in front of them:
 * Arms wait in a four-entry queue in the order they were accepted and are
   applied one by one, in cycles with no record, each bringing its CQ into the
   cache like a record. They are never merged, because each arm whose
-  consumer index is behind raises its own event.
+  consumer index is behind raises an event of its own.
+* An arm at the head that has been refused once, because its macro was busy,
+  holds ``cmp_ready`` low until it has been applied. Records that miss the
+  cache on one macro can keep that macro busy in every cycle (a read and an
+  eviction write for each record), and the arm would otherwise wait for as
+  long as they flow, fill the queue and stop ``db_``. Each such arm costs one
+  record slot instead.
 * CQ_SET takes the same path and replaces the state.
 
 A record is built into a CQE at its place in the CQ ring, and the producer
@@ -357,21 +363,42 @@ solicited only, the record is solicited), the CQ is disarmed and an event goes
 to its EQ. An arm whose consumer index differs from the producer index raises
 its event at once.
 
-``qps_eq_engine`` holds the state of the 16 EQs in flops and an event queue of
-six entries for each EQ (four held, two in flight). It takes an event only
-while every EQ can take two more, and holds the record pipeline otherwise. An
-EQE is picked only while no CQE waits inside the engine, so every EQE follows
-the CQE that raised it to the host write unit. EQs are served round robin, and
-a cooldown keeps EQEs of one EQ at least 16 ``clk`` cycles apart, with or
-without moderation.
+The rate of one CQE every two cycles therefore holds for records that hit
+the CQ-state cache or spread over both macros, and falls by one record slot
+for each arm that has to wait for a busy macro. Records that rotate over more
+than four CQs of one macro, with an arm to another CQ of that macro every ten
+cycles, give 0.4 CQE a cycle. Holding such arms without a macro cycle would
+take their consumer index and mode for every CQ in flops (512 x 18), which
+the cell budget does not allow.
+
+``qps_eq_engine`` keeps one waiting event for each of the 512 CQs, as a
+pending bit and the EQN, in flops, and a count of waiting events for each of
+the 16 EQs. An event for a CQ that already waits is merged into it. The
+engine never refuses an event, so records never wait for events.
+
+EQEs leave through a three-stage pipeline:
+
+* Select. An EQ that has waiting events, is not held by moderation, has
+  passed its cooldown and has no EQE in the pipeline or on ``hw_`` is chosen
+  round robin. This is done only while no CQE waits inside the engine, so
+  every EQE follows the CQE that raised it to the host write unit.
+* Find. A CQ of the chosen EQ with a waiting event is found round robin over
+  the CQNs, from the one after the last CQ served, and its bit is cleared.
+  The EQ's producer index advances.
+* Build. The EQE address and data are registered for the host write unit.
+
+The cooldown starts when an EQE leaves on ``hw_`` (``eqe_done``), and is set
+so that the next EQE of that EQ can reach ``hw_`` 16 cycles after the last
+one.
 
 Event timers and moderation
 ---------------------------
 
 Each EQ has a moderation period in ``clk`` registers, set by EQ_SET. With a
-nonzero period the EQ holds up to four events and releases them at the next
-expiry of its timer, or when a fifth event arrives. Period 0 releases events
-at once. An EQ_SET waits until the held and queued EQEs of its EQ have left.
+nonzero period the EQ is closed, and its events wait, until its timer
+expires. The expiry opens it, and it stays open until it has no waiting
+event left. Period 0 keeps the EQ open. EQ_SET opens its EQ and waits until
+the waiting events of that EQ have been written.
 
 ``qps_evt_timer`` runs on ``tmr_clk`` and counts one timer for each active
 EQ. Periods cross to it one at a time over a four-phase request and
@@ -399,11 +426,19 @@ Host write arbitration
 
 ``qps_host_write`` owns ``hw_`` and takes one beat every cycle. A CQE comes
 through a transport register placed between the CQ macros and the south-west
-corner, and always goes first. EQEs, context write-backs and replies share the
-remaining beats round robin. The output register and its spare sit at the
-south-west corner in both revisions, and ``hw_ready`` reaches only those two
-banks. Write-backs leave in the order they were taken, so each ``wb_done``
-closes the oldest one.
+corner, and goes first. EQEs, context write-backs and replies share the
+remaining beats round robin. Each of these three counts the CQEs that leave
+the transport register while it waits, and one that has seen two takes the
+next beat ahead of the CQE. With ``hw_ready`` high one cycle in two and
+records at full rate, CQEs would otherwise take every beat, so the reply to
+a configuration packet would never leave and ``db_`` would stop behind the
+next packet. An EQE that has seen a CQE leave cannot pass the CQE that
+raised it, because that CQE was in the transport register or beyond when
+the EQE was picked.
+
+The output register and its spare sit at the south-west corner in both
+revisions, and ``hw_ready`` reaches only those two banks. Write-backs leave in
+the order they were taken, so each ``wb_done`` closes the oldest one.
 
 Memories
 --------
@@ -934,12 +969,36 @@ reset. Runs are chosen with ``+test=NAME``.
        one set, all four ways held
      - Replays, no lost update
    * - ``moderation``
-     - Periods, held events, a fifth event, EQ_SET with events held
-     - Release times, 16-cycle spacing
+     - Periods, waiting events, EQ_SET with events waiting
+     - Release at the expiry, 16-cycle spacing
    * - ``fetch_race``
      - Doorbells racing unposted fetches (model findings M1 and M2), held
        reads, rings of one and two entries answered out of order
      - Every posted WQE leaves exactly once, no QP stalls
+   * - ``wb_overtake``
+     - A dirty QP evicted while ``hw_ready`` is low for 40 cycles and while
+       CQEs hold the port, then picked again
+     - No fill read before its write-back leaves, no PSN used twice
+   * - ``evict_hit``
+     - A QP picked again while another QP's miss holds its way and the fill
+       has not been written
+     - Replay until the fill, no lost update
+   * - ``rewind_credit``
+     - Credit 1, an unposted fetch, the WQE posted and rung while the fetch
+       is out, a pick at zero credit, then the rewind
+     - The WQE leaves without a further doorbell
+   * - ``event_storm``
+     - 100 armed CQs on one EQ with a 10 us period, and with moderation off,
+       a record for each at the full rate
+     - Every event gets its EQE, CQEs keep one every two cycles
+   * - ``hw_slow``
+     - ``hw_ready`` high one cycle in two, ``cmp_valid`` held high, with
+       configuration packets, write-backs and events
+     - Replies, write-backs and EQEs complete, no EQE ahead of its CQE
+   * - ``arm_macro``
+     - Records rotating over eight CQs of one CQ macro, arms to other CQs of
+       that macro every ten cycles, SQ doorbells in every other cycle of ``db_``
+     - ``doorbells_per_cycle`` and ``cqes_per_cycle`` against the stated rate
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic. At 8502cf2 the bench caught 26 of 30 (one more proved
