@@ -253,8 +253,8 @@ QP_SET_SQ and QP_SET_STATE write those fields of the context and leave the
 rest. QP_SET_STATE does not touch the ready bit. QP_CREDIT adds to the send
 credit and saturates at 65,535. If it raises the credit from zero, it sets
 the QP's ready bit as a doorbell does. CQ_SET writes the whole CQ state and
-disarms the CQ. EQ_SET writes the EQ state once every waiting event of that
-EQ has been written, and it ends the EQ's wait for an expiry.
+disarms the CQ. EQ_SET writes the EQ state, and a held EQE of that EQ is
+released first.
 
 The reply to a configuration packet is written once its command has taken
 effect: a later access of the same QP, CQ or EQ sees the change.
@@ -461,16 +461,10 @@ Events
 ~~~~~~
 
 After a CQE is written to an armed CQ (and, with solicited only, the record is
-solicited), the CQ is disarmed and raises an event on its EQ. An arm whose
-consumer index is behind raises one at once. Every event is kept until its
-EQE is written, however many CQs wait, so events never hold completions
-back. A CQ has at most one event waiting: an event raised while an earlier
-one of the same CQ waits is merged into it, and the CQ gets one EQE. A
-waiting event goes to the EQ that its CQ named when it was raised.
-
-Each event writes one EQE to EQ_BASE + 32 (EQN 2^EQ_LOG + (eq_pi mod
-2^EQ_LOG)), and the EQ's producer index advances. An EQE is always written
-after the CQE that raised it. An EQ that is not enabled drops its events.
+solicited), the CQ is disarmed and raises one event on its EQ. Each event
+writes one EQE to EQ_BASE + 32 (EQN 2^EQ_LOG + (eq_pi mod 2^EQ_LOG)), and the
+EQ's producer index advances. An EQE is always written after the CQE that
+raised it. An EQ that is not enabled drops its events.
 
 .. list-table::
    :header-rows: 1
@@ -492,16 +486,13 @@ after the CQE that raised it. An EQ that is not enabled drops its events.
    * - [255]
      - Owner bit: 1 on even passes of the EQ ring, 0 on odd ones
 
-EQEs of one EQ leave at most one every 16 ``clk`` cycles, counted from one
-``hw_`` transfer to the next, and an EQ sustains that rate while ``hw_ready``
-is high. The waiting events of one EQ are written round robin by CQN, not in
-the order they were raised.
-
 Each EQ has a moderation timer in the ``tmr_clk`` domain, which expires every
-period. With a nonzero period the events of that EQ wait until the next
-expiry. From there the EQ writes its waiting events, those raised meanwhile
-included, until none is left, and the next event waits for the following
-expiry. With period 0 events are written as they come.
+period. With a nonzero period, events of that EQ are held, up to four, and
+their EQEs are all released at the next expiry, or when a fifth event
+arrives. With period 0, EQEs are released at once. Released EQEs of one EQ
+leave in the order of their events, as fast as ``hw_`` takes them. An EQ
+never holds more than four events for its timer, so moderation never holds a
+completion back.
 
 Host writes
 -----------
@@ -534,11 +525,8 @@ Throughput and latency
    * - CQEs written
      - 1 per 2 cycles
      - sustained, with arm doorbells in the traffic and ``hw_ready`` high,
-       less one record slot (two cycles) for each arm that must read a CQ
-       macro which records keep busy
-   * - Events waiting
-     - 512 (one for each CQ)
-     - never hold back a completion
+       less one record slot (two cycles) for each arm or CQ_SET that must
+       read a CQ macro which records keep busy
    * - ``cmp_`` to CQE
      - 5 cycles at most
      - no contention: the cycle of the ``cmp_`` transfer counts as 0, and
@@ -575,13 +563,7 @@ Where requests meet
      - Order free. Exactly one event results if the arm's consumer index is
        behind the producer index after both. Arms are applied one by one in
        the order they were accepted and are never merged, so every arm whose
-       consumer index is behind raises an event.
-   * - Two events of one CQ
-     - Merged into one EQE while the first has not been picked for writing.
-       An event raised once the first EQE has been picked gets an EQE of its
-       own, written after the first.
-   * - CQ_SET and a waiting event of that CQ
-     - The event is still written, to the EQ it was raised on.
+       consumer index is behind raises its own event.
    * - CQ_SET or EQ_SET and completions of that CQ or EQ
      - Order free between ``db_`` and ``cmp_``. Each completion sees either the
        old or the new state in whole.
@@ -614,14 +596,14 @@ The block then sweeps its SRAM state: all ready bits, the valid and dirty bits
 of the context tags and the CQ state are cleared, which takes 256 cycles.
 ``db_ready``, ``rd_ready`` and ``cmp_ready`` stay low, and no pick starts,
 until the sweep has ended. Cached contexts are lost, including changes not
-yet written back, and so are events whose EQEs have not been written.
-Registers return to their reset values and every CQ and EQ to disabled. No port accepts a transfer while the logic behind it is in
+yet written back. Registers return to their reset values and every CQ and EQ
+to disabled. No port accepts a transfer while the logic behind it is in
 reset.
 
 A ``tmr_clk`` reset (``tmr_rst_n`` low) alone clears the moderation timers.
-Every waiting event is released at once. Until the timer domain is out of
-reset and every EQ's period has been delivered to it again, moderation is off
-and events do not wait for an expiry. STATUS bit 0 shows when moderation is back. Nothing else
+Every held EQE is released at once. Until the timer domain is out of reset
+and every EQ's period has been delivered to it again, moderation is off and
+events are not held. STATUS bit 0 shows when moderation is back. Nothing else
 changes.
 
 While ``scan_en`` or ``test_mode`` is high the SRAMs are not enabled.

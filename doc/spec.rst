@@ -348,14 +348,14 @@ A four-entry CQ-state cache in flops stands in front of them:
 * Arms wait in a four-entry queue in the order they were accepted and are
   applied one by one, in cycles with no record, each bringing its CQ into the
   cache like a record. They are never merged, because each arm whose
-  consumer index is behind raises an event of its own.
-* An arm at the head that has been refused once, because its macro was busy,
-  holds ``cmp_ready`` low until it has been applied. Records that miss the
-  cache on one macro can keep that macro busy in every cycle (a read and an
-  eviction write for each record), and the arm would otherwise wait for as
-  long as they flow, fill the queue and stop ``db_``. Each such arm costs one
-  record slot instead.
+  consumer index is behind raises its own event.
 * CQ_SET takes the same path and replaces the state.
+* An arm or CQ_SET that has been refused once, because its macro was busy,
+  goes ahead of the next record. Records that miss the cache on one macro can
+  keep that macro busy in every cycle (a read and an eviction write for each
+  record), and the arm or command would otherwise wait for as long as they
+  flow, fill the arm queue or hold the decoder, and stop ``db_``. Each one
+  costs a record slot instead.
 
 A record is built into a CQE at its place in the CQ ring, and the producer
 index advances. If the CQ is armed (and, for
@@ -367,38 +367,34 @@ The rate of one CQE every two cycles therefore holds for records that hit
 the CQ-state cache or spread over both macros, and falls by one record slot
 for each arm that has to wait for a busy macro. Records that rotate over more
 than four CQs of one macro, with an arm to another CQ of that macro every ten
-cycles, give 0.4 CQE a cycle. Holding such arms without a macro cycle would
-take their consumer index and mode for every CQ in flops (512 x 18), which
-the cell budget does not allow.
+cycles, give 0.4 CQE a cycle. An arm needs the CQ's producer index, which only
+the macro holds for a CQ that is not cached, to decide whether its event is
+due at once. Holding arms without a macro cycle would take the consumer index
+and mode of every CQ in flops (512 x 18 bits), about a fifth of the cell
+budget, so this rate is accepted and stated in the interface note.
 
-``qps_eq_engine`` keeps one waiting event for each of the 512 CQs, as a
-pending bit and the EQN, in flops, and a count of waiting events for each of
-the 16 EQs. An event for a CQ that already waits is merged into it. The
-engine never refuses an event, so records never wait for events.
+``qps_eq_engine`` holds the state of the 16 EQs in flops and an event queue of
+six entries for each EQ (four held, two in flight). It takes an event only
+while every EQ can take two more, and holds the record pipeline otherwise.
+EQs are served round robin, one EQE a cycle, and an EQ can be picked again in
+the cycle after its last pick. EQEs are not spaced in time. Moderation holds
+at most four events of an EQ, so the queues drain as fast as ``hw_`` takes
+EQEs, and a slow ``hw_`` backs up into ``cmp_ready`` as CQEs do.
 
-EQEs leave through a three-stage pipeline:
-
-* Select. An EQ that has waiting events, is not held by moderation, has
-  passed its cooldown and has no EQE in the pipeline or on ``hw_`` is chosen
-  round robin. This is done only while no CQE waits inside the engine, so
-  every EQE follows the CQE that raised it to the host write unit.
-* Find. A CQ of the chosen EQ with a waiting event is found round robin over
-  the CQNs, from the one after the last CQ served, and its bit is cleared.
-  The EQ's producer index advances.
-* Build. The EQE address and data are registered for the host write unit.
-
-The cooldown starts when an EQE leaves on ``hw_`` (``eqe_done``), and is set
-so that the next EQE of that EQ can reach ``hw_`` 16 cycles after the last
-one.
+An EQE must reach ``hw_`` after the CQE that raised it. When an EQE is picked,
+that CQE is in the engine's CQE register, in the host write unit's transport
+register, or further on. The pick counts the CQEs in those two registers
+(zero to two), and the EQE is offered to the host write unit only after that
+many CQEs have left the transport register (``cqe_left``). The EQE never
+waits for more than two CQEs, and with no CQE in flight it leaves at once.
 
 Event timers and moderation
 ---------------------------
 
 Each EQ has a moderation period in ``clk`` registers, set by EQ_SET. With a
-nonzero period the EQ is closed, and its events wait, until its timer
-expires. The expiry opens it, and it stays open until it has no waiting
-event left. Period 0 keeps the EQ open. EQ_SET opens its EQ and waits until
-the waiting events of that EQ have been written.
+nonzero period the EQ holds up to four events and releases them at the next
+expiry of its timer, or when a fifth event arrives. Period 0 releases events
+at once. An EQ_SET waits until the held and queued EQEs of its EQ have left.
 
 ``qps_evt_timer`` runs on ``tmr_clk`` and counts one timer for each active
 EQ. Periods cross to it one at a time over a four-phase request and
@@ -432,9 +428,8 @@ the transport register while it waits, and one that has seen two takes the
 next beat ahead of the CQE. With ``hw_ready`` high one cycle in two and
 records at full rate, CQEs would otherwise take every beat, so the reply to
 a configuration packet would never leave and ``db_`` would stop behind the
-next packet. An EQE that has seen a CQE leave cannot pass the CQE that
-raised it, because that CQE was in the transport register or beyond when
-the EQE was picked.
+next packet. The ready to the CQE register is high only when the transport
+register will be empty or will leave in the next cycle.
 
 The output register and its spare sit at the south-west corner in both
 revisions, and ``hw_ready`` reaches only those two banks. Write-backs leave in
@@ -652,7 +647,7 @@ outstanding and part-sent transfers on it (a neighbour rule).
 
 A reset of the ``tmr_clk`` domain alone clears the timers and their copies of
 the periods. The ``clk`` side sees ``tmr_alive`` fall, releases every held EQE
-at once (still at most one every 16 cycles for each EQ), bypasses moderation
+at once, bypasses moderation
 and ignores expiries, and sends all 16 periods again once the domain is out of
 reset. Moderation resumes and STATUS bit 0 rises after the last acknowledge.
 No port closes, since no port depends on the timer domain.
@@ -969,8 +964,8 @@ reset. Runs are chosen with ``+test=NAME``.
        one set, all four ways held
      - Replays, no lost update
    * - ``moderation``
-     - Periods, waiting events, EQ_SET with events waiting
-     - Release at the expiry, 16-cycle spacing
+     - Periods, held events, a fifth event, EQ_SET with events held
+     - Release times
    * - ``fetch_race``
      - Doorbells racing unposted fetches (model findings M1 and M2), held
        reads, rings of one and two entries answered out of order

@@ -226,9 +226,10 @@ then. An EQ_SET waits until the held and queued EQEs of its EQ have left.
 ``arm_ready`` is low while four arms wait. Arms are applied in the order
 they were taken and are never merged, even for one CQ.
 ``qps_host_write`` pulses ``wb_done`` in the cycle after each write-back
-leaves on ``hw_``, and ``eqe_done`` with ``eqe_done_eqn[3:0]`` to
-``qps_cmp_engine`` in the cycle after each EQE leaves, so that the 16-cycle
-spacing of one EQ's EQEs holds at the port under backpressure.
+leaves on ``hw_``. It drives ``cqe_in_transport`` (a CQE waits in its
+transport register) and ``cqe_left`` (a CQE left that register in the cycle
+before) to ``qps_cmp_engine``, which holds each EQE until the CQEs ahead of
+it at its pick have left.
 
 The engine talks to ``qps_evt_timer`` over the signals below. Each is driven
 from a flop of its own domain and synchronized by ``qps_sync`` on the
