@@ -378,8 +378,8 @@ module qps #(
   wire         eqe_ready;
   wire [63:0]  eqe_addr;
   wire [255:0] eqe_data;
-  wire         eqe_done;
-  wire [3:0]   eqe_done_eqn;
+  wire         cqe_in_transport;
+  wire         cqe_left;
 
   wire         tmr_period_req;
   wire [3:0]   tmr_period_eqn;
@@ -422,8 +422,8 @@ module qps #(
     .eqe_ready        (eqe_ready),
     .eqe_addr         (eqe_addr),
     .eqe_data         (eqe_data),
-    .eqe_done         (eqe_done),
-    .eqe_done_eqn     (eqe_done_eqn),
+    .cqe_in_transport (cqe_in_transport),
+    .cqe_left         (cqe_left),
     .tmr_period_req   (tmr_period_req),
     .tmr_period_eqn   (tmr_period_eqn),
     .tmr_period_value (tmr_period_value),
@@ -462,8 +462,8 @@ module qps #(
     .eqe_ready    (eqe_ready),
     .eqe_addr     (eqe_addr),
     .eqe_data     (eqe_data),
-    .eqe_done     (eqe_done),
-    .eqe_done_eqn (eqe_done_eqn),
+    .cqe_in_transport (cqe_in_transport),
+    .cqe_left         (cqe_left),
     .wb_valid     (wb_valid),
     .wb_ready     (wb_ready),
     .wb_addr      (wb_addr),

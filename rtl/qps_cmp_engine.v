@@ -45,8 +45,8 @@ module qps_cmp_engine (
   input  wire         eqe_ready,
   output wire [63:0]  eqe_addr,
   output wire [255:0] eqe_data,
-  input  wire         eqe_done,                 // from the host write unit
-  input  wire [3:0]   eqe_done_eqn,
+  input  wire         cqe_in_transport,         // from the host write unit
+  input  wire         cqe_left,
 
   // TIMER CROSSING
   output wire         tmr_period_req,
@@ -243,6 +243,7 @@ module qps_cmp_engine (
   wire         b_move;
   wire         issue;
   wire         evt_space;
+  wire         urgent_first;
   wire         eqset_done;
   wire [1:0]   op_kind;
   wire [38:0]  hit_buffer_state;
@@ -277,10 +278,26 @@ module qps_cmp_engine (
   assign set_waiting = command_valid & ~command_is_eq & ~set_issued;
   assign arm_waiting = arm_held[0];
 
-  // A record goes first. Commands and arms take the cycles between records.
-  assign pick_cmp = in_valid;
-  assign pick_set = ~in_valid & set_waiting;
-  assign pick_arm = ~in_valid & ~set_waiting & arm_waiting;
+  // A record goes first. Commands and arms take the cycles between records,
+  // except that one refused once goes ahead of the next record. Records that
+  // miss on one macro can keep it busy in every cycle, and the command or arm
+  // would otherwise wait until the decoder or the arm queue stops db_.
+  reg          urgent;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      urgent <= 1'b0;
+    end else if (issue && (pick_set || pick_arm)) begin
+      urgent <= 1'b0;
+    end else if ((pick_set || pick_arm) && ~issue) begin
+      urgent <= 1'b1;
+    end
+  end
+
+  assign urgent_first = urgent & (set_waiting | arm_waiting);
+  assign pick_cmp = in_valid & ~urgent_first;
+  assign pick_set = ~pick_cmp & set_waiting;
+  assign pick_arm = ~pick_cmp & ~set_waiting & arm_waiting;
   assign op_waiting = in_valid | set_waiting | arm_waiting;
 
   assign op_cqn = pick_cmp ? in_record[24:16] :
@@ -609,7 +626,9 @@ module qps_cmp_engine (
     .evt_eqn          (old_state[EQN+3:EQN]),
     .evt_cqn          (b_cqn),
     .evt_space        (evt_space),
-    .cqe_clear        (~cqe_held),
+    .cqe_held         (cqe_held),
+    .cqe_in_transport (cqe_in_transport),
+    .cqe_left         (cqe_left),
     .eqset_valid      (eq_hold & ~b_valid),
     .eqset_eqn        (command_index[3:0]),
     .eqset_data       (cqcfg_data[32:0]),
@@ -621,8 +640,6 @@ module qps_cmp_engine (
     .eqe_ready        (eqe_ready),
     .eqe_addr         (eqe_addr),
     .eqe_data         (eqe_data),
-    .eqe_done         (eqe_done),
-    .eqe_done_eqn     (eqe_done_eqn),
     .tmr_period_req   (tmr_period_req),
     .tmr_period_eqn   (tmr_period_eqn),
     .tmr_period_value (tmr_period_value),

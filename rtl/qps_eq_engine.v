@@ -10,7 +10,9 @@ module qps_eq_engine (
   input  wire [3:0]   evt_eqn,
   input  wire [8:0]   evt_cqn,
   output wire         evt_space,                // every EQ can take two more events
-  input  wire         cqe_clear,                // no CQE waits in the engine
+  input  wire         cqe_held,                 // a CQE waits in the engine's CQE register
+  input  wire         cqe_in_transport,         // a CQE waits in the host write transport register
+  input  wire         cqe_left,                 // a CQE left the transport register a cycle ago
 
   // EQ_SET
   input  wire         eqset_valid,
@@ -27,8 +29,6 @@ module qps_eq_engine (
   input  wire         eqe_ready,
   output wire [63:0]  eqe_addr,
   output wire [255:0] eqe_data,
-  input  wire         eqe_done,
-  input  wire [3:0]   eqe_done_eqn,
 
   // TIMER CROSSING
   output wire         tmr_period_req,
@@ -50,20 +50,21 @@ module qps_eq_engine (
   reg  [8:0]  slot [0:16*DEPTH-1];
   reg  [2:0]  count [0:15];
   reg  [2:0]  held [0:15];
-  reg  [3:0]  cooldown [0:15];
-  reg  [15:0] outstanding;                      // EQE taken, not yet left on hw_
 
   // SELECTION, DATA AND OUTPUT STAGES
   reg         grant_valid;
   reg  [15:0] grant;
+  reg  [1:0]  grant_fence;                      // CQEs that must leave transport first
   reg  [3:0]  last_eqn;
   reg         data_valid;
+  reg  [1:0]  data_fence;
   reg  [3:0]  data_eqn;
   reg  [8:0]  data_cqn;
   reg  [15:0] data_pi;
   reg         data_owner;
   reg  [18:0] data_offset;                      // ring row of the EQE
   reg         out_valid;
+  reg  [1:0]  out_fence;
   reg  [3:0]  out_eqn;
   reg  [8:0]  out_cqn;
   reg  [15:0] out_pi;
@@ -96,8 +97,7 @@ module qps_eq_engine (
   wire [15:0] eqset_select;
   wire [15:0] event_select;
   wire [15:0] data_select;
-  wire [15:0] out_select;
-  wire [15:0] done_select;
+  wire [1:0]  fence_start;
   wire        send;
   wire [15:0] eq_mask;
   wire [3:0]  grant_eqn;
@@ -172,33 +172,32 @@ module qps_eq_engine (
   assign eqset_select = decode(eqset_valid, eqset_eqn);
   assign event_select = decode(evt_valid, evt_eqn) & eq_enable;
   assign data_select = decode(data_valid, data_eqn);
-  assign out_select = decode(out_valid, out_eqn);
 
+  // An EQ in the grant stage still counts its head, which leaves at the move.
   always @(*) begin
     for (e = 0; e < 16; e = e + 1) begin
       period_nonzero[e] = |eq_period[e];
       room[e] = count[e] <= 3'd4;
-      candidate[e] = (count[e] > held[e]) & (cooldown[e] == 4'd0) & ~outstanding[e] &
-                     ~(grant_valid & grant[e]) & ~data_select[e] & ~out_select[e];
+      candidate[e] = (count[e] - {2'd0, grant_valid & grant[e]}) > held[e];
     end
   end
 
   assign evt_space = &room;
-  assign eqset_done = eqset_valid & (count[eqset_eqn] == 3'd0);
+
+  // EQ_SET waits until the last EQE of its EQ has been handed to hw_.
+  assign eqset_done = eqset_valid & (count[eqset_eqn] == 3'd0) & ~data_select[eqset_eqn] &
+                      ~(out_valid & (out_eqn == eqset_eqn));
 
   // PIPELINE CONTROL
   // The output register takes an EQE only when empty, so eqe_ready reaches
-  // no path but its own valid flop and the cooldown.
+  // no path but its own valid flop.
   assign out_free = ~out_valid;
   assign data_move = data_valid & out_free;
   assign data_free = ~data_valid | out_free;
   assign grant_move = grant_valid & data_free;
   assign grant_free = ~grant_valid | data_free;
 
-  // An EQE is picked only while no CQE waits in the engine, so the CQE that
-  // raised an event, and every earlier one, reaches the host write unit
-  // first.
-  assign select = cqe_clear & grant_free & (|candidate);
+  assign select = grant_free & (|candidate);
 
   // ROUND ROBIN OVER THE EQS
   assign upper = ~((16'd2 << last_eqn) - 16'd1);
@@ -220,6 +219,29 @@ module qps_eq_engine (
   always @(posedge clk) begin
     if (select) begin
       grant <= pick;
+    end
+  end
+
+  // EQE ORDER BEHIND ITS CQE
+  // The CQE that raised a queued event is in the engine's CQE register, in
+  // the transport register or beyond. An EQE is offered to hw_ only after
+  // the CQEs in those two registers at its pick have left transport, so it
+  // can never pass its own CQE, and it waits for at most two.
+  assign fence_start = {1'b0, cqe_held} + {1'b0, cqe_in_transport};
+
+  always @(posedge clk) begin
+    if (select) begin
+      grant_fence <= fence_start;
+    end else if (cqe_left && grant_fence != 2'd0) begin
+      grant_fence <= grant_fence - 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (grant_move) begin
+      data_fence <= (cqe_left && grant_fence != 2'd0) ? grant_fence - 2'd1 : grant_fence;
+    end else if (cqe_left && data_fence != 2'd0) begin
+      data_fence <= data_fence - 2'd1;
     end
   end
 
@@ -306,30 +328,6 @@ module qps_eq_engine (
     end
   end
 
-  // PACING
-  // An EQ picks its next EQE only after the last one has left on hw_ and ten
-  // cycles of cooldown have passed. With the six cycles from the pick to hw_
-  // that keeps EQEs of one EQ at least 16 cycles apart at the port.
-  assign done_select = decode(eqe_done, eqe_done_eqn);
-
-  always @(posedge clk) begin
-    if (rst) begin
-      outstanding <= 16'd0;
-      for (e = 0; e < 16; e = e + 1) begin
-        cooldown[e] <= 4'd0;
-      end
-    end else begin
-      outstanding <= (outstanding | (out_select & {16{eqe_ready}})) & ~done_select;
-      for (e = 0; e < 16; e = e + 1) begin
-        if (done_select[e]) begin
-          cooldown[e] <= 4'd10;
-        end else if (cooldown[e] != 4'd0) begin
-          cooldown[e] <= cooldown[e] - 4'd1;
-        end
-      end
-    end
-  end
-
   // EQ STATE
   always @(posedge clk) begin
     if (rst) begin
@@ -363,6 +361,14 @@ module qps_eq_engine (
     end
   end
 
+  always @(posedge clk) begin
+    if (data_move) begin
+      out_fence <= (cqe_left && data_fence != 2'd0) ? data_fence - 2'd1 : data_fence;
+    end else if (cqe_left && out_fence != 2'd0) begin
+      out_fence <= out_fence - 2'd1;
+    end
+  end
+
   wire out_clk;
 
   qps_clock_gate u_out_gate (
@@ -380,7 +386,7 @@ module qps_eq_engine (
     out_addr <= cfg_eq_base + {40'd0, data_offset, 5'd0};
   end
 
-  assign eqe_valid = out_valid;
+  assign eqe_valid = out_valid & (out_fence == 2'd0);
   assign eqe_addr = out_addr;
   assign eqe_data = {out_owner, 207'd0, out_pi, 12'd0, out_eqn, 7'd0, out_cqn};
 

@@ -12,14 +12,14 @@ module qps_host_write (
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [255:0] cqe_data,                 // [254:144] zero
   /* verilator lint_on UNUSEDSIGNAL */
+  output wire         cqe_in_transport,
+  output wire         cqe_left,                 // a CQE left transport in the cycle before
 
   // EQES
   input  wire         eqe_valid,
   output wire         eqe_ready,
   input  wire [63:0]  eqe_addr,
   input  wire [255:0] eqe_data,
-  output wire         eqe_done,                 // an EQE has left on hw_
-  output wire [3:0]   eqe_done_eqn,
 
   // CONTEXT WRITE-BACKS
   input  wire         wb_valid,
@@ -51,16 +51,14 @@ module qps_host_write (
   reg          out_valid;
   reg  [319:0] out_beat;
   reg          out_is_wb;
-  reg          out_is_eqe;
   reg          spare_valid;
   reg  [319:0] spare;
   reg          spare_is_wb;
-  reg          spare_is_eqe;
   reg          wb_done_q;
-  reg          eqe_done_q;
-  reg  [3:0]   eqe_done_eqn_q;
+  reg          cqe_left_q;
 
   reg  [2:0]   last_grant;                      // one-hot: EQE, write-back, reply
+  reg  [1:0]   seen [0:2];                      // CQEs gone ahead of each other source
   reg          cqe_ready_q;
 
   wire         transport_load;
@@ -73,40 +71,74 @@ module qps_host_write (
   wire         spare_load;
   wire         spare_clk;
   wire [2:0]   request;
+  wire [2:0]   due;
+  wire         due_any;
+  wire [2:0]   eligible;
   wire [2:0]   grant;
+  wire         cqe_push;
+  wire         other_push;
   wire         push;
+  wire         fair_next;
+
+  integer      source;
   wire [319:0] winner;
   wire         winner_is_wb;
-  wire         winner_is_eqe;
   wire [319:0] out_next;
 
-  // ROUND ROBIN OF THE OTHER SOURCES
+  // SHARE OF THE OTHER SOURCES
+  // A source that has seen two CQEs leave while it waited goes ahead of the
+  // next CQE, so a slow hw_ backs up into cmp_ready instead of starving it.
+  // An EQE cannot pass its own CQE that way, because that CQE had reached the
+  // transport register or beyond when the EQE was picked.
   assign request = {rep_valid, wb_valid, eqe_valid};
+  assign due = request & {seen[2] == 2'd2, seen[1] == 2'd2, seen[0] == 2'd2};
+  assign due_any = |due;
+  assign eligible = transport_valid ? due : request;
 
-  assign grant[0] = request[0] & (last_grant[2] | (last_grant[0] & ~request[1] & ~request[2]) | (last_grant[1] & ~request[2]));
-  assign grant[1] = request[1] & (last_grant[0] | (last_grant[1] & ~request[2] & ~request[0]) | (last_grant[2] & ~request[0]));
-  assign grant[2] = request[2] & (last_grant[1] | (last_grant[2] & ~request[0] & ~request[1]) | (last_grant[0] & ~request[1]));
+  // ROUND ROBIN OF THE OTHER SOURCES
+  assign grant[0] = eligible[0] & (last_grant[2] | (last_grant[0] & ~eligible[1] & ~eligible[2]) | (last_grant[1] & ~eligible[2]));
+  assign grant[1] = eligible[1] & (last_grant[0] | (last_grant[1] & ~eligible[2] & ~eligible[0]) | (last_grant[2] & ~eligible[0]));
+  assign grant[2] = eligible[2] & (last_grant[1] | (last_grant[2] & ~eligible[0] & ~eligible[1]) | (last_grant[0] & ~eligible[1]));
 
   // Nothing is taken while a beat waits in the spare, so the sources never
   // see hw_ready and the pin reaches only the two output banks.
-  assign push = ~spare_valid & (transport_valid | (|request));
+  assign cqe_push = ~spare_valid & transport_valid & ~due_any;
+  assign other_push = ~spare_valid & (|eligible);
+  assign push = cqe_push | other_push;
 
   assign cqe_ready = cqe_ready_q;
-  assign eqe_ready = ~spare_valid & ~transport_valid & grant[0];
-  assign wb_ready = ~spare_valid & ~transport_valid & grant[1];
-  assign rep_ready = ~spare_valid & ~transport_valid & grant[2];
+  assign eqe_ready = other_push & grant[0];
+  assign wb_ready = other_push & grant[1];
+  assign rep_ready = other_push & grant[2];
 
   always @(posedge clk) begin
     if (rst) begin
       last_grant <= 3'b100;
-    end else if (~spare_valid && ~transport_valid && (|request)) begin
+    end else if (other_push) begin
       last_grant <= grant;
     end
   end
 
-  assign winner_is_wb = ~transport_valid & grant[1];
-  assign winner_is_eqe = ~transport_valid & grant[0];
-  assign winner = transport_valid ? {transport_addr, transport_owner, 111'd0, transport_data} :
+  always @(posedge clk) begin
+    for (source = 0; source < 3; source = source + 1) begin
+      if (rst) begin
+        seen[source] <= 2'd0;
+      end else if (other_push && grant[source]) begin
+        seen[source] <= 2'd0;
+      end else if (cqe_push && request[source] && seen[source] != 2'd2) begin
+        seen[source] <= seen[source] + 2'd1;
+      end
+    end
+  end
+
+  // A source that is due next cycle is still waiting then, because a valid
+  // stays high until it is taken.
+  assign fair_next = ((seen[0] == 2'd2) | (cqe_push & request[0] & (seen[0] == 2'd1))) & ~(other_push & grant[0]) |
+                     ((seen[1] == 2'd2) | (cqe_push & request[1] & (seen[1] == 2'd1))) & ~(other_push & grant[1]) |
+                     ((seen[2] == 2'd2) | (cqe_push & request[2] & (seen[2] == 2'd1))) & ~(other_push & grant[2]);
+
+  assign winner_is_wb = ~cqe_push & grant[1];
+  assign winner = cqe_push ? {transport_addr, transport_owner, 111'd0, transport_data} :
                   grant[0] ? {eqe_addr, eqe_data} :
                   grant[1] ? {wb_addr, wb_data} :
                   {rep_addr, rep_data};
@@ -114,9 +146,9 @@ module qps_host_write (
   // CQE TRANSPORT
   assign transport_load = cqe_valid & cqe_ready;
 
-  // The transport register leaves whenever the spare is empty, so the ready
-  // flop is high exactly when one of the two is empty.
-  assign transport_next = transport_load | (transport_valid & spare_valid);
+  // The transport register leaves when the spare is empty and no other
+  // source is due, so the ready flop is high when it will be empty or leave.
+  assign transport_next = transport_load | (transport_valid & ~cqe_push);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -124,7 +156,7 @@ module qps_host_write (
       cqe_ready_q <= 1'b0;
     end else begin
       transport_valid <= transport_next;
-      cqe_ready_q <= ~transport_next | ~spare_next;
+      cqe_ready_q <= ~transport_next | (~spare_next & ~fair_next);
     end
   end
 
@@ -176,7 +208,6 @@ module qps_host_write (
   always @(posedge out_clk) begin
     out_beat <= out_next;
     out_is_wb <= spare_valid ? spare_is_wb : winner_is_wb;
-    out_is_eqe <= spare_valid ? spare_is_eqe : winner_is_eqe;
   end
 
   qps_clock_gate u_spare_gate (
@@ -189,28 +220,22 @@ module qps_host_write (
   always @(posedge spare_clk) begin
     spare <= winner;
     spare_is_wb <= winner_is_wb;
-    spare_is_eqe <= winner_is_eqe;
   end
 
-  // WRITE-BACK AND EQE DONE
+  // WRITE-BACK DONE AND CQE DEPARTURES
   always @(posedge clk) begin
     if (rst) begin
       wb_done_q <= 1'b0;
-      eqe_done_q <= 1'b0;
+      cqe_left_q <= 1'b0;
     end else begin
       wb_done_q <= out_valid & hw_ready & out_is_wb;
-      eqe_done_q <= out_valid & hw_ready & out_is_eqe;
+      cqe_left_q <= cqe_push;
     end
   end
 
-  // EQN field of the EQE format
-  always @(posedge clk) begin
-    eqe_done_eqn_q <= out_beat[19:16];
-  end
-
   assign wb_done = wb_done_q;
-  assign eqe_done = eqe_done_q;
-  assign eqe_done_eqn = eqe_done_eqn_q;
+  assign cqe_in_transport = transport_valid;
+  assign cqe_left = cqe_left_q;
 
   assign hw_valid = out_valid;
   assign hw_addr = out_beat[319:256];
