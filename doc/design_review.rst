@@ -334,3 +334,191 @@ and the rows without one say what was checked.
        is high.
      - ``workload`` with DR-5's case (``cqes_per_cycle``), ``moderation``
        (spacing of exactly 16 cycles reached)
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements, without the RTL and with
+no run, stepped six cases through the plan. Each was then turned into a
+bench run and run on the design as it stood. Cases S-1 to S-3 were already
+handled by the design, and each of their runs is also shown to fail on a
+planted fault that removes the mechanism. Cases S-4 to S-6 failed and
+changed the design, after the RTL freeze, with this review as the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - Dirty QP V is evicted while ``hw_ready`` is low for 40 cycles, or
+       while CQEs take the port, so its write-back still waits inside the
+       block. V is picked again and misses, and its fill read is accepted
+       on ``rr_`` before the write-back on ``hw_``. The host rightly returns
+       the old context, and V sends a WQE again with a used PSN.
+     - serious
+     - Already in the design. The slot keeps the victim's QPN until
+       ``wb_done``, which the host write unit pulses only once the beat has
+       left its output register on ``hw_``. Every access of that QPN is
+       replayed until then, wherever the write-back waits.
+     - ``wb_overtake``, planted fault ``victim_compare_removed``
+   * - S-2
+     - QP N misses and takes V's way, and the tags still show V until N's
+       fill is written. V is picked in the meantime, hits the old way, and
+       its update is overwritten by N's fill. V's next access fetches its
+       old PSN.
+     - serious
+     - Already in the design (loop model finding L1). An access that hits a
+       way held by another QP's pending miss is replayed until that fill is
+       written.
+     - ``loop`` model, ``collide``, ``evict_hit``, planted fault
+       ``held_way_hit_not_replayed``
+   * - S-3
+     - Credit 1, WQE k unposted. The fetch of k takes the last credit, the
+       host posts k and rings, a pick at zero credit clears the ready bit,
+       and the rewind restores the credit to 1 with the bit clear. A later
+       refill raises the credit from 1, so nothing sets the bit again.
+     - serious
+     - Already in the design (protocol model finding M1). The rewind
+       carries the doorbell-seen flag of the unposted entry and sets the
+       ready bit when it restores the credit.
+     - ``message`` model, ``fetch_race``, ``rewind_credit``, planted fault
+       ``rewind_ignores_doorbell``
+   * - S-4
+     - 100 armed CQs on one EQ each get a record within one moderation
+       period. The EQ's queue holds six events, and moderation releases
+       them at the fifth, so none is lost. The 16-cycle spacing of one EQ's
+       EQEs, however, drains the queue at one event in 16 cycles against
+       one in two arriving, so ``evt_space`` holds ``cmp_`` for about 1,600
+       cycles, and for about 8,000 with 512 CQs.
+     - serious
+     - The spacing is removed. EQEs of an EQ leave as fast as ``hw_`` takes
+       them, and the share of the other sources on ``hw_`` (S-5) bounds what
+       they take from replies and write-backs, which was the purpose of the
+       spacing (DR-12, LR-10). A store of one waiting event for each CQ in
+       flops, the other fix considered, synthesized to 19,197 cells for the
+       EQ engine against 7,664, and was not taken.
+     - ``event_storm``, ``moderation``, ``backpressure``
+   * - S-5
+     - As LR-2. CQEs at one every two cycles and ``hw_ready`` high one cycle
+       in two leave a CQE waiting at every beat, so write-backs, EQEs and
+       replies never leave.
+     - serious
+     - A reply, EQE or write-back that has seen two CQEs leave the transport
+       register while it waited takes the next beat. A slow ``hw_`` then
+       backs up into ``cmp_ready``.
+     - ``hw_slow``
+   * - S-6
+     - As LR-1. Records over eight CQs of one CQ macro miss the CQ-state
+       cache and keep the macro busy in every cycle. Arms to other CQs of
+       that macro wait, fill the arm queue and stop ``db_``, or take record
+       slots and the CQEs fall to 0.4 a cycle.
+     - serious
+     - An arm (or CQ_SET) refused once goes ahead of the next record, so
+       ``db_`` never stops, and the interface states the CQE rate for this
+       pattern: one record slot less for each such arm, 0.4 a cycle here.
+       The requirement of one CQE every two cycles together with one
+       doorbell a cycle is not met in this pattern. Meeting it would take
+       each CQ's arm (consumer index and mode, 512 x 18 bits) in flops,
+       because an arm to an uncached CQ needs its producer index from the
+       macro. This stays open.
+     - ``arm_macro`` (``doorbells_per_cycle_arm_macro``,
+       ``cqes_per_cycle_arm_macro``)
+
+Review of the event and arbitration changes
+-------------------------------------------
+
+The fixes for S-4 to S-6 were reviewed in the same way, twice, by readings of
+the requirements, the plan and the specification only. A first proposal for S-4,
+which kept one waiting event for each CQ in flops, drew five further faults
+(an EQ_SET that never completes under steady events, events moved by CQ_SET,
+the cell budget and the scan chain length, an EQ rate claim, outcomes that
+the ports cannot show). That proposal was withdrawn for its size, so those
+faults no longer apply. R-1 to R-3 held for the design as built and are
+fixed. The second reading, of the design as built, found R-4 to R-7, where
+the specification was silent or its rate conditions incomplete. One of its
+steps used a short cycle model of the completion side, which is not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - ``hw_ready`` high one cycle in two and ``cmp_valid`` held high keep a
+       CQE in the engine's CQE register in every cycle. An EQE was picked
+       only while that register was empty, so a queued EQE never left while
+       the records flowed.
+     - serious
+     - The pick no longer waits for an empty CQE register. It counts the
+       CQEs in that register and in the transport register, and the EQE is
+       offered only after that many have left transport.
+     - ``hw_slow``
+   * - R-2
+     - The claim that an EQE cannot pass its CQE rested on the CQE being in
+       the transport register or beyond at the pick. With a CQE still in
+       the engine's register and the transport register refilled a cycle
+       late, the EQE could take the empty cycle by round robin ahead of its
+       CQE.
+     - minor
+     - The count of R-1 covers the engine's CQE register too, so the order
+       holds however the transport register refills.
+     - ``hw_slow``, ``backpressure`` (EQE after its CQE checked by the
+       reference model)
+   * - R-3
+     - Records keep one CQ macro busy as in S-6, and a CQ_SET for another
+       CQ of that macro never finds a free cycle. Its reply is not written,
+       the decoder holds the next packet and ``db_`` stops.
+     - serious
+     - CQ_SET takes the same rule as an arm: refused once, it goes ahead of
+       the next record.
+     - ``arm_macro``
+   * - R-4
+     - A moderated EQ at the full event rate: the fifth event releases five
+       EQEs, and each picked EQE waits for the CQE ahead of it. If a picked
+       EQE kept its queue entry while it waited, the queue would hold the
+       record pipeline two cycles in every twelve, 0.42 CQE a cycle.
+     - minor
+     - The specification states that a picked EQE leaves its queue in the
+       cycle after the pick and waits with its count in the stages before
+       the host write unit, which is how the design works.
+     - ``event_storm`` (``cqes_per_cycle_event_storm``)
+   * - R-5
+     - Without the spacing, an EQE after every CQE fills ``hw_`` with 0.5
+       CQEs and 0.5 EQEs. A reply every 16 cycles then takes its beat from a
+       CQE, and CQEs settle at 0.47 a cycle. The rate table gave no
+       condition for this.
+     - minor
+     - The CQE rate is stated for EQEs, write-backs and replies that need at
+       most one beat in two, and the budget gives EQEs up to one a CQE.
+     - ``backpressure``
+   * - R-6
+     - An arm to an uncached CQ of the idle macro evicts a changed entry of
+       the busy one, whose write then costs a record slot. The rate
+       condition named only arms that read the busy macro.
+     - minor
+     - The condition counts every arm or CQ_SET that misses the CQ-state
+       cache while records keep a macro busy.
+     - ``arm_macro``
+   * - R-7
+     - An arm to CQ 8 waits behind three others and a CQ_SET of CQ 8 that
+       follows it on ``db_`` is refused once and goes first. The arm is then
+       applied to the new state and raises an event at once for a CQ that
+       was just reset. This order was open before the change too.
+     - minor
+     - The interface states that the order of an arm and a CQ_SET of the
+       same CQ is free, and that the host stops arming a CQ before a CQ_SET
+       of it, as it stops ringing a QP before QP_SET_STATE.
+     - none needed (host rule)
+
+S-4 supersedes the 16-cycle spacing that DR-12 and LR-10 gave as their fix.
+DR-12's case is now covered by the share of the host write unit (S-5), and
+LR-10's spacing no longer exists.

@@ -524,9 +524,11 @@ Throughput and latency
        read data returned at the full ``rd_`` rate
    * - CQEs written
      - 1 per 2 cycles
-     - sustained, with arm doorbells in the traffic and ``hw_ready`` high,
-       less one record slot (two cycles) for each arm or CQ_SET that must
-       read a CQ macro which records keep busy
+     - sustained, with arm doorbells in the traffic, ``hw_ready`` high and
+       EQEs, write-backs and replies together needing at most one ``hw_``
+       beat in two. Less one record slot (two cycles) for each arm or
+       CQ_SET that misses the CQ-state cache while records keep a CQ macro
+       busy
    * - ``cmp_`` to CQE
      - 5 cycles at most
      - no contention: the cycle of the ``cmp_`` transfer counts as 0, and
@@ -567,6 +569,9 @@ Where requests meet
    * - CQ_SET or EQ_SET and completions of that CQ or EQ
      - Order free between ``db_`` and ``cmp_``. Each completion sees either the
        old or the new state in whole.
+   * - Arm doorbell and CQ_SET of the same CQ
+     - Order free: an arm accepted before the CQ_SET may be applied after it.
+       The host must stop arming a CQ before it sends CQ_SET for it.
    * - Configuration of a QP and its traffic
      - Applied in pipeline order. The host must stop ringing a QP and wait for
        its WQEs to leave before QP_SET_SQ or QP_SET_STATE, or the WQEs in

@@ -365,7 +365,8 @@ its event at once.
 
 The rate of one CQE every two cycles therefore holds for records that hit
 the CQ-state cache or spread over both macros, and falls by one record slot
-for each arm that has to wait for a busy macro. Records that rotate over more
+for each arm or CQ_SET that misses the cache while records keep a macro busy,
+whether it reads that macro or evicts a changed entry of it. Records that rotate over more
 than four CQs of one macro, with an arm to another CQ of that macro every ten
 cycles, give 0.4 CQE a cycle. An arm needs the CQ's producer index, which only
 the macro holds for a CQ that is not cached, to decide whether its event is
@@ -377,7 +378,11 @@ budget, so this rate is accepted and stated in the interface note.
 six entries for each EQ (four held, two in flight). It takes an event only
 while every EQ can take two more, and holds the record pipeline otherwise.
 EQs are served round robin, one EQE a cycle, and an EQ can be picked again in
-the cycle after its last pick. EQEs are not spaced in time. Moderation holds
+the cycle after its last pick. A picked EQE leaves its queue in the cycle
+after the pick and then waits, with its count, in the stages before the host
+write unit.
+EQEs are not spaced in time. Holding the record pipeline never holds the
+engine's CQE register, which drains to the host write unit on its own. Moderation holds
 at most four events of an EQ, so the queues drain as fast as ``hw_`` takes
 EQEs, and a slow ``hw_`` backs up into ``cmp_ready`` as CQEs do.
 
@@ -834,7 +839,7 @@ Budgets
      - 2 a WQE and 1 a fill, 1.0 with a warm cache
      - 1 a cycle
    * - ``hw_`` beats
-     - 0.5 CQEs, then EQEs, write-backs and replies
+     - 0.5 CQEs, then up to 0.5 EQEs (one a CQE), write-backs and replies
      - 1 a cycle
    * - Context loop
      - 1 pass a pick, rewind, refill or QP command, 0.5
@@ -853,7 +858,10 @@ The sustained WQE rate therefore holds with a warm context cache, backlogged
 send queues and read data at the full ``rd_`` rate. Fills, rewinds, refills
 and replays take ``rd_`` beats or loop passes and lower it. The CQE rate holds
 with arm doorbells in the traffic, because arms to cached CQs are applied in
-the CQ-state cache and need no macro cycle.
+the CQ-state cache and need no macro cycle. With an EQE after every CQE the
+``hw_`` beats are full, and each reply or write-back then takes its beat from
+a CQE through the share of the host write unit, so the CQE rate holds only
+while EQEs, write-backs and replies need at most one beat in two.
 
 Lock slots
 ~~~~~~~~~~
@@ -1029,12 +1037,31 @@ instances disturbed.
 Status
 ------
 
-The RTL is frozen at 63b4931, the commit of its last change. From there on
-an RTL change needs a reason from a report, a review finding or a failing
-test, and each one is listed here with that reason. The first routed layout
-of the frozen RTL passed every check of a whole sign-off run but the record
-of its figures (run 009). Two findings of the review of later changes stay
-open against the frozen RTL (LR-1 and LR-2 in the design review), and the
-miss-heavy issue rate with six lock slots is about 0.28 WQE a cycle. Figures that
-rest on the SRAMs' typical-only views (macro timing with a 10% derate, macro
-power, IR drop) are estimates.
+The RTL was frozen at 63b4931, the commit of its last change, and its first
+routed layout passed every check of a whole sign-off run but the record of
+its figures (run 009). From there on an RTL change needs a reason from a
+report, a review finding or a failing test, and each one is listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - Other host-write sources take a beat after two CQEs
+     - LR-2, S-5 in the design review
+     - ``hw_slow``
+   * - An arm or CQ_SET refused once goes ahead of the next record
+     - LR-1, S-6, and R-3 of the review of the event and arbitration
+       changes
+     - ``arm_macro``
+   * - No 16-cycle spacing of EQEs; an EQE waits only for the CQEs ahead of
+       it at its pick
+     - S-4, R-1 and R-2
+     - ``event_storm``, ``moderation``, ``backpressure``
+
+The miss-heavy issue rate with six lock slots is about 0.28 WQE a cycle.
+With arms to a CQ macro that records keep busy, the CQE rate falls below one
+every two cycles (S-6, open). Figures that rest on the SRAMs' typical-only
+views (macro timing with a 10% derate, macro power, IR drop) are estimates.
