@@ -499,7 +499,7 @@ steps used a short cycle model of the completion side, which is not kept.
      - minor
      - The CQE rate is stated for EQEs, write-backs and replies that need at
        most one beat in two, and the budget gives EQEs up to one a CQE.
-     - ``backpressure``
+     - none (a stated rate condition)
    * - R-6
      - An arm to an uncached CQ of the idle macro evicts a changed entry of
        the busy one, whose write then costs a record slot. The rate
