@@ -67,7 +67,8 @@
       "+test=ready_race",
       "+test=collide",
       "+test=moderation",
-      "+test=fetch_race"
+      "+test=fetch_race",
+      "+test=wb_overtake,evict_hit,rewind_credit,event_storm,hw_slow,arm_macro"
     ]
   },
   "spec": "doc/spec.rst",

@@ -175,8 +175,9 @@ package qps_ref_pkg;
   // EVENT QUEUE
   class qps_eq;
     typedef struct {
-      int unsigned cqn;
-      int unsigned cqe_needed;           // CQEs of that CQ that must be seen before the EQE
+      int unsigned     cqn;
+      int unsigned     cqe_needed;       // CQEs of that CQ that must be seen before the EQE
+      longint unsigned cqe_seen;         // cycle that CQE was written, 0 before
     } event_t;
 
     bit [15:0]       pi;                 // producer index of the next EQE seen
@@ -188,6 +189,7 @@ package qps_ref_pkg;
     bit [15:0]       set_pi;
     longint unsigned last_eqe;
     int unsigned     observed;
+    int unsigned     delay_max;          // longest wait of an EQE after its CQE
 
     function void clear();
       pi = 0;
@@ -199,6 +201,7 @@ package qps_ref_pkg;
       set_pi = 0;
       last_eqe = 0;
       observed = 0;
+      delay_max = 0;
     endfunction
   endclass
 
@@ -232,7 +235,6 @@ package qps_ref_pkg;
     int unsigned replies_seen;
     int unsigned cqe_latency_max;
     int unsigned eqe_spacing_min;
-    bit          check_eqe_spacing;
 
     // last host write, for the caller
     write_kind_t last_kind;
@@ -246,7 +248,6 @@ package qps_ref_pkg;
         cqs[c] = new();
       foreach (eqs[e])
         eqs[e] = new();
-      check_eqe_spacing = 0;
       reset_clk();
     endfunction
 
@@ -562,7 +563,7 @@ package qps_ref_pkg;
         return;
       if (needed < 0)
         needed = 0;
-      e.due.push_back('{cqn, needed});
+      e.due.push_back('{cqn, needed, c.observed >= needed ? cycle : 0});
     endfunction
 
     // COMPLETIONS
@@ -670,6 +671,10 @@ package qps_ref_pkg;
                              data[159:0], cqe.address, cqe.data[159:0]));
       c.observed++;
       c.observed_pi = data[143:128] + 16'd1;
+      foreach (eqs[e])
+        foreach (eqs[e].due[i])
+          if (eqs[e].due[i].cqn == cqn && eqs[e].due[i].cqe_seen == 0 && eqs[e].due[i].cqe_needed <= c.observed)
+            eqs[e].due[i].cqe_seen = cycle;
       latency = int'(cycle - cqe.accepted);
       if (latency > cqe_latency_max)
         cqe_latency_max = latency;
@@ -704,10 +709,10 @@ package qps_ref_pkg;
                              data[63:0], eqe_address(eqn, e.pi), expected[63:0]));
       if (cqs[data[8:0]].observed < e.due[found].cqe_needed)
         bench_fail($sformatf("EQ %0d EQE for CQ %0d left before the CQE that raised it", eqn, data[8:0]));
+      else if (cycle - e.due[found].cqe_seen > e.delay_max)
+        e.delay_max = int'(cycle - e.due[found].cqe_seen);
       if (e.observed > 0 && cycle - e.last_eqe < eqe_spacing_min)
         eqe_spacing_min = int'(cycle - e.last_eqe);
-      if (check_eqe_spacing && e.observed > 0 && cycle - e.last_eqe < 16)
-        bench_fail($sformatf("EQ %0d EQEs %0d cycles apart", eqn, cycle - e.last_eqe));
       e.due.delete(found);
       e.last_eqe = cycle;
       e.observed++;

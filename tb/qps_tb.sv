@@ -116,6 +116,7 @@ module qps_tb;
   int unsigned rr_ready_pct = 100;
   int unsigned hw_ready_pct = 100;
   int unsigned hw_grants = 0;            // writes accepted while hw_ready_pct holds ready low
+  bit          hw_alternate = 0;         // hw_ready high every other cycle
   int unsigned wqe_ready_pct = 100;
   int unsigned read_latency = 12;        // rr_ accept to first rd_ beat
   int unsigned read_jitter = 4;
@@ -127,6 +128,7 @@ module qps_tb;
   bit          held_lines [bit [63:0]];  // reads of these lines wait until the run releases them
   bit          hold_sampled = 0;         // and return memory as it was at their accept
   bit          sampled_qps [int unsigned];  // reads of these SQs return memory as it was at their accept
+  bit          sample_fills = 0;         // and so do context fills
 
   // TRAFFIC STATE
   typedef struct {
@@ -158,7 +160,13 @@ module qps_tb;
   int unsigned     cmp_period = 2;
   int unsigned     cmp_cqs [$];
   int unsigned     cmp_hot_pct = 0;      // share of records for the first CQ of cmp_cqs
+  bit              cmp_rotate = 0;       // records for cmp_cqs in turn
+  int unsigned     cmp_turn = 0;
   longint unsigned cmp_next = 0;
+  bit              db_pattern = 0;       // SQ doorbells in even slots, an arm in every tenth
+  int unsigned     db_phase = 0;
+  int unsigned     arm_cqs [$];
+  int unsigned     arm_turn = 0;
   bit              config_stream = 0;    // a READ_REG or QP_CREDIT every config_period cycles
   int unsigned     config_period = 40;
   longint unsigned config_next = 0;
@@ -198,10 +206,28 @@ module qps_tb;
   int unsigned     hw_count = 0;
   longint unsigned last_activity = 0;
   int unsigned     writeback_of [int unsigned];
+  bit [255:0]      writeback_image [int unsigned];   // the last one of each QP
   int unsigned     fetches [int unsigned];   // WQE reads accepted on rr_, by QP
   int unsigned     fetches_at_issue [int unsigned];  // the same when the QP's last WQE left
   int unsigned     last_fetch_tag = 63;
   bit [255:0]      reply_data [$];        // replies to READ_REG, in order
+  longint unsigned reply_due [$];         // last beat of each packet owed a reply
+  bit              reply_timed [$];       // whose command acts at once
+  int unsigned     reply_latency_max = 0; // of those
+  int unsigned     reply_wait_max = 0;    // of every packet
+  longint unsigned last_reply_at = 0;
+  int unsigned     db_valid_cycles = 0;
+  int unsigned     db_fires = 0;
+  int unsigned     cmp_fires = 0;
+  longint unsigned cmp_first_fire = 0;
+  longint unsigned cmp_last_fire = 0;
+
+  // write-backs owed by fills into full sets of dirty contexts
+  int unsigned     wb_sets [int unsigned];    // fills seen in each watched set
+  longint unsigned wb_owed [int unsigned][$];
+  int unsigned     wb_early [int unsigned];
+  int unsigned     wb_delay_max = 0;
+  longint unsigned last_writeback_at = 0;
 
   // reset tracking
   int unsigned     low_edges = 0;
@@ -449,6 +475,75 @@ module qps_tb;
     hw_hold = 0;
     wqe_hold = 0;
     reply_data.delete();
+    reply_due.delete();
+    reply_timed.delete();
+    db_pattern = 0;
+  endfunction
+
+  // Settings and counts as at the start of a simulation, before each run.
+  function automatic void neighbour_defaults();
+    rr_ready_pct = 100;
+    hw_ready_pct = 100;
+    hw_grants = 0;
+    hw_alternate = 0;
+    wqe_ready_pct = 100;
+    read_latency = 12;
+    read_jitter = 4;
+    read_reorder = 4;
+    read_gap_pct = 0;
+    db_gap_pct = 0;
+    commit_min = 2;
+    commit_max = 40;
+    held_lines.delete();
+    hold_sampled = 0;
+    sampled_qps.delete();
+    sample_fills = 0;
+    stream_qps.delete();
+    stream_next = 0;
+    cmp_stream = 0;
+    cmp_period = 2;
+    cmp_cqs.delete();
+    cmp_hot_pct = 0;
+    cmp_rotate = 0;
+    cmp_turn = 0;
+    cmp_next = 0;
+    config_stream = 0;
+    config_period = 40;
+    config_next = 0;
+    db_stream = 0;
+    db_pattern = 0;
+    db_phase = 0;
+    arm_cqs.delete();
+    arm_turn = 0;
+    next_post.delete();
+    post_budget.delete();
+    credit_batch.delete();
+    credit_owed.delete();
+    credit_queued.delete();
+    arm_policy.delete();
+    doorbells = 0;
+    rr_count = 0;
+    wqe_count = 0;
+    hw_count = 0;
+    writeback_of.delete();
+    writeback_image.delete();
+    fetches.delete();
+    fetches_at_issue.delete();
+    last_fetch_tag = 63;
+    reply_data.delete();
+    reply_due.delete();
+    reply_timed.delete();
+    reply_latency_max = 0;
+    reply_wait_max = 0;
+    last_reply_at = 0;
+    db_valid_cycles = 0;
+    db_fires = 0;
+    cmp_fires = 0;
+    wb_sets.delete();
+    wb_owed.delete();
+    wb_early.delete();
+    wb_delay_max = 0;
+    last_writeback_at = 0;
   endfunction
 
   // PER-CYCLE MODELS AND MONITORS
@@ -559,8 +654,16 @@ module qps_tb;
       if (db_fire || cmp_fire || rd_fire || rr_fire || hw_fire || wqe_fire)
         last_activity = cycle;
 
+      // A fill of a QP must not be read while a write-back of that QP is
+      // still offered on hw_, because the host would return the old image.
+      if (rr_fire && rr_tag >= 64 && hw_valid === 1'b1 && hw_addr == rr_addr)
+        bench_fail($sformatf("context fill at %0h read before the write-back to it was accepted on hw_", rr_addr));
+
       // DOORBELL STREAM
+      if (db_valid)
+        db_valid_cycles++;
       if (db_fire) begin
+        db_fires++;
         if (first_db_cycle < db_open_cycle)
           first_db_cycle = cycle;
         if (!db_in_packet && db_last && (db_data[63:60] == 4'h1 || db_data[63:60] == 4'h2))
@@ -570,6 +673,13 @@ module qps_tb;
           db_beats = 0;
         end
         db_beats++;
+        // Replies to register commands and refused packets are timed, since
+        // those act at once. QP, CQ and EQ commands wait for their unit.
+        if (db_last && !(db_beats == 1 && (db_first[63:60] == 4'h1 || db_first[63:60] == 4'h2))) begin
+          reply_due.push_back(cycle);
+          reply_timed.push_back(db_first[63:60] != 4'h8 || db_beats != 2 || db_first[59:56] <= CMD_READ_REG ||
+                                db_first[59:56] > CMD_EQ_SET);
+        end
         if (db_last && db_beats == 2 && db_first[63:60] == 4'h8 && db_first[59:56] == CMD_QP_CREDIT &&
             credit_queued.exists(db_first[15:0]))
           credit_queued[db_first[15:0]] -= credit_queued[db_first[15:0]] < db_data[15:0] ?
@@ -593,6 +703,20 @@ module qps_tb;
           db_data <= doorbell_beat(stream_qps[stream_next]);
           db_last <= 1'b1;
           stream_next = (stream_next + 1) % stream_qps.size();
+        end else if (db_pattern) begin
+          db_valid <= 1'b0;
+          db_last <= 1'b1;
+          if (db_phase % 2 == 0 && stream_qps.size() > 0) begin
+            db_valid <= 1'b1;
+            db_data <= doorbell_beat(stream_qps[stream_next % stream_qps.size()]);
+            stream_next++;
+          end else if (db_phase % 10 == 1 && arm_cqs.size() > 0) begin
+            db_valid <= 1'b1;
+            db_data <= arm_beat(arm_cqs[arm_turn % arm_cqs.size()],
+                                model.cqs[arm_cqs[arm_turn % arm_cqs.size()]].observed_pi, 1'b0);
+            arm_turn++;
+          end
+          db_phase++;
         end else begin
           db_valid <= 1'b0;
         end
@@ -610,11 +734,17 @@ module qps_tb;
       if (cmp_fire) begin
         if (first_cmp_cycle < cmp_open_cycle)
           first_cmp_cycle = cycle;
+        if (cmp_fires == 0)
+          cmp_first_fire = cycle;
+        cmp_fires++;
+        cmp_last_fire = cycle;
         model.completion(cmp_data);
       end
       if (cmp_stream && cycle >= cmp_next && cmp_queue.size() < 2 && cmp_cqs.size() > 0) begin
         cmp_next = cycle + cmp_period;
-        if (chance(cmp_hot_pct))
+        if (cmp_rotate)
+          send_completion(cmp_cqs[cmp_turn++ % cmp_cqs.size()], chance(30));
+        else if (chance(cmp_hot_pct))
           send_completion(cmp_cqs[0], chance(30));
         else
           send_completion(cmp_cqs[$urandom_range(cmp_cqs.size() - 1, 0)], chance(30));
@@ -659,7 +789,7 @@ module qps_tb;
         receive_wqe();
 
       rr_ready_q <= chance(rr_ready_pct);
-      hw_ready_q <= chance(hw_ready_pct) || hw_grants > 0;
+      hw_ready_q <= hw_alternate ? !hw_ready_q : chance(hw_ready_pct) || hw_grants > 0;
       wqe_ready_q <= chance(wqe_ready_pct);
     end
   end
@@ -741,7 +871,10 @@ module qps_tb;
     read.ready = cycle + read_latency + $urandom_range(read_jitter, 0);
     read.free_at = free_at;
     read.held = held_lines.exists(rr_addr);
-    read.sampled = (read.held && hold_sampled) || (rr_tag < 64 && sampled_qps.exists(sq_owner(rr_addr)));
+    read.sampled = (read.held && hold_sampled) || (rr_tag < 64 && sampled_qps.exists(sq_owner(rr_addr))) ||
+                   (rr_tag >= 64 && sample_fills);
+    if (rr_tag >= 64)
+      watch_fill(int'((rr_addr - model.regs[REG_CTX_BASE]) >> 5) % 64);
     read.data0 = memory.read_latest(rr_addr);
     read.data1 = memory.read_latest(rr_addr + 32);
     reads.push_back(read);
@@ -789,9 +922,23 @@ module qps_tb;
   function automatic void host_reacts(write_kind_t kind);
     int unsigned cqn;
     case (kind)
-      KIND_REPLY:
+      KIND_REPLY: begin
         if (model.last_reply.command == CMD_READ_REG && model.last_reply.status == STATUS_OK)
           reply_data.push_back(model.last_data);
+        // The decoder takes one packet at a time, so a packet is timed from
+        // its last beat or from the reply before it, whichever is later.
+        if (reply_due.size() > 0) begin
+          if (reply_due[0] < last_reply_at)
+            reply_due[0] = last_reply_at;
+          if (reply_timed[0] && cycle - reply_due[0] > reply_latency_max)
+            reply_latency_max = int'(cycle - reply_due[0]);
+          if (cycle - reply_due[0] > reply_wait_max)
+            reply_wait_max = int'(cycle - reply_due[0]);
+          void'(reply_due.pop_front());
+          void'(reply_timed.pop_front());
+        end
+        last_reply_at = cycle;
+      end
       KIND_CQE: begin
         cqn = model.last_index;
         if (arm_policy.exists(cqn) && arm_policy[cqn] == ARM_AFTER_CQE)
@@ -806,9 +953,43 @@ module qps_tb;
         if (!writeback_of.exists(model.last_index))
           writeback_of[model.last_index] = 0;
         writeback_of[model.last_index]++;
+        writeback_image[model.last_index] = model.last_data;
+        watch_writeback(model.last_index % 64);
       end
       default: ;
     endcase
+  endfunction
+
+  // In a watched set that started empty, every fill after the first four
+  // evicts a dirty context, so one write-back of that set is owed.
+  function automatic void watch_fill(int unsigned set);
+    if (!wb_sets.exists(set))
+      return;
+    wb_sets[set]++;
+    if (wb_sets[set] <= 4)
+      return;
+    if (wb_early[set] > 0)
+      wb_early[set]--;
+    else
+      wb_owed[set].push_back(cycle);
+  endfunction
+
+  // Write-backs leave in the order they were taken, so each one is timed
+  // from its fill read or from the write-back before it, whichever is later.
+  function automatic void watch_writeback(int unsigned set);
+    longint unsigned from = last_writeback_at;
+    last_writeback_at = cycle;
+    if (!wb_sets.exists(set))
+      return;
+    if (wb_owed[set].size() == 0) begin
+      wb_early[set]++;
+      return;
+    end
+    if (wb_owed[set][0] > from)
+      from = wb_owed[set][0];
+    if (cycle - from > wb_delay_max)
+      wb_delay_max = int'(cycle - from);
+    void'(wb_owed[set].pop_front());
   endfunction
 
   function automatic void receive_wqe();
@@ -944,6 +1125,7 @@ module qps_tb;
 
   function automatic void stop_traffic();
     db_stream = 0;
+    db_pattern = 0;
     cmp_stream = 0;
     config_stream = 0;
     foreach (post_budget[q])
@@ -2425,13 +2607,17 @@ module qps_tb;
   endtask
 
   // RUN: MODERATION
+  // Released EQEs are picked one a cycle and each waits for at most two CQEs
+  // ahead of it, so with no other traffic a release of five leaves within a
+  // few cycles. The limit allows for the pipeline and the output registers.
+  localparam int RELEASE_CYCLES = 40;
+
   task automatic run_moderation();
     longint unsigned at;
     longint unsigned cqe_at;
     int unsigned longest;
     int unsigned delay;
 
-    model.check_eqe_spacing = 1;
     setup_registers(4, 3);
     eq_set(2, 16'd60000, 16'd5, 1'b1);
     eq_set(3, 16'd40, 16'd0, 1'b1);
@@ -2444,7 +2630,8 @@ module qps_tb;
     wait_replies();
     wait_timer_ready();
 
-    // four events held, the fifth releases all five
+    // four events held, the fifth releases all five, which leave as fast as
+    // hw_ takes them
     for (int c = 10; c < 15; c++)
       send_arm(c, 1'b0);
     step(64);
@@ -2456,7 +2643,12 @@ module qps_tb;
     if (model.eqs[2].observed != 0)
       bench_fail("an EQE left before the period or a fifth event");
     send_completion(14, 1'b0);
+    wait_cqes(14, 1, 200);
+    cqe_at = cycle;
     wait_events(2, 5, 5 * 16 + 80, at);
+    $display("moderation: five released EQEs written within %0d cycles of the fifth CQE", at - cqe_at);
+    if (at - cqe_at > RELEASE_CYCLES)
+      bench_fail($sformatf("five released EQEs took %0d cycles after the fifth CQE", at - cqe_at));
 
     // a held event leaves at the next expiry of a period of 40
     longest = 0;
@@ -2494,13 +2686,17 @@ module qps_tb;
     cqe_at = cycle;
     wait_events(2, 8, 40, at);
 
-    // period 0: four events at once leave 16 cycles apart
+    // period 0: four events at once leave at once
     for (int c = 30; c < 34; c++)
       send_arm(c, 1'b0);
     step(64);
     for (int c = 30; c < 34; c++)
       send_completion(c, 1'b0);
+    wait_cqes(33, 1, 200);
+    cqe_at = cycle;
     wait_events(4, 4, 4 * 16 + 60, at);
+    if (at - cqe_at > RELEASE_CYCLES)
+      bench_fail($sformatf("four EQEs with moderation off took %0d cycles after the last CQE", at - cqe_at));
 
     // solicited only
     send_arm(31, 1'b1);
@@ -2548,10 +2744,10 @@ module qps_tb;
 
     // EVENT QUEUES UNDER PRESSURE
     // An arm behind the producer index raises an event at once, and arms are
-    // never merged, so bursts of them fill an EQ's queue while its EQEs leave
-    // 16 cycles apart. The gaps vary, so that events arrive at every fill
-    // level and in the cycle of a release or not. Odd EQs moderate, so that
-    // a fifth event releases the four held. Every event gives one EQE.
+    // never merged, so bursts of them fill an EQ's queue. The gaps vary, so
+    // that events arrive at every fill level and in the cycle of a release or
+    // not. In the second pass every EQ moderates, so that a fifth event
+    // releases the four held. Every event gives one EQE.
     for (int pass = 0; pass < 2; pass++) begin
       for (int e = 0; e < 16; e++)
         eq_set(e, pass ? 16'd20 : 16'd0, $urandom, 1'b1);
@@ -2571,39 +2767,584 @@ module qps_tb;
     drain();
   endtask
 
+  // Lets the reads of one held line go.
+  function automatic void release_line(bit [63:0] address);
+    held_lines.delete(address);
+    foreach (reads[i])
+      if (reads[i].address == address)
+        reads[i].held = 0;
+  endfunction
+
+  task automatic wait_read_pending(bit [63:0] address, int unsigned limit);
+    int unsigned waited = 0;
+    while (!read_pending(address) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      bench_fail($sformatf("no read of %0h was accepted within %0d cycles", address, limit));
+  endtask
+
+  // RUN: WB_OVERTAKE
+  // A dirty QP is evicted while its write-back cannot leave, and is picked
+  // again at once, so its next pick misses while the write-back waits. The
+  // host answers each fill with the writes accepted before it and no later
+  // ones. The write-back waits first because hw_ready is low for 40 cycles,
+  // then because CQEs at the full record rate fill a hw_ that is ready one
+  // cycle in two.
+  task automatic run_wb_overtake();
+    int unsigned all [$];
+    int unsigned victim;
+    int unsigned qpn;
+    int unsigned writebacks_before;
+    longint unsigned seen_at;
+    bit evicted;
+
+    setup_registers();
+    sample_fills = 1;
+
+    // HW_READY LOW FOR 40 CYCLES
+    // Clean QPs at zero credit miss in the victim's set one after another
+    // until its write-back stands on hw_. The victim is rung again 0 to 3
+    // cycles later and then now and again until hw_ready rises.
+    for (int round = 0; round < 4; round++) begin
+      victim = qp_in_set(20 + round, 0);
+      setup_qp(victim, 4, 16, $urandom, $urandom);
+      void'(post(victim, 4));
+      all.push_back(victim);
+      ring(victim);
+      wait_issued(victim, 4, 500);
+      wait_sq_quiet('{victim});
+      hw_ready_pct = 0;
+      evicted = 0;
+      for (int k = 1; k < 17 && !evicted; k++) begin
+        qpn = qp_in_set(20 + round, k);
+        setup_qp(qpn, 0, 0, $urandom, $urandom);
+        all.push_back(qpn);
+        ring(qpn);
+        for (int t = 0; t < (k % 3 == 0 ? 40 : 3) && !evicted; t++) begin
+          step(1);
+          evicted = hw_valid === 1'b1 && hw_addr == model.ctx_address(victim);
+        end
+      end
+      if (!evicted)
+        bench_fail($sformatf("QP %0d was never evicted by sixteen QPs of its set", victim));
+      seen_at = cycle;
+      void'(post(victim, 4));
+      step(round);
+      ring(victim);
+      while (cycle - seen_at < 40) begin
+        step(1);
+        if (chance(20))
+          ring(victim);
+      end
+      hw_ready_pct = 100;
+      wait_issued(victim, 8, 1000);
+    end
+
+    // CQES HOLD HW_
+    // The victim is rung every third cycle while clean QPs of its set miss
+    // one by one, until it has been written back, so that one of its picks
+    // comes right after the eviction.
+    for (int c = 0; c < 8; c++) begin
+      cq_set(cq_pair(c), $urandom, 0, 1'b1);
+      cmp_cqs.push_back(cq_pair(c));
+    end
+    wait_replies();
+    hw_alternate = 1;
+    cmp_period = 2;
+    cmp_stream = 1;
+    for (int round = 0; round < 4; round++) begin
+      victim = qp_in_set(24 + round, 0);
+      setup_qp(victim, 4, 16, $urandom, $urandom);
+      void'(post(victim, 4));
+      all.push_back(victim);
+      ring(victim);
+      wait_issued(victim, 4, 500);
+      wait_sq_quiet('{victim});
+      writebacks_before = writeback_of.exists(victim) ? writeback_of[victim] : 0;
+      void'(post(victim, 8));
+      for (int k = 1; k < 17; k++) begin
+        if (writeback_of.exists(victim) && writeback_of[victim] > writebacks_before)
+          break;
+        qpn = qp_in_set(24 + round, k);
+        setup_qp(qpn, 0, 0, $urandom, $urandom);
+        all.push_back(qpn);
+        ring(qpn);
+        for (int t = 0; t < 8; t++) begin
+          step(3);
+          ring(victim);
+        end
+      end
+      if (!writeback_of.exists(victim) || writeback_of[victim] == writebacks_before)
+        bench_fail($sformatf("QP %0d was never written back while CQEs held hw_", victim));
+      wait_issued(victim, 12, 1000);
+    end
+    cmp_stream = 0;
+    hw_alternate = 0;
+    drain();
+    check_contexts(all);
+    $display("wb_overtake: %0d write-backs, %0d WQEs", model.writebacks, wqe_count);
+  endtask
+
+  // RUN: EVICT_HIT
+  // A dirty QP V shares its set with three clean QPs at zero credit. Each
+  // attempt rings a fresh clean QP N, whose miss takes one of the four ways,
+  // and rings V 0 to 3 cycles later. V is the only dirty context of the set,
+  // so its write-back shows that N took its way, and a write-back without
+  // V's new pick shows that the pick came after N's miss. That pick hits a
+  // way that N's miss holds and must wait until N's fill is written, which
+  // the host holds back (first variant) or answers after 80 cycles
+  // (second). Then V misses and is filled again.
+  task automatic run_evict_hit();
+    int unsigned all [$];
+    int unsigned victim;
+    int unsigned newcomer;
+    int unsigned issued;
+    int unsigned writebacks;
+    int unsigned caught;
+    int unsigned next;
+    bit [15:0] fetch;
+
+    setup_registers();
+    sample_fills = 1;
+    for (int variant = 0; variant < 2; variant++) begin
+      int unsigned set = 30 + variant;
+      victim = qp_in_set(set, 0);
+      setup_qp(victim, 5, 32, $urandom, $urandom);
+      void'(post(victim, 2));
+      all.push_back(victim);
+      ring(victim);
+      wait_issued(victim, 2, 500);
+      wait_sq_quiet('{victim});
+      for (int k = 1; k < 4; k++) begin
+        int unsigned qpn = qp_in_set(set, k);
+        setup_qp(qpn, 0, 0, $urandom, $urandom);
+        all.push_back(qpn);
+        ring(qpn);
+        step(40);
+      end
+
+      caught = 0;
+      next = 4;
+      for (int attempt = 0; attempt < 28 && caught < 4; attempt++) begin
+        newcomer = qp_in_set(set, next++);
+        setup_qp(newcomer, 0, 0, $urandom, $urandom);
+        all.push_back(newcomer);
+        void'(post(victim, 1));
+        issued = model.qp(victim).issued;
+        fetch = model.qp(victim).fetch;
+        writebacks = writeback_of.exists(victim) ? writeback_of[victim] : 0;
+        if (variant == 0)
+          hold(model.ctx_address(newcomer));
+        else
+          read_latency = 80;
+        ring(newcomer);
+        step(attempt % 4);
+        ring(victim);
+        step(60);
+        if (writeback_of.exists(victim) && writeback_of[victim] > writebacks &&
+            writeback_image[victim][79:64] == fetch) begin
+          caught++;
+          if (model.qp(victim).issued != issued)
+            bench_fail($sformatf("QP %0d issued a WQE while the miss of QP %0d held its way", victim, newcomer));
+        end
+        release_line(model.ctx_address(newcomer));
+        read_latency = 12;
+        wait_issued(victim, issued + 1, 1000);
+        wait_sq_quiet('{victim});
+      end
+      $display("evict_hit: QP %0d picked again %0d times while a miss held its way", victim, caught);
+      if (caught == 0)
+        bench_fail($sformatf("no miss took the way of QP %0d while it was picked again", victim));
+    end
+    drain();
+    check_contexts(all);
+  endtask
+
+  // RUN: REWIND_CREDIT
+  // A QP with credit 1 and WQE k not posted is rung, and the pick fetches k
+  // and takes the last credit. The host posts k and rings while that read is
+  // held, so the doorbell's own pick finds zero credit. The read then returns
+  // k as unposted, and the rewind gives the credit back. WQE k must leave
+  // with no further doorbell or credit. Odd rounds start with the context
+  // cached, and the hold after the doorbell grows each round.
+  task automatic run_rewind_credit();
+    int unsigned all [$];
+    int unsigned qpn;
+    int unsigned fetched;
+    bit [63:0] address;
+
+    setup_registers();
+    for (int round = 0; round < 8; round++) begin
+      qpn = qp_in_set(50 + round, 0);
+      setup_qp(qpn, 3, 1, $urandom, $urandom);
+      all.push_back(qpn);
+      if (round % 2) begin
+        ring(qpn);
+        wait_sq_quiet('{qpn});
+      end
+      address = model.qp(qpn).slot(model.qp(qpn).fetch);
+      hold(address);
+      hold_sampled = 1;
+      ring(qpn);
+      wait_read_pending(address, 200);
+      fetched = fetch_count(qpn);
+      void'(post(qpn, 1));
+      ring(qpn);
+      step(40 + 8 * round);
+      if (fetch_count(qpn) != fetched)
+        bench_fail($sformatf("QP %0d fetched again at zero credit", qpn));
+      release_all();
+      hold_sampled = 0;
+      wait_issued(qpn, 1, 500);
+      if (model.qp(qpn).issued != 1)
+        bench_fail($sformatf("QP %0d left WQE %0d behind after the rewind returned its credit", qpn,
+                             model.qp(qpn).fetch));
+    end
+    drain();
+    check_contexts(all);
+  endtask
+
+  // RUN: EVENT_STORM
+  // 100 armed CQs on EQ 0 get one record each at the full cmp_ rate, first
+  // with a period of 1,000 tmr_clk cycles (10 us, 8,000 cycles) and then
+  // with moderation off. Every event gets exactly one EQE, and the records
+  // never wait for events. The EQ holds at most four events for its timer,
+  // so with moderation on at most four EQEs are still missing shortly after
+  // the last CQE, and they follow at the next expiry. With moderation off
+  // none is missing then.
+  localparam int STORM_PERIOD = 8000;
+  localparam int STORM_SETTLE = 40;
+
+  task automatic run_event_storm();
+    int unsigned cqs [$];
+    real rates [2];
+    longint unsigned start;
+    longint unsigned at;
+    int unsigned eqes_before;
+    int unsigned missing;
+
+    setup_registers(4, 7);
+    eq_set(0, 16'd1000, $urandom, 1'b1);
+    for (int k = 0; k < 100; k++) begin
+      cq_set(100 + k, $urandom, 0, 1'b1);
+      cqs.push_back(100 + k);
+    end
+    wait_replies();
+    wait_timer_ready();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        eq_set(0, 16'd0, $urandom, 1'b1);
+        wait_replies();
+      end
+      foreach (cqs[i])
+        send_arm(cqs[i], 1'b0);
+      wait_db_idle();
+      step(100);
+
+      eqes_before = model.eqs[0].observed;
+      cmp_fires = 0;
+      foreach (cqs[i])
+        send_completion(cqs[i], chance(50));
+      start = cycle;
+      while ((cmp_queue.size() > 0 || cmp_valid) && cycle - start < 2000)
+        step(1);
+      rates[pass] = rate(cmp_fires - 1, cmp_last_fire - cmp_first_fire);
+      wait_cqes(cqs[cqs.size() - 1], 1, 200);
+      step(STORM_SETTLE);
+      missing = cqs.size() - (model.eqs[0].observed - eqes_before);
+      $display("event_storm: period %0d, %0d records at %0.4f a cycle, %0d EQEs missing %0d cycles after the last CQE",
+               pass ? 0 : 1000, cmp_fires, rates[pass], missing, STORM_SETTLE);
+      if (missing > (pass ? 0 : 4))
+        bench_fail($sformatf("%0d EQEs still missing %0d cycles after the storm's last CQE with period %0d", missing,
+                             STORM_SETTLE, pass ? 0 : 1000));
+      wait_events(0, eqes_before + cqs.size(), STORM_PERIOD + 200, at);
+      step(200);
+      if (model.eqs[0].observed - eqes_before != cqs.size())
+        bench_fail($sformatf("%0d EQEs for %0d events", model.eqs[0].observed - eqes_before, cqs.size()));
+    end
+    $display("FIGURE cqes_per_cycle_event_storm %0.4f", rates[0] < rates[1] ? rates[0] : rates[1]);
+    drain();
+    foreach (rates[pass])
+      if (rates[pass] < 0.49)
+        bench_fail($sformatf("%0.4f records a cycle during the storm with period %0d, the engine takes 0.5",
+                             rates[pass], pass ? 0 : 1000));
+  endtask
+
+  // RUN: HW_SLOW
+  // hw_ready is high every other cycle and a record waits on cmp_ in every
+  // cycle, so CQEs alone could fill hw_. Beside them run replies to READ_REG
+  // and QP_CREDIT, EQEs of armed CQs, and write-backs of five QPs in each
+  // of four sets that keep evicting one another.
+  //
+  // Bounds. Once at the head of its queue, a reply, EQE or write-back waits
+  // behind at most two CQEs and two writes of the other sources, so it is
+  // the fifth transfer at the latest, and two more may already stand in the
+  // output register and its spare. Seven transfers take 14 cycles at this
+  // hw_ready. A reply to READ_REG is at the head once its packet is decoded,
+  // and the decoder takes it once the reply before it has left.
+  // A write-back is taken at its miss, before the fill read, and is at the
+  // head once the write-back before it has left. One CQ of each EQ is armed
+  // again after each EQE, so at most four EQEs are queued. An EQE is offered
+  // once the two CQEs at most that were ahead of it at its pick have left,
+  // and then waits behind the other three, five transfers each. We allow 40
+  // cycles from the packet's last beat and from the later of the fill read
+  // and the previous write-back, and 64 from the CQE.
+  localparam int REPLY_BOUND = 40;
+  localparam int WRITEBACK_BOUND = 40;
+  localparam int EQE_BOUND = 64;
+
+  task automatic run_hw_slow();
+    int unsigned qpns [$];
+    int unsigned replies_before;
+    int unsigned eqes_before;
+    int unsigned eqe_delay;
+    longint unsigned start;
+
+    setup_registers();
+    for (int e = 0; e < 4; e++)
+      eq_set(e, 16'd0, $urandom, 1'b1);
+    for (int k = 0; k < 16; k++) begin
+      cq_set(cq_pair(k), $urandom, k % 4, 1'b1);
+      cmp_cqs.push_back(cq_pair(k));
+      if (k < 4)
+        arm_policy[cq_pair(k)] = ARM_AFTER_EQE;
+    end
+    wait_replies();
+    for (int k = 0; k < 4; k++)
+      send_arm(cq_pair(k), 1'b0);
+
+    for (int s = 40; s < 44; s++) begin
+      wb_sets[s] = 0;
+      for (int k = 0; k < 5; k++) begin
+        int unsigned qpn = qp_in_set(s, k);
+        setup_qp(qpn, 5, 32, $urandom, $urandom);
+        void'(post(qpn, 16));
+        post_budget[qpn] = 100000;
+        return_credit(qpn, 16);
+        qpns.push_back(qpn);
+      end
+    end
+    wait_replies();
+    replies_before = model.replies_seen;
+    eqes_before = model.eqes;
+    reply_latency_max = 0;
+    stream_qps = qpns;
+    db_stream = 1;
+    hw_alternate = 1;
+    cmp_period = 2;
+    cmp_stream = 1;
+    start = cycle;
+    while (cycle - start < 3000) begin
+      send_config(CMD_READ_REG, $urandom_range(6, 0), 64'd0);
+      step(30);
+    end
+    stop_traffic();
+    foreach (arm_policy[c])
+      arm_policy[c] = ARM_NONE;
+    ring_all(qpns);
+    drain();
+
+    eqe_delay = 0;
+    for (int e = 0; e < 4; e++)
+      if (model.eqs[e].delay_max > eqe_delay)
+        eqe_delay = model.eqs[e].delay_max;
+    $display("hw_slow: %0d replies, %0d write-backs, %0d EQEs, %0d CQEs", model.replies_seen - replies_before,
+             model.writebacks, model.eqes - eqes_before, model.cqes);
+    $display("hw_slow: longest wait %0d cycles for a reply, %0d for a write-back, %0d for an EQE",
+             reply_latency_max, wb_delay_max, eqe_delay);
+    if (reply_latency_max > REPLY_BOUND)
+      bench_fail($sformatf("a reply left %0d cycles after its packet, the bound is %0d", reply_latency_max,
+                           REPLY_BOUND));
+    if (wb_delay_max > WRITEBACK_BOUND)
+      bench_fail($sformatf("a write-back left %0d cycles after the fill read of its miss, the bound is %0d",
+                           wb_delay_max, WRITEBACK_BOUND));
+    if (eqe_delay > EQE_BOUND)
+      bench_fail($sformatf("an EQE left %0d cycles after its CQE, the bound is %0d", eqe_delay, EQE_BOUND));
+    foreach (wb_sets[s])
+      if (wb_owed[s].size() > 0 || wb_early[s] > 0)
+        bench_fail($sformatf("set %0d: %0d fills into the full set and %0d write-backs do not pair up", s,
+                             wb_sets[s] > 4 ? wb_sets[s] - 4 : 0, writebacks_in_set(s)));
+    if (model.replies_seen - replies_before < 80)
+      bench_fail($sformatf("only %0d replies while hw_ was slow", model.replies_seen - replies_before));
+    if (model.writebacks < 20)
+      bench_fail($sformatf("only %0d write-backs while hw_ was slow", model.writebacks));
+    if (model.eqes - eqes_before < 40)
+      bench_fail($sformatf("only %0d EQEs while hw_ was slow", model.eqes - eqes_before));
+  endtask
+
+  function automatic int unsigned writebacks_in_set(int unsigned set);
+    int unsigned count = 0;
+    foreach (writeback_of[q])
+      if (q % 64 == set)
+        count += writeback_of[q];
+    return count;
+  endfunction
+
+  // RUN: ARM_MACRO
+  // Records rotate over eight even CQs at the full cmp_ rate, so each misses
+  // the CQ-state cache and evicts a changed entry, and macro 0 is busy in
+  // every cycle. Every tenth db_ slot carries an arm of another even CQ,
+  // which must read that macro, and every even slot an SQ doorbell. Then
+  // CQ_SETs of other even CQs come every 20 cycles. Refused once, an arm or
+  // CQ_SET goes ahead of the next record, so db_ takes every beat and a
+  // CQ_SET is applied within two record slots. Its reply then waits behind
+  // at most two CQEs and two other writes. We allow 64 cycles from the
+  // packet's last beat to its reply.
+  localparam int CQ_SET_BOUND = 64;
+
+  task automatic run_arm_macro();
+    int unsigned qpns [$];
+    longint unsigned start;
+    int unsigned valid_start;
+    int unsigned fires_start;
+    int unsigned cqes_start;
+    real doorbell_rate;
+    real cqe_rate;
+    real config_rate;
+
+    setup_registers();
+    eq_set(0, 16'd0, $urandom, 1'b1);
+    for (int k = 0; k < 8; k++) begin
+      cq_set(2 + 2 * k, $urandom, 0, 1'b1);
+      cmp_cqs.push_back(2 + 2 * k);
+    end
+    for (int k = 0; k < 16; k++) begin
+      cq_set(100 + 2 * k, $urandom, 0, 1'b1);
+      arm_cqs.push_back(100 + 2 * k);
+    end
+    wait_replies();
+    for (int i = 0; i < 64; i++) begin
+      int unsigned qpn = qp_in_set(i, 0);
+      setup_qp(qpn, 5, 32, $urandom, $urandom);
+      void'(post(qpn, 16));
+      post_budget[qpn] = 100000;
+      qpns.push_back(qpn);
+    end
+    stream_qps = qpns;
+    cmp_rotate = 1;
+    cmp_period = 2;
+    cmp_stream = 1;
+    db_pattern = 1;
+
+    step(400);
+    start = cycle;
+    valid_start = db_valid_cycles;
+    fires_start = db_fires;
+    cqes_start = model.cqes;
+    step(2000);
+    doorbell_rate = rate(db_fires - fires_start, db_valid_cycles - valid_start);
+    cqe_rate = rate(model.cqes - cqes_start, cycle - start);
+    $display("FIGURE doorbells_per_cycle_arm_macro %0.4f", doorbell_rate);
+    $display("FIGURE cqes_per_cycle_arm_macro %0.4f", cqe_rate);
+    $display("arm_macro: %0d arms and %0d SQ doorbells in %0d cycles", arm_turn, stream_next, cycle - start);
+
+    // CQ_SET ON THE BUSY MACRO
+    arm_cqs.delete();
+    reply_wait_max = 0;
+    valid_start = db_valid_cycles;
+    fires_start = db_fires;
+    for (int k = 0; k < 16; k++) begin
+      cq_set(140 + 2 * k, $urandom, 0, 1'b1);
+      step(20);
+    end
+    wait_replies();
+    config_rate = rate(db_fires - fires_start, db_valid_cycles - valid_start);
+    $display("arm_macro: db_ took %0.4f of the beats offered with CQ_SETs, replies at most %0d cycles after them",
+             config_rate, reply_wait_max);
+
+    stop_traffic();
+    ring_all(qpns);
+    drain();
+    if (doorbell_rate < 0.99)
+      bench_fail($sformatf("db_ took %0.4f of the beats offered while arms waited for the CQ macro",
+                           doorbell_rate));
+    if (cqe_rate < 0.39)
+      bench_fail($sformatf("%0.4f CQEs per cycle, the specification gives 0.4 for an arm every ten cycles",
+                           cqe_rate));
+    if (config_rate < 0.99)
+      bench_fail($sformatf("db_ took %0.4f of the beats offered while CQ_SETs waited for the CQ macro",
+                           config_rate));
+    if (reply_wait_max > CQ_SET_BOUND)
+      bench_fail($sformatf("a CQ_SET was answered %0d cycles after its packet, the bound is %0d", reply_wait_max,
+                           CQ_SET_BOUND));
+  endtask
+
   // TEST SELECTION
+  // +test takes one run or several separated by commas, which then follow
+  // one another in one simulation, each from a reset of both domains with a
+  // fresh host memory and model.
+  realtime test_start_ns = 0;
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":      run_workload();
+      "latency":       run_latency();
+      "misses":        run_misses();
+      "backpressure":  run_backpressure();
+      "config":        run_config();
+      "rst_clk":       run_rst_clk();
+      "rst_tmr":       run_rst_tmr();
+      "ready_race":    run_ready_race();
+      "collide":       run_collide();
+      "moderation":    run_moderation();
+      "fetch_race":    run_fetch_race();
+      "wb_overtake":   run_wb_overtake();
+      "evict_hit":     run_evict_hit();
+      "rewind_credit": run_rewind_credit();
+      "event_storm":   run_event_storm();
+      "hw_slow":       run_hw_slow();
+      "arm_macro":     run_arm_macro();
+      default:         bench_fail($sformatf("no run is called %s", name));
+    endcase
+  endtask
+
   initial begin
     int unsigned seed;
     real watchdog_ns;
+    string list;
+    string names [$];
+    int unsigned from;
     memory = new();
     model = new(memory);
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    void'($value$plusargs("test=%s", test_name));
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
     trace = $test$plusargs("trace");
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+
+    // WATCHDOG
     watchdog_ns = 120000.0;
     fork
-      begin
-        #(watchdog_ns);
-        bench_fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
-        finish();
+      forever begin
+        #1000;
+        if ($realtime - test_start_ns > watchdog_ns) begin
+          bench_fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+          finish();
+        end
       end
     join_none
-    start_bench();
-    case (test_name)
-      "workload":     run_workload();
-      "latency":      run_latency();
-      "misses":       run_misses();
-      "backpressure": run_backpressure();
-      "config":       run_config();
-      "rst_clk":      run_rst_clk();
-      "rst_tmr":      run_rst_tmr();
-      "ready_race":   run_ready_race();
-      "collide":      run_collide();
-      "moderation":   run_moderation();
-      "fetch_race":   run_fetch_race();
-      default:        bench_fail($sformatf("no run is called %s", test_name));
-    endcase
+
+    foreach (names[i]) begin
+      test_name = names[i];
+      test_start_ns = $realtime;
+      neighbour_defaults();
+      if (i > 0) begin
+        memory = new();
+        model = new(memory);
+      end
+      start_bench();
+      run_test(test_name);
+    end
+    test_name = list;
     finish();
   end
 
