@@ -63,6 +63,18 @@ reason = "timer alive level, period acknowledge and expiry toggles, two stages i
 patch = "tests/faults/host_read_overtakes_write.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/victim_compare_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/held_way_hit_not_replayed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rewind_ignores_doorbell.patch"
+fails = "bench"
+
 # POWER SOURCES
 # Written by scripts/power_sources.py from build/qps/place/qps.def (die 261.414 x 164.970 um).
 [power]
