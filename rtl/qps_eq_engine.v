@@ -39,7 +39,7 @@ module qps_eq_engine (
   input  wire         tmr_alive
 );
 
-  localparam DEPTH = 6;                         // four held, two in flight
+  localparam DEPTH = 8;                         // four held, four released or arriving
 
   // EQ STATE
   reg  [15:0] eq_pi [0:15];
@@ -48,7 +48,7 @@ module qps_eq_engine (
 
   // EVENT QUEUES
   reg  [8:0]  slot [0:16*DEPTH-1];
-  reg  [2:0]  count [0:15];
+  reg  [3:0]  count [0:15];
   reg  [2:0]  held [0:15];
 
   // SELECTION, DATA AND OUTPUT STAGES
@@ -177,15 +177,15 @@ module qps_eq_engine (
   always @(*) begin
     for (e = 0; e < 16; e = e + 1) begin
       period_nonzero[e] = |eq_period[e];
-      room[e] = count[e] <= 3'd4;
-      candidate[e] = (count[e] - {2'd0, grant_valid & grant[e]}) > held[e];
+      room[e] = count[e] <= 4'd6;
+      candidate[e] = (count[e] - {3'd0, grant_valid & grant[e]}) > {1'b0, held[e]};
     end
   end
 
   assign evt_space = &room;
 
   // EQ_SET waits until the last EQE of its EQ has been handed to hw_.
-  assign eqset_done = eqset_valid & (count[eqset_eqn] == 3'd0) & ~data_select[eqset_eqn] &
+  assign eqset_done = eqset_valid & (count[eqset_eqn] == 4'd0) & ~data_select[eqset_eqn] &
                       ~(out_valid & (out_eqn == eqset_eqn));
 
   // PIPELINE CONTROL
@@ -288,8 +288,8 @@ module qps_eq_engine (
   always @(*) begin
     for (e = 0; e < 16; e = e + 1) begin
       for (i = 0; i < DEPTH; i = i + 1) begin
-        at_count[e][i] = count[e] == i[2:0];
-        below_count[e][i] = count[e] == i[2:0] + 3'd1;
+        at_count[e][i] = count[e] == i[3:0];
+        below_count[e][i] = count[e] == i[3:0] + 4'd1;
       end
       held_base[e] = release_held[e] ? 3'd0 : held[e];
 
@@ -305,12 +305,12 @@ module qps_eq_engine (
   always @(posedge clk) begin
     if (rst) begin
       for (e = 0; e < 16; e = e + 1) begin
-        count[e] <= 3'd0;
+        count[e] <= 4'd0;
         held[e] <= 3'd0;
       end
     end else begin
       for (e = 0; e < 16; e = e + 1) begin
-        count[e] <= count[e] + {2'd0, event_select[e]} - {2'd0, pop[e]};
+        count[e] <= count[e] + {3'd0, event_select[e]} - {3'd0, pop[e]};
         held[e] <= held_next[e];
       end
     end
