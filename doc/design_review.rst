@@ -489,7 +489,10 @@ steps used a short cycle model of the completion side, which is not kept.
      - minor
      - The specification states that a picked EQE leaves its queue in the
        cycle after the pick and waits with its count in the stages before
-       the host write unit, which is how the design works.
+       the host write unit. The ``event_storm`` run then still gave 0.42 CQE
+       a cycle with six entries, because the fifth event filled the queue
+       past the two-event margin. The queue now has eight entries, and the
+       run gives 0.50.
      - ``event_storm`` (``cqes_per_cycle_event_storm``)
    * - R-5
      - Without the spacing, an EQE after every CQE fills ``hw_`` with 0.5

@@ -375,8 +375,12 @@ and mode of every CQ in flops (512 x 18 bits), about a fifth of the cell
 budget, so this rate is accepted and stated in the interface note.
 
 ``qps_eq_engine`` holds the state of the 16 EQs in flops and an event queue of
-six entries for each EQ (four held, two in flight). It takes an event only
-while every EQ can take two more, and holds the record pipeline otherwise.
+eight entries for each EQ. It takes an event only while every EQ can take two
+more, and holds the record pipeline otherwise. Four entries are for held
+events, and four leave room for the fifth event and those that follow it
+while the released ones drain at one every two cycles, the pace of the CQEs
+they wait for. With six entries the fifth event stopped the records for two
+cycles in every twelve, 0.42 CQE a cycle (``event_storm``).
 EQs are served round robin, one EQE a cycle, and an EQ can be picked again in
 the cycle after its last pick. A picked EQE leaves its queue in the cycle
 after the pick and then waits, with its count, in the stages before the host
@@ -1060,6 +1064,9 @@ report, a review finding or a failing test, and each one is listed here.
        it at its pick
      - S-4, R-1 and R-2
      - ``event_storm``, ``moderation``, ``backpressure``
+   * - Event queues of eight entries instead of six
+     - R-4, failing ``event_storm`` run (0.42 CQE a cycle)
+     - ``event_storm``
 
 The miss-heavy issue rate with six lock slots is about 0.28 WQE a cycle.
 With arms to a CQ macro that records keep busy, the CQE rate falls below one
