@@ -10,3 +10,4 @@ run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,r
 009-whole-signoff-rev-a,63b4931,signoff (700f757),76.4,0.0,7.8,0,0,10311,whole sign-off: 28 checks passed; record open (no --record row); IR 2.36%; skew 39.0 ps and insertion 277.4 ps at SS
 010-lock-slots,4a565fb,synthesis,,,,,,,cells 48707/49893/51896/54246 at 4/6/8/10 slots; 6 chosen
 011-recorded-signoff,63b4931,signoff (700f757),76.4,0.0,7.8,0,0,10311,29 checks passed; record failed only on its own obsolete pending row; figures recorded in runs/signoff.csv
+012-signoff-pass-rev-a,63b4931,signoff (700f757),76.4,0.0,7.8,0,0,10311,SIGNOFF PASS: 30 checks passed with the recorded figures and an empty pending list; own checks not rerun
