@@ -3014,8 +3014,22 @@ module qps_tb;
   // so with moderation on at most four EQEs are still missing shortly after
   // the last CQE, and they follow at the next expiry. With moderation off
   // none is missing then.
+  //
+  // Then each EQ in turn gets 14 events while hw_ready is low. Each arm
+  // carries a consumer index one behind its CQ, so it raises its event at
+  // once and no CQE is needed. Four EQEs leave the queue for the output
+  // stages before it stops, and the engine takes no arm once an EQ holds
+  // seven, but the arm taken in the cycle before still arrives, so the queue
+  // fills to eight. A lost or misplaced event then shows as an EQE with the
+  // wrong CQ, since every arm of one EQ names a CQ of its own.
   localparam int STORM_PERIOD = 8000;
   localparam int STORM_SETTLE = 40;
+  localparam int DEEP_ARMS = 14;
+  localparam int DEEP_HOLD = 60;
+
+  function automatic int unsigned deep_cq(int unsigned eqn, int unsigned k);
+    return 200 + eqn * DEEP_ARMS + k;
+  endfunction
 
   task automatic run_event_storm();
     int unsigned cqs [$];
@@ -3065,6 +3079,33 @@ module qps_tb;
       if (model.eqs[0].observed - eqes_before != cqs.size())
         bench_fail($sformatf("%0d EQEs for %0d events", model.eqs[0].observed - eqes_before, cqs.size()));
     end
+
+    // DEEP QUEUES
+    for (int e = 1; e < 16; e++)
+      eq_set(e, 16'd0, $urandom, 1'b1);
+    for (int e = 0; e < 16; e++)
+      for (int k = 0; k < DEEP_ARMS; k++)
+        cq_set(deep_cq(e, k), $urandom, e, 1'b1);
+    wait_replies();
+    for (int e = 0; e < 16; e++) begin
+      eqes_before = model.eqs[e].observed;
+      hw_ready_pct = 0;
+      step(2);
+      for (int k = 0; k < DEEP_ARMS; k++) begin
+        int unsigned cqn = deep_cq(e, k);
+        send_beat(arm_beat(cqn, model.cqs[cqn].pi - 16'd1, 1'b0), 1'b1);
+      end
+      step(DEEP_HOLD);
+      if (model.eqs[e].observed != eqes_before)
+        bench_fail($sformatf("EQ %0d wrote an EQE while hw_ready was low", e));
+      hw_ready_pct = 100;
+      wait_events(e, eqes_before + DEEP_ARMS, 300, at);
+    end
+    wait_db_idle();
+    step(100);
+    $display("event_storm: %0d events raised on each EQ while hw_ready was low, %0d EQEs in all", DEEP_ARMS,
+             model.eqes);
+
     $display("FIGURE cqes_per_cycle_event_storm %0.4f", rates[0] < rates[1] ? rates[0] : rates[1]);
     drain();
     foreach (rates[pass])
