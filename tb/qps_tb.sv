@@ -3228,12 +3228,14 @@ module qps_tb;
   // Records rotate over eight even CQs at the full cmp_ rate, so each misses
   // the CQ-state cache and evicts a changed entry, and macro 0 is busy in
   // every cycle. Every tenth db_ slot carries an arm of another even CQ,
-  // which must read that macro, and every even slot an SQ doorbell. Then
-  // CQ_SETs of other even CQs come every 20 cycles. Refused once, an arm or
-  // CQ_SET goes ahead of the next record, so db_ takes every beat and a
-  // CQ_SET is applied within two record slots. Its reply then waits behind
-  // at most two CQEs and two other writes. We allow 64 cycles from the
-  // packet's last beat to its reply.
+  // which must read that macro, and every even slot an SQ doorbell. Next the
+  // arms go to odd CQs instead. Such an arm reads the idle macro 1, but it
+  // evicts a changed even entry, whose write to macro 0 costs a record slot
+  // all the same. Then CQ_SETs of other even CQs come every 20 cycles.
+  // Refused once, an arm or CQ_SET goes ahead of the next record, so db_
+  // takes every beat and a CQ_SET is applied within two record slots. Its
+  // reply then waits behind at most two CQEs and two other writes. We allow
+  // 64 cycles from the packet's last beat to its reply.
   localparam int CQ_SET_BOUND = 64;
 
   task automatic run_arm_macro();
@@ -3242,9 +3244,14 @@ module qps_tb;
     int unsigned valid_start;
     int unsigned fires_start;
     int unsigned cqes_start;
+    int unsigned arms_start;
+    int unsigned idle_cqs [$];
     real doorbell_rate;
     real cqe_rate;
     real config_rate;
+    real idle_doorbell_rate;
+    real idle_cqe_rate;
+    real idle_cqe_bound;
 
     setup_registers();
     eq_set(0, 16'd0, $urandom, 1'b1);
@@ -3255,6 +3262,8 @@ module qps_tb;
     for (int k = 0; k < 16; k++) begin
       cq_set(100 + 2 * k, $urandom, 0, 1'b1);
       arm_cqs.push_back(100 + 2 * k);
+      cq_set(101 + 2 * k, $urandom, 0, 1'b1);
+      idle_cqs.push_back(101 + 2 * k);
     end
     wait_replies();
     for (int i = 0; i < 64; i++) begin
@@ -3282,6 +3291,24 @@ module qps_tb;
     $display("FIGURE cqes_per_cycle_arm_macro %0.4f", cqe_rate);
     $display("arm_macro: %0d arms and %0d SQ doorbells in %0d cycles", arm_turn, stream_next, cycle - start);
 
+    // ARMS TO THE IDLE MACRO
+    // The rate is half a CQE a cycle less one record slot for each arm.
+    arm_cqs = idle_cqs;
+    step(200);
+    start = cycle;
+    valid_start = db_valid_cycles;
+    fires_start = db_fires;
+    cqes_start = model.cqes;
+    arms_start = arm_turn;
+    step(2000);
+    idle_doorbell_rate = rate(db_fires - fires_start, db_valid_cycles - valid_start);
+    idle_cqe_rate = rate(model.cqes - cqes_start, cycle - start);
+    idle_cqe_bound = 0.5 - rate(arm_turn - arms_start, cycle - start) - 0.01;
+    $display("FIGURE cqes_per_cycle_arm_idle_macro %0.4f", idle_cqe_rate);
+    $display("FIGURE doorbells_per_cycle_arm_idle_macro %0.4f", idle_doorbell_rate);
+    $display("arm_macro: %0d arms of odd CQs in %0d cycles, at least %0.4f CQEs a cycle due", arm_turn - arms_start,
+             cycle - start, idle_cqe_bound);
+
     // CQ_SET ON THE BUSY MACRO
     arm_cqs.delete();
     reply_wait_max = 0;
@@ -3305,6 +3332,12 @@ module qps_tb;
     if (cqe_rate < 0.39)
       bench_fail($sformatf("%0.4f CQEs per cycle, the specification gives 0.4 for an arm every ten cycles",
                            cqe_rate));
+    if (idle_doorbell_rate < 0.99)
+      bench_fail($sformatf("db_ took %0.4f of the beats offered while arms of the idle macro waited",
+                           idle_doorbell_rate));
+    if (idle_cqe_rate < idle_cqe_bound)
+      bench_fail($sformatf("%0.4f CQEs per cycle with arms of the idle macro, the specification gives %0.4f",
+                           idle_cqe_rate, idle_cqe_bound + 0.01));
     if (config_rate < 0.99)
       bench_fail($sformatf("db_ took %0.4f of the beats offered while CQ_SETs waited for the CQ macro",
                            config_rate));
