@@ -509,8 +509,11 @@ steps used a short cycle model of the completion side, which is not kept.
        condition named only arms that read the busy macro.
      - minor
      - The condition counts every arm or CQ_SET that misses the CQ-state
-       cache while records keep a macro busy.
-     - ``arm_macro``
+       cache while records keep a macro busy, as at most one record slot
+       each. In the ``arm_macro`` phase with arms to the idle macro the cost
+       did not appear (0.50 CQE a cycle), because a later record evicts the
+       arm's entry in place of a changed one of the busy macro.
+     - ``arm_macro`` (``cqes_per_cycle_arm_idle_macro``)
    * - R-7
      - An arm to CQ 8 waits behind three others and a CQ_SET of CQ 8 that
        follows it on ``db_`` is refused once and goes first. The arm is then

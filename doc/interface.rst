@@ -526,9 +526,9 @@ Throughput and latency
      - 1 per 2 cycles
      - sustained, with arm doorbells in the traffic, ``hw_ready`` high and
        EQEs, write-backs and replies together needing at most one ``hw_``
-       beat in two. Less one record slot (two cycles) for each arm or
-       CQ_SET that misses the CQ-state cache while records keep a CQ macro
-       busy
+       beat in two. Less at most one record slot (two cycles) for each arm
+       or CQ_SET that misses the CQ-state cache while records keep a CQ
+       macro busy
    * - ``cmp_`` to CQE
      - 5 cycles at most
      - no contention: the cycle of the ``cmp_`` transfer counts as 0, and

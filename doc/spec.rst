@@ -996,16 +996,28 @@ reset. Runs are chosen with ``+test=NAME``.
      - The WQE leaves without a further doorbell
    * - ``event_storm``
      - 100 armed CQs on one EQ with a 10 us period, and with moderation off,
-       a record for each at the full rate
+       a record for each at the full rate. Then, with ``hw_ready`` low,
+       arms whose consumer index is behind fill each EQ's queue to eight in
+       turn
      - Every event gets its EQE, CQEs keep one every two cycles
+       (``cqes_per_cycle_event_storm``)
    * - ``hw_slow``
      - ``hw_ready`` high one cycle in two, ``cmp_valid`` held high, with
        configuration packets, write-backs and events
      - Replies, write-backs and EQEs complete, no EQE ahead of its CQE
    * - ``arm_macro``
      - Records rotating over eight CQs of one CQ macro, arms to other CQs of
-       that macro every ten cycles, SQ doorbells in every other cycle of ``db_``
-     - ``doorbells_per_cycle`` and ``cqes_per_cycle`` against the stated rate
+       that macro every ten cycles, SQ doorbells in the other cycles of
+       ``db_``, then CQ_SETs on that macro. A second phase sends the arms to
+       CQs of the other macro
+     - ``doorbells_per_cycle_arm_macro``, ``cqes_per_cycle_arm_macro`` and the
+       same for the idle macro, against the stated rate
+
+``+test=`` also takes a list of runs separated by commas, each started from
+a reset of both domains with a fresh host memory and reference model. The
+sign-off runs the last six rows as one such list, because its bench list
+holds at most twelve entries, so one failure there is reported for the list
+and the log names the run.
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic. At 8502cf2 the bench caught 26 of 30 (one more proved
