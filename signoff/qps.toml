@@ -76,7 +76,7 @@ patch = "tests/faults/rewind_ignores_doorbell.patch"
 fails = "bench"
 
 # POWER SOURCES
-# Written by scripts/power_sources.py from build/qps/place/qps.def (die 261.414 x 164.970 um).
+# Written by scripts/power_sources.py from build/qps/place/qps.def (die 262.710 x 165.780 um).
 [power]
 sources.VDD = [
   ["M9", 10.160, 5.000], ["M9", 10.160, 10.000], ["M9", 10.160, 15.000], ["M9", 10.160, 20.000],
