@@ -188,7 +188,7 @@ check-floorplan-bad:
 # prints its verdict, and the target fails if any of them failed.
 signoff: $(BUILD)/final/qps.gds
 	@status=0; \
-	  signoff run signoff/qps.toml -j 4 --out build/signoff-full > $(BUILD)/signoff-full.log 2>&1 || status=1; \
+	  signoff run signoff/qps.toml -j 8 --out build/signoff-full > $(BUILD)/signoff-full.log 2>&1 || status=1; \
 	  grep -E '^(FAIL|OPEN|N/A) |^ +(fail|note)|^SIGNOFF' $(BUILD)/signoff-full.log; \
 	  $(MAKE) --no-print-directory check-clock-tree || status=1; \
 	  $(MAKE) --no-print-directory check-clock-tree-bad > /dev/null && echo "PASS check-clock-tree-bad" \
