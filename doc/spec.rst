@@ -1020,24 +1020,17 @@ holds at most twelve entries, so one failure there is reported for the list
 and the log names the run.
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
-control logic. At 8502cf2 the bench caught 26 of 30 (one more proved
-equivalent) and 19 of 20. The survivors, and why the bench does not see
-them:
+control logic. In run 013 (RTL of 1ca498b) the bench caught 27 of 30 and 20
+of 20. The survivors, and why the bench does not see them:
 
 * The doorbell-seen compare of the staging stuck at true marks every entry
   on every doorbell. A QP then keeps its ready bit more often, which costs
   extra fetches and is allowed by the interface note.
 * An inverted clock on the clock gate of one staging entry makes that entry
   take the same mark half a cycle early, with the same effect.
-* The head pop of the doorbell merge stuck at true shortens the packet
-  buffer by one. Only the point where ``db_ready`` falls behind a busy
-  decoder moves, and that depth is not specified.
 * The sweep-done product of the top stuck at true opens the completion port
   on its own sweep alone, which is the longest of the three, so nothing
   changes after any reset.
-* One bit of the EQ engine's queue count stuck at zero showed no effect under
-  storms of events on all 16 EQs. The case it needs is believed unreachable,
-  which is not proved.
 
 The protocol models run by ``make model`` check the protocol before the RTL:
 ``model/message.m`` covers the messages between the units for one or two QPs,

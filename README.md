@@ -12,46 +12,56 @@ at 800 MHz, with 14 SRAM macros and full scan.
 
 ## Status
 
-The design is **not signed off** yet. The RTL is frozen at 63b4931. Revision A
-is routed and streamed to GDS by `make signoff` from a clean checkout. The
-whole sign-off run on it with `--record` (run 011, layout of flow 700f757)
-passed all 29 checks that apply. Its one failure was the pending row for
-`record`, which that same run made obsolete: the row is removed and the
-figures are committed in `runs/signoff.csv`. A whole run with those figures
-and the empty pending list has not been made yet, so no run has printed
-`SIGNOFF PASS`. Revision B (the pin and budget ECO) is not started.
+The design is **not signed off** yet in its present form. The RTL was frozen
+at 63b4931, and its routed layout printed `SIGNOFF PASS` in run 012. A second
+review of the plan then changed the completion side (RTL of 1ca498b, reasons
+in the specification's Status): events no longer back up into `cmp_`, the
+other host writes take a beat after two CQEs, and arms never stop `db_`.
+Revision A was rebuilt from synthesis to GDS on that RTL. Its whole sign-off
+with `--record` (run 013) passed every check of the layout and the RTL and
+wrote the figures below to `runs/signoff.csv`. Its fault check failed only
+because three new fault patches lacked the opening line the sign-off looks
+for, and passed 4 of 4 once they were fixed. A whole `make signoff` from a
+clean checkout with these figures has not finished yet. Revision B (the pin
+and budget ECO) is not started.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `clk` 1.25 ns, SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | slack at least 0 | func +76.4 ps (SS), +260.3 (TT), +357.2 (FF), TNS 0; shift +876.3 ps | run 009, 011 |
-| Hold, 8 ps uncertainty | slack at least 0 at SS and FF | +21.0 ps (SS), +18.8 (TT), +7.8 (FF) | run 009, 011 |
-| Port budgets, rev A | 500 ps (`db_`, `wqe_`, `cmp_`), 560 ps (`rr_`, `rd_`, `hw_`) | met in the sign-off's timing at every corner | run 009, 011 |
-| Rev B margin on `db_` in, `wqe_` out | at least 150 ps of slack | 488.8 and 347.2 ps at placement | run 006 |
-| Doorbells | 1 per cycle | 1.0 | bench `workload`, run 009 |
-| WQEs | 1 per 2 cycles | 0.4992 | bench `workload`, run 009 |
-| CQEs | 1 per 2 cycles | 0.4988 | bench `workload`, run 009 |
-| Completion record to CQE | at most 5 cycles | 5 | bench `latency`, run 009 |
-| Cells | about 50,000 | 49,530 logic cells from synthesis (`NUM_LOCK_SLOTS` = 6); 63,280 placed with clock tree, buffers and hold cells | run 009, run 010 |
+| Setup, `clk` 1.25 ns, SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | slack at least 0 | func +53.9 ps (SS), +240.8 (TT), +342.6 (FF), TNS 0; shift +914.0 ps | run 013 |
+| Hold, 8 ps uncertainty | slack at least 0 at SS and FF | +38.4 ps (SS), +23.5 (TT), +11.4 (FF) | run 013 |
+| Port budgets, rev A | 500 ps (`db_`, `wqe_`, `cmp_`), 560 ps (`rr_`, `rd_`, `hw_`) | met in the sign-off's timing at every corner | run 013 |
+| Rev B margin on `db_` in, `wqe_` out | at least 150 ps of slack | 395.2 and 355.6 ps at placement | run 013 |
+| Doorbells | 1 per cycle | 1.0 | bench `workload`, run 013 |
+| WQEs | 1 per 2 cycles | 0.498 | bench `workload`, run 013 |
+| CQEs | 1 per 2 cycles | 0.4984; 0.50 with 100 armed CQs on one EQ; **0.40** with arms to a CQ macro that missing records keep busy | bench `workload`, `event_storm`, `arm_macro`, run 013 |
+| Completion record to CQE | at most 5 cycles | 5 | bench `latency`, run 013 |
+| Cells | about 50,000 | 52,751 from synthesis (`NUM_LOCK_SLOTS` = 6); 66,583 placed with clock tree, buffers and hold cells | run 013 |
 | SRAM macros | 14 | 14 | design |
-| SLVT share | at most 35% of cells | 4.2% | run 009, 011 |
-| Starting utilization | 50% | 50.0% at the floorplan, 53.4% routed | run 009, 011 |
-| `clk` skew, insertion delay | 80 ps, 350 ps | 39.0 / 277.4 ps (SS), 30.1 / 209.2 (TT), 28.6 / 174.2 (FF) | run 009, own script |
-| Signal layers | M1 to M7 | M1 to M7, 0 router violations, 0 DRC markers in the windows judged | run 009, 011 |
-| Static IR drop | 3% per rail | 2.36% VDD, 1.50% VSS (estimate: typical-only SRAM power) | run 009, 011 |
-| Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | run 009, own script |
-| Die | 1.6:1, long side east-west | 261.4 x 165.0 um (43,125 um2) | run 009, 011 |
+| SLVT share | at most 35% of cells | 3.4% | run 013, own script |
+| Starting utilization | 50% | 50% at the floorplan, 53.3% routed | run 013 |
+| `clk` skew, insertion delay | 80 ps, 350 ps | 50.9 / 274.9 ps (SS), 33.7 / 205.6 (TT), 26.3 / 167.4 (FF) | run 013, own script |
+| Signal layers | M1 to M7 | M1 to M7, 0 router violations, 0 DRC markers in the windows judged | run 013 |
+| Static IR drop | 3% per rail | 2.17% VDD, 1.60% VSS (estimate: typical-only SRAM power) | run 013 |
+| Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | run 013, own script |
+| Die | 1.6:1, long side east-west | 262.7 x 165.8 um (43,552 um2) | run 013 |
 
-Bench figures come from the sign-off's bench check on the RTL of 63b4931;
-`runs/` holds the records of every run named here.
+The figures come from commit 1307e7c's sources (RTL of 1ca498b); `runs/`
+holds the records of every run named here.
 
 ## Open
 
-- A whole sign-off run with the committed figures and an empty pending list,
-  which should print `SIGNOFF PASS` for revision A.
-- The review of later changes (`doc/design_review.rst`) found two faults that
-  are not fixed: arms to CQs that miss the CQ-state cache can stop `db_` when
-  completions keep one CQ macro busy (LR-1, serious), and CQEs can starve the
-  other host writes when `hw_ready` is low half the time (LR-2, minor).
+- A whole `make signoff` from a clean checkout with the figures of run 013,
+  which should print `SIGNOFF PASS` for the changed RTL.
+- With arms to uncached CQs of a CQ macro that records keep busy (records
+  rotating over more than four CQs of one macro), CQEs fall to 0.4 a cycle
+  at one arm in ten cycles, below one every two cycles (design review S-6).
+  Doorbells keep their rate. Holding every CQ's arm in flops would fix it
+  at about a fifth of the cell budget.
+- The CQE rate also needs EQEs, write-backs and replies to take at most one
+  `hw_` beat in two; with an EQE after every CQE a reply or write-back takes
+  its beat from a CQE (design review R-5).
+- Synthesis gives 52,751 cells, 5.5% above the planned 50,000, after the
+  deeper event queues of the second review.
 - With six lock slots the miss-heavy issue rate is about 0.28 WQE a cycle,
   below the plan's estimate of one third (run 010).
 - The register file's abstract is used in a copy whose M4 supply straps start
@@ -59,8 +69,10 @@ Bench figures come from the sign-off's bench check on the RTL of 63b4931;
   no legal way onto a third of the pins (run 007). The sign-off reads the
   same copy. This abstract change needs confirming against the macro's real
   layout before tape-out.
-- Five mutants survive the bench; `doc/spec.rst` gives the reason for each.
-- Hold at FF keeps 7.8 ps, the least margin of the timing figures.
+- Three mutants survive the bench; `doc/spec.rst` gives the reason for each.
+- Hold at FF keeps 11.4 ps, the least margin of the timing figures.
+- The 16-cycle spacing of one EQ's EQEs in the plan is removed (design
+  review S-4), so the plan and the specification differ there.
 - Revision B, the hand-off views (LEF, Liberty) and the release run.
 
 ## Layout of the repository
