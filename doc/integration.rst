@@ -43,7 +43,12 @@ Other behaviour the neighbours will see:
 * ``rd_ready`` is high except while the ``clk`` domain is in reset or
   sweeping, because the block issues only reads it has room for.
 * ``cmp_ready`` is low in the cycle after each ``cmp_`` transfer, so the
-  receive engine delivers at most one record every two cycles.
+  receive engine delivers at most one record every two cycles. It also
+  falls while ``hw_`` is slow, since replies, EQEs and write-backs take a
+  ``hw_`` beat after two CQEs, and for one record slot when an arm or
+  CQ_SET has waited for a busy CQ macro.
+* EQEs of one EQ are not spaced in time and can follow each other on
+  consecutive ``hw_`` beats.
 * Every output holds valid and payload until ready, and no output valid
   depends on the neighbour's ready.
 
