@@ -12,3 +12,4 @@ run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,r
 011-recorded-signoff,63b4931,signoff (700f757),76.4,0.0,7.8,0,0,10311,29 checks passed; record failed only on its own obsolete pending row; figures recorded in runs/signoff.csv
 012-signoff-pass-rev-a,63b4931,signoff (700f757),76.4,0.0,7.8,0,0,10311,SIGNOFF PASS: 30 checks passed with the recorded figures and an empty pending list; own checks not rerun
 013-review-cases,1ca498b,signoff (1307e7c),53.9,0.0,11.4,0,0,10467,whole sign-off with --record: every check but faults passed (three patches lacked the deliberate test bug line); faults 4 of 4 on their own; CQEs 0.4 a cycle with arms on a busy CQ macro
+014-signoff-pass-review-cases,1ca498b,signoff (dbd7be0),53.9,0.0,11.4,0,0,10467,make signoff from a clean checkout: SIGNOFF PASS and all own checks passed

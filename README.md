@@ -12,18 +12,15 @@ at 800 MHz, with 14 SRAM macros and full scan.
 
 ## Status
 
-The design is **not signed off** yet in its present form. The RTL was frozen
-at 63b4931, and its routed layout printed `SIGNOFF PASS` in run 012. A second
-review of the plan then changed the completion side (RTL of 1ca498b, reasons
-in the specification's Status): events no longer back up into `cmp_`, the
-other host writes take a beat after two CQEs, and arms never stop `db_`.
-Revision A was rebuilt from synthesis to GDS on that RTL. Its whole sign-off
-with `--record` (run 013) passed every check of the layout and the RTL and
-wrote the figures below to `runs/signoff.csv`. Its fault check failed only
-because three new fault patches lacked the opening line the sign-off looks
-for, and passed 4 of 4 once they were fixed. A whole `make signoff` from a
-clean checkout with these figures has not finished yet. Revision B (the pin
-and budget ECO) is not started.
+Revision A is **signed off** on the RTL of 1ca498b: `make signoff` from a
+clean checkout of dbd7be0 printed `SIGNOFF PASS`, and every check of the
+project's own passed (run 014). The RTL was frozen at 63b4931 and signed off
+in run 012; a second review of the plan then changed the completion side,
+with the reasons listed in the specification's Status: events no longer back
+up into `cmp_`, the other host writes take a beat after two CQEs, and arms
+never stop `db_`. One requirement stays unmet in one traffic pattern (CQEs
+at 0.4 a cycle with arms on a busy CQ macro, below). Revision B (the pin and
+budget ECO), the hand-off views and the release run are not started.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -45,18 +42,18 @@ and budget ECO) is not started.
 | Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | run 013, own script |
 | Die | 1.6:1, long side east-west | 262.7 x 165.8 um (43,552 um2) | run 013 |
 
-The figures come from commit 1307e7c's sources (RTL of 1ca498b); `runs/`
-holds the records of every run named here.
+The figures come from run 013 on commit 1307e7c's sources (RTL of 1ca498b)
+and equal run 014's, made from dbd7be0; `runs/` holds the records of every
+run named here.
 
 ## Open
 
-- A whole `make signoff` from a clean checkout with the figures of run 013,
-  which should print `SIGNOFF PASS` for the changed RTL.
 - With arms to uncached CQs of a CQ macro that records keep busy (records
   rotating over more than four CQs of one macro), CQEs fall to 0.4 a cycle
-  at one arm in ten cycles, below one every two cycles (design review S-6).
-  Doorbells keep their rate. Holding every CQ's arm in flops would fix it
-  at about a fifth of the cell budget.
+  at one arm in ten cycles, below one every two cycles (design review S-6,
+  row `cqe_rate_busy_cq_macro` of `signoff/pending`). Doorbells keep their
+  rate. Holding every CQ's arm in flops would fix it at about a fifth of the
+  cell budget.
 - The CQE rate also needs EQEs, write-backs and replies to take at most one
   `hw_` beat in two; with an EQE after every CQE a reply or write-back takes
   its beat from a CQE (design review R-5).
