@@ -88,3 +88,8 @@ min = 0.495
 [[goal]]
 figure = "bench_cqe_latency_cycles"
 max = 5
+
+# OUTLINE, fixed at RTL freeze: 262.710 x 165.780 um at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 43600
