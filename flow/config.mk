@@ -43,9 +43,10 @@ export TOP = qps
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # FLOORPLAN
-export CORE_UTILIZATION = 50
-export CORE_ASPECT = 1.6
-export CORE_MARGIN = 2.16
+# The outline was fixed at RTL freeze from the cells and macros of the
+# frozen netlist at 50% utilization, 1.6:1, with a 2.16 um margin.
+export DIE_AREA = 0 0 262.710 165.780
+export CORE_AREA = 2.160 2.160 260.550 163.620
 export SITE = asap7sc7p5t
 export TAP_CELL = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25

@@ -2,45 +2,19 @@ source flow/setup.tcl
 set stage_dir $::env(STAGE_DIR)
 
 # OUTLINE
-# The core holds cells and macros at the starting utilization, 1.6:1 with
-# the long side east-west. Width and height fall on the site and row grid.
-# Registers count at the size of their scan twins.
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} [$master getName] -> edge size suffix]} {
-    set master [$db findMaster SDF${edge}x[expr {min($size, 4)}]_$suffix]
-  }
-  set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {$site_width * round(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-initialize_floorplan -site $::env(SITE) \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+# The die and core are fixed figures. A netlist change moves the
+# utilization, not the outline.
+lassign $::env(DIE_AREA) die_x0 die_y0 die_width die_height
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+initialize_floorplan -site $::env(SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(TRACKS_TCL)
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 # MACROS
 # Positions are in die coordinates, in um. Every
 # macro has its pins on one edge, the west edge in R0.
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$margin + $core_width}]
-set core_y1 [expr {$margin + $core_height}]
 set centre_x [expr {($core_x0 + $core_x1) / 2}]
 set halo $::env(MACRO_HALO)
 
@@ -195,6 +169,24 @@ odb::dbBox_create $region [um $core_x0] [um $core_y0] [um [expr {$core_x0 + $cor
 set group [odb::dbGroup_create $region hw_registers]
 foreach inst $hw_registers { $group addInst $inst }
 puts "Host write: [llength $hw_registers] output registers in the south-west corner"
+
+# UTILIZATION
+# Registers count at the size of their scan twins.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP"} continue
+  if {[regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} [$master getName] -> edge size suffix]} {
+    set master [$db findMaster SDF${edge}x[expr {min($size, 4)}]_$suffix]
+  }
+  set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
 
 # RECORD
 set summary [open $stage_dir/summary.txt w]

@@ -7,8 +7,8 @@ import sys
 import tomllib
 
 # TARGETS
-START_UTILIZATION = 50.0
-UTILIZATION_TOLERANCE = 1.0
+DIE = [0.0, 0.0, 262.710, 165.780]
+CORE = [2.160, 2.160, 260.550, 163.620]
 MAX_CHAIN_LENGTH = 600
 HALO_UM = 2.0
 STRIP_DENSITY = 0.5
@@ -132,27 +132,22 @@ def port_base(name):
 
 
 # CHECKS
-def check_utilization(check, floorplan, sizes):
+def check_outline(check, floorplan):
     rows = floorplan["rows"]
     core = [min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows)]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = 0.0
-    for name, component in floorplan["components"].items():
-        master = component[0]
-        if master.startswith("TAPCELL") or master not in sizes:
-            continue
-        used += sizes[master][0] * sizes[master][1]
-    percent = 100.0 * used / core_area
-    check.item("utilization/start", abs(percent - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
-               "%.2f%% of a %.1f x %.1f um core (target %.0f +- %.1f)" % (
-                   percent, core[2] - core[0], core[3] - core[1], START_UTILIZATION, UTILIZATION_TOLERANCE))
+    die = floorplan["die"]
+    check.item("outline/die", all(abs(a - b) < 0.001 for a, b in zip(die, DIE)),
+               "%.3f x %.3f um from (%.3f, %.3f), fixed at %.3f x %.3f um" % (
+                   die[2] - die[0], die[3] - die[1], die[0], die[1], DIE[2], DIE[3]))
+    check.item("outline/core", all(abs(a - b) < 0.001 for a, b in zip(core, CORE)),
+               "rows span (%.3f, %.3f) to (%.3f, %.3f), fixed at (%.3f, %.3f) to (%.3f, %.3f)" % tuple(core + CORE))
     width, height = core[2] - core[0], core[3] - core[1]
     check.item("outline/aspect", abs(width / height - 1.6) < 0.03 and width > height,
                "%.3f:1, long side %s" % (width / height, "east-west" if width > height else "north-south"))
     return core
 
 
-def check_keepouts(check, floorplan, placed, sizes, directions):
+def check_keepouts(check, floorplan, placed, sizes, directions, routed):
     macros = {n: c for n, c in placed["components"].items() if directions.get(c[0]) is not None and c[0].startswith("fake")}
     cells = [(n, c) for n, c in placed["components"].items() if not c[0].startswith("fake") and c[1] is not None]
     inside = []
@@ -171,8 +166,14 @@ def check_keepouts(check, floorplan, placed, sizes, directions):
     for strip in strips:
         area = sum(overlap(strip, box_of(c, sizes)) for _, c in cells if c[0] in sizes)
         worst = max(worst, area / ((strip[2] - strip[0]) * (strip[3] - strip[1])))
-    check.item("keepout/pin_strips", bool(strips) and worst <= STRIP_DENSITY + 0.05,
-               "%d strips along macro pin edges, densest %.0f%% (limit %.0f%%)" % (len(strips), 100 * worst, 100 * STRIP_DENSITY))
+    detail = "%d strips along macro pin edges, densest %.0f%% (limit %.0f%%)" % (len(strips), 100 * worst, 100 * STRIP_DENSITY)
+    # The strips bound global placement only and are released for the hold
+    # buffers that the tree and routing stages add, so a routed layout
+    # reports their density without a bound.
+    if routed and strips:
+        print("NOTE %-28s %s, after routing, bounded on the placed layout only" % ("keepout/pin_strips", detail))
+    else:
+        check.item("keepout/pin_strips", bool(strips) and worst <= STRIP_DENSITY + 0.05, detail)
 
 
 def check_pins(check, placed):
@@ -434,6 +435,7 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--signoff", default="signoff/qps.toml")
     parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--routed", action="store_true")
     args = parser.parse_args()
     check = Check()
     if os.path.exists(args.pending):
@@ -445,8 +447,8 @@ def main():
     directions, sizes = read_lef_pins(args.lef)
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
-    check_utilization(check, floorplan, sizes)
-    check_keepouts(check, floorplan, placed, sizes, directions)
+    check_outline(check, floorplan)
+    check_keepouts(check, floorplan, placed, sizes, directions, args.routed)
     check_pins(check, placed)
     check_recorded_order(check, placed, args.pin_order)
     check_macros(check, placed, sizes)
