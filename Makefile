@@ -6,7 +6,7 @@ LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 draw = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 .PHONY: all synth floorplan place cts groute route final gds picture route-picture pin-order power-sources early \
-  equivalence check-floorplan check-floorplan-bad check-clock-tree check-clock-tree-bad signoff ci model FORCE
+  equivalence check-floorplan check-floorplan-bad check-abstract-bad check-clock-tree check-clock-tree-bad signoff ci model FORCE
 all: place
 
 # CONTENT STAMPS
@@ -15,8 +15,8 @@ all: place
 # when they differ, so make sees a new date only then.
 stamp = scripts/stamp.sh
 SYNTH_SETTINGS = $(TOP) $(CELL_LIBS_SLOW) $(MACRO_LIBS) $(DONT_USE) $(synthesize)
-FLOORPLAN_SETTINGS = $(TECH_LEF) $(LEFS) $(CELL_LIBS_SLOW) $(MACRO_LIBS) $(DONT_USE) $(CORE_UTILIZATION) \
-  $(CORE_ASPECT) $(CORE_MARGIN) $(SITE) $(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO) $(CONTEXT_CHANNEL) $(CONTEXT_ROW_GAP) $(CONTEXT_GAP_DENSITY) $(PIN_ROOM) \
+FLOORPLAN_SETTINGS = $(TECH_LEF) $(LEFS) $(CELL_LIBS_SLOW) $(MACRO_LIBS) $(DONT_USE) $(DIE_AREA) \
+  $(CORE_AREA) $(SITE) $(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO) $(CONTEXT_CHANNEL) $(CONTEXT_ROW_GAP) $(CONTEXT_GAP_DENSITY) $(PIN_ROOM) \
   $(HOST_WRITE_CORNER) $(layout)
 PLACE_SETTINGS = $(FLOORPLAN_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(SCAN_MAX_LENGTH)
 CTS_SETTINGS = $(PLACE_SETTINGS) $(CELL_LIBS_FAST) $(MIN_CLOCK_LAYER) $(CLOCK_WIRE_LAYER) $(CTS_ROOT_BUFFER) \
@@ -49,9 +49,28 @@ $(BUILD)/final/inputs.sum: $(BUILD)/route/qps.def FORCE
 	@$(stamp) $@ "$(FINAL_SETTINGS)" $(BUILD)/route/qps.odb constraints/func.sdc flow/setup.tcl flow/final.tcl
 
 # MACRO VIEWS
-$(MACRO_VIEWS)/fakeregfile_128x64.lef: $(LEF_DIR)/fakeregfile_128x64.lef
+# Only the M4 supply straps may differ from the kit's abstract, and every
+# one of them must move.
+strap_move = 's/^( +RECT) 0\.048 ([0-9.]+) 8\.312 /\1 0.096 \2 8.264 /'
+
+$(MACRO_VIEWS)/fakeregfile_128x64.lef: $(LEF_DIR)/fakeregfile_128x64.lef scripts/check_abstract.py
 	@mkdir -p $(@D)
-	sed -E 's/^( +RECT) 0\.048 ([0-9.]+) 8\.312 /\1 0.096 \2 8.264 /' $< > $@
+	sed -E $(strap_move) $< > $@.new
+	python3 scripts/check_abstract.py $< $@.new
+	mv $@.new $@
+
+# One bad copy leaves the straps above 10 um where they are, the other also
+# moves a signal pin.
+check-abstract-bad:
+	@mkdir -p $(BUILD)/abstract_bad
+	@sed -E -f tests/cases/abstract_bad/straps_partly.sed $(LEF_DIR)/fakeregfile_128x64.lef > $(BUILD)/abstract_bad/partly.lef
+	@python3 scripts/check_abstract.py $(LEF_DIR)/fakeregfile_128x64.lef $(BUILD)/abstract_bad/partly.lef \
+	  > $(BUILD)/abstract_bad/partly.txt; \
+	  scripts/expect_failure.sh abstract-bad-straps $$? $(BUILD)/abstract_bad/partly.txt "straps not moved to 96 nm"
+	@sed -E -f tests/cases/abstract_bad/signal_pin_moved.sed $(LEF_DIR)/fakeregfile_128x64.lef > $(BUILD)/abstract_bad/pin.lef
+	@python3 scripts/check_abstract.py $(LEF_DIR)/fakeregfile_128x64.lef $(BUILD)/abstract_bad/pin.lef \
+	  > $(BUILD)/abstract_bad/pin.txt; \
+	  scripts/expect_failure.sh abstract-bad-pin $$? $(BUILD)/abstract_bad/pin.txt "lines differ outside the straps"
 
 # SYNTHESIS
 synth: $(BUILD)/synth/qps.synth.v
@@ -152,7 +171,7 @@ CHECK_PLACED ?= $(BUILD)/place/qps.def
 
 check-floorplan: $(CHECK_PLACED)
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/qps.def --placed $< --lef $(LEFS) \
-	  --pin-order doc/pin_order_rev_a.txt
+	  --pin-order doc/pin_order_rev_a.txt $(if $(findstring /place/,$<),,--routed)
 
 # The clock tree is measured at every corner on the final layout's
 # parasitics, over every register and SRAM clock pin of clk.
@@ -180,7 +199,8 @@ check-floorplan-bad:
 	  --placed tests/cases/floorplan_bad/qps.def --lef $(LEFS) --pin-order doc/pin_order_rev_a.txt \
 	  > $(BUILD)/floorplan_bad.txt; \
 	  status=$$?; cat $(BUILD)/floorplan_bad.txt; \
-	  test $$status -eq 1 && grep -q "^FAIL macros/context_channel" $(BUILD)/floorplan_bad.txt \
+	  test $$status -eq 1 && grep -q "^FAIL outline/die" $(BUILD)/floorplan_bad.txt \
+	    && grep -q "^FAIL macros/context_channel" $(BUILD)/floorplan_bad.txt \
 	    && grep -q "^FAIL pins/db " $(BUILD)/floorplan_bad.txt && grep -q "^FAIL keepout/halo" $(BUILD)/floorplan_bad.txt
 
 # SIGN-OFF
@@ -193,6 +213,7 @@ signoff: $(BUILD)/final/qps.gds
 	  $(MAKE) --no-print-directory check-clock-tree || status=1; \
 	  $(MAKE) --no-print-directory check-clock-tree-bad > /dev/null && echo "PASS check-clock-tree-bad" \
 	    || { echo "FAIL check-clock-tree-bad"; status=1; }; \
+	  $(MAKE) --no-print-directory check-floorplan || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(BUILD)/route/qps.def || status=1; \
 	  $(if $(wildcard scripts/checks.mk),$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1;) \
 	  exit $$status

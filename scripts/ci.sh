@@ -42,6 +42,7 @@ step "early sign-off on the placed DEF" make early
 step "equivalence of the placed netlist" make equivalence
 step "floorplan and scan check" make check-floorplan
 step "floorplan check on a bad floorplan" make check-floorplan-bad
+step "register-file abstract check on bad copies" make check-abstract-bad
 step "own checks: scan shift, reset, SLVT, utilization" make own-checks
 step "sign-off: lock, design, bench, coverage, mutants" function_result
 
