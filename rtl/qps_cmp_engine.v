@@ -198,9 +198,9 @@ module qps_cmp_engine (
   reg  [1:0]   cache_age [0:3];               // 0 for the last used entry
 
   // write buffer, entry 0 is the oldest
-  reg  [1:0]   buffer_valid;
-  reg  [8:0]   buffer_cqn [0:1];
-  reg  [38:0]  buffer_state [0:1];
+  reg  [2:0]   buffer_valid;
+  reg  [8:0]   buffer_cqn [0:2];
+  reg  [38:0]  buffer_state [0:2];
 
   reg          set_issued;                    // CQ_SET in stage B
   reg          command_valid;                 // cqcfg_valid one cycle late, until taken
@@ -222,7 +222,8 @@ module qps_cmp_engine (
 
   reg  [3:0]   cache_hit;
   reg  [1:0]   hit_entry;
-  reg  [1:0]   buffer_hit;
+  reg  [2:0]   buffer_hit;
+  reg  [38:0]  hit_buffer_state;
   reg  [1:0]   victim;
   reg  [1:0]   touched;
 
@@ -246,7 +247,6 @@ module qps_cmp_engine (
   wire         urgent_first;
   wire         eqset_done;
   wire [1:0]   op_kind;
-  wire [38:0]  hit_buffer_state;
 
   wire [1:0]   want_read;
   wire [1:0]   buffer_write;
@@ -257,6 +257,19 @@ module qps_cmp_engine (
   wire [63:0]  macro_read_data [0:1];
   wire         buffer_pop;
   wire         buffer_push;
+  wire         op_macro;
+  wire         write_macro;
+  wire         write_any;
+  wire [1:0]   write_entry;
+  wire [7:0]   write_row;
+  wire [2:0]   push_slot;
+
+  reg  [2:0]   entry_macro;
+  reg  [1:0]   free_entry;
+  reg          free_found;
+  reg  [2:0]   kept_valid;
+  reg  [8:0]   kept_cqn [0:2];
+  reg  [38:0]  kept_state [0:2];
 
   // Commands are seen one cycle late from a local copy, because the
   // decoder is far from the lookup. EQ_SET stops new operations until its EQ
@@ -311,14 +324,17 @@ module qps_cmp_engine (
       cache_hit[j] = cache_valid[j] & (cache_cqn[j] == op_cqn);
     end
     hit_entry = {cache_hit[3] | cache_hit[2], cache_hit[3] | cache_hit[1]};
-    for (j = 0; j < 2; j = j + 1) begin
+    hit_buffer_state = buffer_state[0];
+    for (j = 0; j < 3; j = j + 1) begin
       buffer_hit[j] = buffer_valid[j] & (buffer_cqn[j] == op_cqn);
+      if (buffer_hit[j]) begin
+        hit_buffer_state = buffer_state[j];
+      end
     end
   end
 
   assign hit = |cache_hit;
   assign in_buffer = |buffer_hit;
-  assign hit_buffer_state = buffer_hit[1] ? buffer_state[1] : buffer_state[0];
   assign need_read = ~hit & ~in_buffer & ~pick_set;
 
   // VICTIM
@@ -352,20 +368,44 @@ module qps_cmp_engine (
   assign early_ok = op_waiting & swept & ~eq_hold & ~b_stall & (evt_space | pick_set);
 
   // MACRO PORTS
+  // CQ n lies in the macro given by the parity of n, at row n[8:1]. With
+  // the low bit alone, a host that pairs send and receive CQs as 2k and
+  // 2k + 1 puts every receive completion on one macro.
+  assign op_macro = ^op_cqn;
+
   // A full write buffer writes first. Otherwise the buffer keeps off the
   // macro of a waiting completion or arm, whether it hits or not, so the
-  // address select does not wait for the lookup.
-  assign want_read[0] = early_ok & ~pick_set & ~op_cqn[0];
-  assign want_read[1] = early_ok & ~pick_set & op_cqn[0];
-  assign buffer_write[0] = buffer_valid[0] & ~buffer_cqn[0][0] & (buffer_valid[1] | ~want_read[0]);
-  assign buffer_write[1] = buffer_valid[0] & buffer_cqn[0][0] & (buffer_valid[1] | ~want_read[1]);
+  // address select does not wait for the lookup. The oldest entry for the
+  // other macro goes, so the entries of one macro, and of one CQ, keep
+  // their order.
+  assign want_read[0] = early_ok & ~pick_set & ~op_macro;
+  assign want_read[1] = early_ok & ~pick_set & op_macro;
+
+  always @(*) begin
+    free_found = 1'b0;
+    free_entry = 2'd0;
+    for (j = 2; j >= 0; j = j - 1) begin
+      entry_macro[j] = ^buffer_cqn[j];
+      if (buffer_valid[j] && !want_read[entry_macro[j]]) begin
+        free_found = 1'b1;
+        free_entry = j[1:0];
+      end
+    end
+  end
+
+  assign write_any = free_found | buffer_valid[2];
+  assign write_entry = free_found ? free_entry : 2'd0;
+  assign write_macro = entry_macro[write_entry];
+  assign buffer_write[0] = write_any & ~write_macro;
+  assign buffer_write[1] = write_any & write_macro;
   assign macro_read = want_read & ~buffer_write & {2{need_read}};
   assign issue = early_ok & ~(need_read & (|(want_read & buffer_write)));
 
+  assign write_row = buffer_cqn[write_entry][8:1];
   assign macro_enable = {2{~swept}} | macro_read | buffer_write;
-  assign macro_address[0] = ~swept ? sweep_row : buffer_write[0] ? buffer_cqn[0][8:1] : op_cqn[8:1];
-  assign macro_address[1] = ~swept ? sweep_row : buffer_write[1] ? buffer_cqn[0][8:1] : op_cqn[8:1];
-  assign macro_write_data = {25'd0, buffer_state[0] & {39{swept}}};
+  assign macro_address[0] = ~swept ? sweep_row : buffer_write[0] ? write_row : op_cqn[8:1];
+  assign macro_address[1] = ~swept ? sweep_row : buffer_write[1] ? write_row : op_cqn[8:1];
+  assign macro_write_data = {25'd0, buffer_state[write_entry] & {39{swept}}};
 
   qps_sram_256x64 u_state_even (
     .clk        (clk),
@@ -388,33 +428,43 @@ module qps_cmp_engine (
   );
 
   // WRITE BUFFER
-  assign buffer_pop = |buffer_write;
+  // The written entry leaves and the newer ones move down, then the
+  // evicted entry takes the first free place.
+  assign buffer_pop = write_any;
   assign buffer_push = issue & evict;
+
+  always @(*) begin
+    for (j = 0; j < 3; j = j + 1) begin
+      if (buffer_pop && j >= write_entry && j < 2) begin
+        kept_valid[j] = buffer_valid[j+1];
+        kept_cqn[j] = buffer_cqn[j+1];
+        kept_state[j] = buffer_state[j+1];
+      end else begin
+        kept_valid[j] = buffer_valid[j] & ~(buffer_pop && j >= write_entry);
+        kept_cqn[j] = buffer_cqn[j];
+        kept_state[j] = buffer_state[j];
+      end
+    end
+  end
+
+  assign push_slot = ~kept_valid & {kept_valid[1:0], 1'b1} & {3{buffer_push}};
 
   always @(posedge clk) begin
     if (rst) begin
-      buffer_valid <= 2'b00;
+      buffer_valid <= 3'd0;
     end else begin
-      case ({buffer_push, buffer_pop})
-        2'b10: buffer_valid <= {buffer_valid[0], 1'b1};
-        2'b01: buffer_valid <= {1'b0, buffer_valid[1]};
-        default: buffer_valid <= buffer_valid;
-      endcase
+      buffer_valid <= kept_valid | push_slot;
     end
   end
 
   always @(posedge clk) begin
-    if (buffer_pop) begin
-      buffer_cqn[0] <= buffer_cqn[1];
-      buffer_state[0] <= buffer_state[1];
-    end
-    if (buffer_push) begin
-      if (buffer_pop ? buffer_valid[1] : buffer_valid[0]) begin
-        buffer_cqn[1] <= cache_cqn[victim];
-        buffer_state[1] <= cache_state[victim];
+    for (j = 0; j < 3; j = j + 1) begin
+      if (push_slot[j]) begin
+        buffer_cqn[j] <= cache_cqn[victim];
+        buffer_state[j] <= cache_state[victim];
       end else begin
-        buffer_cqn[0] <= cache_cqn[victim];
-        buffer_state[0] <= cache_state[victim];
+        buffer_cqn[j] <= kept_cqn[j];
+        buffer_state[j] <= kept_state[j];
       end
     end
   end
@@ -474,7 +524,7 @@ module qps_cmp_engine (
       b_kind <= op_kind;
       b_entry <= touched;
       b_cqn <= op_cqn;
-      b_macro <= op_cqn[0];
+      b_macro <= op_macro;
       b_buffer_state <= hit_buffer_state;
       b_ci <= arm_queue_ci[0];
       b_solicited <= arm_queue_solicited[0];

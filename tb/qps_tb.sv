@@ -3346,6 +3346,217 @@ module qps_tb;
                            CQ_SET_BOUND));
   endtask
 
+  // RUN: PAIRED_CQ
+  // The host gives QP k the CQs 2k for its sends and 2k + 1 for its
+  // receives. Records come at the full cmp_ rate over 48 such pairs, chosen
+  // at random, and in every group of four records one goes to a send CQ and
+  // three to receive CQs, so most records miss the CQ-state cache. The host
+  // arms every CQ once and then again after every eighth CQE it sees, with
+  // its consumer index caught up. SQ doorbells take every db_ slot that an
+  // arm leaves free.
+  //
+  // Bound. CQ n is held in the macro given by the parity of n, so the
+  // two CQs of a pair lie in different macros and the receive CQs spread
+  // over both. The records then keep neither macro busy, the arms cost no
+  // record slot, and we require 0.5 CQE a cycle less 0.01.
+  localparam int PAIRS = 48;
+  localparam int REARM_CQES = 8;
+  localparam real PAIRED_CQE_BOUND = 0.49;
+
+  int unsigned     paired_records = 0;
+  int unsigned     send_place = 0;          // of the send record in its group of four
+  int unsigned     paired_arms = 0;
+  int unsigned     rearm_at [int unsigned]; // CQEs seen when the CQ is armed again
+  int unsigned     recent_cqs [$];          // four-entry LRU replay of the records
+  int unsigned     recent_misses = 0;
+
+  function automatic void paired_record(int unsigned pair, bit receive);
+    bit [127:0] record = completion_record(2 * pair + receive, chance(30));
+    int found = -1;
+    record[13:0] = pair;
+    cmp_queue.push_back(record);
+    paired_records++;
+    foreach (recent_cqs[i])
+      if (recent_cqs[i] == 2 * pair + receive)
+        found = i;
+    if (found < 0)
+      recent_misses++;
+    else
+      recent_cqs.delete(found);
+    recent_cqs.push_front(2 * pair + receive);
+    if (recent_cqs.size() > 4)
+      void'(recent_cqs.pop_back());
+  endfunction
+
+  // records and re-arms, cycle by cycle
+  task automatic paired_traffic(int unsigned cycles);
+    int unsigned cqes_seen = model.cqes;
+    repeat (cycles) begin
+      while (cmp_queue.size() < 2) begin
+        if (paired_records % 4 == 0)
+          send_place = $urandom_range(3, 0);
+        paired_record($urandom_range(PAIRS - 1, 0), paired_records % 4 != send_place);
+      end
+      if (model.cqes != cqes_seen) begin
+        cqes_seen = model.cqes;
+        foreach (rearm_at[c])
+          if (model.cqs[c].observed >= rearm_at[c]) begin
+            send_arm(c, 1'b0);
+            rearm_at[c] += REARM_CQES;
+            paired_arms++;
+          end
+      end
+      step(1);
+    end
+  endtask
+
+  task automatic run_paired_cq();
+    int unsigned qpns [$];
+    longint unsigned start;
+    int unsigned valid_start;
+    int unsigned fires_start;
+    int unsigned cqes_start;
+    int unsigned eqes_start;
+    int unsigned arms_start;
+    int unsigned records_start;
+    int unsigned misses_start;
+    real doorbell_rate;
+    real cqe_rate;
+
+    paired_records = 0;
+    paired_arms = 0;
+    rearm_at.delete();
+    recent_cqs.delete();
+    recent_misses = 0;
+
+    setup_registers();
+    for (int e = 0; e < 16; e++)
+      eq_set(e, 16'd0, $urandom, 1'b1);
+    for (int c = 0; c < 2 * PAIRS; c++)
+      cq_set(c, $urandom, c % 16, 1'b1);
+    wait_replies();
+
+    // The first re-arm comes after one to eight CQEs, as for a host that
+    // has been running, so the arms do not arrive in bursts.
+    for (int c = 0; c < 2 * PAIRS; c++) begin
+      send_arm(c, 1'b0);
+      rearm_at[c] = $urandom_range(REARM_CQES, 1);
+    end
+    wait_db_idle();
+
+    for (int i = 0; i < 128; i++) begin
+      int unsigned qpn = qp_in_set(i % 64, i / 64);
+      setup_qp(qpn, 5, 32, $urandom, $urandom);
+      void'(post(qpn, 16));
+      post_budget[qpn] = 100000;
+      qpns.push_back(qpn);
+    end
+    stream_qps = qpns;
+    db_stream = 1;
+
+    paired_traffic(1000);
+    start = cycle;
+    valid_start = db_valid_cycles;
+    fires_start = db_fires;
+    cqes_start = model.cqes;
+    eqes_start = model.eqes;
+    arms_start = paired_arms;
+    records_start = paired_records;
+    misses_start = recent_misses;
+    paired_traffic(4000);
+    doorbell_rate = rate(db_fires - fires_start, db_valid_cycles - valid_start);
+    cqe_rate = rate(model.cqes - cqes_start, cycle - start);
+    $display("FIGURE cqes_per_cycle_paired_cq %0.4f", cqe_rate);
+    $display("FIGURE doorbells_per_cycle_paired_cq %0.4f", doorbell_rate);
+    $display("paired_cq: %0d arms and %0d EQEs in %0d cycles, %0.4f of the records miss a four-entry LRU",
+             paired_arms - arms_start, model.eqes - eqes_start, cycle - start,
+             rate(recent_misses - misses_start, paired_records - records_start));
+    $display("paired_cq: at least %0.4f CQEs a cycle due", PAIRED_CQE_BOUND);
+
+    stop_traffic();
+    ring_all(qpns);
+    drain();
+    if (doorbell_rate < 0.99)
+      bench_fail($sformatf("db_ took %0.4f of the beats offered while paired CQs were armed", doorbell_rate));
+    if (cqe_rate < PAIRED_CQE_BOUND)
+      bench_fail($sformatf("%0.4f CQEs per cycle over paired CQs, the bound is %0.4f", cqe_rate,
+                           PAIRED_CQE_BOUND));
+  endtask
+
+  // RUN: ONE_MACRO
+  // Records rotate at the full cmp_ rate over eight CQs held in one macro,
+  // so each misses the CQ-state cache and the macro is busy in every cycle.
+  // Every tenth db_ slot carries an arm of one of 16 other CQs of that
+  // macro, none of them cached, and every even slot an SQ doorbell. Each arm
+  // takes a record slot, so we require 0.5 CQE a cycle less the arm rate,
+  // less 0.01. Of the two CQs of pair k, macro_cq gives the one held in the
+  // wanted macro.
+  function automatic int unsigned macro_cq(int unsigned pair, bit macro);
+    bit [7:0] bits = 8'(pair);
+    return 2 * pair + int'(^bits ^ macro);
+  endfunction
+
+  task automatic run_one_macro();
+    int unsigned qpns [$];
+    longint unsigned start;
+    int unsigned valid_start;
+    int unsigned fires_start;
+    int unsigned cqes_start;
+    int unsigned arms_start;
+    real doorbell_rate;
+    real cqe_rate;
+    real cqe_bound;
+
+    setup_registers();
+    eq_set(0, 16'd0, $urandom, 1'b1);
+    for (int k = 0; k < 8; k++) begin
+      cq_set(macro_cq(8 + k, 1'b1), $urandom, 0, 1'b1);
+      cmp_cqs.push_back(macro_cq(8 + k, 1'b1));
+    end
+    for (int k = 0; k < 16; k++) begin
+      cq_set(macro_cq(40 + k, 1'b1), $urandom, 0, 1'b1);
+      arm_cqs.push_back(macro_cq(40 + k, 1'b1));
+    end
+    wait_replies();
+    for (int i = 0; i < 64; i++) begin
+      int unsigned qpn = qp_in_set(i, 0);
+      setup_qp(qpn, 5, 32, $urandom, $urandom);
+      void'(post(qpn, 16));
+      post_budget[qpn] = 100000;
+      qpns.push_back(qpn);
+    end
+    stream_qps = qpns;
+    cmp_rotate = 1;
+    cmp_period = 1;
+    cmp_stream = 1;
+    db_pattern = 1;
+
+    step(400);
+    start = cycle;
+    valid_start = db_valid_cycles;
+    fires_start = db_fires;
+    cqes_start = model.cqes;
+    arms_start = arm_turn;
+    step(3000);
+    doorbell_rate = rate(db_fires - fires_start, db_valid_cycles - valid_start);
+    cqe_rate = rate(model.cqes - cqes_start, cycle - start);
+    cqe_bound = 0.5 - rate(arm_turn - arms_start, cycle - start) - 0.01;
+    $display("FIGURE cqes_per_cycle_one_macro %0.4f", cqe_rate);
+    $display("FIGURE doorbells_per_cycle_one_macro %0.4f", doorbell_rate);
+    $display("one_macro: %0d arms in %0d cycles, at least %0.4f CQEs a cycle due", arm_turn - arms_start,
+             cycle - start, cqe_bound);
+
+    stop_traffic();
+    ring_all(qpns);
+    drain();
+    if (doorbell_rate < 0.99)
+      bench_fail($sformatf("db_ took %0.4f of the beats offered while arms waited for the CQ macro",
+                           doorbell_rate));
+    if (cqe_rate < cqe_bound)
+      bench_fail($sformatf("%0.4f CQEs per cycle with records and arms on one CQ macro, the bound is %0.4f",
+                           cqe_rate, cqe_bound));
+  endtask
+
   // TEST SELECTION
   // +test takes one run or several separated by commas, which then follow
   // one another in one simulation, each from a reset of both domains with a
@@ -3371,6 +3582,8 @@ module qps_tb;
       "event_storm":   run_event_storm();
       "hw_slow":       run_hw_slow();
       "arm_macro":     run_arm_macro();
+      "paired_cq":     run_paired_cq();
+      "one_macro":     run_one_macro();
       default:         bench_fail($sformatf("no run is called %s", name));
     endcase
   endtask
