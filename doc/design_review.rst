@@ -528,3 +528,77 @@ steps used a short cycle model of the completion side, which is not kept.
 S-4 supersedes the 16-cycle spacing that DR-12 and LR-10 gave as their fix.
 DR-12's case is now covered by the share of the host write unit (S-5), and
 LR-10's spacing no longer exists.
+
+Attempts at S-6
+---------------
+
+Three fixes were built for the CQE rate with arms on a busy CQ macro. The
+first two held the same macro bandwidth and differed in who waited. The third
+keeps records off one macro for the CQ numbering that hosts use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Attempt
+     - Result
+     - Run
+   * - Arms queued in order, applied in cycles without a record (frozen RTL)
+     - The arm at the head never found a free macro cycle, the queue
+       filled and ``db_`` stopped for as long as the records flowed
+     - LR-1 case, frozen RTL
+   * - An arm or CQ_SET refused once goes ahead of the next record
+     - ``db_`` takes every beat, CQEs 0.40 a cycle in ``arm_macro``
+     - ``arm_macro``, run 014
+   * - CQ state selected by the parity of the CQ number, and a three-entry
+       write buffer that writes the oldest entry of a macro no operation
+       wants
+     - ``paired_cq`` 0.499 (0.483 to 0.486 with bit 0 as the select),
+       ``arm_macro`` 0.50, every other CQE figure unchanged or higher;
+       ``one_macro`` still 0.40
+     - ``paired_cq``, ``arm_macro``, ``one_macro``, run 015
+
+The third attempt was read in the same way as the earlier changes, by a
+reader of the requirements and the specification only, who found three minor
+faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 40
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+   * - C-1
+     - Records rotating over CQs 0, 3, 6 up to 18, with an arm to CQ 24 every
+       ten cycles: every one lies in macro 0 under the parity select, and
+       CQEs fall to 0.40 a cycle, where bit 0 split them over both macros.
+       The specification claimed that strides spread.
+     - minor
+     - The specification now says that pairs and strides of a power of two
+       spread and odd strides do not. No select of XORed bits spreads every
+       stride. The rate condition covers the case, and ``one_macro`` runs it
+       with CQs of one parity.
+   * - C-2
+     - A full buffer holding two entries of CQ A and one of another macro:
+       if it wrote the newer entry of A first, A's row would end stale. The
+       specification did not say which entry a full buffer writes.
+     - minor
+     - The specification states that a full buffer writes its oldest entry,
+       as the RTL does.
+   * - C-3
+     - The cost was given as 48 flops.
+     - minor
+     - A buffered entry holds the 39 bits of CQ state that the macro row
+       uses, its CQ number and a valid bit: 49 flops. Synthesis counts 49
+       more registers (15,682 against 15,633).
+
+The per-CQ arm store in flops (512 x 18 bits) was costed at about a fifth of
+the cells and not built. With the parity select alone and the two-entry
+buffer, two changed entries of one macro could fill the buffer while
+operations wanted that macro, and ``arm_macro``'s phase with arms to odd CQs
+fell from 0.500 to 0.499. The third entry and the choice of entry removed
+that loss. The third attempt is kept. The requirement is still missed for
+records that miss on CQs of one macro under the parity select, with arms to
+that macro (``one_macro``), so S-6 stays open.

@@ -131,6 +131,39 @@ its own share to the rest.
 The block routes signals on M1 to M7 only, and M8 and M9 carry its power
 mesh alone.
 
+Hand-off exceptions
+-------------------
+
+Register-file abstract
+~~~~~~~~~~~~~~~~~~~~~~
+
+The two ready-tree leaves (``u_ready_tree.g_leaf[0].u_leaf.u_macro`` and
+``u_ready_tree.g_leaf[1].u_leaf.u_macro``, ``fakeregfile_128x64``) are placed
+and routed against an abstract that the Makefile derives from the kit's at
+build time. Its 88 M4 supply straps (44 on VDD, 44 on VSS) start 96 nm in
+from the pin edge instead of 48 nm. Everything else is the kit's, and the
+Makefile stops if the derived file differs from the kit's in any other line
+or leaves any strap where it was. The derived file is never committed.
+
+With the kit's own abstract the first detailed route ended with 703
+violations, all on M4 at the pin edges of these two macros (run 007). The
+straps end 24 nm past the 24 nm signal pins and lie in line with 52 of the
+210 signal pins of each instance, so no wire can end on those pins within
+the spacing rules. The ``fakeram7`` abstracts of the kit keep 60 nm there.
+
+This is an assumption about the memory's layout, not a fix of it. The
+chip's checks run with the kit's abstract will flag the wire ends at those
+pins of both instances until the memory's own abstract is confirmed or
+changed. The block's sign-off reads the derived abstract.
+
+Hold margin for flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing at the chip, with two instances, can read hold inside a block a
+few picoseconds worse than the block timed alone. We keep at least 6 ps of
+hold slack at the FF corner in both revisions, so that the chip's flat
+timing has that margin.
+
 Pin order
 ---------
 

@@ -337,14 +337,24 @@ CQ macro a free cycle for each record, and keeps CQEs to half of the ``hw_``
 beats so that the other sources always progress.
 
 The state of the 512 CQs (64 bits each, fields in the interface note) lives in
-two ``fakeram_256x64``, CQN bit 0 selecting the macro and bits [8:1] the row.
+two ``fakeram_256x64``. CQ n lies in the macro given by the parity of its nine
+bits, at row n[8:1]. Hosts tend to number CQs in pairs or strides (a QP's send
+and receive CQs as 2k and 2k + 1, say). The parity spreads pairs and strides
+of a power of two over both macros, where bit 0 alone put every receive CQ in
+one macro. Odd strides are not spread: CQs 0, 3, 6 up to 18 all lie in
+macro 0, where bit 0 split them.
 A four-entry CQ-state cache in flops stands in front of them:
 
 * A record or arm whose CQ is cached needs no macro access. The entry is
   updated in place.
 * On a miss the macro is read, the least recently used entry is evicted, and
-  an evicted entry that changed waits in an eviction register until a free
-  cycle of its macro. A miss of that CQ takes the state from the register.
+  an evicted entry that changed waits in a three-entry write buffer until a
+  free cycle of its macro. A miss of a buffered CQ takes the newest state
+  from the buffer.
+* The buffer writes the oldest entry whose macro no waiting operation wants.
+  A full buffer writes its oldest entry, even into a wanted macro, and the
+  operation waits a cycle. Entries of one macro, and so of one CQ, therefore
+  leave in order.
 * Arms wait in a four-entry queue in the order they were accepted and are
   applied one by one, in cycles with no record, each bringing its CQ into the
   cache like a record. They are never merged, because each arm whose
@@ -363,16 +373,24 @@ solicited only, the record is solicited), the CQ is disarmed and an event goes
 to its EQ. An arm whose consumer index differs from the producer index raises
 its event at once.
 
-The rate of one CQE every two cycles therefore holds for records that hit
-the CQ-state cache or spread over both macros, and falls by one record slot
-for each arm or CQ_SET that misses the cache while records keep a macro busy,
-whether it reads that macro or evicts a changed entry of it. Records that rotate over more
-than four CQs of one macro, with an arm to another CQ of that macro every ten
-cycles, give 0.4 CQE a cycle. An arm needs the CQ's producer index, which only
-the macro holds for a CQ that is not cached, to decide whether its event is
-due at once. Holding arms without a macro cycle would take the consumer index
-and mode of every CQ in flops (512 x 18 bits), about a fifth of the cell
-budget, so this rate is accepted and stated in the interface note.
+The rate of one CQE every two cycles holds for records that hit the
+CQ-state cache or spread over both macros. Its bound is the bandwidth of one
+macro. A macro has a single port and no write mask, so a record that misses
+takes a read of its CQ's row and, for a changed victim, a write of a whole
+row. Records at one every two cycles that miss on CQs of one macro therefore
+take every cycle of that macro, and each arm or CQ_SET to a CQ of that macro
+that is not cached costs one record slot, whether it reads the macro or
+evicts a changed entry of it. Records rotating over eight CQs of one macro,
+with an arm to another CQ of that macro every ten cycles, give 0.40 CQE a
+cycle (``one_macro``). With the parity select this takes CQ numbers chosen by
+their parity. Paired numbering (``paired_cq``) and the strided CQs of
+``arm_macro`` now spread over both macros and keep one CQE every two cycles.
+
+An arm needs the CQ's producer index, which only the macro holds for a CQ
+that is not cached, to decide whether its event is due at once. Holding arms
+without a macro cycle would take the consumer index and mode of every CQ in
+flops (512 x 18 bits), about a fifth of the cell budget, so the one-macro
+rate is accepted and stated in the interface note.
 
 ``qps_eq_engine`` holds the state of the 16 EQs in flops and an event queue of
 eight entries for each EQ. It takes an event only while every EQ can take two
@@ -508,9 +526,13 @@ Floorplan
 ---------
 
 The core is a rectangle of 1.6:1, long side east-west, at a starting
-utilization of 50% (cells and macros over the core). The floorplan script
-computes it from the synthesized cell area. With the estimate of 8,500 um2 of
-cells it is about 253 x 158 um (see Sizes and margins).
+utilization of 50% (cells and macros over the core). With the estimate of
+8,500 um2 of cells it is about 253 x 158 um (see Sizes and margins). The
+outline was fixed at 262.710 x 165.780 um (core 258.390 x 161.460 um inside a
+2.16 um margin), the outline that 50% gave for the netlist of the RTL in use
+when it was fixed (commit 1ca498b), and it is a limit of the specification
+since. The floorplan sets it as figures, so a netlist change moves the
+utilization and not the outline.
 
 .. code-block:: text
 
@@ -1006,16 +1028,28 @@ reset. Runs are chosen with ``+test=NAME``.
        configuration packets, write-backs and events
      - Replies, write-backs and EQEs complete, no EQE ahead of its CQE
    * - ``arm_macro``
-     - Records rotating over eight CQs of one CQ macro, arms to other CQs of
-       that macro every ten cycles, SQ doorbells in the other cycles of
-       ``db_``, then CQ_SETs on that macro. A second phase sends the arms to
-       CQs of the other macro
-     - ``doorbells_per_cycle_arm_macro``, ``cqes_per_cycle_arm_macro`` and the
-       same for the idle macro, against the stated rate
+     - Records rotating over the even CQs 2 to 16, arms to the even CQs 100
+       to 130 every ten cycles, SQ doorbells in the other cycles of ``db_``,
+       then CQ_SETs of even CQs. A second phase sends the arms to the odd
+       CQs 101 to 131. Written when bit 0 selected the macro, so under the
+       parity select both phases spread over both macros
+     - ``doorbells_per_cycle_arm_macro``, ``cqes_per_cycle_arm_macro``,
+       ``cqes_per_cycle_arm_idle_macro``, against the stated rate
+   * - ``paired_cq``
+     - 48 QPs with CQs 2k for sends and 2k + 1 for receives, three records
+       in four to receive CQs at the full rate, each CQ armed again after
+       every eighth CQE, SQ doorbells in every free ``db_`` slot
+     - ``cqes_per_cycle_paired_cq`` at least 0.49,
+       ``doorbells_per_cycle_paired_cq``
+   * - ``one_macro``
+     - Records rotating over eight CQs of one macro under the parity select,
+       arms to 16 other CQs of that macro every ten cycles
+     - ``cqes_per_cycle_one_macro`` against the stated rate (0.40 here),
+       ``doorbells_per_cycle_one_macro``
 
 ``+test=`` also takes a list of runs separated by commas, each started from
 a reset of both domains with a fresh host memory and reference model. The
-sign-off runs the last six rows as one such list, because its bench list
+sign-off runs the last eight rows as one such list, because its bench list
 holds at most twelve entries, so one failure there is reported for the list
 and the log names the run.
 
@@ -1072,8 +1106,14 @@ report, a review finding or a failing test, and each one is listed here.
    * - Event queues of eight entries instead of six
      - R-4, failing ``event_storm`` run (0.42 CQE a cycle)
      - ``event_storm``
+   * - CQ state in the macro given by the parity of the CQ number, and a
+       three-entry write buffer that writes the oldest entry of a macro no
+       operation wants
+     - S-6, failing ``paired_cq`` run (0.483 to 0.486 CQE a cycle)
+     - ``paired_cq``, ``arm_macro``, ``one_macro``
 
 The miss-heavy issue rate with six lock slots is about 0.28 WQE a cycle.
 With arms to a CQ macro that records keep busy, the CQE rate falls below one
-every two cycles (S-6, open). Figures that rest on the SRAMs' typical-only
+every two cycles (S-6, open). Under the parity select that takes records on
+CQs of one macro (``one_macro``, 0.40 CQE a cycle). Figures that rest on the SRAMs' typical-only
 views (macro timing with a 10% derate, macro power, IR drop) are estimates.
