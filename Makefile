@@ -206,9 +206,10 @@ check-floorplan-bad:
 # SIGN-OFF
 # The whole sign-off of the final layout, then our own checks on it. Each
 # prints its verdict, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: $(BUILD)/final/qps.gds
 	@status=0; \
-	  signoff run signoff/qps.toml -j 8 --out build/signoff-full > $(BUILD)/signoff-full.log 2>&1 || status=1; \
+	  signoff run signoff/qps.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-full > $(BUILD)/signoff-full.log 2>&1 || status=1; \
 	  grep -E '^(FAIL|OPEN|N/A) |^ +(fail|note)|^SIGNOFF' $(BUILD)/signoff-full.log; \
 	  $(MAKE) --no-print-directory check-clock-tree || status=1; \
 	  $(MAKE) --no-print-directory check-clock-tree-bad > /dev/null && echo "PASS check-clock-tree-bad" \
