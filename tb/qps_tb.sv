@@ -3557,6 +3557,89 @@ module qps_tb;
                            cqe_rate, cqe_bound));
   endtask
 
+  // RUN: CQ_ROWS
+  // For each macro and each row bit, a pair of CQs of that macro whose rows
+  // differ in that bit alone. Each round sends a record to the first CQ of
+  // every pair and then to the second, so 31 other CQs come between two
+  // records of one CQ. Every record then misses the CQ-state cache and reads
+  // the macro, and the state it leaves has been written back long before its
+  // next record. The CQs of a pair get producer indices 4 to 12 apart and
+  // different EQs, so two CQs that share a row give a CQE at the wrong place
+  // or with the wrong index. Each CQ is armed before the first round and
+  // again halfway, so its state also carries an armed bit and an EQN.
+  localparam int ROW_ROUNDS = 8;
+
+  function automatic int unsigned row_cq(bit [7:0] row, bit macro);
+    return 2 * int'(row) + int'(^row ^ macro);
+  endfunction
+
+  task automatic run_cq_rows();
+    int unsigned firsts [$];
+    int unsigned seconds [$];
+    int unsigned row_cqs [$];
+    bit          used [0:1][0:255];
+    int unsigned records = 0;
+    int unsigned upper = 0;
+    longint unsigned start;
+
+    setup_registers();
+    for (int e = 0; e < 16; e++)
+      eq_set(e, 16'd0, $urandom, 1'b1);
+
+    // PAIRS
+    // Rows are taken in a fixed scatter, skipping any that an earlier pair
+    // of the macro holds.
+    for (int k = 0; k < 8; k++)
+      for (int m = 0; m < 2; m++) begin
+        bit [7:0] row = 8'(37 * (8 * m + k) + 11);
+        bit [7:0] partner;
+        bit [15:0] pi = $urandom;
+        int unsigned eqn = $urandom_range(15, 0);
+        while (used[m][row] || used[m][row ^ (8'd1 << k)])
+          row++;
+        partner = row ^ (8'd1 << k);
+        used[m][row] = 1;
+        used[m][partner] = 1;
+        firsts.push_back(row_cq(row, m));
+        seconds.push_back(row_cq(partner, m));
+        cq_set(row_cq(row, m), pi, eqn, 1'b1);
+        cq_set(row_cq(partner, m), pi + 16'($urandom_range(12, 4)), (eqn + $urandom_range(15, 1)) % 16, 1'b1);
+        if (trace)
+          $display("cq_rows: macro %0d bit %0d rows %0d and %0d, CQs %0d and %0d", m, k, row, partner,
+                   row_cq(row, m), row_cq(partner, m));
+      end
+    row_cqs = {firsts, seconds};
+    foreach (row_cqs[i])
+      if (row_cqs[i] >= 256)
+        upper++;
+    wait_replies();
+
+    // RECORDS
+    start = cycle;
+    for (int round = 0; round < ROW_ROUNDS; round++) begin
+      if (round % (ROW_ROUNDS / 2) == 0) begin
+        foreach (row_cqs[i])
+          wait_cqes(row_cqs[i], round, 4000);
+        foreach (row_cqs[i])
+          send_arm(row_cqs[i], 1'b0);
+        wait_db_idle();
+        step(20);
+      end
+      foreach (row_cqs[i]) begin
+        send_completion(row_cqs[i], chance(30));
+        records++;
+      end
+    end
+
+    drain();
+    $display("cq_rows: %0d pairs (%0d CQs above 255), %0d records, %0d CQEs, %0d EQEs in %0d cycles",
+             firsts.size(), upper, records, model.cqes, model.eqes, cycle - start);
+    if (model.cqes != records)
+      bench_fail($sformatf("%0d CQEs for %0d records over the row pairs", model.cqes, records));
+    if (model.eqes != 2 * row_cqs.size())
+      bench_fail($sformatf("%0d EQEs for two arms of each of %0d CQs", model.eqes, row_cqs.size()));
+  endtask
+
   // TEST SELECTION
   // +test takes one run or several separated by commas, which then follow
   // one another in one simulation, each from a reset of both domains with a
@@ -3584,6 +3667,7 @@ module qps_tb;
       "arm_macro":     run_arm_macro();
       "paired_cq":     run_paired_cq();
       "one_macro":     run_one_macro();
+      "cq_rows":       run_cq_rows();
       default:         bench_fail($sformatf("no run is called %s", name));
     endcase
   endtask
