@@ -1,25 +1,29 @@
 name,figure,value
 qps,bench_cqe_latency_cycles,5
-qps,bench_cqes_per_cycle,0.4984
+qps,bench_cqes_per_cycle,0.5
 qps,bench_cqes_per_cycle_arm_idle_macro,0.5
-qps,bench_cqes_per_cycle_arm_macro,0.4
+qps,bench_cqes_per_cycle_arm_macro,0.5
 qps,bench_cqes_per_cycle_event_storm,0.5
-qps,bench_cycles,9577
+qps,bench_cqes_per_cycle_one_macro,0.4
+qps,bench_cqes_per_cycle_paired_cq,0.4995
+qps,bench_cycles,9561
 qps,bench_doorbells_per_cycle,1
 qps,bench_doorbells_per_cycle_arm_idle_macro,1
 qps,bench_doorbells_per_cycle_arm_macro,1
-qps,bench_wqes_per_cycle,0.498
+qps,bench_doorbells_per_cycle_one_macro,1
+qps,bench_doorbells_per_cycle_paired_cq,1
+qps,bench_wqes_per_cycle,0.4996
 qps,bench_wqes_per_cycle_miss,0.2827
-qps,cell_area_um2,10467.2
+qps,cell_area_um2,10541.1
 qps,core_area_um2,41719.6
 qps,die_area_um2,43552.1
 qps,excepted_endpoints,164
 qps,exceptions,20
-qps,hold_slack_ns,0.011353
+qps,hold_slack_ns,0.007864
 qps,max_delays_ns,1.25
 qps,period_ns,1.25
-qps,power_mw,96.0342
-qps,setup_slack_ns,0.053856
-qps,synth_cells,52751
-qps,timed_endpoints,68328
-qps,wire_length_um,707604
+qps,power_mw,96.4065
+qps,setup_slack_ns,0.109385
+qps,synth_cells,51041
+qps,timed_endpoints,68524
+qps,wire_length_um,726466
