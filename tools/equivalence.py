@@ -6,10 +6,14 @@ import subprocess
 import sys
 
 netlist, out_dir = sys.argv[1], sys.argv[2]
+if not os.path.isfile(netlist):
+    sys.exit("equivalence: no netlist %s" % netlist)
 top = os.environ["TOP"]
 rtl = os.environ["RTL_FILES"].split()
 libs = os.environ["CELL_LIBS_SLOW"].split() + os.environ["MACRO_LIBS"].split()
 stages = os.environ.get("SYNTH_STAGES", "")
+# The caller's cores, as make gives them, or the first eight.
+cores = os.environ.get("PIN_CORES", "taskset -c 0-7").split()
 
 # The checker refuses paths through links and inputs in its own folder.
 work = os.path.realpath(out_dir)
@@ -21,7 +25,7 @@ os.makedirs(inputs)
 # Scan is compared in functional mode only, so the scan outputs come off
 # both designs.
 lib_words = [word for lib in libs for word in ("--lib", lib)]
-subprocess.run(["gatesyn", "ref", "--top", top, *lib_words, "--remove-port", "scan_out",
+subprocess.run(cores + ["gatesyn", "ref", "--top", top, *lib_words, "--remove-port", "scan_out",
                 "--findings", os.path.join(inputs, "ref.findings"),
                 "-o", os.path.join(inputs, "ref.v"), *rtl], check=True)
 
@@ -60,10 +64,10 @@ job = [
     "report_json: 'report.json'",
     "log_file: 'eqcheck.log'",
     "budget_wall_s: 1500",
-    "threads: 8",
+    "threads: %s" % os.environ.get("THREADS", "8"),
 ]
 open(os.path.join(work, "job.yaml"), "w").write("\n".join(job) + "\n")
 
-result = subprocess.run(["taskset", "-c", "0-7", "eqcheck", "--config", "job.yaml"], cwd=work)
+result = subprocess.run(cores + ["eqcheck", "--config", "job.yaml"], cwd=work)
 print("equivalence: exit %d (%s)" % (result.returncode, "equal" if result.returncode == 0 else "not proved"))
 sys.exit(0 if result.returncode == 0 else 1)
