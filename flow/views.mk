@@ -1,0 +1,160 @@
+# HAND-OFF VIEWS
+# The views are written from a revision's final layout as it stands, and
+# these rules never rerun the flow. The layout comes first, from `make gds`
+# or the revision's own target.
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+view_libs_ss = $(CELL_LIBS_SLOW)
+view_libs_tt = $(CELL_LIBS_TYPICAL)
+view_libs_ff = $(CELL_LIBS_FAST)
+VIEW_SIGNAL_LAYERS = M1 M2 M3 M4 M5 M6 M7
+VIEW_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+# A session takes four threads at most, so two of them fit in the eight
+# threads of a make -j2.
+VIEW_THREADS = $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
+
+# Revision A
+build_a = build/qps
+func_a = constraints/func.sdc
+shift_a = constraints/shift.sdc
+pin_order_a = doc/pin_order_rev_a.txt
+
+# Revision B
+# Shift mode has no budget of its own in revision B, and its sign-off reads
+# revision A's shift constraints.
+build_b = build/qps_revb
+func_b = constraints/func_revb.sdc
+shift_b = $(firstword $(wildcard constraints/shift_revb.sdc) constraints/shift.sdc)
+pin_order_b = doc/pin_order_rev_b.txt
+
+.PHONY: views views-a views-b check-views-a check-views-b check-views-bad equivalence-final-a equivalence-final-b
+views: views-a views-b
+
+define revision_views
+views_$(1) = $$(build_$(1))/views
+work_$(1) = $$(build_$(1))/views/work
+final_$(1) = $$(build_$(1))/final
+view_$(1) = $$(views_$(1))/qps_rev_$(1)
+view_files_$(1) = $$(addprefix $$(view_$(1)),.gds .lef .v _pg.v $$(foreach corner,$$(VIEW_CORNERS),_$$(corner).lib \
+  _$$(corner).spef) $$(foreach mode,$$(VIEW_MODES),_$$(mode).sdc) _pin_order.txt)
+.SECONDARY: $$(foreach corner,$$(VIEW_CORNERS),$$(work_$(1))/timing_$$(corner).sum) \
+  $$(foreach mode,$$(VIEW_MODES),$$(work_$(1))/sdc_$$(mode).sum)
+
+views-$(1): $$(view_$(1)).manifest $$(work_$(1))/check.txt
+
+# STAMPS
+# Every stamp below counts the final layout through this one.
+$$(work_$(1))/final.sum: FORCE
+	@for file in $$(addprefix $$(final_$(1))/qps,.odb .def .spef .gds); do \
+	  test -f $$$$file || { echo "views: $$$$file is missing, so revision $(1) has no final layout yet"; exit 1; }; done
+	@$$(stamp) $$@ "" $$(addprefix $$(final_$(1))/qps,.odb .def .spef .gds)
+
+$$(work_$(1))/layout.sum: $$(work_$(1))/final.sum FORCE
+	@$$(stamp) $$@ "$$(VIEW_LEFS)" $$< flow/views.tcl
+
+$$(work_$(1))/timing_%.sum: $$(work_$(1))/final.sum $$(work_$(1))/func_model.sdc FORCE
+	@$$(stamp) $$@ "$$(VIEW_LEFS) $$(view_libs_$$*) $$(MACRO_LIBS)" $$(work_$(1))/final.sum $$(work_$(1))/func_model.sdc \
+	  flow/view_timing.tcl
+
+$$(work_$(1))/sdc_%.sum: $$(work_$(1))/final.sum FORCE
+	@$$(stamp) $$@ "$$(VIEW_LEFS) $$(CELL_LIBS_SLOW) $$(CELL_LIBS_TYPICAL) $$(CELL_LIBS_FAST) $$(MACRO_LIBS) $$($$*_$(1))" \
+	  $$(work_$(1))/final.sum $$(wildcard constraints/*.sdc) flow/view_sdc.tcl
+
+# LAYOUT AND NETLISTS
+$$(view_$(1)).gds: $$(work_$(1))/final.sum
+	cp $$(final_$(1))/qps.gds $$@
+
+$$(view_$(1)).lef $$(view_$(1)).v $$(view_$(1))_pg.v &: $$(work_$(1))/layout.sum
+	THREADS=$$(VIEW_THREADS) VIEW_DB=$$(final_$(1))/qps.odb VIEW=$$(view_$(1)) \
+	  $$(layout) flow/views.tcl > $$(work_$(1))/views.log 2>&1 || (tail -30 $$(work_$(1))/views.log; exit 1)
+	scripts/check_log.sh $$(work_$(1))/views.log
+
+# PARASITICS
+# The kit has one set of RC rules with a single model, and the sign-off
+# extracts every corner with it, so the slow, typical and fast SPEF are all
+# the final extraction.
+$$(view_$(1))_%.spef: $$(work_$(1))/final.sum
+	cp $$(final_$(1))/qps.spef $$@
+
+# TIMING MODELS
+# Each corner is written in a session of its own, from the functional
+# constraints without port drivers, because a driver on the clock port would
+# be counted into every arc of the model.
+$$(work_$(1))/func_model.sdc: $$(func_$(1)) $$(wildcard constraints/*.sdc) flow/views_sdc.py
+	@mkdir -p $$(@D)
+	python3 flow/views_sdc.py $$< $$@
+
+$$(view_$(1))_%.lib: $$(work_$(1))/timing_%.sum
+	THREADS=$$(VIEW_THREADS) VIEW_CELL_LIBS="$$(view_libs_$$*)" VIEW_DB=$$(final_$(1))/qps.odb VIEW_SPEF=$$(final_$(1))/qps.spef \
+	  VIEW_SDC=$$(work_$(1))/func_model.sdc VIEW_LIBRARY=qps_rev_$(1)_$$* VIEW_LIB=$$(work_$(1))/$$*.lib \
+	  VIEW_SUMMARY=$$(work_$(1))/timing_$$*.txt \
+	  $$(layout) flow/view_timing.tcl > $$(work_$(1))/timing_$$*.log 2>&1 || (tail -30 $$(work_$(1))/timing_$$*.log; exit 1)
+	scripts/check_log.sh $$(work_$(1))/timing_$$*.log
+	mv $$(work_$(1))/$$*.lib $$@
+
+# MODE CONSTRAINTS
+# The written SDC names the slow library in its port drivers. Without the
+# name the drivers serve every corner, as in the project's SDC.
+$$(view_$(1))_%.sdc: $$(work_$(1))/sdc_%.sum
+	THREADS=$$(VIEW_THREADS) VIEW_MODE_SDC=$$($$*_$(1)) VIEW_DB=$$(final_$(1))/qps.odb VIEW_SPEF=$$(final_$(1))/qps.spef \
+	  VIEW_OUT=$$(work_$(1))/$$*.sdc \
+	  $$(layout) flow/view_sdc.tcl > $$(work_$(1))/sdc_$$*.log 2>&1 || (tail -30 $$(work_$(1))/sdc_$$*.log; exit 1)
+	sed -E '/^set_driving_cell/ s/ -library [^ ]+//' $$(work_$(1))/$$*.sdc > $$(work_$(1))/$$*.alone.sdc
+	@! grep -n '^[[:space:]]*source' $$(work_$(1))/$$*.alone.sdc || { echo "views: $$*.sdc still sources a file"; exit 1; }
+	mv $$(work_$(1))/$$*.alone.sdc $$@
+
+$$(view_$(1))_pin_order.txt: $$(pin_order_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# MANIFEST
+$$(view_$(1)).manifest: $$(view_files_$(1)) $$(work_$(1))/final.sum
+	(echo "# Views qps_rev_$(1) from commit $$$$(git describe --always --dirty): file, bytes, sha256"; \
+	  sed -n 's|^\([0-9a-f]*\)  \(.*/qps.odb\)$$$$|# Layout \2, sha256 \1|p' $$(work_$(1))/final.sum; \
+	  cd $$(views_$(1)) && for file in $$(notdir $$(view_files_$(1))); do \
+	    printf '%-24s %11d  %s\n' $$$$file $$$$(stat -c %s $$$$file) $$$$(sha256sum $$$$file | cut -d' ' -f1); done) > $$@
+
+# READ-BACK
+$$(work_$(1))/check.txt: $$(view_files_$(1)) $$(work_$(1))/final.sum scripts/check_views.py
+	$$(call check_views,$$(work_$(1))/check,$$(final_$(1))/qps.def,$$(view_$(1))) > $$@.part; \
+	  status=$$$$?; cat $$@.part; test $$$$status -eq 0 && mv $$@.part $$@
+
+check-views-$(1):
+	@$$(call check_views,$$(work_$(1))/check,$$(final_$(1))/qps.def,$$(view_$(1)))
+
+# EQUIVALENCE
+# Revision B keeps revision A's synthesis, so both take its stages as hints.
+equivalence-final-$(1):
+	PIN_CORES="$$(PIN_CORES)" SYNTH_STAGES=$$(BUILD)/synth/stages \
+	  $$(prove_equal) $$(final_$(1))/qps.final.v build/equivalence-final-$(1)
+endef
+
+$(eval $(call revision_views,a))
+$(eval $(call revision_views,b))
+
+# READ-BACK CHECK
+# Arguments: work folder, DEF and the views' common stem.
+check_views = python3 scripts/check_views.py --layout "$(layout)" --work $(1) --def $(2) --lef $(3).lef \
+  --libs $(foreach corner,$(VIEW_CORNERS),$(3)_$(corner).lib) --netlist $(3).v --sdc $(foreach mode,$(VIEW_MODES),$(3)_$(mode).sdc) \
+  --pin-order $(3)_pin_order.txt --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) $(MACRO_LEFS) --cell-libs $(CELL_LIBS_TYPICAL) $(MACRO_LIBS) \
+  --signal-layers $(VIEW_SIGNAL_LAYERS)
+
+# The bad views have a die taller than the abstract, a pin order with one
+# port on the wrong edge, a fast-corner cell whose output has no known
+# direction and whose arc names a table template that the library lacks, and
+# an SDC that sources a file and names a port that the netlist lacks. The
+# driver filter must refuse an SDC without drivers and one that names them
+# on a line it keeps.
+views_bad = tests/cases/views_bad
+
+check-views-bad: $(MACRO_VIEWS)/fakeregfile_128x64.lef
+	@mkdir -p $(work_a)
+	@$(call check_views,$(work_a)/bad,$(views_bad)/qps.def,$(views_bad)/qps) > $(work_a)/bad.txt; \
+	  scripts/expect_failure.sh views-bad $$? $(work_a)/bad.txt "lef/size" "pin_order/qps_pin_order.txt" "liberty/qps_ff.lib" "read/qps_ff.lib" \
+	    "sdc/qps_func.sdc" "sdc_qps_func/qps_func.sdc"
+	@python3 flow/views_sdc.py $(views_bad)/qps_shift.sdc $(work_a)/bad/shift.sdc 2> $(work_a)/bad_filter.txt; \
+	  test $$? -eq 1 && grep -q "sets no port driver" $(work_a)/bad_filter.txt
+	@python3 flow/views_sdc.py $(views_bad)/drivers.sdc $(work_a)/bad/drivers.sdc 2>> $(work_a)/bad_filter.txt; \
+	  test $$? -eq 1 && grep -q "set_driving_cell left behind" $(work_a)/bad_filter.txt
+	@cat $(work_a)/bad_filter.txt
+	@echo "PASS views-sdc-bad: the driver filter refuses both SDCs"
