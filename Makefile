@@ -2,6 +2,8 @@ include flow/config.mk
 include tools/tools.mk
 
 BUILD = build/qps
+REVB = build/qps_revb
+REVB_SDC = constraints/func_revb.sdc
 LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 draw = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
@@ -178,9 +180,12 @@ check-floorplan: $(CHECK_PLACED)
 clock_tree_corners = --corner ss $(1) "$(CELL_LIBS_SLOW) $(MACRO_LIBS)" --corner tt $(1) "$(CELL_LIBS_TYPICAL) $(MACRO_LIBS)" \
   --corner ff $(1) "$(CELL_LIBS_FAST) $(MACRO_LIBS)"
 
-check-clock-tree: $(BUILD)/final/qps.def
-	python3 scripts/clock_tree.py --netlist $(BUILD)/final/qps.final.v --lef $(TECH_LEF) $(LEFS) \
-	  $(call clock_tree_corners,$(BUILD)/final/qps.spef) --sdc constraints/func.sdc --work $(BUILD)/clock_tree
+CLOCK_TREE_STAGE ?= $(BUILD)/final
+CLOCK_TREE_SDC ?= constraints/func.sdc
+
+check-clock-tree: $(CLOCK_TREE_STAGE)/qps.def
+	python3 scripts/clock_tree.py --netlist $(CLOCK_TREE_STAGE)/qps.final.v --lef $(TECH_LEF) $(LEFS) \
+	  $(call clock_tree_corners,$(CLOCK_TREE_STAGE)/qps.spef) --sdc $(CLOCK_TREE_SDC) --work $(CLOCK_TREE_STAGE)/clock_tree
 
 # The bad tree has one register 24 buffers below the other.
 check-clock-tree-bad:
@@ -204,19 +209,39 @@ check-floorplan-bad:
 	    && grep -q "^FAIL pins/db " $(BUILD)/floorplan_bad.txt && grep -q "^FAIL keepout/halo" $(BUILD)/floorplan_bad.txt
 
 # SIGN-OFF
-# The whole sign-off of the final layout, then our own checks on it. Each
-# prints its verdict, and the target fails if any of them failed.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-signoff: $(BUILD)/final/qps.gds
+# Both revisions are built to GDS with their views. Each then gets the
+# whole sign-off and our own checks, and the target fails if any of them
+# failed. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+SIGNOFF_FLAGS_REVB ?= $(SIGNOFF_FLAGS)
+verdicts = grep -E '^(FAIL|OPEN|N/A) |^ +(fail|note)|^SIGNOFF' $(1)
+revb_checks = CHECKS=build/checks-revb CHECK_NETLIST=$(REVB)/final/qps.final.v CHECK_DEF=$(REVB)/final/qps.def
+
+signoff: $(BUILD)/final/qps.gds $(REVB)/final/qps.gds
+	@$(MAKE) --no-print-directory views
 	@status=0; \
+	  echo "== revision A"; \
 	  signoff run signoff/qps.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-full > $(BUILD)/signoff-full.log 2>&1 || status=1; \
-	  grep -E '^(FAIL|OPEN|N/A) |^ +(fail|note)|^SIGNOFF' $(BUILD)/signoff-full.log; \
+	  $(call verdicts,$(BUILD)/signoff-full.log); \
 	  $(MAKE) --no-print-directory check-clock-tree || status=1; \
 	  $(MAKE) --no-print-directory check-clock-tree-bad > /dev/null && echo "PASS check-clock-tree-bad" \
 	    || { echo "FAIL check-clock-tree-bad"; status=1; }; \
 	  $(MAKE) --no-print-directory check-floorplan || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(BUILD)/route/qps.def || status=1; \
-	  $(if $(wildcard scripts/checks.mk),$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1;) \
+	  $(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1; \
+	  $(MAKE) --no-print-directory equivalence-final-a || status=1; \
+	  echo "== revision B"; \
+	  signoff run signoff/qps_revb.toml -j 8 $(SIGNOFF_FLAGS_REVB) --out build/signoff-revb > $(REVB)/signoff-revb.log 2>&1 \
+	    || status=1; \
+	  $(call verdicts,$(REVB)/signoff-revb.log); \
+	  $(MAKE) --no-print-directory check-clock-tree CLOCK_TREE_STAGE=$(REVB)/final CLOCK_TREE_SDC=$(REVB_SDC) || status=1; \
+	  $(MAKE) --no-print-directory check-revb || status=1; \
+	  $(MAKE) --no-print-directory check-revb-bad > /dev/null && echo "PASS check-revb-bad" \
+	    || { echo "FAIL check-revb-bad"; status=1; }; \
+	  $(MAKE) --no-print-directory own-checks $(revb_checks) || status=1; \
+	  $(MAKE) --no-print-directory equivalence-final-b || status=1; \
+	  echo "== views"; \
+	  $(MAKE) --no-print-directory check-views-bad > /dev/null && echo "PASS check-views-bad" \
+	    || { echo "FAIL check-views-bad"; status=1; }; \
 	  exit $$status
 
 # CI
@@ -229,3 +254,5 @@ model:
 FORCE:
 
 -include scripts/checks.mk
+-include flow/revb.mk
+-include flow/views.mk

@@ -43,6 +43,10 @@ step "equivalence of the placed netlist" make equivalence
 step "floorplan and scan check" make check-floorplan
 step "floorplan check on a bad floorplan" make check-floorplan-bad
 step "register-file abstract check on bad copies" make check-abstract-bad
+step "revision B check on a bad layout" make check-revb-bad
+step "view read-back check on bad views" make check-views-bad
+step "revision B sign-off configuration: lock, design" \
+  signoff run signoff/qps_revb.toml --only lock,design -j 2 --out build/signoff-ci-revb
 step "own checks: scan shift, reset, SLVT, utilization" make own-checks
 step "sign-off: lock, design, bench, coverage, mutants" function_result
 
