@@ -334,6 +334,10 @@ def main():
     masters = read_lef(args.lef)
     start = read_def(args.start)
     eco = read_def(args.eco)
+    for design, path in ((start, args.start), (eco, args.eco)):
+        unknown = sorted(set(c[0] for c in design["components"].values()) - set(masters))
+        if unknown:
+            raise KeyError("%s uses masters that no LEF has: %s" % (path, ", ".join(unknown[:3])))
     check = Check()
     check_clock(check, start, eco, masters, clocks)
     check_flops(check, start, eco, masters)
