@@ -11,7 +11,7 @@ export REVB_PIN_PITCH = 0.192
 export REVB_PORT_SLEW = 180
 ECO_SETTINGS = $(FINAL_SETTINGS) $(REVB_PIN_LAYER) $(REVB_PIN_PITCH) $(REVB_PORT_SLEW)
 
-.PHONY: revb revb-gds check-revb check-revb-bad pin-order-revb
+.PHONY: revb revb-gds check-revb check-revb-bad pin-order-revb revb-picture
 
 revb: $(REVB)/final/qps.def $(REVB)/final/qps.gds
 
@@ -62,3 +62,9 @@ check-revb-bad:
 	  --lef $(CELL_LEFS) > $(REVB)/revb_unparsed.txt; \
 	  status=$$?; cat $(REVB)/revb_unparsed.txt; \
 	  test $$status -eq 2 && grep -q "^FAIL check could not run: Unparsed" $(REVB)/revb_unparsed.txt
+
+# PICTURE
+revb-picture: runs/route_revb.png
+
+runs/route_revb.png: $(REVB)/final/qps.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ $(draw) flow/picture.tcl > $(REVB)/final/picture.log 2>&1
