@@ -330,10 +330,10 @@ is:
      - 171.9 ps
      - 28.3 ps
 
-Revision B leaves every clock cell of revision A in place, so these figures
-hold for both (run 015 and the revision B run). The Liberty views carry the
-same latency in their arcs. The hold slack at FF is 7.9 ps in revision A,
-above the 6 ps we keep for the chip's flat timing. The timing views are
+Revision B leaves every clock cell of revision A in place, and its tree
+measures within 0.1 ps of these figures (run 016). The Liberty views carry
+the same latency in their arcs. The hold slack at FF is 7.9 ps in both
+revisions (run 016), above the 6 ps we keep for the chip's flat timing. The timing views are
 written without input drivers, so an input seen with an ideal edge at the
 pin can show a few picoseconds of hold requirement that the chip's real
 driver and wire must meet.
@@ -343,7 +343,7 @@ Power and IR drop
 
 At the workload's power (96.4 mW, an estimate from assumed SRAM power) the
 block adds a static drop of 2.17% of VDD (15.2 mV) and 1.60% of VSS
-(11.2 mV), measured from the bump pads (run 015). The chip's IR budget must
+(11.2 mV), measured from the bump pads, in both revisions (run 016). The chip's IR budget must
 count these on top of its own package and grid drops.
 
 Revision B status

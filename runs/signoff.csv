@@ -27,3 +27,32 @@ qps,setup_slack_ns,0.109385
 qps,synth_cells,51041
 qps,timed_endpoints,68524
 qps,wire_length_um,726466
+qps_revb,bench_cqe_latency_cycles,5
+qps_revb,bench_cqes_per_cycle,0.5
+qps_revb,bench_cqes_per_cycle_arm_idle_macro,0.5
+qps_revb,bench_cqes_per_cycle_arm_macro,0.5
+qps_revb,bench_cqes_per_cycle_event_storm,0.5
+qps_revb,bench_cqes_per_cycle_one_macro,0.4
+qps_revb,bench_cqes_per_cycle_paired_cq,0.4995
+qps_revb,bench_cycles,9561
+qps_revb,bench_doorbells_per_cycle,1
+qps_revb,bench_doorbells_per_cycle_arm_idle_macro,1
+qps_revb,bench_doorbells_per_cycle_arm_macro,1
+qps_revb,bench_doorbells_per_cycle_one_macro,1
+qps_revb,bench_doorbells_per_cycle_paired_cq,1
+qps_revb,bench_wqes_per_cycle,0.4996
+qps_revb,bench_wqes_per_cycle_miss,0.2827
+qps_revb,cell_area_um2,10558.9
+qps_revb,core_area_um2,41719.6
+qps_revb,die_area_um2,43552.1
+qps_revb,disturbed_pct,0.847379
+qps_revb,excepted_endpoints,164
+qps_revb,exceptions,20
+qps_revb,hold_slack_ns,0.007864
+qps_revb,max_delays_ns,1.25
+qps_revb,period_ns,1.25
+qps_revb,power_mw,96.4496
+qps_revb,setup_slack_ns,0.109385
+qps_revb,synth_cells,51041
+qps_revb,timed_endpoints,68524
+qps_revb,wire_length_um,739882
