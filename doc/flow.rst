@@ -32,9 +32,16 @@ The tools behind each step are listed in the tools note in ``tools/``.
    * - ``make gds``
      - Streams the final DEF with the kit's cells to
        ``build/qps/final/qps.gds``.
+   * - ``make revb``
+     - Revision B: the ECO stage on revision A's final database
+       (``build/qps_revb/eco``), then fill, extraction and GDS
+       (``build/qps_revb/final``).
+   * - ``make views``
+     - The hand-off views of both revisions and their read-back check.
    * - ``make signoff``
-     - The whole sign-off of the final layout into ``build/signoff-full``,
-       then the clock tree, floorplan and own checks.
+     - Both revisions and their views, the whole sign-off of each
+       configuration into ``build/signoff-full`` and ``build/signoff-revb``,
+       then each revision's own checks.
    * - ``make early``
      - The sign-off's early run on the placed DEF.
    * - ``make equivalence``
@@ -50,6 +57,11 @@ The tools behind each step are listed in the tools note in ``tools/``.
      - Draw ``runs/place.png`` and ``runs/route.png``.
    * - ``make check-clock-tree``
      - Skew and insertion delay of ``clk`` on the final layout.
+   * - ``make check-revb``
+     - Revision B against revision A: clock cells, flops, disturbed share,
+       pins.
+   * - ``make equivalence-final-a``, ``-b``
+     - Proves each revision's final netlist equal to the RTL.
    * - ``make own-checks``
      - Our own scan shift, reset, SLVT and utilization checks, each also on
        a bad case.
@@ -449,3 +461,20 @@ grow by a fifth over the scan netlist (4.5 points at 9,559 um2 in a
 42,245 um2 core) and adds the taps (0.5 points). The closing notes of the
 sign-off give 8 to 24% of growth on ASAP7, the more the further timing was
 missed, so a layout above 55% points to repair that is chasing timing.
+
+Revision B
+----------
+
+Revision B is made by ``flow/eco_revb.tcl`` from revision A's final
+database, which make does not rebuild for it. The stage finds the clock
+network from the clock ports and marks it and every register don't-touch,
+removes fill, places the ``hw_`` pins on M5 along the south edge from the
+south-west corner in revision A's order, and routes their nets again
+globally. Repair then sizes cells and adds buffers only: ``repair_design``
+with a slew limit on the moved outputs (``REVB_PORT_SLEW``), and setup or hold
+repair only where an end misses. Unchanged cells are locked around detailed
+placement, so only new and resized cells move, and only nets with a changed
+pin lose their wires before detailed routing. The stage stops on a router
+violation, a changed clock cell, a moved register or a removed cell. Its
+constraints are ``constraints/func_revb.sdc``, which reads revision A's and
+raises the ``db_`` input and ``wqe_`` output delays to 625 ps.
