@@ -1112,6 +1112,10 @@ report, a review finding or a failing test, and each one is listed here.
      - S-6, failing ``paired_cq`` run (0.483 to 0.486 CQE a cycle)
      - ``paired_cq``, ``arm_macro``, ``one_macro``
 
+Revision B was made from revision A's final database by the ECO stage, with
+the RTL unchanged, and both revisions passed a whole sign-off in one run of
+``make signoff`` (run 016).
+
 The miss-heavy issue rate with six lock slots is about 0.28 WQE a cycle.
 With arms to a CQ macro that records keep busy, the CQE rate falls below one
 every two cycles (S-6, open). Under the parity select that takes records on
