@@ -14,3 +14,4 @@ run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,r
 013-review-cases,1ca498b,signoff (1307e7c),53.9,0.0,11.4,0,0,10467,whole sign-off with --record: every check but faults passed (three patches lacked the deliberate test bug line); faults 4 of 4 on their own; CQEs 0.4 a cycle with arms on a busy CQ macro
 014-signoff-pass-review-cases,1ca498b,signoff (dbd7be0),53.9,0.0,11.4,0,0,10467,make signoff from a clean checkout: SIGNOFF PASS and all own checks passed
 015-cq-macro-select,22c20b6,signoff (22c20b6),109.4,0.0,7.9,0,0,10541,make signoff --record from a clean checkout: SIGNOFF PASS and all own checks passed; parity CQ macro select and three-entry write buffer; CQEs paired_cq 0.4995 and one_macro 0.40
+016-release-1.0,22c20b6,signoff (08c4e6d),109.4,0.0,7.9,0,0,10541,make signoff from a clean checkout: SIGNOFF PASS for revision A and for revision B (setup +109.4 ps, hold +7.9 ps, 0.85% of instances disturbed, cell area 10559 um2), every own check passed; --release: SIGNOFF PASS on both
