@@ -36,7 +36,7 @@ Release runs
 
 ``signoff run --release`` then ran on each configuration. Revision B's ran
 in the same clone of 08c4e6d after the run above, with its figures in
-``runs/signoff.csv``. Revision A's had started during the run above, in a
+``runs/signoff.csv``. Revision A's ran beside the run above, in a
 clone of 8c858fa with the revision B and view files of 08c4e6d copied in.
 Its RTL, bench, model, constraints, flow scripts and settings, fault
 patches, sign-off configuration, limits, pending list and recorded figures
