@@ -21,7 +21,7 @@ set_keep_registers
 
 # CONSTRAINTS
 set ::scan_free 1
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
 # The RTL instantiates its clock gates. Keep every one, even where its
 # enable is constant.
