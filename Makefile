@@ -1,13 +1,21 @@
 include flow/config.mk
 include tools/tools.mk
 
-BUILD = build/qps
+# CONFIGURATIONS
+# Revision A is the default. The 1 GHz grade, CONFIG=qps_1g, builds the same
+# block in a folder of its own, with its own constraints and settings.
+CONFIG ?= qps
+export FUNC_SDC = constraints/func.sdc
+ifneq ($(CONFIG),qps)
+include flow/$(CONFIG).mk
+endif
+BUILD = build/$(CONFIG)
 REVB = build/qps_revb
 REVB_SDC = constraints/func_revb.sdc
 LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 draw = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-.PHONY: all synth floorplan place cts groute route final gds picture route-picture pin-order power-sources early \
+.PHONY: all synth floorplan place cts groute route final gds picture route-picture pin-order power-sources early port-timing \
   equivalence check-floorplan check-floorplan-bad check-abstract-bad check-clock-tree check-clock-tree-bad signoff ci model FORCE
 all: place
 
@@ -29,26 +37,26 @@ ROUTE_SETTINGS = $(GROUTE_SETTINGS)
 FINAL_SETTINGS = $(ROUTE_SETTINGS) $(FILL_CELLS) $(RCX_RULES)
 
 $(BUILD)/synth/inputs.sum: $(MACRO_VIEWS)/fakeregfile_128x64.lef FORCE
-	@$(stamp) $@ "$(SYNTH_SETTINGS)" $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	@$(stamp) $@ "$(SYNTH_SETTINGS)" $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 
 $(BUILD)/floorplan/inputs.sum: $(BUILD)/synth/qps.synth.v FORCE
-	@$(stamp) $@ "$(FLOORPLAN_SETTINGS)" $< constraints/func.sdc flow/setup.tcl flow/floorplan.tcl \
+	@$(stamp) $@ "$(FLOORPLAN_SETTINGS)" $< $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl \
 	  flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 
 $(BUILD)/place/inputs.sum: $(BUILD)/floorplan/qps.odb FORCE
-	@$(stamp) $@ "$(PLACE_SETTINGS)" $< constraints/func.sdc flow/setup.tcl flow/place.tcl flow/scan.tcl
+	@$(stamp) $@ "$(PLACE_SETTINGS)" $< $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl
 
 $(BUILD)/cts/inputs.sum: $(BUILD)/place/qps.def FORCE
-	@$(stamp) $@ "$(CTS_SETTINGS)" $(BUILD)/place/qps.odb constraints/func.sdc flow/setup.tcl flow/cts.tcl
+	@$(stamp) $@ "$(CTS_SETTINGS)" $(BUILD)/place/qps.odb $(FUNC_SDC) flow/setup.tcl flow/cts.tcl
 
 $(BUILD)/groute/inputs.sum: $(BUILD)/cts/qps.def FORCE
-	@$(stamp) $@ "$(GROUTE_SETTINGS)" $(BUILD)/cts/qps.odb constraints/func.sdc flow/setup.tcl flow/groute.tcl
+	@$(stamp) $@ "$(GROUTE_SETTINGS)" $(BUILD)/cts/qps.odb $(FUNC_SDC) flow/setup.tcl flow/groute.tcl
 
 $(BUILD)/route/inputs.sum: $(BUILD)/groute/qps.def FORCE
-	@$(stamp) $@ "$(ROUTE_SETTINGS)" $(BUILD)/groute/qps.odb constraints/func.sdc flow/setup.tcl flow/route.tcl
+	@$(stamp) $@ "$(ROUTE_SETTINGS)" $(BUILD)/groute/qps.odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
 
 $(BUILD)/final/inputs.sum: $(BUILD)/route/qps.def FORCE
-	@$(stamp) $@ "$(FINAL_SETTINGS)" $(BUILD)/route/qps.odb constraints/func.sdc flow/setup.tcl flow/final.tcl
+	@$(stamp) $@ "$(FINAL_SETTINGS)" $(BUILD)/route/qps.odb $(FUNC_SDC) flow/setup.tcl flow/final.tcl
 
 # MACRO VIEWS
 # Only the M4 supply straps may differ from the kit's abstract, and every
@@ -140,6 +148,14 @@ $(BUILD)/final/qps.gds: $(BUILD)/final/qps.def flow/gds.py
 	  -rd layers=$(KLAYOUT_TECH) -rd allow_empty="$(GDS_ALLOW_EMPTY)" -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 \
 	  || (tail -20 $(BUILD)/final/gds.log; exit 1)
 
+# 1 GHZ GRADE
+.PHONY: qps_1g qps_1g-place
+qps_1g:
+	$(MAKE) CONFIG=qps_1g gds
+
+qps_1g-place:
+	$(MAKE) CONFIG=qps_1g place
+
 # PICTURES
 picture: runs/place.png
 
@@ -162,6 +178,15 @@ pin-order: $(BUILD)/floorplan/qps.odb
 power-sources: $(BUILD)/place/qps.def
 	python3 scripts/power_sources.py $< signoff/qps.toml
 
+# PORT TIMING
+# Every port group and direction at each corner, with the fifty worst clk
+# paths, on any saved stage (PORT_STAGE=place, cts, groute or final).
+PORT_STAGE ?= place
+port-timing: $(BUILD)/$(PORT_STAGE)/qps.odb
+	REPORT=$(BUILD)/$(PORT_STAGE)/port_timing.txt START_DB=$< $(layout) flow/port_timing.tcl \
+	  > $(BUILD)/$(PORT_STAGE)/port_timing.log 2>&1 || (tail -20 $(BUILD)/$(PORT_STAGE)/port_timing.log; exit 1)
+	@cat $(BUILD)/$(PORT_STAGE)/port_timing.txt
+
 # CHECKS
 early: $(BUILD)/place/qps.def
 	signoff run signoff/qps.toml --early $< --out build/signoff-early
@@ -181,7 +206,7 @@ clock_tree_corners = --corner ss $(1) "$(CELL_LIBS_SLOW) $(MACRO_LIBS)" --corner
   --corner ff $(1) "$(CELL_LIBS_FAST) $(MACRO_LIBS)"
 
 CLOCK_TREE_STAGE ?= $(BUILD)/final
-CLOCK_TREE_SDC ?= constraints/func.sdc
+CLOCK_TREE_SDC ?= $(FUNC_SDC)
 
 check-clock-tree: $(CLOCK_TREE_STAGE)/qps.def
 	python3 scripts/clock_tree.py --netlist $(CLOCK_TREE_STAGE)/qps.final.v --lef $(TECH_LEF) $(LEFS) \

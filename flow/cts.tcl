@@ -212,7 +212,7 @@ report_clock_skew > $stage_dir/skew_tree.txt
 # Port budgets count from the mean arrival of the built tree, so the SDC is
 # read again now.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -23,7 +23,7 @@ read_spef $stage_dir/qps.spef
 # TIMING
 # A revision with constraints of its own names them in STAGE_SDC.
 set ::clock_tree_built 1
-if {[info exists ::env(STAGE_SDC)]} { read_sdc $::env(STAGE_SDC) } else { read_sdc constraints/func.sdc }
+if {[info exists ::env(STAGE_SDC)]} { read_sdc $::env(STAGE_SDC) } else { read_sdc $::env(FUNC_SDC) }
 set_propagated_clock [all_clocks]
 foreach corner $corners {
   report_checks -path_delay max -corner $corner -group_path_count 10 -format full_clock_expanded \

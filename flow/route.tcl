@@ -1,7 +1,7 @@
 source flow/setup.tcl
 set stage_dir $::env(STAGE_DIR)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE

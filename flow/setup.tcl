@@ -22,7 +22,7 @@ if {[info exists ::env(START_DB)]} {
 
 # CONSTRAINTS
 set ::scan_free 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
 set_thread_count $::env(THREADS)
