@@ -2,7 +2,7 @@ set corners {slow fast}
 source flow/setup.tcl
 set stage_dir $::env(STAGE_DIR)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 unset_dont_use $::env(HOLD_CELLS)
@@ -34,6 +34,37 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion_repa
 estimate_parasitics -global_routing
 check_placement
 
+# OVERFLOW
+# Counted from a route's congestion report: every gcell edge over its
+# adjusted capacity, and the tracks by which it is.
+proc overflow_of {path} {
+  set edges 0
+  set tracks 0
+  if {[file exists $path]} {
+    set report [open $path]
+    while {[gets $report line] >= 0} {
+      if {[string match "violation type:*" $line]} { incr edges }
+      if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} { incr tracks [expr {max(1, $usage - $capacity)}] }
+    }
+    close $report
+  }
+  list $edges $tracks
+}
+lassign [overflow_of $stage_dir/congestion_repaired.rpt] congested_edges overflow
+
+# An incremental route keeps every net that the repair left alone where it
+# was, and can end with a few edges over capacity. Then every net is routed
+# again. The router's old markers are cleared first, or its report would
+# repeat them.
+file delete -force $stage_dir/congestion_rerouted.rpt
+if {$overflow > 0} {
+  puts "groute: $overflow tracks over capacity after the incremental route, every net routed again"
+  odb::dbMarkerCategory_destroy [$block findMarkerCategory "Global route"]
+  global_route -congestion_report_file $stage_dir/congestion_rerouted.rpt -allow_congestion
+  estimate_parasitics -global_routing
+  lassign [overflow_of $stage_dir/congestion_rerouted.rpt] congested_edges overflow
+}
+
 # REPORTS
 foreach corner $corners {
   report_checks -path_delay max -corner $corner -group_path_count 10 -format full_clock_expanded \
@@ -43,18 +74,6 @@ foreach corner $corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.txt
 
-# Overflow is counted from the congestion report of the last route: every
-# gcell edge over its adjusted capacity, and the tracks by which it is.
-set congested_edges 0
-set overflow 0
-if {[file exists $stage_dir/congestion_repaired.rpt]} {
-  set report [open $stage_dir/congestion_repaired.rpt]
-  while {[gets $report line] >= 0} {
-    if {[string match "violation type:*" $line]} { incr congested_edges }
-    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} { incr overflow [expr {max(1, $usage - $capacity)}] }
-  }
-  close $report
-}
 set worst_setup [worst_slack -max -corner slow]
 
 set summary [open $stage_dir/summary.txt w]
