@@ -1066,6 +1066,52 @@ of 20. The survivors, and why the bench does not see them:
   on its own sweep alone, which is the longest of the three, so nothing
   changes after any reset.
 
+Array index ranges
+~~~~~~~~~~~~~~~~~~
+
+Synthesis warns that four reads could index past the end of their arrays.
+The simulator returns X for such a read and the equivalence check takes X as
+don't-care, so neither would show one. In each case the logic that forms the
+index keeps it in range, as the table gives. An assertion in
+``tb/qps_index_bounds.sv`` checks each index at every ``clk`` edge once the
+synchronized reset has been seen, against the size of its own array, so the
+bound follows ``NUM_LOCK_SLOTS``. The assertions are bound into the two
+modules and run with every test of the bench (``make check-index-bounds``).
+They are kept out of the sign-off bench, which may not reach inside the
+design. A planted case forces each index out of range for one cycle, and
+``make check-index-bounds-bad`` passes only when all four assertions fail on
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Read
+     - Why the index stays in range
+     - Assertion
+   * - ``done_queue[done_head]`` in ``qps_ctx_cache``, six entries with
+       ``NUM_LOCK_SLOTS`` = 6, 3-bit head
+     - The head is reset to 0 and moves on by one with each ``wb_done`` that
+       finds the queue not empty. At the last entry (``LAST_SLOT``, 5) it
+       returns to 0 instead, so it never holds 6 or 7.
+     - ``done_queue_index``
+   * - ``entry_macro[write_entry]`` in ``qps_cmp_engine``, bits 2 to 0
+     - ``write_entry`` is the lowest valid write-buffer entry whose macro no
+       waiting completion or arm is about to read, and 0 when there is none
+       (a full buffer then writes its oldest entry). The search covers
+       entries 0 to 2 and gives only those numbers, so 3 cannot arise in any
+       state.
+     - ``entry_macro_index``
+   * - ``buffer_cqn[write_entry]``, entries 0 to 2
+     - The same index as the row above.
+     - ``buffer_cqn_index``
+   * - ``buffer_state[write_entry]``, entries 0 to 2
+     - The same index as the row above.
+     - ``buffer_state_index``
+
+Other checks
+~~~~~~~~~~~~
+
 The protocol models run by ``make model`` check the protocol before the RTL:
 ``model/message.m`` covers the messages between the units for one or two QPs,
 and ``model/loop.m`` the context loop cycle by cycle with its slots, bypass
