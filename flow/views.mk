@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
-# The views are written from a revision's final layout as it stands, and
-# these rules never rerun the flow. The layout comes first, from `make gds`
-# or the revision's own target.
+# The views are written from a configuration's final layout as it stands,
+# and these rules never rerun the flow. The layout comes first, from
+# `make gds` or the configuration's own target.
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
 view_libs_ss = $(CELL_LIBS_SLOW)
@@ -15,26 +15,41 @@ VIEW_THREADS = $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 
 # Revision A
 build_a = build/qps
+name_a = qps_rev_a
 func_a = constraints/func.sdc
 shift_a = constraints/shift.sdc
 pin_order_a = doc/pin_order_rev_a.txt
+stages_a = $(build_a)/synth/stages
 
 # Revision B
 # Shift mode has no budget of its own in revision B, and its sign-off reads
 # revision A's shift constraints.
 build_b = build/qps_revb
+name_b = qps_rev_b
 func_b = constraints/func_revb.sdc
 shift_b = $(firstword $(wildcard constraints/shift_revb.sdc) constraints/shift.sdc)
 pin_order_b = doc/pin_order_rev_b.txt
+# Revision B keeps revision A's synthesis.
+stages_b = $(stages_a)
 
-.PHONY: views views-a views-b check-views-a check-views-b check-views-bad equivalence-final-a equivalence-final-b
-views: views-a views-b
+# 1 GHz grade
+# The grade keeps revision A's pins and shift constraints.
+build_1g = build/qps_1g
+name_1g = qps_1g
+func_1g = constraints/func_1g.sdc
+shift_1g = constraints/shift.sdc
+pin_order_1g = doc/pin_order_rev_a.txt
+stages_1g = $(build_1g)/synth/stages
+
+.PHONY: views views-a views-b views-1g check-views-a check-views-b check-views-1g check-views-bad \
+  equivalence-final-a equivalence-final-b equivalence-final-1g
+views: views-a views-b views-1g
 
 define revision_views
 views_$(1) = $$(build_$(1))/views
 work_$(1) = $$(build_$(1))/views/work
 final_$(1) = $$(build_$(1))/final
-view_$(1) = $$(views_$(1))/qps_rev_$(1)
+view_$(1) = $$(views_$(1))/$$(name_$(1))
 view_files_$(1) = $$(addprefix $$(view_$(1)),.gds .lef .v _pg.v $$(foreach corner,$$(VIEW_CORNERS),_$$(corner).lib \
   _$$(corner).spef) $$(foreach mode,$$(VIEW_MODES),_$$(mode).sdc) _pin_order.txt)
 .SECONDARY: $$(foreach corner,$$(VIEW_CORNERS),$$(work_$(1))/timing_$$(corner).sum) \
@@ -46,7 +61,7 @@ views-$(1): $$(view_$(1)).manifest $$(work_$(1))/check.txt
 # Every stamp below counts the final layout through this one.
 $$(work_$(1))/final.sum: FORCE
 	@for file in $$(addprefix $$(final_$(1))/qps,.odb .def .spef .gds); do \
-	  test -f $$$$file || { echo "views: $$$$file is missing, so revision $(1) has no final layout yet"; exit 1; }; done
+	  test -f $$$$file || { echo "views: $$$$file is missing, so $$(name_$(1)) has no final layout yet"; exit 1; }; done
 	@$$(stamp) $$@ "" $$(addprefix $$(final_$(1))/qps,.odb .def .spef .gds)
 
 $$(work_$(1))/layout.sum: $$(work_$(1))/final.sum FORCE
@@ -86,7 +101,7 @@ $$(work_$(1))/func_model.sdc: $$(func_$(1)) $$(wildcard constraints/*.sdc) flow/
 
 $$(view_$(1))_%.lib: $$(work_$(1))/timing_%.sum
 	THREADS=$$(VIEW_THREADS) VIEW_CELL_LIBS="$$(view_libs_$$*)" VIEW_DB=$$(final_$(1))/qps.odb VIEW_SPEF=$$(final_$(1))/qps.spef \
-	  VIEW_SDC=$$(work_$(1))/func_model.sdc VIEW_LIBRARY=qps_rev_$(1)_$$* VIEW_LIB=$$(work_$(1))/$$*.lib \
+	  VIEW_SDC=$$(work_$(1))/func_model.sdc VIEW_LIBRARY=$$(name_$(1))_$$* VIEW_LIB=$$(work_$(1))/$$*.lib \
 	  VIEW_SUMMARY=$$(work_$(1))/timing_$$*.txt \
 	  $$(layout) flow/view_timing.tcl > $$(work_$(1))/timing_$$*.log 2>&1 || (tail -30 $$(work_$(1))/timing_$$*.log; exit 1)
 	scripts/check_log.sh $$(work_$(1))/timing_$$*.log
@@ -107,11 +122,16 @@ $$(view_$(1))_pin_order.txt: $$(pin_order_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
+# PORT HOLD
+# The hold each input needs from the chip, read from the three models.
+$$(view_$(1))_hold.txt: $$(foreach corner,$$(VIEW_CORNERS),$$(view_$(1))_$$(corner).lib) scripts/port_hold.py
+	python3 scripts/port_hold.py --out $$@.part $$(filter %.lib,$$^) && mv $$@.part $$@
+
 # MANIFEST
-$$(view_$(1)).manifest: $$(view_files_$(1)) $$(work_$(1))/final.sum
-	(echo "# Views qps_rev_$(1) from commit $$$$(git describe --always --dirty): file, bytes, sha256"; \
+$$(view_$(1)).manifest: $$(view_files_$(1)) $$(view_$(1))_hold.txt $$(work_$(1))/final.sum
+	(echo "# Views $$(name_$(1)) from commit $$$$(git describe --always --dirty): file, bytes, sha256"; \
 	  sed -n 's|^\([0-9a-f]*\)  \(.*/qps.odb\)$$$$|# Layout \2, sha256 \1|p' $$(work_$(1))/final.sum; \
-	  cd $$(views_$(1)) && for file in $$(notdir $$(view_files_$(1))); do \
+	  cd $$(views_$(1)) && for file in $$(notdir $$(view_files_$(1)) $$(view_$(1))_hold.txt); do \
 	    printf '%-24s %11d  %s\n' $$$$file $$$$(stat -c %s $$$$file) $$$$(sha256sum $$$$file | cut -d' ' -f1); done) > $$@
 
 # READ-BACK
@@ -123,38 +143,44 @@ check-views-$(1):
 	@$$(call check_views,$$(work_$(1))/check,$$(final_$(1))/qps.def,$$(view_$(1)))
 
 # EQUIVALENCE
-# Revision B keeps revision A's synthesis, so both take its stages as hints.
+# The synthesis stages serve as hints.
 equivalence-final-$(1):
-	PIN_CORES="$$(PIN_CORES)" SYNTH_STAGES=$$(BUILD)/synth/stages \
+	PIN_CORES="$$(PIN_CORES)" SYNTH_STAGES=$$(stages_$(1)) \
 	  $$(prove_equal) $$(final_$(1))/qps.final.v build/equivalence-final-$(1)
 endef
 
 $(eval $(call revision_views,a))
 $(eval $(call revision_views,b))
+$(eval $(call revision_views,1g))
 
 # READ-BACK CHECK
 # Arguments: work folder, DEF and the views' common stem.
 check_views = python3 scripts/check_views.py --layout "$(layout)" --work $(1) --def $(2) --lef $(3).lef \
-  --libs $(foreach corner,$(VIEW_CORNERS),$(3)_$(corner).lib) --netlist $(3).v --sdc $(foreach mode,$(VIEW_MODES),$(3)_$(mode).sdc) \
+  --libs $(foreach corner,$(VIEW_CORNERS),$(3)_$(corner).lib) --netlist $(3).v --pg-netlist $(3)_pg.v \
+  --sdc $(foreach mode,$(VIEW_MODES),$(3)_$(mode).sdc) \
   --pin-order $(3)_pin_order.txt --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) $(MACRO_LEFS) --cell-libs $(CELL_LIBS_TYPICAL) $(MACRO_LIBS) \
   --signal-layers $(VIEW_SIGNAL_LAYERS)
 
 # The bad views have a die taller than the abstract, a pin order with one
 # port on the wrong edge, a fast-corner cell whose output has no known
-# direction and whose arc names a table template that the library lacks, and
-# an SDC that sources a file and names a port that the netlist lacks. The
-# driver filter must refuse an SDC without drivers and one that names them
-# on a line it keeps.
+# direction and whose arc names a table template that the library lacks, an
+# SDC that sources a file and names a port that the netlist lacks, and a
+# supply-pin netlist with one instance's VDD on VSS. The driver filter must
+# refuse an SDC without drivers and one that names them on a line it keeps.
+# The bad models have no hold arc, which the port hold table must refuse.
 views_bad = tests/cases/views_bad
 
 check-views-bad: $(MACRO_VIEWS)/fakeregfile_128x64.lef
 	@mkdir -p $(work_a)
 	@$(call check_views,$(work_a)/bad,$(views_bad)/qps.def,$(views_bad)/qps) > $(work_a)/bad.txt; \
 	  scripts/expect_failure.sh views-bad $$? $(work_a)/bad.txt "lef/size" "pin_order/qps_pin_order.txt" "liberty/qps_ff.lib" "read/qps_ff.lib" \
-	    "sdc/qps_func.sdc" "sdc_qps_func/qps_func.sdc"
+	    "sdc/qps_func.sdc" "sdc_qps_func/qps_func.sdc" "pg_netlist/supply"
 	@python3 flow/views_sdc.py $(views_bad)/qps_shift.sdc $(work_a)/bad/shift.sdc 2> $(work_a)/bad_filter.txt; \
 	  test $$? -eq 1 && grep -q "sets no port driver" $(work_a)/bad_filter.txt
 	@python3 flow/views_sdc.py $(views_bad)/drivers.sdc $(work_a)/bad/drivers.sdc 2>> $(work_a)/bad_filter.txt; \
 	  test $$? -eq 1 && grep -q "set_driving_cell left behind" $(work_a)/bad_filter.txt
 	@cat $(work_a)/bad_filter.txt
 	@echo "PASS views-sdc-bad: the driver filter refuses both SDCs"
+	@python3 scripts/port_hold.py --out $(work_a)/bad/hold.txt $(foreach corner,$(VIEW_CORNERS),$(views_bad)/qps_$(corner).lib) \
+	  > $(work_a)/bad_hold.txt; \
+	  scripts/expect_failure.sh port-hold-bad $$? $(work_a)/bad_hold.txt "no hold arcs"

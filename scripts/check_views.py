@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Usage: check_views.py --layout CMD --work DIR --def DEF --lef LEF --libs LIB... --netlist V --sdc SDC...
+# Usage: check_views.py --layout CMD --work DIR --def DEF --lef LEF --libs LIB... --netlist V --pg-netlist V --sdc SDC...
 #   --pin-order TXT --tech-lef LEF --cell-lefs LEF... --cell-libs LIB... --signal-layers LAYER...
 import argparse
 import os
@@ -45,6 +45,11 @@ def read_lef(path):
         return words[start:index - 1]
 
     while index < len(words):
+        if words[index] == "PROPERTYDEFINITIONS":
+            while words[index] != "END" or words[index + 1] != "PROPERTYDEFINITIONS":
+                index += 1
+            index += 2
+            continue
         if words[index] != "MACRO":
             index += 1
             continue
@@ -265,6 +270,132 @@ def check_liberty(libs, name, macro):
     return libraries
 
 
+# NETLISTS
+# The router writes one flat module with named connections. A statement ends
+# at a semicolon, since no name in the design holds one.
+TOKEN = re.compile(r"\\\S+|[\w$'\[\]:]+|[^\s\w]")
+
+
+def read_netlist(path):
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", " ", open(path).read(), flags=re.S)
+    netlist = {"module": None, "ports": {}, "order": [], "wires": set(), "assigns": [], "instances": {}}
+    for statement in text.split(";"):
+        tokens = TOKEN.findall(statement)
+        if not tokens:
+            continue
+        if tokens[0] == "endmodule" and len(tokens) == 1:
+            continue
+        if tokens[0] == "module":
+            if netlist["module"] or len(tokens) < 4 or tokens[2] != "(" or tokens[-1] != ")":
+                raise Unreadable("%s: a second module or an unparsed header '%s'" % (path, " ".join(tokens[:4])))
+            netlist["module"] = tokens[1]
+            netlist["order"] = [token for token in tokens[3:-1] if token != ","]
+        elif tokens[0] in ("input", "output", "inout", "wire"):
+            width = tokens[1] if len(tokens) > 1 and tokens[1].startswith("[") else ""
+            names = [token for token in tokens[1 + bool(width):] if token != ","]
+            if not names or any(not re.match(r"^(\\\S+|[A-Za-z_]\w*)$", name) for name in names):
+                raise Unreadable("%s: unparsed declaration '%s'" % (path, " ".join(tokens[:6])))
+            for name in names:
+                if tokens[0] == "wire":
+                    netlist["wires"].add((name, width))
+                else:
+                    netlist["ports"][name] = (tokens[0], width)
+        elif tokens[0] == "assign":
+            netlist["assigns"].append(tuple(tokens[1:]))
+        else:
+            name, instance = read_instance(path, tokens)
+            if name in netlist["instances"]:
+                raise Unreadable("%s: instance %s twice" % (path, name))
+            netlist["instances"][name] = instance
+    if not netlist["module"] or set(netlist["order"]) != set(netlist["ports"]):
+        raise Unreadable("%s: no module, or its header and declarations name different ports" % path)
+    return netlist
+
+
+def read_instance(path, tokens):
+    if len(tokens) < 4 or tokens[2] != "(" or tokens[-1] != ")":
+        raise Unreadable("%s: unparsed statement '%s'" % (path, " ".join(tokens[:6])))
+    master, name = tokens[:2]
+    pins = {}
+    index = 3
+    while index < len(tokens) - 1:
+        if tokens[index:index + 1] == [","] and pins:
+            index += 1
+        if tokens[index] != "." or tokens[index + 2] != "(":
+            raise Unreadable("%s: instance %s has a connection by position" % (path, name))
+        pin = tokens[index + 1]
+        end = tokens.index(")", index + 3)
+        if pin in pins:
+            raise Unreadable("%s: instance %s connects %s twice" % (path, name, pin))
+        pins[pin] = tuple(tokens[index + 3:end])
+        index = end + 1
+    return name, (master, pins)
+
+
+# The netlist with supply pins must be the plain one with every instance's
+# supply pins added, each on the block's supply port of its own kind.
+def check_pg_netlist(plain_path, pg_path, macro, masters):
+    plain = read_netlist(plain_path)
+    pg = read_netlist(pg_path)
+    label = "pg_netlist/"
+    kinds = {pin: data["use"] for pin, data in macro["pins"].items() if data["use"] in ("POWER", "GROUND")}
+
+    # ports
+    problems = []
+    if pg["module"] != plain["module"]:
+        problems.append("module %s, the plain netlist's %s" % (pg["module"], plain["module"]))
+    for port in sorted(set(plain["ports"]) | set(kinds)):
+        if port in kinds:
+            if pg["ports"].get(port) != ("inout", ""):
+                problems.append("supply %s is %s" % (port, " ".join(pg["ports"].get(port, ("missing",))).strip()))
+        elif pg["ports"].get(port) != plain["ports"][port]:
+            problems.append("%s is %s" % (port, " ".join(pg["ports"].get(port, ("missing",))).strip()))
+    problems += ["%s is neither a signal port nor a supply pin of the abstract" % port
+                 for port in sorted(set(pg["ports"]) - set(plain["ports"]) - set(kinds))]
+    report(label + "ports", not problems, "; ".join(problems[:3]) if problems else "%d port declarations, the plain netlist's and %s"
+           % (len(pg["ports"]), " ".join(sorted(kinds))))
+
+    # instances and signal connections
+    problems = []
+    unknown = sorted({master for master, _ in pg["instances"].values() if master not in masters})
+    if unknown:
+        problems.append("masters in no LEF: %s" % " ".join(unknown[:3]))
+    if set(pg["instances"]) != set(plain["instances"]):
+        differing = sorted(set(pg["instances"]) ^ set(plain["instances"]))
+        problems.append("%d instances in one netlist only: %s" % (len(differing), " ".join(differing[:3])))
+    for name in sorted(set(pg["instances"]) & set(plain["instances"])):
+        master, pins = pg["instances"][name]
+        supply = masters.get(master, {}).get("supply", {})
+        if master != plain["instances"][name][0]:
+            problems.append("%s is %s here and %s in the plain netlist" % (name, master, plain["instances"][name][0]))
+        elif {pin: net for pin, net in pins.items() if pin not in supply} != plain["instances"][name][1]:
+            problems.append("%s connects its signal pins differently" % name)
+    if (pg["wires"] - {(port, "") for port in kinds}) != plain["wires"] or pg["assigns"] != plain["assigns"]:
+        problems.append("the wires or assigns differ")
+    report(label + "instances", not problems, "; ".join(problems[:3]) + (" and %d more" % (len(problems) - 3) if len(problems) > 3 else "")
+           if problems else "%d instances with the plain netlist's masters and signal connections" % len(pg["instances"]))
+
+    # supply connections
+    problems = []
+    count = 0
+    for name, (master, pins) in sorted(pg["instances"].items()):
+        supply = masters.get(master, {}).get("supply")
+        if not supply:
+            if master in masters:
+                problems.append("%s (%s) has no supply pin in its LEF" % (name, master))
+            continue
+        for pin, use in sorted(supply.items()):
+            net = pins.get(pin)
+            count += 1
+            if not net:
+                problems.append("%s %s is unconnected" % (name, pin))
+            elif len(net) != 1 or kinds.get(net[0]) != use:
+                problems.append("%s %s is on %s, not on a %s port" % (name, pin, " ".join(net), use.lower()))
+    report(label + "supply", not problems, "%d of %d supply pins wrong: %s" % (len(problems), count, ", ".join(problems[:3]))
+           if problems else "%d supply pins of %d instances on %s" % (count, len(pg["instances"]), " ".join(sorted(kinds))))
+    return len(pg["instances"])
+
+
 # A top with the block alone, every signal pin on a port of its own.
 def wrapper_of(name, macro):
     buses = {}
@@ -326,7 +457,7 @@ def session(layout, work, label, steps):
 
 def main():
     parser = argparse.ArgumentParser()
-    for option in ("--layout", "--work", "--def", "--lef", "--netlist", "--pin-order", "--tech-lef"):
+    for option in ("--layout", "--work", "--def", "--lef", "--netlist", "--pg-netlist", "--pin-order", "--tech-lef"):
         parser.add_argument(option, required=True)
     for option in ("--libs", "--sdc", "--cell-lefs", "--cell-libs", "--signal-layers"):
         parser.add_argument(option, nargs="+", required=True)
@@ -334,13 +465,19 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     try:
-        for path in [getattr(args, "def"), args.lef, args.netlist, args.pin_order, args.tech_lef] + args.libs + args.sdc:
+        for path in [getattr(args, "def"), args.lef, args.netlist, args.pg_netlist, args.pin_order, args.tech_lef] + args.libs + args.sdc:
             if not os.path.isfile(path):
                 raise Unreadable("no file %s" % path)
         layout = read_def(getattr(args, "def"))
         name, macro = check_lef(args.lef, layout, args.signal_layers)
         check_pin_order(args.pin_order, layout)
         libraries = check_liberty(args.libs, name, macro)
+        masters = {}
+        for lef in args.cell_lefs:
+            for master, data in read_lef(lef).items():
+                masters[master] = {"supply": {pin: pin_data["use"] for pin, pin_data in data["pins"].items()
+                                              if pin_data["use"] in ("POWER", "GROUND")}}
+        instances = check_pg_netlist(args.netlist, args.pg_netlist, macro, masters)
     except (Unreadable, IndexError, ValueError) as error:
         print("FAIL views: cannot read the views: %s" % (error or "file ends early"))
         sys.exit(1)
@@ -365,6 +502,16 @@ def main():
         setup = ["read_lef " + args.tech_lef] + ["read_lef " + lef for lef in args.cell_lefs] + \
                 ["read_liberty " + lib for lib in args.cell_libs] + ["read_verilog " + args.netlist, "link_design " + name]
         session(args.layout, args.work, label, [("netlist", setup, False), (os.path.basename(sdc), ["read_sdc " + sdc], True)])
+
+    # supply-pin netlist on the cell and macro views
+    # The link is held to errors only, as for the plain netlist, so it must
+    # also give exactly the instances that the file holds. The pins were
+    # compared above.
+    link = ["read_lef " + args.tech_lef] + ["read_lef " + lef for lef in args.cell_lefs] + \
+           ["read_liberty " + lib for lib in args.cell_libs] + ["read_verilog " + args.pg_netlist, "link_design " + name,
+            "set linked [llength [get_cells *]]",
+            "if {$linked != %d} { error \"$linked instances linked of %d\" }" % (instances, instances)]
+    session(args.layout, args.work, "pg_link", [(os.path.basename(args.pg_netlist), link, False)])
 
     failed = [check for check, passed in results if not passed]
     if failed:
