@@ -29,6 +29,14 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 repair_design
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+
+# The last hold pass can leave a delay cell too weak for its load, such as
+# one that drives a write data pin on two context ways. A slew or
+# capacitance miss then gets one more design repair.
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  puts "groute: slew or capacitance misses after hold repair, design repaired again"
+  repair_design
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
