@@ -13,11 +13,16 @@ SLVT_MAX_PCT = 35
 START_UTILIZATION_PCT = 50
 UTILIZATION_BELOW = 1
 UTILIZATION_ABOVE = 5
+
+HOLD_SDC ?= $(FUNC_SDC)
+HOLD_MARGIN_FF_PS = 6
 export PYTHONDONTWRITEBYTECODE = 1
 
+# Hold is timed on the extracted parasitics, which a placed layout does not
+# have yet, so own-checks leaves check-hold out there.
 OWN_CHECKS = check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
-  check-utilization check-utilization-bad
-.PHONY: own-checks $(OWN_CHECKS)
+  check-utilization check-utilization-bad $(if $(findstring /place/,$(CHECK_DEF)),,check-hold) check-hold-bad
+.PHONY: own-checks $(OWN_CHECKS) check-hold
 
 own-checks:
 	@MAKE="$(MAKE)" scripts/own_checks.sh $(CHECKS)/logs $(OWN_CHECKS)
@@ -71,3 +76,20 @@ check-utilization-bad:
 	  --start-pct $(START_UTILIZATION_PCT) --below $(UTILIZATION_BELOW) --above $(UTILIZATION_ABOVE) \
 	  > $(CHECKS)/utilization_bad.txt; \
 	  scripts/expect_failure.sh utilization-bad $$? $(CHECKS)/utilization_bad.txt "84.00% of a 5.400 x 1.080 um core"
+
+# HOLD
+# Every corner in both modes, on the SPEF beside the netlist. FF keeps the
+# margin for the chip's flat timing, SS and TT are held to 0 ps.
+hold = python3 scripts/check_hold.py --lef $(TECH_LEF) $(LEFS) --min-slack $(HOLD_MARGIN_FF_PS) --margin-corner ff --jobs 4
+
+check-hold:
+	@$(hold) --netlist $(CHECK_NETLIST) $(call clock_tree_corners,$(dir $(CHECK_DEF))qps.spef) \
+	  --sdc func $(HOLD_SDC) --sdc shift constraints/shift.sdc --work $(CHECKS)/hold
+
+# The bad case clocks its capturing flop through one buffer more than the
+# launching flop, which leaves hold at FF positive but under the margin.
+check-hold-bad:
+	@mkdir -p $(CHECKS)
+	@$(hold) --netlist tests/cases/hold_bad/qps.v $(call clock_tree_corners,tests/cases/hold_bad/qps.spef) \
+	  --sdc func tests/cases/hold_bad/hold.sdc --work $(CHECKS)/hold_bad > $(CHECKS)/hold_bad.txt; \
+	  scripts/expect_failure.sh hold-bad $$? $(CHECKS)/hold_bad.txt "ff/func under the $(HOLD_MARGIN_FF_PS) ps margin"
