@@ -189,7 +189,7 @@ port-timing: $(BUILD)/$(PORT_STAGE)/qps.odb
 
 # CHECKS
 early: $(BUILD)/place/qps.def
-	signoff run signoff/qps.toml --early $< --out build/signoff-early
+	signoff run signoff/$(CONFIG).toml --early $< --out build/signoff-early$(if $(filter-out qps,$(CONFIG)),-$(CONFIG))
 
 equivalence: $(BUILD)/place/qps.def
 	SYNTH_STAGES=$(BUILD)/synth/stages $(prove_equal) $(BUILD)/place/qps.place.v $(BUILD)/equivalence
@@ -234,14 +234,19 @@ check-floorplan-bad:
 	    && grep -q "^FAIL pins/db " $(BUILD)/floorplan_bad.txt && grep -q "^FAIL keepout/halo" $(BUILD)/floorplan_bad.txt
 
 # SIGN-OFF
-# Both revisions are built to GDS with their views. Each then gets the
-# whole sign-off and our own checks, and the target fails if any of them
-# failed. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+# Both revisions and the 1 GHz grade are built to GDS with their views.
+# Each then gets the whole sign-off and our own checks, and the target fails
+# if any of them failed. SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv.
+GRADE = build/qps_1g
 SIGNOFF_FLAGS_REVB ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_1G ?= $(SIGNOFF_FLAGS)
 verdicts = grep -E '^(FAIL|OPEN|N/A) |^ +(fail|note)|^SIGNOFF' $(1)
-revb_checks = CHECKS=build/checks-revb CHECK_NETLIST=$(REVB)/final/qps.final.v CHECK_DEF=$(REVB)/final/qps.def
+revb_checks = CHECKS=build/checks-revb CHECK_NETLIST=$(REVB)/final/qps.final.v CHECK_DEF=$(REVB)/final/qps.def HOLD_SDC=$(REVB_SDC)
+grade = CONFIG=qps_1g CHECKS=build/checks-qps_1g
 
 signoff: $(BUILD)/final/qps.gds $(REVB)/final/qps.gds
+	@$(MAKE) --no-print-directory qps_1g
 	@$(MAKE) --no-print-directory views
 	@status=0; \
 	  echo "== revision A"; \
@@ -264,7 +269,19 @@ signoff: $(BUILD)/final/qps.gds $(REVB)/final/qps.gds
 	    || { echo "FAIL check-revb-bad"; status=1; }; \
 	  $(MAKE) --no-print-directory own-checks $(revb_checks) || status=1; \
 	  $(MAKE) --no-print-directory equivalence-final-b || status=1; \
-	  echo "== views"; \
+	  echo "== 1 GHz grade"; \
+	  signoff run signoff/qps_1g.toml -j 8 $(SIGNOFF_FLAGS_1G) --out build/signoff-qps_1g > $(GRADE)/signoff.log 2>&1 \
+	    || status=1; \
+	  $(call verdicts,$(GRADE)/signoff.log); \
+	  $(MAKE) --no-print-directory check-clock-tree $(grade) || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan $(grade) || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan $(grade) CHECK_PLACED=$(GRADE)/route/qps.def || status=1; \
+	  $(MAKE) --no-print-directory own-checks $(grade) CHECK_STAGE=final || status=1; \
+	  $(MAKE) --no-print-directory equivalence-final-1g || status=1; \
+	  echo "== RTL and views"; \
+	  $(MAKE) --no-print-directory check-index-bounds || status=1; \
+	  $(MAKE) --no-print-directory check-index-bounds-bad > /dev/null && echo "PASS check-index-bounds-bad" \
+	    || { echo "FAIL check-index-bounds-bad"; status=1; }; \
 	  $(MAKE) --no-print-directory check-views-bad > /dev/null && echo "PASS check-views-bad" \
 	    || { echo "FAIL check-views-bad"; status=1; }; \
 	  exit $$status
@@ -279,5 +296,6 @@ model:
 FORCE:
 
 -include scripts/checks.mk
+-include scripts/bounds.mk
 -include flow/revb.mk
 -include flow/views.mk

@@ -35,19 +35,45 @@ function_result() {
 }
 
 # FLOW
+# Revision A and the 1 GHz grade are placed one after the other on cores 0
+# to 7. Their early sign-off runs, which time the constraints on one core
+# each, then go side by side.
 step "synthesis" make synth
 step "floorplan" make floorplan
 step "placement" make place
-step "early sign-off on the placed DEF" make early
+step "grade: synthesis, floorplan and placement" make qps_1g-place
+
+early_a_log=build/early-qps.log
+early_grade_log=build/early-qps_1g.log
+make early > "$early_a_log" 2>&1 < /dev/null &
+early_a=$!
+make CONFIG=qps_1g early > "$early_grade_log" 2>&1 < /dev/null &
+early_grade=$!
+
+early_result() {
+  local status=0
+  wait "$1" || status=$?
+  cat "$2"
+  return "$status"
+}
+
 step "equivalence of the placed netlist" make equivalence
+step "grade: equivalence of the placed netlist" make CONFIG=qps_1g equivalence
 step "floorplan and scan check" make check-floorplan
+step "grade: floorplan and scan check" make CONFIG=qps_1g check-floorplan
 step "floorplan check on a bad floorplan" make check-floorplan-bad
 step "register-file abstract check on bad copies" make check-abstract-bad
 step "revision B check on a bad layout" make check-revb-bad
 step "view read-back check on bad views" make check-views-bad
 step "revision B sign-off configuration: lock, design" \
   signoff run signoff/qps_revb.toml --only lock,design -j 2 --out build/signoff-ci-revb
+step "grade sign-off configuration: lock, design" \
+  signoff run signoff/qps_1g.toml --only lock,design -j 2 --out build/signoff-ci-qps_1g
 step "own checks: scan shift, reset, SLVT, utilization" make own-checks
+step "index range assertions with the bench" make check-index-bounds
+step "index range assertions on planted bad indices" make check-index-bounds-bad
+step "early sign-off on the placed DEF" early_result "$early_a" "$early_a_log"
+step "grade: early sign-off on the placed DEF" early_result "$early_grade" "$early_grade_log"
 step "sign-off: lock, design, bench, coverage, mutants" function_result
 
 echo "CI took $((SECONDS - start)) s"
