@@ -945,6 +945,67 @@ carries 256 bits of context with its compares, about 1,000 cells. The
 miss-heavy rate falls from 0.334 to 0.278 WQE a cycle for that, and the
 sustained rate with a warm cache is unchanged.
 
+Speed grade at 1 GHz
+--------------------
+
+The grade is the same block for a faster part: the frozen RTL, the same
+macros and outline, and revision A's pins, with ``clk`` at 1.0 ns. Its
+configuration is ``qps_1g``, built in ``build/qps_1g`` by ``make qps_1g``.
+Every cycle figure of this specification holds unchanged. ``tmr_clk``
+stays at 10 ns and scan shift at 100 MHz, so a moderation period, counted in
+``tmr_clk`` cycles, keeps its length in time and spans 10 ``clk`` cycles a
+``tmr_clk`` cycle instead of 8.
+
+The neighbours run on the same clock, so every port budget scales with the
+period. The inside time is the period less the outside delay and the 38 ps
+setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+     - Revision A inside
+   * - ``db_``, ``wqe_``, ``cmp_``
+     - 400 ps
+     - 562 ps
+     - 712 ps
+   * - ``rr_``, ``rd_``, ``hw_``
+     - 448 ps
+     - 514 ps
+     - 652 ps
+   * - Test ports on ``clk``
+     - 400 ps (40%)
+     - 562 ps
+     - 712 ps
+   * - Chain 29 on ``tmr_clk``
+     - 4,000 ps (40%)
+     - 5,962 ps
+     - 5,962 ps
+
+The reset pins and the crossings between ``clk`` and ``tmr_clk`` are bounded
+by one ``clk`` period, 1,000 ps. An SRAM read takes 218 ps, 240 ps with the
+derate, which leaves about 700 ps to the next register at SS. The ready
+inputs are not registered at the pin, because they pop queues and move
+counts in the cycle they arrive. ``rr_ready`` to the fetch queue count had
+569 ps inside revision A's layout, 55 ps more than the grade's 514 ps, so
+every port group and direction is timed at the grade's first placement.
+
+The assumed SRAM power scales with the clock (5.0 mW for each 64x256 and
+256x64 macro, 3.125 mW for each 128x64 and 1.875 mW for each 64x21), and the
+block's power with it from 96.4 mW to about 120 mW, which raises the static
+drop from 2.17% to about 2.7% of VDD against the 3% limit. FF hold keeps
+6 ps for the chip's flat timing, as in the revisions. SLVT stays within 35%
+of cells and LVT is unrestricted. Threshold swaps go to the combinational
+cells of failing paths first, because a faster launching flop also takes
+hold slack from its scan neighbour.
+
+Closure goes from implementation to RTL. A change of the RTL for the grade
+needs a path report as its reason, keeps every cycle figure, leaves the
+bench as it is, and never reaches revisions A and B. No such change was
+needed: the grade closed on the frozen RTL.
+
 Verification
 ------------
 
