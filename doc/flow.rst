@@ -36,12 +36,22 @@ The tools behind each step are listed in the tools note in ``tools/``.
      - Revision B: the ECO stage on revision A's final database
        (``build/qps_revb/eco``), then fill, extraction and GDS
        (``build/qps_revb/final``).
+   * - ``make qps_1g``
+     - The 1 GHz grade to GDS in ``build/qps_1g``, the same stages with its
+       own constraints and settings (``make CONFIG=qps_1g`` runs any stage
+       or check on it).
    * - ``make views``
-     - The hand-off views of both revisions and their read-back check.
+     - The hand-off views of both revisions and the grade, and their
+       read-back check.
    * - ``make signoff``
-     - Both revisions and their views, the whole sign-off of each
-       configuration into ``build/signoff-full`` and ``build/signoff-revb``,
-       then each revision's own checks.
+     - Both revisions, the grade and their views, the whole sign-off of each
+       configuration into ``build/signoff-full``, ``build/signoff-revb`` and
+       ``build/signoff-qps_1g``, then each configuration's own checks and the
+       index range assertions.
+   * - ``make port-timing``
+     - Setup and hold of every port group and direction at SS, TT and FF,
+       with the fifty worst ``clk`` paths, on the stage that
+       ``PORT_STAGE`` names.
    * - ``make early``
      - The sign-off's early run on the placed DEF.
    * - ``make equivalence``
@@ -60,11 +70,14 @@ The tools behind each step are listed in the tools note in ``tools/``.
    * - ``make check-revb``
      - Revision B against revision A: clock cells, flops, disturbed share,
        pins.
-   * - ``make equivalence-final-a``, ``-b``
-     - Proves each revision's final netlist equal to the RTL.
+   * - ``make equivalence-final-a``, ``-b``, ``-1g``
+     - Proves each configuration's final netlist equal to the RTL.
    * - ``make own-checks``
-     - Our own scan shift, reset, SLVT and utilization checks, each also on
-       a bad case.
+     - Our own scan shift, reset, SLVT, utilization and (on a final layout)
+       hold checks, each also on a bad case.
+   * - ``make check-index-bounds``
+     - The bench's runs in the simulator with the index range assertions
+       bound into the RTL; ``check-index-bounds-bad`` on planted indices.
    * - ``make ci``
      - The CI steps (``scripts/ci.sh``).
 
@@ -342,6 +355,10 @@ nothing, since along the macros' pin edges every M4 track is a pin. Repair
 then runs again on the parasitics of the global routes, and the touched nets
 are routed again. Hold on global routes reads up to 9 ps better than on the
 extracted layout, so hold repair there keeps 15 ps in hand.
+When the last hold pass leaves a slew or capacitance miss, the design is
+repaired once more before the incremental route ends. When the incremental
+route ends with an edge over capacity, every net is routed again, with the
+router's old markers cleared first.
 Detailed routing starts only from a global route with no gcell edge over its
 adjusted capacity and a setup WNS of -20 ps or better at the slow corner.
 A global route that misses is saved as ``review.odb`` and stops the flow.
@@ -361,8 +378,9 @@ cells, which the sign-off treats as black boxes.
 Sign-off
 --------
 
-``make signoff`` rebuilds the layout from the committed files and runs
-``signoff run signoff/qps.toml`` with our own checks after it. The block has
+``make signoff`` rebuilds the layouts from the committed files and runs
+``signoff run`` on ``signoff/qps.toml``, ``signoff/qps_revb.toml`` and
+``signoff/qps_1g.toml`` with our own checks after each. The block has
 one level, so the sign-off's timing, which reads the whole flat layout with
 its extracted parasitics, is also the flat timing of the block. No separate
 flat timing script is needed.
@@ -439,6 +457,11 @@ simulation that ends without a verdict.
      - DEF
      - cells, taps and macros fill 49% to 55% of the core
      - ``utilization_bad``: 84%
+   * - ``check-hold``
+     - final netlist and SPEF, functional and shift SDC
+     - hold slack of at least 6 ps at FF and 0 ps at SS and TT, in both
+       modes, one session a corner and mode
+     - ``hold_bad``: the capturing flop one buffer later, +2.8 ps at FF
 
 The scan shift simulates the netlist with the kit's cell models, copied for
 LVT and SLVT, and ``scan_en`` and ``test_mode`` high. Both clocks run at
@@ -478,3 +501,17 @@ pin lose their wires before detailed routing. The stage stops on a router
 violation, a changed clock cell, a moved register or a removed cell. Its
 constraints are ``constraints/func_revb.sdc``, which reads revision A's and
 raises the ``db_`` input and ``wqe_`` output delays to 625 ps.
+
+1 GHz grade
+-----------
+
+The grade builds the same stages in ``build/qps_1g`` when make gets
+``CONFIG=qps_1g``. ``flow/qps_1g.mk`` names its functional constraints
+(``constraints/func_1g.sdc``) and the settings that differ from revision A's:
+hold repair with HB3xp67 and HB4xp67 only, 7 ps of hold margin after the
+clock tree and 18 ps at global route (run 018). Everything else, the outline,
+macros, pins, grid and the other settings, is revision A's, and revision A's
+final DEF stays byte for byte that of run 016. The flow times the scan
+enable's paths at the functional period with the 400 ps test-port budget,
+which the sign-off does not, so the flow's setup figure for the grade reads
+lower than the sign-off's.
