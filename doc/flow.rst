@@ -422,10 +422,10 @@ check-floorplan-bad`` passes only if the check fails on all three.
 Own checks
 ~~~~~~~~~~
 
-The sign-off leaves four items to us, and ``scripts/checks.mk`` checks them.
+The sign-off leaves five items to us, and ``scripts/checks.mk`` checks them.
 Each check runs once on the design and once on a bad case under
 ``tests/cases/``, whose target passes only if the check fails with the
-message of the planted fault. ``make own-checks`` runs all eight targets and
+message of the planted fault. ``make own-checks`` runs every target and
 prints a line for each and a count. The design checks read the placed
 netlist and DEF, or those of the stage that ``CHECK_STAGE`` names (``final``
 once it exists). They build nothing, so a missing file fails them, as does a
