@@ -22,6 +22,20 @@ set_propagated_clock [all_clocks]
 set summary [open $::env(VIEW_SUMMARY) w]
 puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
+
+# Inputs short of hold. Without drivers an input has an ideal edge at its
+# pin, and one whose hold slack is below 0 needs that much delay outside
+# the block over the budgets' minimum of 0 ps.
+set short [dict create]
+foreach path_end [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 0] {
+  set port [get_full_name [$path_end startpoint]]
+  set slack [sta::time_sta_ui [$path_end slack]]
+  if {![dict exists $short $port] || $slack < [dict get $short $port]} { dict set short $port $slack }
+}
+foreach port [lsort -dictionary [dict keys $short]] {
+  puts $summary [format "hold_short_input %s %.1f" $port [dict get $short $port]]
+}
 close $summary
 
 # MODEL
