@@ -149,7 +149,7 @@ $(BUILD)/final/qps.gds: $(BUILD)/final/qps.def flow/gds.py
 	  || (tail -20 $(BUILD)/final/gds.log; exit 1)
 
 # 1 GHZ GRADE
-.PHONY: qps_1g qps_1g-place
+.PHONY: qps_1g qps_1g-place grade-picture
 qps_1g:
 	$(MAKE) CONFIG=qps_1g gds
 
@@ -166,6 +166,11 @@ route-picture: runs/route.png
 
 runs/route.png: $(BUILD)/final/qps.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ $(draw) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+
+grade-picture: runs/route_1g.png
+
+runs/route_1g.png: build/qps_1g/final/qps.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ $(draw) flow/picture.tcl > build/qps_1g/final/picture.log 2>&1
 
 # The pin order is a hand-off item: the recorded copy is written from the
 # floorplan, and the floorplan check holds later layouts to it.
