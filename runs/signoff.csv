@@ -27,6 +27,34 @@ qps,setup_slack_ns,0.109385
 qps,synth_cells,51041
 qps,timed_endpoints,68524
 qps,wire_length_um,726466
+qps_1g,bench_cqe_latency_cycles,5
+qps_1g,bench_cqes_per_cycle,0.5
+qps_1g,bench_cqes_per_cycle_arm_idle_macro,0.5
+qps_1g,bench_cqes_per_cycle_arm_macro,0.5
+qps_1g,bench_cqes_per_cycle_event_storm,0.5
+qps_1g,bench_cqes_per_cycle_one_macro,0.4
+qps_1g,bench_cqes_per_cycle_paired_cq,0.4993
+qps_1g,bench_cycles,9561
+qps_1g,bench_doorbells_per_cycle,1
+qps_1g,bench_doorbells_per_cycle_arm_idle_macro,1
+qps_1g,bench_doorbells_per_cycle_arm_macro,1
+qps_1g,bench_doorbells_per_cycle_one_macro,1
+qps_1g,bench_doorbells_per_cycle_paired_cq,1
+qps_1g,bench_wqes_per_cycle,0.4996
+qps_1g,bench_wqes_per_cycle_miss,0.2827
+qps_1g,cell_area_um2,10642.3
+qps_1g,core_area_um2,41719.6
+qps_1g,die_area_um2,43552.1
+qps_1g,excepted_endpoints,164
+qps_1g,exceptions,20
+qps_1g,hold_slack_ns,0.006884
+qps_1g,max_delays_ns,2.25
+qps_1g,period_ns,1
+qps_1g,power_mw,120.071
+qps_1g,setup_slack_ns,0.04123
+qps_1g,synth_cells,51161
+qps_1g,timed_endpoints,68524
+qps_1g,wire_length_um,704662
 qps_revb,bench_cqe_latency_cycles,5
 qps_revb,bench_cqes_per_cycle,0.5
 qps_revb,bench_cqes_per_cycle_arm_idle_macro,0.5
