@@ -161,8 +161,9 @@ Hold margin for flat timing
 
 Flat timing at the chip, with two instances, can read hold inside a block a
 few picoseconds worse than the block timed alone. We keep at least 6 ps of
-hold slack at the FF corner in both revisions, so that the chip's flat
-timing has that margin.
+hold slack at the FF corner in both revisions and in the 1 GHz grade, so
+that the chip's flat timing has that margin. The project's hold check
+measures it on every final layout.
 
 Pin order
 ---------
@@ -248,9 +249,11 @@ other budgets are the same in both.
 Hand-off
 --------
 
-``make views`` builds the views of both revisions from their final
-layouts, into ``build/qps/views`` (revision A) and ``build/qps_revb/views``
-(revision B), and checks that they read back. ``make signoff`` builds them
+``make views`` builds the views of both revisions and of the 1 GHz grade
+from their final layouts, into ``build/qps/views`` (revision A, stem
+``qps_rev_a``), ``build/qps_revb/views`` (revision B, ``qps_rev_b``) and
+``build/qps_1g/views`` (the grade, ``qps_1g``), and checks that they read
+back. ``make signoff`` builds them
 too. Built views are never committed.
 
 .. list-table::
@@ -286,13 +289,26 @@ too. Built views are never committed.
        the mean clock arrival.
    * - ``qps_rev_X_pin_order.txt``
      - The pin order above, per bit.
+   * - ``qps_rev_X_hold.txt``
+     - For each input, the least delay after the rising edge at the clock
+       pin that keeps the block's hold, at SS, TT and FF, read from the
+       three timing models by ``scripts/port_hold.py``.
    * - ``qps_rev_X.manifest``
      - Commit, checksum of the final database, and size and checksum of each
        view.
 
-Both revisions' final netlists are proved equivalent to the RTL with the
-scan enable held at 0 (``make equivalence-final-a``, ``-b``). Revision B is
-the same logic as revision A with buffers added and cells resized.
+Every configuration's final netlist is proved equivalent to the RTL with the
+scan enable held at 0 (``make equivalence-final-a``, ``-b``, ``-1g``).
+Revision B is the same logic as revision A with buffers added and cells
+resized, and the grade is the same RTL synthesized and laid out for 1.0 ns.
+
+The read-back also reads the netlist with supply pins. Its ports must be the
+plain netlist's with VDD and VSS added, every instance must have the same
+master and signal connections as in the plain netlist, and every supply pin
+that a master's LEF gives must be on VDD or VSS by its use. The file is then
+linked against the cell and macro views, and the link must give every
+instance. The bad views hold a copy with one inverter's VDD on VSS, and the
+check fails on it.
 
 Corners
 ~~~~~~~
@@ -338,6 +354,90 @@ written without input drivers, so an input seen with an ideal edge at the
 pin can show a few picoseconds of hold requirement that the chip's real
 driver and wire must meet.
 
+Hold at the inputs
+~~~~~~~~~~~~~~~~~~
+
+Each timing model carries a hold arc from ``clk`` (``tmr_clk`` for
+``scan_in[29]``) to every data input. ``qps_*_hold.txt`` in the views gives,
+per input and corner, the least delay after the rising edge at the block's
+clock pin that keeps the block's hold, with ideal edges and without clock
+uncertainty. The worst of each interface:
+
+.. list-table:: Least input delay after the clock pin edge, ps (SS / TT / FF)
+   :header-rows: 1
+
+   * - Inputs
+     - Revision A
+     - Revision B
+     - 1 GHz grade
+   * - ``rd_``
+     - 213.5 / 165.0 / 140.6
+     - 213.5 / 165.0 / 140.6
+     - 183.3 / 148.9 / 133.5
+   * - ``cmp_``
+     - 189.6 / 152.5 / 131.8
+     - 189.6 / 152.5 / 131.8
+     - 228.4 / 173.5 / 142.4
+   * - ``scan_in[0]`` to ``scan_in[28]``
+     - 188.5 / 146.4 / 127.7
+     - 188.5 / 146.4 / 127.7
+     - 176.2 / 141.4 / 124.5
+   * - ``db_``
+     - 154.6 / 128.0 / 116.6
+     - 154.6 / 128.0 / 116.6
+     - 187.9 / 151.0 / 131.9
+   * - ``rr_ready``
+     - 152.3 / 121.3 / 106.4
+     - 152.3 / 121.3 / 106.4
+     - 150.3 / 122.5 / 110.4
+   * - ``hw_ready``
+     - 112.0 / 99.9 / 96.8
+     - 105.7 / 93.5 / 90.6
+     - 101.9 / 99.0 / 98.2
+   * - ``wqe_ready``
+     - 91.5 / 89.3 / 91.5
+     - 91.5 / 89.3 / 91.5
+     - 123.5 / 109.5 / 103.9
+   * - ``scan_in[29]``
+     - 116.3 / 85.9 / 70.9
+     - 116.7 / 86.2 / 71.1
+     - 25.0 / 32.6 / 38.1
+
+The port budgets give every input a minimum delay of 0 ps against the mean
+clock arrival. With an ideal edge at the pin, as the timing views are
+written, and with the 8 ps of hold uncertainty, a few inputs fall short of
+that 0 ps inside the block. The chip's driver and wire must then give at
+least the delay below. With the sign-off's ``BUFx2_ASAP7_75t_R`` driver
+every input meets hold with the 0 ps minimum. The view session of each
+corner lists these inputs in ``views/work/timing_CORNER.txt``.
+
+.. list-table:: Least outside delay over the budgets' 0 ps, ideal edge at the pin
+   :header-rows: 1
+
+   * - Configuration
+     - Inputs
+     - SS
+     - TT
+     - FF
+   * - Revision A
+     - ``rd_tag[5]``
+     - none
+     - 0.9 ps
+     - 6.0 ps
+   * - Revision B
+     - ``rd_tag[5]``
+     - none
+     - 2.3 ps
+     - 5.9 ps
+   * - 1 GHz grade
+     - ``cmp_data``: 26 bits at SS, 46 at TT, 56 at FF
+     - 13.3 ps (``cmp_data[2]``)
+     - 10.9 ps (``cmp_data[2]``)
+     - 7.8 ps (``cmp_data[67]``)
+
+In the grade only ``cmp_data`` needs delay outside the block. Its other
+inputs meet hold with an ideal edge and the 0 ps minimum.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
@@ -353,3 +453,63 @@ Revision B follows the host-interface owner's revised floorplan, which
 awaits that neighbour's approval. It ships with revision A, and the chip
 takes the one that matches the neighbour it builds with.
 
+
+1 GHz grade
+~~~~~~~~~~~
+
+The grade (``qps_1g``) is the same block with revision A's pins, outline and
+macros, closed with ``clk`` at 1.0 ns. Its views are ``build/qps_1g/views``
+with the stem ``qps_1g``, and the pin order is revision A's. It is signed
+off at the same corners, OCV and uncertainties as the revisions.
+
+The neighbours run on the same clock, so every budget is revision A's
+scaled with the period, against the mean clock arrival at the port
+registers. The minimum delay stays 0, with the same driver and load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``db_``, ``wqe_``, ``cmp_`` in and out
+     - 400 ps
+   * - ``rr_``, ``rd_``, ``hw_`` in and out
+     - 448 ps
+   * - Test ports (``func`` and ``shift``)
+     - 40% of the period
+
+Its tree, from the clock tree check on the final layout (run 019):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean ``clk`` arrival at the registers
+     - Latest arrival (insertion delay)
+     - Skew
+   * - SS
+     - 249.1 ps
+     - 284.1 ps
+     - 54.9 ps
+   * - TT
+     - 189.8 ps
+     - 222.2 ps
+     - 48.2 ps
+   * - FF
+     - 157.2 ps
+     - 189.8 ps
+     - 46.0 ps
+
+The sign-off's mean at the port registers is 249.8 ps at SS, with 34.9 ps
+of skew among them. Hold at FF keeps +6.9 ps, above the 6 ps we keep for
+the chip's flat timing, and only ``cmp_data`` needs delay outside the block
+with an ideal edge at the pin (table above).
+
+At the workload's power (120.1 mW at 1 GHz, an estimate from the assumed
+SRAM power scaled with the clock) the grade adds a static drop of 2.69% of
+VDD (18.8 mV) and 1.98% of VSS (13.9 mV), measured from the bump pads
+(run 019). The grid is revision A's. The chip's IR budget must count these
+on top of its own drops.
+
+The register-file abstract exception above applies to the grade unchanged,
+with the same two instances and pins.

@@ -1180,9 +1180,9 @@ and replays. The protocol model notes say what they leave out and what they
 found. Gate simulation from random and all-ones starts, coverage and mutants
 run in sign-off. Our own scripts add a scan shift simulation through every
 chain, a short four-state simulation in which no control output is unknown
-after reset, the clock skew and insertion delay at every corner, and for
-revision B the comparison of its clock cells with revision A and the share of
-instances disturbed.
+after reset, the clock skew and insertion delay at every corner, hold with
+6 ps kept at FF, and for revision B the comparison of its clock cells with
+revision A and the share of instances disturbed.
 
 Status
 ------
@@ -1222,6 +1222,13 @@ report, a review finding or a failing test, and each one is listed here.
 Revision B was made from revision A's final database by the ECO stage, with
 the RTL unchanged, and both revisions passed a whole sign-off in one run of
 ``make signoff`` (run 016).
+
+The 1 GHz grade is built from the same RTL with no change. Its layout
+passed every layout, timing, power and structure check of its sign-off
+(run 019). The bench's ``moderation`` run counts a ``tmr_clk`` cycle as
+8 ``clk`` cycles and so fails at 1.0 ns, where the timers release events
+10 x (12 + 3e) cycles apart, exactly their period. That run is open for
+the grade in the bench, coverage, mutant and netlist simulation checks.
 
 The miss-heavy issue rate with six lock slots is about 0.28 WQE a cycle.
 With arms to a CQ macro that records keep busy, the CQE rate falls below one

@@ -12,54 +12,79 @@ at 800 MHz, with 14 SRAM macros and full scan.
 
 ## Status
 
-Release 1.0 is commit 08c4e6d. Both revisions are **signed off**: one
-`make signoff` from a clean checkout of it rebuilt revision A to GDS,
-revision B from revision A's database through the ECO stage, and the
-hand-off views of both, and printed `SIGNOFF PASS` for `signoff/qps.toml`
-and `signoff/qps_revb.toml` with every check of the project's own passed
-(run 016). `signoff run --release` then printed `SIGNOFF PASS` for both
-configurations.
+Release 1.0 is commit 08c4e6d: both revisions are **signed off** (run 016,
+`SIGNOFF PASS` for `signoff/qps.toml` and `signoff/qps_revb.toml`, and
+`SIGNOFF PASS` again from `signoff run --release` on both).
+
+A 1 GHz speed grade (`qps_1g`) is now built beside them from the same
+frozen RTL, with revision A's pins, outline and macros and its own
+constraints and settings. It closed at 1.0 ns without an RTL change: every
+layout, timing, power and structure check of its sign-off passed (runs 018
+and 019, layout of commit da03fdb). It is **not signed off**: one run of
+the locked bench, `moderation`, counts a `tmr_clk` cycle as 8 `clk` cycles,
+which holds only at 1.25 ns, so that run fails at 1.0 ns in the bench,
+coverage, mutant and netlist simulation checks, and these four stand in
+`signoff/pending` for the grade. Release 1.1 is the run of `make signoff`
+that builds and signs off all three configurations from one clean
+checkout; until its record lands, the figures below come from the runs
+named in the table.
 
 Revision A is the RTL of 22c20b6 on the fixed 262.710 x 165.780 um outline.
 The RTL was frozen at 63b4931; the changes since, each with its reason in
 the specification's Status, came from two reviews of the plan and from the
-CQ macro bandwidth: events no longer back up into `cmp_`, the other host
-writes take a beat after two CQEs, arms never stop `db_`, and CQ state lies
-in the macro given by the parity of the CQ number behind a three-entry write
-buffer. Revision B is a pin and budget ECO on revision A's final database:
-the host write bus moves to the western third of the south edge, and the
-`db_` input and `wqe_` output budgets rise to 625 ps. It awaits the
-host-interface owner's approval of the revised floorplan. One requirement
-stays unmet in one traffic pattern (CQEs at 0.40 a cycle with arms to a CQ
-macro that missing records keep busy, below).
+CQ macro bandwidth. Revision B is a pin and budget ECO on revision A's final
+database: the host write bus moves to the western third of the south edge,
+and the `db_` input and `wqe_` output budgets rise to 625 ps. It awaits the
+host-interface owner's approval of the revised floorplan. The grade's
+budgets are revision A's scaled by 1000/1250 (400 and 448 ps). One
+requirement stays unmet in one traffic pattern (CQEs at 0.40 a cycle with
+arms to a CQ macro that missing records keep busy, below).
 
-| Target | Specification | Revision A | Revision B | Source |
-|---|---|---|---|---|
-| Setup, `clk` 1.25 ns, SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | slack at least 0 | func +109.4 ps (SS), +279.9 (TT), +364.8 (FF), TNS 0; shift +898.3 (SS), +998.5 (TT), +1,045.7 (FF) | func +109.4 ps (SS), +279.3 (TT), +364.7 (FF), TNS 0; shift +897.8 (SS), +997.9 (TT), +1,045.6 (FF) | sign-off; A run 015 (22c20b6), B run 016 (08c4e6d) |
-| Hold, 8 ps uncertainty | slack at least 0 at SS and FF; 6 ps kept at FF for the chip | +31.0 ps (SS), +18.8 (TT), +7.9 (FF), both modes | +31.0 ps (SS), +18.8 (TT), +7.9 (FF), both modes | sign-off; A run 015, B run 016 |
-| Port budgets | rev A: 500 ps (`db_`, `wqe_`, `cmp_`), 560 ps (`rr_`, `rd_`, `hw_`); rev B: `db_` in and `wqe_` out 625 ps | met at every corner; SS slack `db_` in +403.4, `wqe_` out +377.6, `hw_` in +236.0, out +333.6 ps | met at every corner; SS slack `db_` in +276.5, `wqe_` out +254.6, `hw_` in +172.1, out +292.9 ps | sign-off's timing, port slacks timed on its parasitics; A run 015, B run 016 |
-| Disturbed instances, rev B | at most 3%; no clock cell or flop changed | - | 0.85%: 245 added, 302 resized, 0 moved of 64,566; 1,175 clock cells and 15,784 registers and gates unchanged | sign-off goal and own check, run 016 |
-| Doorbells | 1 per cycle | 1.0 | same RTL | bench `workload`, run 015 |
-| WQEs | 1 per 2 cycles | 0.4996 | same RTL | bench `workload`, run 015 |
-| CQEs | 1 per 2 cycles | 0.50 (`workload`, `event_storm`, `arm_macro`); 0.4995 with paired CQ numbers and re-arms; **0.40** with arms to a CQ macro that missing records keep busy | same RTL | bench `workload`, `event_storm`, `arm_macro`, `paired_cq`, `one_macro`, run 015 |
-| Completion record to CQE | at most 5 cycles | 5 | same RTL | bench `latency`, run 015 |
-| Cells | about 50,000 | 51,041 from synthesis (`NUM_LOCK_SLOTS` = 6); 64,552 placed with clock tree, buffers and hold cells | 64,797 placed | sign-off; A run 015, B run 016 |
-| SRAM macros | 14 | 14 | 14 | design |
-| SLVT share | at most 35% of cells | 4.3% | 4.5% | own script; A run 015, B run 016 |
-| Starting utilization | 50% | 50.0% at the floorplan, 53.4% routed, in the fixed core | 53.5% routed | own script; A run 015, B run 016 |
-| `clk` skew, insertion delay | 80 ps, 350 ps | 41.8 / 271.1 ps (SS), 29.0 / 204.8 (TT), 28.3 / 171.9 (FF) | 41.9 / 271.2 ps (SS), 29.0 / 204.8 (TT), 28.3 / 171.9 (FF) | own script; A run 015, B run 016 |
-| Signal layers | M1 to M7 | 0 router violations, 0 DRC markers in the windows judged, LVS clean | 0 router violations, 0 DRC markers in the windows judged, LVS clean | sign-off; A run 015, B run 016 |
-| Static IR drop | 3% per rail | 2.17% VDD, 1.60% VSS (estimate: typical-only SRAM power) | 2.17% VDD, 1.60% VSS (estimate) | sign-off; A run 015, B run 016 |
-| Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | same chains, shift simulated | own script; A run 015, B run 016 |
-| Die | at most 43,600 um2, 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | sign-off; runs 015, 016 |
+| Target | Specification | Revision A | Revision B | 1 GHz grade | Source |
+|---|---|---|---|---|---|
+| Setup, SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | slack at least 0 (`clk` 1.25 ns; grade 1.0 ns) | func +109.4 ps (SS), +279.9 (TT), +364.8 (FF), TNS 0; shift +898.3, +998.5, +1,045.7 | func +109.4 ps (SS), +279.3 (TT), +364.7 (FF), TNS 0; shift +897.8, +997.9, +1,045.6 | func +41.2 ps (SS), +206.6 (TT), +272.5 (FF), TNS 0; shift +908.4, +999.1, +1,045.5 | sign-off; A run 015 (22c20b6), B run 016 (08c4e6d), grade run 019 (da03fdb) |
+| Hold, 8 ps uncertainty | slack at least 0; 6 ps kept at FF for the chip | +31.0 ps (SS), +18.8 (TT), +7.9 (FF), both modes | +31.0 (SS), +18.8 (TT), +7.9 (FF) | +20.3 (SS), +10.2 (TT), +6.9 (FF), both modes | sign-off; A run 015, B run 016, grade run 019 |
+| Port budgets | A: 500 ps (`db_`, `wqe_`, `cmp_`), 560 ps (`rr_`, `rd_`, `hw_`); B: `db_` in, `wqe_` out 625 ps; grade: 400 and 448 ps | met at every corner; SS `db_` in +403.4, `wqe_` out +377.6, `hw_` in +236.0, out +333.6 ps | met at every corner; SS `db_` in +276.5, `wqe_` out +254.6, `hw_` in +172.1, out +292.9 ps | all twelve groups met at every corner; least at SS `rr_` in +75.2, `hw_` in +140.0, `rd_` in +147.2, `cmp_` in +165.1 ps | port slacks timed on each run's parasitics; A run 015, B run 016, grade run 019 |
+| Disturbed instances, rev B | at most 3%; no clock cell or flop changed | - | 0.85%: 245 added, 302 resized, 0 moved of 64,566; 1,175 clock cells and 15,784 registers and gates unchanged | - | sign-off goal and own check, run 016 |
+| Doorbells | 1 per cycle | 1.0 | same RTL | 1.0 | bench `workload`; run 015, grade run 019 |
+| WQEs | 1 per 2 cycles | 0.4996 | same RTL | 0.4996 | bench `workload`; run 015, grade run 019 |
+| CQEs | 1 per 2 cycles | 0.50 (`workload`, `event_storm`, `arm_macro`); 0.4995 with paired CQ numbers; **0.40** with arms to a CQ macro that missing records keep busy | same RTL | 0.50; 0.4993 paired; **0.40** | bench; run 015, grade run 019 |
+| Completion record to CQE | at most 5 cycles | 5 | same RTL | 5 | bench `latency`; run 015, grade run 019 |
+| Bench | every run passes | 16 of 16 | same RTL | 15 of 16: **`moderation` fails** on its 8-cycle `tmr_clk` assumption (locked bench) | sign-off; run 015, grade run 019 |
+| Cells | about 50,000 | 51,041 from synthesis; 64,552 placed with clock tree, buffers and hold cells | 64,797 placed | 51,161 from synthesis; 66,293 placed | sign-off; A run 015, B run 016, grade run 019 |
+| SRAM macros | 14 | 14 | 14 | 14 | design |
+| SLVT share | at most 35% of cells; LVT unrestricted | 4.3% | 4.5% | 4.7% SLVT, 5.4% LVT | own script; A run 015, B run 016, grade run 019 |
+| Starting utilization | 50% | 50.0% at the floorplan, 53.4% routed, in the fixed core | 53.5% routed | 53.7% routed | own script; A run 015, B run 016, grade run 019 |
+| `clk` skew, insertion delay | 80 ps, 350 ps | 41.8 / 271.1 ps (SS), 29.0 / 204.8 (TT), 28.3 / 171.9 (FF) | 41.9 / 271.2 (SS), 29.0 / 204.8 (TT), 28.3 / 171.9 (FF) | 54.9 / 284.1 (SS), 48.2 / 222.2 (TT), 46.0 / 189.8 (FF) | own script; A run 015, B run 016, grade run 019 |
+| Signal layers | M1 to M7 | 0 router violations, 0 DRC markers in the windows judged, LVS clean | same | same | sign-off; A run 015, B run 016, grade run 019 |
+| Power | estimate | 96.4 mW | 96.4 mW | 120.1 mW | sign-off; run 016, grade run 019 |
+| Static IR drop | 3% per rail | 2.17% VDD, 1.60% VSS (estimate: typical-only SRAM power) | 2.17% VDD, 1.60% VSS | 2.69% VDD, 1.98% VSS (estimate) | sign-off; A run 015, B run 016, grade run 019 |
+| Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | same chains | 30 chains, longest 556, shift simulated | own script; A run 015, B run 016, grade run 019 |
+| Die | at most 43,600 um2, 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | same outline | sign-off; runs 015, 016, 019 |
 
 Revision A's figures from run 015 (commit 22c20b6) equal run 016's, whose
 layout of revision A is byte for byte the same. `runs/` holds the record
-of each run named here, `runs/015-cq-macro-select.rst` the ten worst setup
-and hold paths, and `runs/016-release-1.0.rst` revision A against revision B.
+of each run named here: `runs/015-cq-macro-select.rst` the ten worst setup
+and hold paths of revision A, `runs/016-release-1.0.rst` revision A
+against revision B, `runs/017-grade-first-layout.rst` the grade's first
+placement with every port group at each corner and its fifty worst paths,
+and `runs/route_1g.png` the grade's routed layout.
 
 ## Open
 
+- **1 GHz grade, locked bench.** The bench's `moderation` run expects each
+  event queue to release its events 8 x (12 + 3e) `clk` cycles apart, that
+  is 12 + 3e `tmr_clk` cycles of 8 `clk` cycles. At 1.0 ns a `tmr_clk` cycle
+  is 10 `clk` cycles, and the grade releases them exactly
+  10 x (12 + 3e) cycles apart. The run fails at 1.0 ns in the bench,
+  coverage, mutant and netlist simulation checks (rows `qps_1g:bench`,
+  `qps_1g:coverage`, `qps_1g:mutants` and `qps_1g:gatesim` of
+  `signoff/pending`), so the grade can be at best OPEN, and its
+  `--release` run cannot pass, until the bench is mended.
+- **1 GHz grade, hold margin.** FF hold keeps +6.9 ps against the 6 ps kept
+  for the chip, on the `cmp_data` inputs. With an ideal edge at the pin, 26
+  to 56 bits of `cmp_data` need up to 13.3 ps of delay outside the block;
+  the integration notes list them.
 - With arms to uncached CQs of a CQ macro that records keep busy (records
   rotating over more than four CQs of one macro, which under the parity
   select takes CQs of one parity or an odd stride), CQEs fall to 0.40 a
@@ -72,7 +97,7 @@ and hold paths, and `runs/016-release-1.0.rst` revision A against revision B.
   because the kit's copy leaves no legal way onto those pins (run 007). The
   Makefile checks that nothing else differs. This is an assumption about the
   memory's layout until its own abstract is confirmed; the integration notes
-  give the details.
+  give the details. It applies to all three configurations.
 - Revision B's floorplan awaits the host-interface owner's approval.
 - The CQE rate also needs EQEs, write-backs and replies to take at most one
   `hw_` beat in two; with an EQE after every CQE a reply or write-back takes
@@ -80,10 +105,17 @@ and hold paths, and `runs/016-release-1.0.rst` revision A against revision B.
 - With six lock slots the miss-heavy issue rate is about 0.28 WQE a cycle,
   below the plan's estimate of one third (run 010).
 - Three mutants survive the bench; `doc/spec.rst` gives the reason for each.
-- Hold at FF keeps 7.9 ps in revision A, the least margin of the timing
-  figures.
-- The three SPEF views are one extraction, because the kit has one set of RC
-  rules; the timing views carry the cell corners only.
+- The three SPEF views of each configuration are one extraction, because
+  the kit has one set of RC rules; the timing views carry the cell corners
+  only. The Liberty cell is named `qps` in every configuration, so a chip
+  that carries two of them must rename one.
+- With an ideal edge at the pin, `rd_tag[5]` needs 6.0 ps of outside delay
+  at FF in revision A and 5.9 ps in revision B (integration notes).
+- The hold check reads the flow's extraction, which gives 0.6 to 1.2 ps
+  more FF hold than the sign-off's (grade +7.5 against +6.9 ps).
+- The index range assertions run in the project's simulator only
+  (`make check-index-bounds`), because the sign-off's bench may not reach
+  inside the design.
 - The 16-cycle spacing of one EQ's EQEs in the plan is removed (design
   review S-4), so the plan and the specification differ there.
 
@@ -112,23 +144,30 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the
-flow through placement, the early sign-off on the placed DEF, equivalence of
-the placed netlist with the RTL, the floorplan check, the bad cases of the
-abstract, revision B and view checks, the lock and design checks of the
-revision B configuration and the project's own checks, and ends with a line
-of passed and failed steps.
+flow through placement for revision A and for the 1 GHz grade, the early
+sign-off on each placed DEF, equivalence of each placed netlist with the
+RTL, the floorplan check of both, the bad cases of the abstract, revision B
+and view checks, the lock and design checks of the revision B and grade
+configurations, the project's own checks and the index range assertions,
+and ends with a line of passed and failed steps.
 
-The sign-off of both revisions, about two hours on eight cores:
+The sign-off of both revisions and the grade, about three hours on eight
+cores:
 
     make signoff
 
-Views: `make views` builds the GDS, LEF, Liberty at SS, TT and FF, netlists,
-SPEF, stand-alone SDC and pin order of both revisions into
-`build/qps/views` and `build/qps_revb/views` from their final layouts
-(`make gds` and `make revb` build those), and reads them back. The
-integration notes describe each view.
+`make qps_1g` builds the grade to GDS in `build/qps_1g`, and
+`make CONFIG=qps_1g TARGET` runs any stage or check on it.
+
+Views: `make views` builds the GDS, LEF, Liberty at SS, TT and FF, netlists
+with and without supply pins, SPEF, stand-alone SDC, pin order and input
+hold table of both revisions and the grade into `build/qps/views`,
+`build/qps_revb/views` and `build/qps_1g/views` from their final layouts
+(`make gds`, `make revb` and `make qps_1g` build those), and reads them
+back. The integration notes describe each view.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make early`,
-`make equivalence`, `make equivalence-final-a`, `make equivalence-final-b`,
-`make check-revb`, `make own-checks`, `make model`. Build products go to
-`build/`, which is never committed.
+`make equivalence`, `make equivalence-final-a`, `-b` and `-1g`,
+`make port-timing`, `make check-revb`, `make own-checks`,
+`make check-index-bounds`, `make model`. Build products go to `build/`,
+which is never committed.
