@@ -602,3 +602,63 @@ fell from 0.500 to 0.499. The third entry and the choice of entry removed
 that loss. The third attempt is kept. The requirement is still missed for
 records that miss on CQs of one macro under the parity select, with arms to
 that macro (``one_macro``), so S-6 stays open.
+
+Review of the 1 GHz grade
+-------------------------
+
+One reading of the plan's section on the grade against its budgets, with
+the release's figures. Its own arithmetic held: a worst path of about
+1,141 ps at SS, 240 ps of SRAM access with the derate, and about 120 mW and
+2.7% of drop at 1 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The ready-tree search misses by about 141 ps at 1.0 ns. An RTL fix
+       made for every configuration changes revision A's netlist and DEF, so
+       revision B's frozen start, its disturbed share and its clock-cell
+       comparison no longer refer to the released database.
+     - serious
+     - Revisions A and B stay on the frozen RTL and keep their final
+       databases. An RTL change for the grade is a patch applied to a copy
+       or a parameter whose default gives the frozen logic. None was
+       needed: the grade closed on the frozen RTL.
+     - revision A's final DEF compared with run 016's in the release 1.1
+       run
+   * - G-2
+     - ``rr_ready`` to ``u_wqe_fetch.queue_count[4]`` has 569 ps inside
+       revision A's layout, so at 1 GHz 1,000 - 448 - 569 = -17 ps. The
+       ready inputs are not registered at the pin, and the plan timed only
+       the data ports.
+     - serious
+     - Every port group and direction is timed at the grade's first
+       placement and in its sign-off's timing. A ready input that misses
+       would select between precomputed next states last. Synthesis at
+       1.0 ns built the count faster, and ``rr_`` in kept +107.4 ps at the
+       first placement and +75.2 ps at SS in sign-off.
+     - runs 017 and 019, port slack tables
+   * - G-3
+     - A launching flop of a failing path drives its scan neighbour's scan
+       input, the release's least hold (+7.9 ps at FF). An SLVT flop is 9
+       to 10 ps faster there, and the flow repairs only to 5 ps against the
+       6 ps kept for the chip.
+     - minor (serious at the chip)
+     - Scan flops are barred from repair, so no flop changes threshold
+       after synthesis: the grade's final layout has the 51 SLVT and 65 LVT
+       flops that synthesis chose, of 15,682. The grade repairs hold with 7
+       and 18 ps of margin, and the hold check holds FF to 6 ps on every
+       final layout.
+     - ``check-hold``, run 019 (+6.9 ps in sign-off)
+   * - G-4
+     - 15,682 registers need at least 27 chains of 600. The release has 30
+       chains and 66 north pins against the plan's 20 and 46.
+     - minor
+     - The plan states 30 chains and 66 north pins, as built.
+     - floorplan and scan check
