@@ -18,3 +18,4 @@ run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,r
 017-grade-first-layout,22c20b6,final (8d1c519),51.2,0.0,6.9,0,not run,10484,1 GHz grade on the frozen RTL with revision A's settings: setup met at every corner and port at the first placement and in sign-off's timing; 5 hold buffers over the slew limit; bench moderation run fails on its 8-cycle tmr_clk assumption
 018-grade-hold-cells,22c20b6,final (da03fdb),41.2,0.0,6.9,0,not run,10642,grade with HB3xp67 and HB4xp67 only and 7/18 ps hold margins, design repair after the last hold pass: electrical 13 of 13, slack 36 of 36
 019-grade-signoff,22c20b6,signoff (da03fdb),41.2,0.0,6.9,0,0,10642,whole sign-off of the grade with --record: every layout, timing, power and structure check passed (120.1 mW, IR 2.69% VDD); bench moderation run fails on its 8-cycle tmr_clk assumption in bench, coverage, mutants and gatesim, listed open
+020-release-1.1,22c20b6,signoff (6575579),41.2,0.0,6.9,0,0,10642,make signoff from a clean checkout: SIGNOFF PASS for revisions A and B with --release (DEFs equal to run 016), SIGNOFF OPEN for the 1 GHz grade on the listed bench rows, every own check passed; grade --release: SIGNOFF FAIL on those rows alone

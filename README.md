@@ -12,22 +12,24 @@ at 800 MHz, with 14 SRAM macros and full scan.
 
 ## Status
 
-Release 1.0 is commit 08c4e6d: both revisions are **signed off** (run 016,
-`SIGNOFF PASS` for `signoff/qps.toml` and `signoff/qps_revb.toml`, and
-`SIGNOFF PASS` again from `signoff run --release` on both).
+Release 1.1 is commit 6575579. One `make signoff` from a clean checkout of
+it (run 020) rebuilt revision A, revision B and the 1 GHz grade with their
+views, printed **`SIGNOFF PASS`** for revisions A and B with `--release`,
+and **`SIGNOFF OPEN`** for the grade, whose only open rows are listed in
+`signoff/pending`, and passed every check of the project's own for all
+three. Revision A's and revision B's final DEFs are byte for byte those of
+release 1.0 (08c4e6d, run 016). Both revisions are **signed off**.
 
-A 1 GHz speed grade (`qps_1g`) is now built beside them from the same
-frozen RTL, with revision A's pins, outline and macros and its own
-constraints and settings. It closed at 1.0 ns without an RTL change: every
-layout, timing, power and structure check of its sign-off passed (runs 018
-and 019, layout of commit da03fdb). It is **not signed off**: one run of
-the locked bench, `moderation`, counts a `tmr_clk` cycle as 8 `clk` cycles,
-which holds only at 1.25 ns, so that run fails at 1.0 ns in the bench,
-coverage, mutant and netlist simulation checks, and these four stand in
-`signoff/pending` for the grade. Release 1.1 is the run of `make signoff`
-that builds and signs off all three configurations from one clean
-checkout; until its record lands, the figures below come from the runs
-named in the table.
+The 1 GHz grade (`qps_1g`) is built from the same frozen RTL, with
+revision A's pins, outline and macros and its own constraints and settings.
+It closed at 1.0 ns without an RTL change: every layout, timing, power and
+structure check of its sign-off passed (runs 019 and 020). It is **not
+signed off**: one run of the locked bench, `moderation`, counts a `tmr_clk`
+cycle as 8 `clk` cycles, which holds only at 1.25 ns, so that run fails at
+1.0 ns in the bench, coverage, mutant and netlist simulation checks. These
+four stand in `signoff/pending` for the grade, and its `signoff run
+--release` printed `SIGNOFF FAIL` on them alone (26 passed, record 30 of
+30).
 
 Revision A is the RTL of 22c20b6 on the fixed 262.710 x 165.780 um outline.
 The RTL was frozen at 63b4931; the changes since, each with its reason in
@@ -62,13 +64,17 @@ arms to a CQ macro that missing records keep busy, below).
 | Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | same chains | 30 chains, longest 556, shift simulated | own script; A run 015, B run 016, grade run 019 |
 | Die | at most 43,600 um2, 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | same outline | sign-off; runs 015, 016, 019 |
 
-Revision A's figures from run 015 (commit 22c20b6) equal run 016's, whose
-layout of revision A is byte for byte the same. `runs/` holds the record
+Revision A's figures from run 015 (commit 22c20b6) equal run 016's and
+run 020's, whose layouts of revision A are byte for byte the same, as are
+revision B's of runs 016 and 020. The grade's figures from run 019 (layout
+of da03fdb) hold for release 1.1, whose grade DEF is byte for byte the
+same, and whose recorded figures run 020 matched. `runs/` holds the record
 of each run named here: `runs/015-cq-macro-select.rst` the ten worst setup
 and hold paths of revision A, `runs/016-release-1.0.rst` revision A
 against revision B, `runs/017-grade-first-layout.rst` the grade's first
 placement with every port group at each corner and its fifty worst paths,
-and `runs/route_1g.png` the grade's routed layout.
+`runs/020-release-1.1.rst` the release run, and `runs/route_1g.png` the
+grade's routed layout.
 
 ## Open
 
