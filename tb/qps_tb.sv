@@ -18,6 +18,7 @@ module qps_tb;
 
   // CLOCKS AND RESETS
   real  period_ns = 1.25;
+  real  tmr_period_ns = 10.0;
   logic clk = 1'b0;
   logic tmr_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -31,8 +32,14 @@ module qps_tb;
   // The timer clock is offset so that its edges never meet those of clk.
   initial begin
     #0.37;
-    forever #5.0 tmr_clk = ~tmr_clk;
+    forever #(tmr_period_ns / 2.0) tmr_clk = ~tmr_clk;
   end
+
+  // clk cycles in one tmr_clk cycle, not always a whole number (9.09 at
+  // 1.1 ns); every span of tmr_clk time counted in clk cycles uses it
+  function automatic real clk_per_tmr();
+    return tmr_period_ns / period_ns;
+  endfunction
 
   // DUT
   logic         db_valid = 1'b0;
@@ -1070,14 +1077,15 @@ module qps_tb;
     value = reply_data[position][127:64];
   endtask
 
-  // STATUS bit 0 comes back once the timer domain holds every period.
+  // STATUS bit 0 comes back once the timer domain holds every period. It is
+  // read every five tmr_clk cycles.
   task automatic wait_timer_ready();
     bit [63:0] status;
     for (int i = 0; i < 100; i++) begin
       read_reg(REG_STATUS, status);
       if (status[0])
         return;
-      step(40);
+      step(int'($ceil(5 * clk_per_tmr())));
     end
     bench_fail("STATUS bit 0 never rose");
   endtask
@@ -2658,13 +2666,13 @@ module qps_tb;
       send_completion(20, 1'b0);
       wait_cqes(20, i + 1, 200);
       cqe_at = cycle;
-      wait_events(3, i + 1, 40 * 8 + 100, at);
+      wait_events(3, i + 1, int'($ceil(40 * clk_per_tmr())) + 100, at);
       delay = int'(at - cqe_at);
       if (delay > longest)
         longest = delay;
     end
-    $display("moderation: longest hold %0d cycles on a period of 320", longest);
-    if (longest < 24)
+    $display("moderation: longest hold %0d cycles on a period of %0.2f", longest, 40 * clk_per_tmr());
+    if (longest < 3 * clk_per_tmr())
       bench_fail("no event was held for the period");
 
     // EQ_SET releases held EQEs first, then the new producer index applies
@@ -2709,7 +2717,8 @@ module qps_tb;
     wait_events(4, 5, 60, at);
 
     // EVERY EQ ITS OWN PERIOD
-    // EQ e holds its events for 12 + 3e tmr_clk cycles of 8 clk cycles each.
+    // EQ e holds its events for 12 + 3e tmr_clk cycles of clk_per_tmr() clk
+    // cycles each.
     // Two events raised at random times must leave at expiries of the EQ's
     // own timer, so their EQEs lie a whole number of periods apart. The
     // expiry toggle crosses two clk flops and the two clocks have no fixed
@@ -2722,23 +2731,23 @@ module qps_tb;
     wait_replies();
     wait_timer_ready();
     for (int e = 0; e < 16; e++) begin
-      int unsigned period = 8 * (12 + 3 * e);
+      real period = (12 + 3 * e) * clk_per_tmr();
       longint unsigned release_at [2];
-      int unsigned residue;
+      real residue;
       for (int n = 0; n < 2; n++) begin
         send_arm(160 + e, 1'b0);
-        step(40 + $urandom_range(period, 0));
+        step(40 + $urandom_range(int'($floor(period)), 0));
         send_completion(160 + e, 1'b0);
         wait_cqes(160 + e, model.cqs[160 + e].observed + 1, 200);
         cqe_at = cycle;
-        wait_events(e, model.eqs[e].observed + 1, period + 60, at);
+        wait_events(e, model.eqs[e].observed + 1, int'($ceil(period)) + 60, at);
         if (at - cqe_at > period + 40)
-          bench_fail($sformatf("EQ %0d held an event %0d cycles on a period of %0d", e, at - cqe_at, period));
+          bench_fail($sformatf("EQ %0d held an event %0d cycles on a period of %0.2f", e, at - cqe_at, period));
         release_at[n] = at;
       end
-      residue = int'((release_at[1] - release_at[0]) % period);
+      residue = (release_at[1] - release_at[0]) - period * $floor((release_at[1] - release_at[0]) / period);
       if (residue > 3 && residue < period - 3)
-        bench_fail($sformatf("EQ %0d released events %0d cycles apart, not a multiple of its period of %0d", e,
+        bench_fail($sformatf("EQ %0d released events %0d cycles apart, not a multiple of its period of %0.2f", e,
                              release_at[1] - release_at[0], period));
     end
 
@@ -3008,12 +3017,12 @@ module qps_tb;
 
   // RUN: EVENT_STORM
   // 100 armed CQs on EQ 0 get one record each at the full cmp_ rate, first
-  // with a period of 1,000 tmr_clk cycles (10 us, 8,000 cycles) and then
-  // with moderation off. Every event gets exactly one EQE, and the records
-  // never wait for events. The EQ holds at most four events for its timer,
-  // so with moderation on at most four EQEs are still missing shortly after
-  // the last CQE, and they follow at the next expiry. With moderation off
-  // none is missing then.
+  // with a period of 1,000 tmr_clk cycles (10 us, 8,000 cycles at 1.25 ns)
+  // and then with moderation off. Every event gets exactly one EQE, and the
+  // records never wait for events. The EQ holds at most four events for its
+  // timer, so with moderation on at most four EQEs are still missing shortly
+  // after the last CQE, and they follow at the next expiry. With moderation
+  // off none is missing then.
   //
   // Then each EQ in turn gets 14 events while hw_ready is low. Each arm
   // carries a consumer index one behind its CQ, so it raises its event at
@@ -3022,7 +3031,6 @@ module qps_tb;
   // seven, but the arm taken in the cycle before still arrives, so the queue
   // fills to eight. A lost or misplaced event then shows as an EQE with the
   // wrong CQ, since every arm of one EQ names a CQ of its own.
-  localparam int STORM_PERIOD = 8000;
   localparam int STORM_SETTLE = 40;
   localparam int DEEP_ARMS = 14;
   localparam int DEEP_HOLD = 60;
@@ -3074,7 +3082,7 @@ module qps_tb;
       if (missing > (pass ? 0 : 4))
         bench_fail($sformatf("%0d EQEs still missing %0d cycles after the storm's last CQE with period %0d", missing,
                              STORM_SETTLE, pass ? 0 : 1000));
-      wait_events(0, eqes_before + cqs.size(), STORM_PERIOD + 200, at);
+      wait_events(0, eqes_before + cqs.size(), int'($ceil(1000 * clk_per_tmr())) + 200, at);
       step(200);
       if (model.eqs[0].observed - eqes_before != cqs.size())
         bench_fail($sformatf("%0d EQEs for %0d events", model.eqs[0].observed - eqes_before, cqs.size()));
