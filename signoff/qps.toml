@@ -75,6 +75,10 @@ fails = "bench"
 patch = "tests/faults/rewind_ignores_doorbell.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/timer_expiry_one_late.patch"
+fails = "bench"
+
 # POWER SOURCES
 # Written by scripts/power_sources.py from build/qps/place/qps.def (die 262.710 x 165.780 um).
 [power]
