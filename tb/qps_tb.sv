@@ -1391,6 +1391,10 @@ module qps_tb;
   endtask
 
   // RUN: CONFIG
+  // Twelve doorbells and the packet ahead of them take 14 beats; the rest
+  // allows for sets that wait for a clear on the leaf write port.
+  localparam int PASS_CYCLES = 60;
+
   task automatic run_config();
     bit [63:0] value;
     int unsigned framing_qp;
@@ -1401,6 +1405,7 @@ module qps_tb;
     int unsigned qp_d;
     int unsigned qp_e;
     int unsigned qp_f;
+    int unsigned qp_g;
     int unsigned others [$];
     longint unsigned at;
 
@@ -1641,6 +1646,34 @@ module qps_tb;
     send_completion(6, 1'b1);
     wait_cqes(6, 1, 500);
     step(200);
+
+    // DOORBELLS PASS A WAITING PACKET
+    // A QP_CREDIT waits for its context, whose fill the host holds, so the
+    // decoder is busy and the READ_REG behind it waits in the packet
+    // register. The doorbells behind that go to the ready tree, which is
+    // free, so the merge takes them while the fill is still held.
+    qp_g = qp_in_set(56, 0);
+    setup_qp(qp_g, 3, 0, $urandom, $urandom);
+    wait_db_idle();
+    hold(model.regs[REG_CTX_BASE] + 64'(qp_g) * 32);
+    void'(grant(qp_g, 1));
+    wait_read_pending(model.regs[REG_CTX_BASE] + 64'(qp_g) * 32, 200);
+    send_config(CMD_READ_REG, REG_STATUS, 64'd0);
+    foreach (others[i])
+      ring(others[i]);
+    at = cycle;
+    while ((db_queue.size() > 0 || (db_valid && db_explicit)) && cycle - at < PASS_CYCLES)
+      @(posedge clk);
+    if (!read_pending(model.regs[REG_CTX_BASE] + 64'(qp_g) * 32))
+      bench_fail($sformatf("the held context fill of QP %0d was answered before the doorbells were taken", qp_g));
+    if (db_queue.size() > 0 || (db_valid && db_explicit))
+      bench_fail($sformatf("%0d beats wait on db_ %0d cycles after %0d doorbells behind a packet for the busy decoder",
+                           db_queue.size() + (db_valid && db_explicit ? 1 : 0), PASS_CYCLES, others.size()));
+    else
+      $display("config: %0d doorbells behind a packet for the busy decoder taken in %0d cycles", others.size(),
+               cycle - at);
+    release_all();
+    wait_replies();
 
     // REPLY_BASE moves
     send_config(CMD_WRITE_REG, REG_REPLY_BASE, REPLY_BASE + 64'h1000);
