@@ -21,7 +21,8 @@ export PYTHONDONTWRITEBYTECODE = 1
 # Hold is timed on the extracted parasitics, which a placed layout does not
 # have yet, so own-checks leaves check-hold out there.
 OWN_CHECKS = check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
-  check-utilization check-utilization-bad $(if $(findstring /place/,$(CHECK_DEF)),,check-hold) check-hold-bad
+  check-utilization check-utilization-bad $(if $(findstring /place/,$(CHECK_DEF)),,check-hold) check-hold-bad \
+  check-hold-extract-bad
 .PHONY: own-checks $(OWN_CHECKS) check-hold
 
 own-checks:
@@ -78,13 +79,34 @@ check-utilization-bad:
 	  scripts/expect_failure.sh utilization-bad $$? $(CHECKS)/utilization_bad.txt "84.00% of a 5.400 x 1.080 um core"
 
 # HOLD
-# Every corner in both modes, on the SPEF beside the netlist. FF keeps the
-# margin for the chip's flat timing, SS and TT are held to 0 ps.
+# Every corner in both modes. FF keeps the margin for the chip's flat
+# timing, SS and TT are held to 0 ps. The routed DEF is extracted again
+# with the via cuts' resistance (scripts/hold_extract.tcl), as the sign-off
+# extracts it, rather than read from the flow's SPEF, which leaves the cuts
+# at zero and read 0.6 to 1.2 ps more FF hold than the sign-off.
 hold = python3 scripts/check_hold.py --lef $(TECH_LEF) $(LEFS) --min-slack $(HOLD_MARGIN_FF_PS) --margin-corner ff --jobs 4
 
+# Arguments: the DEF, the RC settings and the work folder, which receives
+# qps.spef and extract.log.
+hold_extract = mkdir -p $(3) && rm -f $(3)/qps.spef && \
+  HOLD_LEFS="$(TECH_LEF) $(LEFS)" HOLD_DEF=$(1) RC_TCL=$(2) HOLD_SPEF=$(3)/qps.spef \
+  openroad -no_splash -threads 1 -exit scripts/hold_extract.tcl > $(3)/extract.log 2>&1 \
+  && test -s $(3)/qps.spef \
+  || { echo "FAIL hold: extraction of $(1) failed ($$(grep -m 1 '^Error' $(3)/extract.log)), see $(3)/extract.log"; \
+       exit 1; }
+
 check-hold:
-	@$(hold) --netlist $(CHECK_NETLIST) $(call clock_tree_corners,$(dir $(CHECK_DEF))qps.spef) \
+	@$(call hold_extract,$(CHECK_DEF),$(RC_TCL),$(CHECKS)/hold)
+	@$(hold) --netlist $(CHECK_NETLIST) $(call clock_tree_corners,$(CHECKS)/hold/qps.spef) \
 	  --sdc func $(HOLD_SDC) --sdc shift constraints/shift.sdc --work $(CHECKS)/hold
+
+# The bad settings name a cut that the technology LEF does not have, so the
+# extraction stops before it reads the DEF.
+check-hold-extract-bad:
+	@mkdir -p $(CHECKS)
+	@($(call hold_extract,$(CHECK_DEF),tests/cases/hold_extract_bad/rc.tcl,$(CHECKS)/hold_extract_bad)) \
+	  > $(CHECKS)/hold_extract_bad.txt; \
+	  scripts/expect_failure.sh hold-extract-bad $$? $(CHECKS)/hold_extract_bad.txt "names the cut V12"
 
 # The bad case clocks its capturing flop through one buffer more than the
 # launching flop, which leaves hold at FF positive but under the margin.
