@@ -369,7 +369,10 @@ has no antenna rules, so that check guards against a changed LEF only.
 
 The final stage fills every row with the kit's fillers of all three
 thresholds, writes the database, DEF and netlist, and then extracts the
-parasitics with the platform's rules, which serve every corner. The stream
+parasitics with the platform's rules, which serve every corner. The
+technology LEF gives the via cuts no resistance, so this extraction counts
+none; the flow's reports and the views' SPEF come from it. The hold check
+extracts the final DEF again with the cut resistances below. The stream
 stage reads the final DEF in KLayout with the platform's layer map (pins on
 datatype 251, labels on 2), names every LEF by its full path, and takes the
 cells' layout from the kit's GDS. The macros have no layout and stay empty
@@ -458,16 +461,31 @@ simulation that ends without a verdict.
      - cells, taps and macros fill 49% to 55% of the core
      - ``utilization_bad``: 84%
    * - ``check-hold``
-     - final netlist and SPEF, functional and shift SDC
+     - final netlist and DEF, functional and shift SDC
      - hold slack of at least 6 ps at FF and 0 ps at SS and TT, in both
-       modes, one session a corner and mode
-     - ``hold_bad``: the capturing flop one buffer later, +2.8 ps at FF
+       modes, one session a corner and mode, on its own extraction
+     - ``hold_bad``: the capturing flop one buffer later, +2.8 ps at FF;
+       ``hold_extract_bad``: RC settings that name a cut the technology LEF
+       lacks
 
 The scan shift simulates the netlist with the kit's cell models, copied for
 LVT and SLVT, and ``scan_en`` and ``test_mode`` high. Both clocks run at
 10 ns. The models' timing is left out, so each register output is given
 10 ps in the copies. Otherwise a flop behind a clock gate could take its
 neighbour's new value in the same edge.
+
+The hold check judges what the sign-off sees. It extracts the final DEF with
+the platform's rules after giving each via cut the resistance of the kit's
+RC settings (``RC_TCL``, converted from kilohms to ohms: 17.2 ohm for V1 to
+V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8), which is how the
+sign-off extracts it. On the final layouts of release 1.1 this SPEF equalled
+the sign-off's at SS, TT and FF in all three configurations, line for line
+but for the date, and the check read +7.9, +7.9 and +6.9 ps at FF for
+revision A, revision B and the grade, the sign-off's figures (run 021). The
+flow's extraction, without cut resistance, had read +9.1, +9.1 and +7.5 ps.
+Over the endpoints under 40 ps at FF it differed from the sign-off's by
+-4.3 to +7.8 ps endpoint by endpoint, so a fixed difference added to the
+margin would not have bounded it.
 
 The reset check starts from X with nothing initialised. It holds both resets
 low for 16 cycles, leaves the inputs idle for 400 cycles, past the sweep, and

@@ -163,7 +163,8 @@ Flat timing at the chip, with two instances, can read hold inside a block a
 few picoseconds worse than the block timed alone. We keep at least 6 ps of
 hold slack at the FF corner in both revisions and in the 1 GHz grade, so
 that the chip's flat timing has that margin. The project's hold check
-measures it on every final layout.
+measures it on every final layout, on an extraction that counts the via
+cuts' resistance as the sign-off's does and equals it (flow notes).
 
 Pin order
 ---------
@@ -281,7 +282,10 @@ too. Built views are never committed.
    * - ``qps_rev_X_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - Parasitics extracted from the final layout. The kit has one set of RC
        rules, so the three files are the same extraction and the corners
-       differ only in their cell libraries.
+       differ only in their cell libraries. It is the flow's extraction,
+       which gives the via cuts no resistance; the sign-off's counts them,
+       and hold timed on the two differed by -4.3 to +7.8 ps endpoint by
+       endpoint at FF (flow notes, run 021).
    * - ``qps_rev_X_func.sdc``, ``qps_rev_X_shift.sdc``
      - Each mode's constraints written out by the timer after reading the
        revision's SDC on the final layout. They source no file, and port
@@ -460,7 +464,9 @@ takes the one that matches the neighbour it builds with.
 The grade (``qps_1g``) is the same block with revision A's pins, outline and
 macros, closed with ``clk`` at 1.0 ns. Its views are ``build/qps_1g/views``
 with the stem ``qps_1g``, and the pin order is revision A's. It is signed
-off at the same corners, OCV and uncertainties as the revisions.
+off at the same corners, OCV and uncertainties as the revisions, and its
+bench, netlist simulation, coverage and mutant checks run at 1.0 ns with
+``tmr_clk`` at 10 ns.
 
 The neighbours run on the same clock, so every budget is revision A's
 scaled with the period, against the mean clock arrival at the port

@@ -954,7 +954,12 @@ configuration is ``qps_1g``, built in ``build/qps_1g`` by ``make qps_1g``.
 Every cycle figure of this specification holds unchanged. ``tmr_clk``
 stays at 10 ns and scan shift at 100 MHz, so a moderation period, counted in
 ``tmr_clk`` cycles, keeps its length in time and spans 10 ``clk`` cycles a
-``tmr_clk`` cycle instead of 8.
+``tmr_clk`` cycle instead of 8. The bench names the ``tmr_clk`` period
+beside the ``clk`` period that ``+period_ns`` sets, and counts every span of
+``tmr_clk`` time in ``clk`` cycles through their ratio, which need not be a
+whole number (9.09 at 1.1 ns). Every run of the bench therefore holds at
+1.0 ns with the same checks and tolerances, in ``tmr_clk`` terms, as at
+1.25 ns.
 
 The neighbours run on the same clock, so every port budget scales with the
 period. The inside time is the period less the outside delay and the 38 ps
@@ -1042,8 +1047,11 @@ reset. Runs are chosen with ``+test=NAME``.
      - Random ready on every output, an arm after every CQE
      - Replies and write-backs complete
    * - ``config``
-     - Every command, bad commands and indices, framing errors
-     - Replies, STATUS
+     - Every command, bad commands and indices, framing errors; twelve
+       doorbells behind a READ_REG that waits for the decoder while a
+       QP_CREDIT waits for its held context fill
+     - Replies, STATUS; the doorbells are taken within 60 cycles while the
+       fill is held
    * - ``rst_clk``
      - ``clk`` reset alone in mid-traffic, valid held at reset entry, a
        transfer in the first cycle the ports open
@@ -1060,7 +1068,8 @@ reset. Runs are chosen with ``+test=NAME``.
      - Replays, no lost update
    * - ``moderation``
      - Periods, held events, a fifth event, EQ_SET with events held
-     - Release times
+     - Release times, against each period in ``tmr_clk`` cycles times the
+       ``clk`` cycles in one ``tmr_clk`` cycle
    * - ``fetch_race``
      - Doorbells racing unposted fetches (model findings M1 and M2), held
        reads, rings of one and two entries answered out of order
