@@ -4,7 +4,7 @@ run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,r
 003-pin-strips,working tree before 524b520,placement,94.4,0.0,-4.9,,not run,10210,strips at 0% density after detailed placement; 42% once removed before it
 004-full-placement,9797114,placement,106.7,0.0,-4.8,0.0995,not run,10294,early sign-off passed; equivalence proved; floorplan check open on chain length only
 005-north-pins,9797114,placement,94.0,0.0,-6.2,0.0984,not run,10396,scan port pairs kept clear of the centre group on the north edge; pin order recorded
-006-thirty-chains,ece113a,placement,59.2,0.0,-5.3,0.0989,not run,10352,30 scan port pairs: chains of 542 and 556 flops; CI in a fresh clone 394 s, all steps passed
+006-thirty-chains,ece113a,placement,59.2,0.0,-5.3,0.0989,not run,10352,"30 scan port pairs: chains of 542 and 556 flops; CI in a fresh clone 394 s, all steps passed"
 007-first-routed-layout,63b4931,final,72.2,0.0,6.0,0,0,10274,flow b125245: no overflow after the gap and layer adjustments; 0 router violations with the register file abstract copy; SS and FF from the flow's own extraction
 008-own-checks,a88d79f,placement,85.7,0.0,-6.8,0.0991,not run,10293,own checks 8 passed here and on a placement of e4f34b5: 30 chains shift; no unknown control output after reset; SLVT 3.2%; utilization 51.71%
 009-whole-signoff-rev-a,63b4931,signoff (700f757),76.4,0.0,7.8,0,0,10311,whole sign-off: 28 checks passed; record open (no --record row); IR 2.36%; skew 39.0 ps and insertion 277.4 ps at SS
@@ -14,8 +14,9 @@ run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,r
 013-review-cases,1ca498b,signoff (1307e7c),53.9,0.0,11.4,0,0,10467,whole sign-off with --record: every check but faults passed (three patches lacked the deliberate test bug line); faults 4 of 4 on their own; CQEs 0.4 a cycle with arms on a busy CQ macro
 014-signoff-pass-review-cases,1ca498b,signoff (dbd7be0),53.9,0.0,11.4,0,0,10467,make signoff from a clean checkout: SIGNOFF PASS and all own checks passed
 015-cq-macro-select,22c20b6,signoff (22c20b6),109.4,0.0,7.9,0,0,10541,make signoff --record from a clean checkout: SIGNOFF PASS and all own checks passed; parity CQ macro select and three-entry write buffer; CQEs paired_cq 0.4995 and one_macro 0.40
-016-release-1.0,22c20b6,signoff (08c4e6d),109.4,0.0,7.9,0,0,10541,make signoff from a clean checkout: SIGNOFF PASS for revision A and for revision B (setup +109.4 ps, hold +7.9 ps, 0.85% of instances disturbed, cell area 10559 um2), every own check passed; --release: SIGNOFF PASS on both
+016-release-1.0,22c20b6,signoff (08c4e6d),109.4,0.0,7.9,0,0,10541,"make signoff from a clean checkout: SIGNOFF PASS for revision A and for revision B (setup +109.4 ps, hold +7.9 ps, 0.85% of instances disturbed, cell area 10559 um2), every own check passed; --release: SIGNOFF PASS on both"
 017-grade-first-layout,22c20b6,final (8d1c519),51.2,0.0,6.9,0,not run,10484,1 GHz grade on the frozen RTL with revision A's settings: setup met at every corner and port at the first placement and in sign-off's timing; 5 hold buffers over the slew limit; bench moderation run fails on its 8-cycle tmr_clk assumption
-018-grade-hold-cells,22c20b6,final (da03fdb),41.2,0.0,6.9,0,not run,10642,grade with HB3xp67 and HB4xp67 only and 7/18 ps hold margins, design repair after the last hold pass: electrical 13 of 13, slack 36 of 36
-019-grade-signoff,22c20b6,signoff (da03fdb),41.2,0.0,6.9,0,0,10642,whole sign-off of the grade with --record: every layout, timing, power and structure check passed (120.1 mW, IR 2.69% VDD); bench moderation run fails on its 8-cycle tmr_clk assumption in bench, coverage, mutants and gatesim, listed open
-020-release-1.1,22c20b6,signoff (6575579),41.2,0.0,6.9,0,0,10642,make signoff from a clean checkout: SIGNOFF PASS for revisions A and B with --release (DEFs equal to run 016), SIGNOFF OPEN for the 1 GHz grade on the listed bench rows, every own check passed; grade --release: SIGNOFF FAIL on those rows alone
+018-grade-hold-cells,22c20b6,final (da03fdb),41.2,0.0,6.9,0,not run,10642,"grade with HB3xp67 and HB4xp67 only and 7/18 ps hold margins, design repair after the last hold pass: electrical 13 of 13, slack 36 of 36"
+019-grade-signoff,22c20b6,signoff (da03fdb),41.2,0.0,6.9,0,0,10642,"whole sign-off of the grade with --record: every layout, timing, power and structure check passed (120.1 mW, IR 2.69% VDD); bench moderation run fails on its 8-cycle tmr_clk assumption in bench, coverage, mutants and gatesim, listed open"
+020-release-1.1,22c20b6,signoff (6575579),41.2,0.0,6.9,0,0,10642,"make signoff from a clean checkout: SIGNOFF PASS for revisions A and B with --release (DEFs equal to run 016), SIGNOFF OPEN for the 1 GHz grade on the listed bench rows, every own check passed; grade --release: SIGNOFF FAIL on those rows alone"
+021-release-1.2,22c20b6,signoff (18d35e6),41.2,0.0,6.9,0,0,10642,make signoff --release from a clean checkout with the bench's clk-per-tmr_clk ratio from both periods: SIGNOFF PASS for revisions A and B and the 1 GHz grade (bench 16 of 16; coverage 99.2/99.0%; mutants 27 of 30 and 20 of 20 at 1.0 ns); DEFs equal to runs 016 and 019; every own check passed with hold on the sign-off's extraction
