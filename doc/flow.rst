@@ -478,7 +478,8 @@ The hold check judges what the sign-off sees. It extracts the final DEF with
 the platform's rules after giving each via cut the resistance of the kit's
 RC settings (``RC_TCL``, converted from kilohms to ohms: 17.2 ohm for V1 to
 V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8), which is how the
-sign-off extracts it. On the final layouts of release 1.1 this SPEF equalled
+sign-off extracts it. The extraction runs in the open timer, because the
+router's extraction ignores cut resistances set this way (tool notes). On the final layouts of release 1.1 this SPEF equalled
 the sign-off's at SS, TT and FF in all three configurations, line for line
 but for the date, and the check read +7.9, +7.9 and +6.9 ps at FF for
 revision A, revision B and the grade, the sign-off's figures (run 021). The

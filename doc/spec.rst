@@ -1125,7 +1125,13 @@ and the log names the run.
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic. In run 013 (RTL of 1ca498b) the bench caught 27 of 30 and 20
-of 20. The survivors, and why the bench does not see them:
+of 20, and at the grade's 1.0 ns it catches the same 27 of 30 and 20 of 20
+(run 021). There a fourth mutant survived until the ``config`` run checked
+the doorbells behind a packet that waits for the decoder: the doorbell
+merge's pop made to wait for a free packet register on every beat, which at
+1.25 ns only the EQE delay bound of ``hw_slow`` had caught. The ``config``
+run now catches it at both periods. The survivors, and why the bench does
+not see them:
 
 * The doorbell-seen compare of the staging stuck at true marks every entry
   on every doorbell. A QP then keeps its ready bit more often, which costs
@@ -1234,10 +1240,12 @@ the RTL unchanged, and both revisions passed a whole sign-off in one run of
 
 The 1 GHz grade is built from the same RTL with no change. Its layout
 passed every layout, timing, power and structure check of its sign-off
-(run 019). The bench's ``moderation`` run counts a ``tmr_clk`` cycle as
-8 ``clk`` cycles and so fails at 1.0 ns, where the timers release events
-10 x (12 + 3e) cycles apart, exactly their period. That run is open for
-the grade in the bench, coverage, mutant and netlist simulation checks.
+(run 019). The bench's ``moderation`` run counted a ``tmr_clk`` cycle as
+8 ``clk`` cycles and so failed at 1.0 ns, where the timers release events
+10 x (12 + 3e) cycles apart, exactly their period. The bench now takes the
+ratio from the two clock periods, and the grade passed its whole sign-off
+with ``--release`` in release 1.2 (run 021), bench, netlist simulation,
+coverage and mutants included.
 
 The miss-heavy issue rate with six lock slots is about 0.28 WQE a cycle.
 With arms to a CQ macro that records keep busy, the CQE rate falls below one

@@ -12,24 +12,19 @@ at 800 MHz, with 14 SRAM macros and full scan.
 
 ## Status
 
-Release 1.1 is commit 6575579. One `make signoff` from a clean checkout of
-it (run 020) rebuilt revision A, revision B and the 1 GHz grade with their
-views, printed **`SIGNOFF PASS`** for revisions A and B with `--release`,
-and **`SIGNOFF OPEN`** for the grade, whose only open rows are listed in
-`signoff/pending`, and passed every check of the project's own for all
-three. Revision A's and revision B's final DEFs are byte for byte those of
-release 1.0 (08c4e6d, run 016). Both revisions are **signed off**.
+Release 1.2 is commit 18d35e6. One `make signoff` with `--release` from a
+clean checkout of it (run 021) rebuilt revision A, revision B and the 1 GHz
+grade with their views, printed **`SIGNOFF PASS`** for all three, and passed
+every check of the project's own for all three. The final DEFs are byte for
+byte those of run 016 (revisions A and B) and run 019 (grade). Revision A,
+revision B and the 1 GHz grade are **signed off**.
 
 The 1 GHz grade (`qps_1g`) is built from the same frozen RTL, with
 revision A's pins, outline and macros and its own constraints and settings.
-It closed at 1.0 ns without an RTL change: every layout, timing, power and
-structure check of its sign-off passed (runs 019 and 020). It is **not
-signed off**: one run of the locked bench, `moderation`, counts a `tmr_clk`
-cycle as 8 `clk` cycles, which holds only at 1.25 ns, so that run fails at
-1.0 ns in the bench, coverage, mutant and netlist simulation checks. These
-four stand in `signoff/pending` for the grade, and its `signoff run
---release` printed `SIGNOFF FAIL` on them alone (26 passed, record 30 of
-30).
+It closed at 1.0 ns without an RTL change (run 019). The bench takes the
+number of `clk` cycles in a `tmr_clk` cycle from the two clock periods, so
+every run, netlist simulation, coverage and the mutant check hold at
+1.0 ns as at 1.25 ns (run 021).
 
 Revision A is the RTL of 22c20b6 on the fixed 262.710 x 165.780 um outline.
 The RTL was frozen at 63b4931; the changes since, each with its reason in
@@ -52,7 +47,9 @@ arms to a CQ macro that missing records keep busy, below).
 | WQEs | 1 per 2 cycles | 0.4996 | same RTL | 0.4996 | bench `workload`; run 015, grade run 019 |
 | CQEs | 1 per 2 cycles | 0.50 (`workload`, `event_storm`, `arm_macro`); 0.4995 with paired CQ numbers; **0.40** with arms to a CQ macro that missing records keep busy | same RTL | 0.50; 0.4993 paired; **0.40** | bench; run 015, grade run 019 |
 | Completion record to CQE | at most 5 cycles | 5 | same RTL | 5 | bench `latency`; run 015, grade run 019 |
-| Bench | every run passes | 16 of 16 | same RTL | 15 of 16: **`moderation` fails** on its 8-cycle `tmr_clk` assumption (locked bench) | sign-off; run 015, grade run 019 |
+| Bench | every run passes | 16 of 16 | same RTL | 16 of 16 at 1.0 ns | sign-off; runs 015 and 021, grade run 021 |
+| Coverage | 90% of lines and of branches | 99.2% of lines (1,306 of 1,317), 99.0% of branches (618 of 624) | same RTL | 99.2% of lines, 99.0% of branches at 1.0 ns | sign-off; run 021 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 20 of 20 | same RTL | 27 of 30, 20 of 20 at 1.0 ns | sign-off; run 021 |
 | Cells | about 50,000 | 51,041 from synthesis; 64,552 placed with clock tree, buffers and hold cells | 64,797 placed | 51,161 from synthesis; 66,293 placed | sign-off; A run 015, B run 016, grade run 019 |
 | SRAM macros | 14 | 14 | 14 | 14 | design |
 | SLVT share | at most 35% of cells; LVT unrestricted | 4.3% | 4.5% | 4.7% SLVT, 5.4% LVT | own script; A run 015, B run 016, grade run 019 |
@@ -64,29 +61,21 @@ arms to a CQ macro that missing records keep busy, below).
 | Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | same chains | 30 chains, longest 556, shift simulated | own script; A run 015, B run 016, grade run 019 |
 | Die | at most 43,600 um2, 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | same outline | sign-off; runs 015, 016, 019 |
 
-Revision A's figures from run 015 (commit 22c20b6) equal run 016's and
-run 020's, whose layouts of revision A are byte for byte the same, as are
-revision B's of runs 016 and 020. The grade's figures from run 019 (layout
-of da03fdb) hold for release 1.1, whose grade DEF is byte for byte the
-same, and whose recorded figures run 020 matched. `runs/` holds the record
-of each run named here: `runs/015-cq-macro-select.rst` the ten worst setup
-and hold paths of revision A, `runs/016-release-1.0.rst` revision A
-against revision B, `runs/017-grade-first-layout.rst` the grade's first
-placement with every port group at each corner and its fifty worst paths,
-`runs/020-release-1.1.rst` the release run, and `runs/route_1g.png` the
-grade's routed layout.
+Revision A's figures from run 015 (commit 22c20b6) equal those of runs
+016, 020 and 021, whose layouts of revision A are byte for byte the same,
+as are revision B's of runs 016, 020 and 021. The grade's figures from run
+019 (layout of da03fdb) hold for releases 1.1 and 1.2, whose grade DEFs are
+byte for byte the same, and whose recorded figures runs 020 and 021
+matched. `runs/` holds the record of each run named here:
+`runs/015-cq-macro-select.rst` the ten worst setup and hold paths of
+revision A, `runs/016-release-1.0.rst` revision A against revision B,
+`runs/017-grade-first-layout.rst` the grade's first placement with every
+port group at each corner and its fifty worst paths,
+`runs/021-release-1.2.rst` the release run with the bench's change, and
+`runs/route_1g.png` the grade's routed layout.
 
 ## Open
 
-- **1 GHz grade, locked bench.** The bench's `moderation` run expects each
-  event queue to release its events 8 x (12 + 3e) `clk` cycles apart, that
-  is 12 + 3e `tmr_clk` cycles of 8 `clk` cycles. At 1.0 ns a `tmr_clk` cycle
-  is 10 `clk` cycles, and the grade releases them exactly
-  10 x (12 + 3e) cycles apart. The run fails at 1.0 ns in the bench,
-  coverage, mutant and netlist simulation checks (rows `qps_1g:bench`,
-  `qps_1g:coverage`, `qps_1g:mutants` and `qps_1g:gatesim` of
-  `signoff/pending`), so the grade can be at best OPEN, and its
-  `--release` run cannot pass, until the bench is mended.
 - **1 GHz grade, hold margin.** FF hold keeps +6.9 ps against the 6 ps kept
   for the chip, on the `cmp_data` inputs. With an ideal edge at the pin, 26
   to 56 bits of `cmp_data` need up to 13.3 ps of delay outside the block;
@@ -117,8 +106,11 @@ grade's routed layout.
   that carries two of them must rename one.
 - With an ideal edge at the pin, `rd_tag[5]` needs 6.0 ps of outside delay
   at FF in revision A and 5.9 ps in revision B (integration notes).
-- The hold check reads the flow's extraction, which gives 0.6 to 1.2 ps
-  more FF hold than the sign-off's (grade +7.5 against +6.9 ps).
+- The SPEF views come from the flow's extraction, which gives the via cuts
+  no resistance. The sign-off's extraction counts them, and hold timed on
+  the two differed by -4.3 to +7.8 ps endpoint by endpoint at FF (run
+  021). The hold check uses its own extraction, which equals the
+  sign-off's.
 - The index range assertions run in the project's simulator only
   (`make check-index-bounds`), because the sign-off's bench may not reach
   inside the design.
