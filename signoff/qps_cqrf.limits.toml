@@ -1,0 +1,132 @@
+# Lechwe-QPS with the CQ state in register files, one flat level: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 100000                     # twice the planned 50,000, as a ceiling
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+
+[power]                            # assumed SRAM power, added to each instance
+macro_mw.fakeram7_64x256 = 4.0
+macro_mw.fakeram_256x64 = 4.0
+macro_mw.fakeregfile_128x64 = 2.5
+macro_mw.fakeram7_64x21 = 1.5
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = ["tmr_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]                   # scan shift, every clock
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+# PORTS, revision A
+[[timing.port]]                    # doorbell and configuration stream
+name = ["db_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]                    # WQE issue
+name = ["wqe_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]                    # completion records
+name = ["cmp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]                    # host read request, read data and host write
+name = ["rr_*", "rd_*", "hw_*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]                    # test ports in func, every port in shift
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+against = "mean"
+
+# THROUGHPUT AND LATENCY
+[[goal]]
+figure = "bench_doorbells_per_cycle"
+min = 0.99
+
+[[goal]]
+figure = "bench_wqes_per_cycle"
+min = 0.495
+
+[[goal]]
+figure = "bench_cqes_per_cycle"
+min = 0.495
+
+[[goal]]
+figure = "bench_cqe_latency_cycles"
+max = 5
+
+# CQE RATE IN EVERY PATTERN
+[[goal]]
+figure = "bench_cqes_per_cycle_one_macro"
+min = 0.495
+
+[[goal]]
+figure = "bench_cqes_per_cycle_paired_cq"
+min = 0.495
+
+[[goal]]
+figure = "bench_cqes_per_cycle_arm_macro"
+min = 0.495
+
+[[goal]]
+figure = "bench_cqes_per_cycle_arm_idle_macro"
+min = 0.495
+
+[[goal]]
+figure = "bench_cqes_per_cycle_event_storm"
+min = 0.495
+
+[[goal]]
+figure = "bench_doorbells_per_cycle_one_macro"
+min = 0.99
+
+[[goal]]
+figure = "bench_doorbells_per_cycle_paired_cq"
+min = 0.99
+
+[[goal]]
+figure = "bench_doorbells_per_cycle_arm_macro"
+min = 0.99
+
+[[goal]]
+figure = "bench_doorbells_per_cycle_arm_idle_macro"
+min = 0.99
+
+# OUTLINE, fixed at RTL freeze: 262.710 x 165.780 um at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 43600
