@@ -774,3 +774,74 @@ The first layouts found two more faults, each fixed at its cause.
        the port budgets count from the routed mean arrival. FF hold is
        +11.5 ps on the sign-off's extraction.
      - ``check-hold``, runs 023 and 024
+
+Review of the register-file derivative
+--------------------------------------
+
+One reading of the plan's section on the derivative against ordinary
+operation, limits and mode changes, and the budgets. Its figures held (16
+macros, 11,269 um2, 45 mW of assumed macro power against 43, each port of a
+file at most 0.6 busy in ``one_macro``), as did the CQ mapping, the 256-cycle
+sweep into file r[7], the scan enables and about 700 ps of read-path slack
+for the file select and the bypass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - CQ_SET written straight into a file. CQ 6 is cached and changed with
+       producer index 40, a CQ_SET with a new ring and index 0 writes row 3,
+       and the next record hits the stale entry and writes its CQE at slot 40
+       of the old ring. The later eviction writes the old state over the
+       CQ_SET, and a record that misses on CQ 6 in the write cycle reads a row
+       being written.
+     - serious
+     - CQ_SET takes a stage-A slot as in revision A and never writes a file.
+       It replaces a cached entry, or takes a cache entry behind the buffered
+       copy of its CQ, which is written first.
+     - the CQ-state model, bench case ``cq_set_meet``
+   * - C-2
+     - A lookup in the cycle after a miss on the same CQ reads the row again
+       and leaves two copies in the cache, so a CQE slot is written twice or
+       an arm is lost.
+     - serious
+     - The lookup takes the tag and the entry in stage A, so the next
+       lookup of the CQ hits it and takes its state in its own stage B,
+       after the row has arrived. The entry was used last and is never the
+       victim.
+     - the CQ-state model, bench cases ``arm_after_miss`` and
+       ``miss_in_flight``
+   * - C-3
+     - A parameter in ``qps_cmp_engine`` puts the released wrapper in a
+       generate scope, which renames its macros in revision A's netlist and
+       every released DEF.
+     - serious
+     - No parameter. The derivative's own ``qps_cmp_engine`` and
+       ``qps_sram_256x64`` with the released module names, under
+       ``rtl/cqrf/``, listed only in ``design_cqrf.json``.
+     - checksums of revision A's synthesized netlist and the four released
+       final DEFs at the derivative's first synthesis and at release 1.4
+   * - C-4
+     - The bench's runs keep each port of a file at most 0.6 busy and never
+       look a victim up in its write cycle, so a design without the bypass
+       would pass, and no case could be added to a locked bench.
+     - serious
+     - Directed cases valid in every configuration, written from the
+       specification, and an assertion that fires when stage B uses read
+       data of a row written in its read cycle.
+     - fault ``cqrf_bypass_removed`` fails the bench; the derivative's
+       coverage and mutants
+   * - C-5
+     - With their pins on one long edge, four files around one channel need
+       about 75 um of height against about 54 um free below the context
+       block.
+     - minor
+     - One row of two facing pairs, each with a pin channel of its own, and
+       the pair select and bypass between them.
+     - ``check-floorplan`` of the derivative, first-placement paths

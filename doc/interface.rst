@@ -526,7 +526,8 @@ Throughput and latency
      - 1 per 2 cycles
      - sustained, with arm doorbells in the traffic, ``hw_ready`` high and
        EQEs, write-backs and replies together needing at most one ``hw_``
-       beat in two. Less at most one record slot (two cycles) for each arm
+       beat in two. In every configuration but the register-file
+       derivative, less at most one record slot (two cycles) for each arm
        or CQ_SET that misses the CQ-state cache while records keep a CQ
        macro busy
    * - ``cmp_`` to CQE
@@ -562,13 +563,18 @@ Where requests meet
      - The host must return data that includes every write accepted on
        ``hw_`` to the same 32 bytes before the read was accepted on ``rr_``.
    * - Completion and arm doorbell of the same CQ
-     - Order free. Exactly one event results if the arm's consumer index is
-       behind the producer index after both. Arms are applied one by one in
-       the order they were accepted and are never merged, so every arm whose
-       consumer index is behind raises its own event.
+     - Order free, in every configuration. Exactly one event results if the
+       arm's consumer index is behind the producer index after both. Arms
+       are applied one by one in the order they were accepted and are never
+       merged, so every arm whose consumer index is behind raises its own
+       event. In the register-file derivative an arm may be applied in the
+       cycle after the record's lookup, while the record's CQ state is
+       still being read, and it then sees the record's change.
    * - CQ_SET or EQ_SET and completions of that CQ or EQ
-     - Order free between ``db_`` and ``cmp_``. Each completion sees either the
-       old or the new state in whole.
+     - Order free between ``db_`` and ``cmp_``, in every configuration. Each
+       completion sees either the old or the new state in whole, and a
+       completion applied after a CQ_SET writes its CQE into the new ring at
+       the new producer index.
    * - Arm doorbell and CQ_SET of the same CQ
      - Order free: an arm accepted before the CQ_SET may be applied after it.
        The host must stop arming a CQ before it sends CQ_SET for it.

@@ -390,7 +390,9 @@ An arm needs the CQ's producer index, which only the macro holds for a CQ
 that is not cached, to decide whether its event is due at once. Holding arms
 without a macro cycle would take the consumer index and mode of every CQ in
 flops (512 x 18 bits), about a fifth of the cell budget, so the one-macro
-rate is accepted and stated in the interface note.
+rate is accepted and stated in the interface note. The register-file
+derivative keeps the CQ state in two-port files and removes this bound
+(see Register-file derivative).
 
 ``qps_eq_engine`` holds the state of the 16 EQs in flops and an event queue of
 eight entries for each EQ. It takes an event only while every EQ can take two
@@ -1113,6 +1115,174 @@ routing, the clock of the gated ``cmp_`` input register and the reference
 register of the port budgets moved up to 22 ps apart, so hold is repaired
 once more on the routed layout's extraction, in the functional and then the
 shift mode, with 8 ps of margin (run 023).
+
+Register-file derivative
+------------------------
+
+The derivative keeps the CQ state in two-port register files, for a chip
+that needs one CQE every two cycles in every traffic pattern. In revision A
+records that miss the CQ-state cache on CQs of one macro, with arms to other
+CQs of it, give 0.40 CQE a cycle (``one_macro``, pending row
+``cqe_rate_busy_cq_macro``), because the single port of ``fakeram_256x64``
+takes a read and a write for each such record. The kit's
+``fakeregfile_128x64`` has a read port and a masked write port with the same
+218 ps access time, so reads and writes of one file can go in the same
+cycle. Its configuration is ``qps_cqrf``, built in ``build/qps_cqrf`` by
+``make qps_cqrf``. Revisions A and B, the 1 GHz grade and the compact outline
+build exactly as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Derivative
+   * - CQ-state macros
+     - 2 x ``fakeram_256x64``, 16.72 x 42.0 um
+     - 4 x ``fakeregfile_128x64``, 8.36 x 33.6 um
+   * - All macros
+     - 14, 11,550 um2, 43 mW assumed
+     - 16, 11,269 um2, 45 mW assumed
+   * - Write buffer
+     - three entries, full-buffer stall
+     - one entry, never stalls
+   * - Outline, pins, budgets, clocks, modes
+     - 262.710 x 165.780 um
+     - revision A's
+   * - CQEs in ``one_macro``
+     - 0.40 a cycle
+     - the record rate, one every two cycles
+
+Only the completion engine's CQ-state access and its memory wrapper
+change. The derivative has its own ``qps_cmp_engine`` and
+``qps_sram_256x64`` under ``rtl/cqrf/`` with the released module names and
+ports towards the rest of the block, and its design file
+(``design_cqrf.json``) lists them in place of the released two. No parameter
+selects between them, because a conditional generate would put the released
+wrapper's instances in a generate scope and rename the macros of every
+released layout. Revision A's synthesized netlist and the four released
+final DEFs are compared by checksum with release 1.3 at the derivative's
+first synthesis and at each release.
+
+Mapping
+~~~~~~~
+
+A CQ's pair is chosen by the parity of its nine bits and its row is n[8:1],
+as in revision A. Row bit 7 (CQ bit 8) chooses the file of the pair and
+row[6:0] addresses it, so the two files of a pair are the two halves of
+revision A's macro in depth. CQs below 256 of one parity lie in one file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Pair (parity of n)
+     - File (n[8])
+     - Rows
+   * - ``u_cmp_engine.u_state_even.u_low``
+     - even
+     - 0
+     - n[7:1]
+   * - ``u_cmp_engine.u_state_even.u_high``
+     - even
+     - 1
+     - n[7:1]
+   * - ``u_cmp_engine.u_state_odd.u_low``
+     - odd
+     - 0
+     - n[7:1]
+   * - ``u_cmp_engine.u_state_odd.u_high``
+     - odd
+     - 1
+     - n[7:1]
+
+The wrapper of a pair has one read port and one write port of 256 rows.
+A read enables the file given by address bit 7 only, and a register loaded
+with that bit on each read selects the file's read data in the next cycle.
+Read data of a file holds between reads. A write enables the file given by
+its address bit 7, with every mask bit set, because an entry is always a
+whole row and nothing else shares the row. Both clock pins of a file take
+the clock that revision A's macro took, and both enables are low while
+``scan_en`` or ``test_mode`` is high.
+
+CQ-state pipeline
+~~~~~~~~~~~~~~~~~
+
+The pipeline keeps revision A's two stages, the four-entry cache with least
+recently used replacement, the arm queue and the order of picks (a record
+first, an arm or CQ_SET refused once ahead of the next record).
+
+* Stage A picks one operation, looks its CQ up in the cache and the write
+  buffer, and on a miss reads the CQ's row. The looked-up or chosen cache
+  entry takes the CQ's tag at the end of stage A. The victim, when it has
+  changed, enters the write buffer at the same edge.
+* Stage B takes the old state from the cache entry, the buffer's copy taken
+  in stage A, the read data, or the CQ_SET's command, applies the
+  operation and writes the new state into the cache entry at its end.
+* The write buffer holds one entry, written into its file in the cycle after
+  it entered and cleared at the end of that cycle. Each lookup evicts at
+  most one entry and the write port is free in every cycle after the sweep,
+  so the buffer never holds a second entry and never stops a lookup.
+  Revision A's three entries and full-buffer stall have no counterpart.
+* A lookup of a CQ that is in the write buffer, including the entry being
+  written in that cycle, takes the buffer's copy and reads no file. The read
+  of a row therefore never meets its write, whose result the kit's view
+  leaves undefined. An assertion in the engine fires when stage B uses read
+  data that was read in the cycle its row was written.
+* A miss marks its entry pending from its lookup until its row arrives in
+  stage B. An arm, CQ_SET or record that looks the same CQ up in the next
+  cycle hits the entry's tag, takes no read, and takes its old state in its
+  own stage B, after the row and the first operation's change have been
+  written into the entry. The wait is therefore zero cycles. The pending
+  entry has just been used, so it is never the least recently used one and
+  never a victim.
+* CQ_SET takes a stage-A slot as in revision A and never writes a file. On
+  a hit it replaces the entry. Otherwise it takes a cache entry behind every
+  older copy of its CQ: a copy in the write buffer is written before any
+  later eviction of the new entry can enter the buffer.
+* While stage B holds a record because the CQE register is full, nothing
+  is read, so the read data and its file select hold.
+
+Reset and sweep
+~~~~~~~~~~~~~~~
+
+The sweep still takes 256 cycles, writing row r of both pairs in cycle r
+into file r[7], row r[6:0], with zeros. The ports open 256 cycles after the
+reset ends, as in revision A, and the first lookup finds every row written.
+
+Rate
+~~~~
+
+Records come at most one every two cycles. In ``one_macro`` every record
+misses and evicts a changed entry, so one file takes 0.5 reads and 0.5
+writes a cycle, and an arm to another CQ of the same file every ten cycles
+adds 0.1 of each. Each port of the file is at most 0.6 busy, and reads and
+writes no longer share a port, so no lookup waits for a memory. Arms and
+CQ_SETs take the cycles between records, and the CQE rate is the record
+rate, one every two cycles, in every pattern with ``hw_ready`` high and
+events within the EQ engine's bound.
+
+Timing
+~~~~~~
+
+The read path from a file to the CQE build is revision A's, with a 4:1
+select (pair and file) in place of 2:1 after the 218 ps access, against
+about 700 ps of slack at SS in revision A. The new paths are the buffer
+compare against the looked-up CQ in the cycle of the buffer's write, the
+file select register to the read data select, read from the far file of
+the row, and the write address and data from the buffer register to the
+four files. They are timed at the first placement.
+
+Floorplan
+~~~~~~~~~
+
+The four files take the CQ pair's place in the south-centre, on the path
+from the ``cmp_`` input register to the ``hw_`` corner. Their pins lie on
+one long edge, so only two files can face one channel, and a 2 x 2 group
+around one channel would need about 75 um of height against about 54 um
+free below the context block. The files therefore stand in one row as two
+facing pairs, each with a pin channel of its own, with the select and
+bypass logic between the pairs (design review C-5).
 
 Verification
 ------------
