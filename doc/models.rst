@@ -5,10 +5,12 @@ A QP context lives in one of three places at a time: host memory, a way of
 the context cache, or a hazard-lock slot of the context pipeline while an
 access is in flight. Around it run the ready bit, the send credit, the fetch
 index and PSN, and the rewind after an unposted WQE. We check this protocol
-with two small Murphi models before the RTL is trusted. The message model
+with small Murphi models before the RTL is trusted. The message model
 follows the messages between the units and the host, one access at a time.
-The loop model follows the context pipeline cycle by cycle. Both are checked
-with rumur and run by ``make model``, outside CI.
+The loop model follows the context pipeline cycle by cycle. A third model
+follows the CQ-state pipeline of the register-file derivative cycle by cycle
+(section CQ-state pipeline model). All three are checked with rumur and run
+by ``make model``, outside CI.
 
 Message model
 -------------
@@ -130,6 +132,23 @@ package ``rumur``, and the Makefile stops with an error when it is missing.
      - 8,412,914
      - 67 to 76 s
      - 229 MB
+   * - cq_pipeline
+     - 3 CQs in one file, 2 cache entries, 2 queued arms, 3 operations a
+       CQ and 5 in all
+     - 195,972
+     - 996,223
+     - 45 s
+     - 14 MB
+   * - cq_pipeline_bad
+     - as cq_pipeline, bypass removed; must fail
+     - 91,463 at the error
+     - 392,635
+     - 2 s
+     -
+
+The whole of ``make model``, the four checkers with their generation and
+compilation, took 250 s in one run (``cq_pipeline`` at 45 s), inside the
+five minutes that the requirements give.
 
 These are the smallest sizes at which the requests collide. In the message
 model one way makes every miss an eviction, and credit 2 with two staging
@@ -348,6 +367,86 @@ in host memory at the end of each test.
    are delayed past the rewind. Their tags must not be reused until their
    data has returned, and no data of theirs may reach another WQE.
 
+CQ-state pipeline model
+-----------------------
+
+``model/cq_pipeline.m`` follows the CQ-state pipeline of the register-file
+derivative (specification, section Register-file derivative) cycle by cycle,
+with only the stalls and bypasses that the specification states:
+
+* the input register of ``cmp_`` with its ready, the arm queue and the
+  CQ_SET command register, and the pick among them: a record first, an arm
+  or CQ_SET refused once goes ahead of the next record, and with the event
+  queue full (a free choice of the environment) only a CQ_SET issues
+* stage A: lookup in the cache and in the write buffer, the victim by least
+  recent use, the tag written at the end of stage A with the entry marked
+  pending, the changed victim into the write buffer at the same edge, and a
+  read of the file on a miss that the buffer does not serve
+* stage B: the old state from the entry, the buffer's copy taken in stage A,
+  the read data or the command; the operation applied and written into the
+  entry; stage B held while the CQE register is full (a free choice)
+* one file with one read port and one write port; the write buffer written
+  into it in the cycle after it was loaded
+* records, arms and CQ_SETs on three CQs, at most three operations a CQ and
+  five in all, so that every run ends
+
+The state of a CQ is its producer and consumer index, its armed bit and its
+enable. A reference state of each CQ is updated when stage B applies an
+operation. The checks are:
+
+* data: stage B's old state equals the reference (no CQE at a stale
+  producer index, no lost arm or CQ_SET), and stage B never uses read data
+  whose row was written in the cycle it was read
+* order: the operations of each CQ are applied in the order they were
+  picked
+* the cache holds each CQ once, no CQ is both cached and in the buffer, at
+  most one entry is pending, a pending entry is never the victim nor the
+  entry that stage B writes, and the cache, buffer and file hold the
+  current state wherever the CQ lies
+* deadlock: every state has a successor (rumur's stuck check), and from
+  every reachable state all operations can be applied and the pipeline can
+  empty (liveness)
+
+Fourteen cover properties name the cases that must be reached, among them
+a lookup that hits a pending entry, a CQ_SET that hits one, a lookup that
+takes the buffer's copy, a CQ_SET whose CQ is in the buffer, a victim that
+enters the buffer in the cycle the buffer writes, stage B held on its read
+data or as the buffer writes, and a refused arm or CQ_SET ahead of a
+record. Each is reached.
+
+The Makefile also builds ``cq_pipeline_bad``, a copy with the bypass
+removed (``BYPASS`` false), and passes only when its checker stops on the
+assertion ``read data of a row written in its read cycle used``.
+
+What the model had to decide where the specification is silent:
+
+* In one cycle stage B's write of its entry lands before stage A's tag and
+  age writes. They never touch the same fields, and the new tag of an entry
+  stage B writes never arises, since stage B's entry is never a victim.
+* The kit's view gives no defined data for a read of the row being
+  written. The model reads the old row and marks it, and any use of a
+  marked read is an error, so the result does not depend on the choice.
+* A CQ_SET is applied in stage B, and its command register is freed there.
+  A CQ_SET that misses takes a cache entry without a read, also when its CQ
+  is in the write buffer, whose copy is then written to the file first.
+* The environment chooses in each cycle whether the CQE register is full
+  and whether the event queue refuses, but holds the CQE register full
+  only while stage B holds a record, and refuses only while something
+  waits.
+
+The model as checked found no error. Its one counterexample is that of the
+bad copy: an arm to CQ 1 misses and reads its row; a record of CQ 0 misses;
+an arm to CQ 2 evicts CQ 1, changed, into the write buffer; in the next
+cycle a record of CQ 1 is looked up while the buffer writes CQ 1's row.
+Without the bypass it reads the file, and stage B would apply the record to
+the old row, which lacks the arm. The bench run ``rf_bypass`` builds this
+case in the RTL, with the arm to the evicted CQ swept across the cycle in
+which its entry leaves the buffer. The runs ``cq_set_meet``,
+``arm_after_miss``, ``miss_in_flight`` and ``set_fill`` drive the covered
+cases of a CQ_SET or an arm meeting a record of its CQ, a lookup hitting a
+pending entry, and CQ_SETs that keep the write buffer busy (specification,
+section Verification).
+
 What the models leave out
 -------------------------
 
@@ -376,3 +475,18 @@ The loop model leaves out:
   count as one change)
 * the host-write queue, whose write-back is seen by the host at once, and
   the ready tree and staging
+
+The CQ-state pipeline model leaves out:
+
+* the sweep after reset: every row starts written with zeros and the ports
+  open at once
+* the second file of a pair and the second pair: all three CQs share one
+  file, which is the case where reads and writes meet
+* two of the four cache entries; two are the least that give a victim
+  that is neither pending nor stage B's entry
+* the EQ engine, events and moderation: an event raised is computed but not
+  delivered, and the event queue's refusal is a free choice
+* the CQE ring, its wrap and the host writes; the CQE register's back
+  pressure is a free choice
+* producer indices beyond three and CQ_SETs with any producer index but 0
+* the timing of the configuration decoder ahead of the CQ_SET command
