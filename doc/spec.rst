@@ -1389,12 +1389,56 @@ reset. Runs are chosen with ``+test=NAME``.
        arms to 16 other CQs of that macro every ten cycles
      - ``cqes_per_cycle_one_macro`` against the stated rate (0.40 here),
        ``doorbells_per_cycle_one_macro``
+   * - ``cq_rows``
+     - For each CQ-state macro and each row bit, two CQs whose rows differ
+       in that bit alone, recorded in turn with 31 other CQs between two
+       records of one CQ, so that every record misses and reads its row
+     - No two CQs share a row: every CQE at its own ring and index, every
+       event on its own EQ
+   * - ``rf_bypass``
+     - Records at the full rate rotating over six CQs of one file (one
+       macro in revision A), each a miss that evicts a changed entry, and
+       every 14 cycles an arm to the CQ just evicted, swept from one record
+       before to four after, so that for one offset the arm is looked up in
+       the cycle its entry leaves the write buffer (the protocol model's
+       counterexample)
+     - No CQE at a stale producer index, no lost or extra event
+   * - ``cq_set_meet``
+     - A record and a CQ_SET of one CQ in both orders 0 to 5 cycles apart,
+       with the CQ cached, in the write buffer behind busy arms, or not
+       cached, armed on odd gaps
+     - Each CQE wholly in the old or the new ring; both orders seen; the
+       next record, arm and record follow the new state
+   * - ``arm_after_miss``
+     - A record that misses and an arm of its CQ taken from eight cycles
+       before to six after the record, so that the arm is looked up in the
+       cycle after the record's miss for some offset, armed and not
+     - Exactly the events of one order; both orders seen on armed CQs
+   * - ``miss_in_flight``
+     - As ``arm_after_miss`` with two records of the CQ back to back, the
+       second looked up while the first one's row is on its way
+     - As above; the arm ahead of both records and later both seen
+   * - ``set_fill``
+     - CQ_SETs of uncached CQs every six cycles among records that miss and
+       evict at the full rate, then CQ_SETs of CQs just evicted, 0 to 3
+       cycles after their CQE
+     - Every later CQE and event follows the new state
 
 ``+test=`` also takes a list of runs separated by commas, each started from
 a reset of both domains with a fresh host memory and reference model. The
-sign-off runs the last eight rows as one such list, because its bench list
-holds at most twelve entries, so one failure there is reported for the list
-and the log names the run.
+sign-off runs the last fourteen rows as one such list, because its bench
+list holds at most twelve entries, so one failure there is reported for the
+list and the log names the run. The last five rows are the register-file
+derivative's directed cases (design review C-1 to C-4) and run in every
+configuration. While one of them has a record and an arm or CQ_SET of one
+CQ close together, the bench holds that CQ's records, doorbells, CQEs,
+EQEs and replies back from the reference model until the traffic settles,
+then applies the first order allowed by the interface note (order free,
+but a record whose CQE was written before a doorbell was taken stays ahead
+of it) that gives exactly the CQEs written and the EQEs on each EQ, and
+checks the held writes against the model in the order they were written.
+All twelve runs took 4.0 s of simulation in the derivative's sign-off bench
+(run 028).
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic. In run 013 (RTL of 1ca498b) the bench caught 27 of 30 and 20

@@ -253,6 +253,21 @@ module qps_tb;
   longint unsigned cmp_open_cycle = 0;
   longint unsigned first_cmp_cycle = 0;
 
+  // order-free window of one CQ, held back from the model until resolved
+  int              meet_cq = -1;
+  bit [127:0]      meet_records [$];
+  longint unsigned meet_record_at [$];
+  bit [63:0]       meet_ops [$];          // arm beats and first beats of CQ_SETs
+  bit [63:0]       meet_payloads [$];
+  longint unsigned meet_op_at [$];
+  longint unsigned meet_reply_at [$];     // of the held CQ_SETs, in order
+  bit [63:0]       meet_first;
+  bit              meet_second = 0;       // the next beat ends a held CQ_SET
+  bit [63:0]       meet_addresses [$];    // held host writes
+  bit [255:0]      meet_data [$];
+  longint unsigned meet_write_at [$];
+  longint unsigned meet_last_write = 0;
+
   // previous output values, for the hold rule
   bit              rr_hold = 0;
   bit [71:0]       rr_prev;
@@ -551,6 +566,8 @@ module qps_tb;
     wb_early.delete();
     wb_delay_max = 0;
     last_writeback_at = 0;
+    meet_clear();
+    meet_cq = -1;
   endfunction
 
   // PER-CYCLE MODELS AND MONITORS
@@ -692,7 +709,8 @@ module qps_tb;
           credit_queued[db_first[15:0]] -= credit_queued[db_first[15:0]] < db_data[15:0] ?
                                            credit_queued[db_first[15:0]] : db_data[15:0];
         db_in_packet = !db_last;
-        model.db_beat(db_data, db_last);
+        if (!meet_takes_beat(db_data, db_last))
+          model.db_beat(db_data, db_last);
       end
       if (!db_valid || db_fire) begin
         db_explicit = 0;
@@ -745,7 +763,12 @@ module qps_tb;
           cmp_first_fire = cycle;
         cmp_fires++;
         cmp_last_fire = cycle;
-        model.completion(cmp_data);
+        if (meet_cq >= 0 && cmp_data[24:16] == meet_cq) begin
+          meet_records.push_back(cmp_data);
+          meet_record_at.push_back(cycle);
+        end else begin
+          model.completion(cmp_data);
+        end
       end
       if (cmp_stream && cycle >= cmp_next && cmp_queue.size() < 2 && cmp_cqs.size() > 0) begin
         cmp_next = cycle + cmp_period;
@@ -787,8 +810,10 @@ module qps_tb;
         memory.post(hw_addr, hw_data, cycle + $urandom_range(commit_max, commit_min));
         if (hw_addr[4:0] != 0)
           bench_fail($sformatf("host write to %0h is not 32-byte aligned", hw_addr));
-        model.host_write(hw_addr, hw_data);
-        host_reacts(model.last_kind);
+        if (!meet_takes_write(hw_addr, hw_data)) begin
+          model.host_write(hw_addr, hw_data);
+          host_reacts(model.last_kind);
+        end
       end
 
       // WQE ISSUE
@@ -3681,6 +3706,690 @@ module qps_tb;
       bench_fail($sformatf("%0d EQEs for two arms of each of %0d CQs", model.eqes, row_cqs.size()));
   endtask
 
+  // ORDER-FREE WINDOW
+  // A record and an arm or CQ_SET of one CQ may be applied in either order,
+  // whatever their order on the ports, and with an armed CQ or a CQ_SET the
+  // outcome depends on it. The model applies them in port order, so while a
+  // window is open the records, arms and CQ_SETs of its CQ are held from the
+  // model, and so are that CQ's CQEs, every EQE and every reply. Once the
+  // traffic has settled, each order that keeps the records in their order
+  // and the doorbells in theirs is tried on a scratch model. The first one
+  // that gives exactly the CQEs written and the count of EQEs on each EQ is
+  // applied to the model, which then checks the held writes in the order
+  // they were written. A record whose CQE was written before a doorbell was
+  // taken stays ahead of it, and a record taken after a CQ_SET's reply stays
+  // behind it.
+  localparam int MEET_SETTLE = 40;
+  localparam int MEET_LIMIT = 3000;
+
+  qps_ref          scratch;
+  int unsigned     meet_positions [$];    // records ahead of each doorbell
+  int unsigned     meet_held = 0;         // records of the last window
+  int unsigned     meet_pool [$];         // CQs the windows are opened on, EQ 1
+  int unsigned     meet_fillers [$];      // never armed, EQ 0
+  int unsigned     meet_spares [$];       // armed at their producer index, never recorded
+
+  function automatic void meet_clear();
+    meet_records.delete();
+    meet_record_at.delete();
+    meet_ops.delete();
+    meet_payloads.delete();
+    meet_op_at.delete();
+    meet_reply_at.delete();
+    meet_second = 0;
+    meet_addresses.delete();
+    meet_data.delete();
+    meet_write_at.delete();
+  endfunction
+
+  function automatic bit meet_takes_beat(bit [63:0] data, bit last);
+    if (meet_cq < 0)
+      return 0;
+    if (meet_second) begin
+      meet_second = 0;
+      meet_ops.push_back(meet_first);
+      meet_payloads.push_back(data);
+      meet_op_at.push_back(cycle);
+      return 1;
+    end
+    if (db_beats != 1)
+      return 0;
+    if (last && data[63:60] == 4'h2 && data[8:0] == meet_cq) begin
+      meet_ops.push_back(data);
+      meet_payloads.push_back(64'd0);
+      meet_op_at.push_back(cycle);
+      return 1;
+    end
+    if (!last && data[63:60] == 4'h8 && data[59:56] == CMD_CQ_SET && data[15:0] == meet_cq) begin
+      meet_first = data;
+      meet_second = 1;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit meet_is_cqe(bit [63:0] address);
+    bit [3:0] log = model.regs[REG_CQ_LOG][3:0];
+    if (!model.in_region(address, model.regs[REG_CQ_BASE], (64'd512 << log) * 32))
+      return 0;
+    return ((address - model.regs[REG_CQ_BASE]) >> 5) >> log == meet_cq;
+  endfunction
+
+  function automatic int meet_eqn(bit [63:0] address);
+    bit [3:0] log = model.regs[REG_EQ_LOG][3:0];
+    if (!model.in_region(address, model.regs[REG_EQ_BASE], (64'd16 << log) * 32))
+      return -1;
+    return int'(((address - model.regs[REG_EQ_BASE]) >> 5) >> log);
+  endfunction
+
+  function automatic bit meet_takes_write(bit [63:0] address, bit [255:0] data);
+    bit [3:0] reply_log = model.regs[REG_REPLY_LOG][3:0];
+    bit reply;
+    if (meet_cq < 0)
+      return 0;
+    reply = model.in_region(address, model.regs[REG_REPLY_BASE], 64'd32 << reply_log);
+    if (!reply && !meet_is_cqe(address) && meet_eqn(address) < 0)
+      return 0;
+    if (reply)
+      meet_reply_at.push_back(cycle);
+    meet_addresses.push_back(address);
+    meet_data.push_back(data);
+    meet_write_at.push_back(cycle);
+    meet_last_write = cycle;
+    return 1;
+  endfunction
+
+  // The scratch model starts from the model's state of the CQ and its EQs.
+  function automatic void scratch_load();
+    qps_cq from = model.cqs[meet_cq];
+    qps_cq to = scratch.cqs[meet_cq];
+    scratch.regs = model.regs;
+    scratch.packet.delete();
+    scratch.replies.delete();
+    to.pi = from.pi;
+    to.ci = from.ci;
+    to.eqn = from.eqn;
+    to.armed = from.armed;
+    to.solicited = from.solicited;
+    to.enable = from.enable;
+    to.expected.delete();
+    to.generated = from.generated;
+    to.observed = from.observed;
+    to.observed_pi = from.observed_pi;
+    foreach (scratch.eqs[e]) begin
+      scratch.eqs[e].enable = model.eqs[e].enable;
+      scratch.eqs[e].due.delete();
+    end
+  endfunction
+
+  function automatic void meet_apply(qps_ref target);
+    for (int i = 0; i <= meet_records.size(); i++) begin
+      foreach (meet_ops[k])
+        if (meet_positions[k] == i) begin
+          if (meet_ops[k][63:60] == 4'h2) begin
+            target.db_beat(meet_ops[k], 1'b1);
+          end else begin
+            target.db_beat(meet_ops[k], 1'b0);
+            target.db_beat(meet_payloads[k], 1'b1);
+          end
+        end
+      if (i < meet_records.size())
+        target.completion(meet_records[i]);
+    end
+  endfunction
+
+  function automatic bit meet_allowed(longint unsigned cqe_at [$]);
+    int unsigned sets = 0;
+    foreach (meet_ops[k]) begin
+      foreach (meet_records[i]) begin
+        if (i >= meet_positions[k] && i < cqe_at.size() && cqe_at[i] <= meet_op_at[k])
+          return 0;
+        if (meet_ops[k][63:60] == 4'h8 && sets < meet_reply_at.size() && i < meet_positions[k] &&
+            meet_record_at[i] > meet_reply_at[sets])
+          return 0;
+      end
+      if (meet_ops[k][63:60] == 4'h8)
+        sets++;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit meet_explains(int unsigned cqe_writes [$], int unsigned eqe_counts [16]);
+    int unsigned due [16];
+    scratch_load();
+    meet_apply(scratch);
+    if (scratch.cqs[meet_cq].expected.size() != cqe_writes.size())
+      return 0;
+    foreach (cqe_writes[i])
+      if (scratch.cqs[meet_cq].expected[i].address != meet_addresses[cqe_writes[i]] ||
+          scratch.cqs[meet_cq].expected[i].data != meet_data[cqe_writes[i]])
+        return 0;
+    foreach (due[e])
+      due[e] = scratch.eqs[e].due.size();
+    foreach (due[e])
+      if (due[e] != eqe_counts[e])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_cq_quiet(int unsigned cqn);
+    int unsigned waited = 0;
+    while (cmp_queue.size() > 0 || cmp_valid || model.cqs[cqn].expected.size() > 0 || !events_written()) begin
+      step(1);
+      waited++;
+      if (waited > MEET_LIMIT) begin
+        bench_fail($sformatf("CQ %0d never settled: %0d CQEs still due", cqn, model.cqs[cqn].expected.size()));
+        break;
+      end
+    end
+  endtask
+
+  function automatic bit events_written();
+    foreach (model.eqs[e])
+      if (model.eqs[e].due.size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic meet_open(int unsigned cqn);
+    wait_replies();
+    wait_cq_quiet(cqn);
+    meet_clear();
+    meet_cq = cqn;
+  endtask
+
+  task automatic meet_close();
+    int unsigned waited = 0;
+    int unsigned sets;
+    int unsigned cqes;
+    longint unsigned quiet_from;
+    int unsigned cqe_writes [$];
+    longint unsigned cqe_at [$];
+    int unsigned eqe_counts [16];
+    int unsigned records;
+    bit found = 0;
+
+    // SETTLE
+    forever begin
+      sets = 0;
+      foreach (meet_ops[k])
+        if (meet_ops[k][63:60] == 4'h8)
+          sets++;
+      cqes = 0;
+      foreach (meet_addresses[i])
+        if (meet_is_cqe(meet_addresses[i]))
+          cqes++;
+      quiet_from = meet_last_write;
+      if (meet_record_at.size() > 0 && meet_record_at[$] > quiet_from)
+        quiet_from = meet_record_at[$];
+      if (meet_op_at.size() > 0 && meet_op_at[$] > quiet_from)
+        quiet_from = meet_op_at[$];
+      if (cmp_queue.size() == 0 && !cmp_valid && db_queue.size() == 0 && !(db_valid && db_explicit) &&
+          !meet_second && cqes >= meet_records.size() && meet_reply_at.size() >= sets &&
+          cycle - quiet_from >= MEET_SETTLE)
+        break;
+      step(1);
+      waited++;
+      if (waited > MEET_LIMIT) begin
+        bench_fail($sformatf("CQ %0d: %0d records and %0d doorbells gave %0d CQEs and %0d replies within %0d cycles",
+                             meet_cq, meet_records.size(), meet_ops.size(), cqes, meet_reply_at.size(),
+                             MEET_LIMIT));
+        break;
+      end
+    end
+
+    // HELD WRITES
+    foreach (eqe_counts[e])
+      eqe_counts[e] = 0;
+    foreach (meet_addresses[i])
+      if (meet_is_cqe(meet_addresses[i])) begin
+        cqe_writes.push_back(i);
+        cqe_at.push_back(meet_write_at[i]);
+      end else if (meet_eqn(meet_addresses[i]) >= 0) begin
+        eqe_counts[meet_eqn(meet_addresses[i])]++;
+      end
+
+    // ORDERS
+    // At most two doorbells are held, each placed ahead of some record.
+    records = meet_records.size();
+    if (meet_ops.size() > 2)
+      bench_fail($sformatf("bench held %0d doorbells of CQ %0d in one window", meet_ops.size(), meet_cq));
+    for (int first = 0; first <= (meet_ops.size() > 0 ? records : 0) && !found; first++)
+      for (int second = first; second <= (meet_ops.size() > 1 ? records : first) && !found; second++) begin
+        meet_positions.delete();
+        if (meet_ops.size() > 0)
+          meet_positions.push_back(first);
+        if (meet_ops.size() > 1)
+          meet_positions.push_back(second);
+        found = meet_allowed(cqe_at) && meet_explains(cqe_writes, eqe_counts);
+      end
+    if (!found) begin
+      bench_fail($sformatf("CQ %0d: no order of %0d records and %0d doorbells gives its %0d CQEs and %0d EQEs",
+                           meet_cq, records, meet_ops.size(), cqe_writes.size(), model_eqe_total(eqe_counts)));
+      meet_positions.delete();
+      foreach (meet_ops[k]) begin
+        meet_positions.push_back(0);
+        foreach (meet_record_at[i])
+          if (meet_record_at[i] < meet_op_at[k])
+            meet_positions[k] = i + 1;
+      end
+    end
+    if (trace)
+      foreach (meet_ops[k])
+        $display("%0d window of CQ %0d: doorbell %0d applied after %0d of %0d records", cycle, meet_cq, k,
+                 meet_positions[k], records);
+
+    // REPLAY
+    meet_held = records;
+    meet_cq = -1;
+    meet_apply(model);
+    foreach (meet_addresses[i]) begin
+      model.host_write(meet_addresses[i], meet_data[i]);
+      host_reacts(model.last_kind);
+    end
+    meet_clear();
+  endtask
+
+  function automatic int unsigned model_eqe_total(int unsigned counts [16]);
+    int unsigned total = 0;
+    foreach (counts[e])
+      total += counts[e];
+    return total;
+  endfunction
+
+  // CQs of one file of the derivative, so of one macro of revision A: the
+  // pair by parity and the file by CQ bit 8.
+  function automatic int unsigned file_cq(int unsigned k, bit macro, bit high);
+    return row_cq(8'(high ? 128 + k : k), macro);
+  endfunction
+
+  task automatic meet_setup(bit macro, bit high);
+    meet_pool.delete();
+    meet_fillers.delete();
+    for (int k = 0; k < 8; k++) begin
+      meet_pool.push_back(file_cq(40 + k, macro, high));
+      cq_set(meet_pool[k], $urandom, 1, 1'b1);
+    end
+    meet_spares.delete();
+    for (int k = 0; k < 4; k++) begin
+      meet_fillers.push_back(file_cq(60 + k, macro, high));
+      cq_set(meet_fillers[k], $urandom, 0, 1'b1);
+      meet_spares.push_back(file_cq(64 + k, macro, high));
+      cq_set(meet_spares[k], $urandom, 0, 1'b1);
+    end
+    wait_replies();
+  endtask
+
+  task automatic setup_cq_runs();
+    setup_registers();
+    for (int e = 0; e < 3; e++)
+      eq_set(e, 16'd0, $urandom, 1'b1);
+    wait_replies();
+    scratch = new(memory);
+  endtask
+
+  // An arm with the consumer index at the producer index leaves the CQ
+  // armed, and a record fires an armed CQ.
+  task automatic set_armed(int unsigned cqn, bit armed);
+    if (model.cqs[cqn].armed == armed)
+      return;
+    if (armed) begin
+      send_beat(arm_beat(cqn, model.cqs[cqn].pi, 1'b0), 1'b1);
+      wait_db_idle();
+      step(6);
+    end else begin
+      send_completion(cqn, 1'b0);
+      wait_cq_quiet(cqn);
+    end
+  endtask
+
+  // The fillers push the CQ out of the cache, then come its records, with
+  // the arm's db_ transfer offset from the first record's cmp_ transfer.
+  task automatic arm_trial(int unsigned cqn, int unsigned records, int offset, bit armed, bit behind);
+    bit [15:0] ci;
+    set_armed(cqn, armed);
+    meet_open(cqn);
+    foreach (meet_fillers[i])
+      send_completion(meet_fillers[i], chance(30));
+    while (cmp_queue.size() > 0)
+      step(1);
+    ci = model.cqs[cqn].pi - 16'(behind);
+    if (offset < 0) begin
+      send_beat(arm_beat(cqn, ci, 1'b0), 1'b1);
+      step(-offset);
+    end
+    repeat (records)
+      send_completion(cqn, chance(30));
+    if (offset >= 0) begin
+      step(offset);
+      send_beat(arm_beat(cqn, ci, 1'b0), 1'b1);
+    end
+    meet_close();
+  endtask
+
+  // RUN: RF_BYPASS
+  // Records rotate at the full cmp_ rate over six CQs of one file, so each
+  // misses and evicts the changed entry of the CQ recorded four records
+  // before. Every 14 cycles an arm names the CQ evicted by the record that
+  // was taken shift records after the arm was queued, with shift running
+  // over -1 to 4, so that for one shift the arm is picked in the cycle in
+  // which the evicted entry leaves the write buffer. An arm goes only to a
+  // CQ whose earlier arm has been answered, so that its outcome does not
+  // depend on its order against the records, and its consumer index is the
+  // producer index last seen or one behind it. A stale read gives a CQE at
+  // an old producer index or a lost or extra event. Macro 0's low file
+  // comes first, then macro 1's high file.
+  localparam int BYPASS_CQS = 6;
+  localparam int BYPASS_ARMS = 60;
+  localparam int BYPASS_GAP = 14;
+
+  task automatic run_rf_bypass();
+    int unsigned rotation [$];
+    int unsigned fires_base;
+    int unsigned arms = 0;
+    int unsigned skipped = 0;
+    int unsigned target;
+    int unsigned waited;
+    int shift;
+    bit [15:0] ci;
+
+    setup_cq_runs();
+    for (int phase = 0; phase < 2; phase++) begin
+      rotation.delete();
+      for (int k = 0; k < BYPASS_CQS; k++) begin
+        rotation.push_back(file_cq(20 + k, phase, phase));
+        cq_set(rotation[k], $urandom, phase + 1, 1'b1);
+      end
+      wait_replies();
+      cmp_cqs = rotation;
+      cmp_rotate = 1;
+      cmp_turn = 0;
+      cmp_period = 1;
+      fires_base = cmp_fires;
+      cmp_stream = 1;
+      step(20);
+
+      // ARMS ON EVICTED CQS
+      for (int a = 0; a < BYPASS_ARMS; a++) begin
+        shift = a % 6 - 1;
+        waited = 0;
+        forever begin
+          target = rotation[(cmp_fires - fires_base + shift + 4 * BYPASS_CQS - 4) % BYPASS_CQS];
+          if (cq_unarmed(target) && db_queue.size() == 0 && !(db_valid && db_explicit))
+            break;
+          step(1);
+          waited++;
+          if (waited > 200)
+            break;
+        end
+        if (waited > 200) begin
+          skipped++;
+          continue;
+        end
+        ci = model.cqs[target].observed_pi - 16'((a / 6) % 2);
+        send_beat(arm_beat(target, ci, 1'b0), 1'b1);
+        arms++;
+        step(BYPASS_GAP);
+      end
+      cmp_stream = 0;
+      while (cmp_queue.size() > 0 || cmp_valid)
+        step(1);
+      step(40);
+
+      // A last record of each CQ fires every arm still open.
+      foreach (rotation[k])
+        send_completion(rotation[k], 1'b1);
+      foreach (rotation[k])
+        wait_cq_quiet(rotation[k]);
+    end
+    drain();
+    $display("rf_bypass: %0d arms on CQs just evicted, %0d CQEs, %0d EQEs", arms, model.cqes, model.eqes);
+    if (skipped > 0)
+      bench_fail($sformatf("%0d arms never found their CQ free of an earlier arm", skipped));
+  endtask
+
+  function automatic bit cq_unarmed(int unsigned cqn);
+    if (model.cqs[cqn].armed)
+      return 0;
+    foreach (model.eqs[e])
+      foreach (model.eqs[e].due[i])
+        if (model.eqs[e].due[i].cqn == cqn)
+          return 0;
+    return 1;
+  endfunction
+
+  // RUN: CQ_SET_MEET
+  // A record and a CQ_SET of one CQ close together, in both orders and at
+  // gaps of 0 to 5 cycles, with the CQ cached (a record of it just before),
+  // in the write buffer (a record of it and then four fillers, the last of
+  // which evicts it) and not cached (four fillers, long enough before). In
+  // the buffered case eight arms of spare CQs of the same file come with
+  // the fillers. Each misses and evicts, so in revision A the macro has no
+  // free cycle and the evicted entry is still in the buffer at the meet.
+  // The spares are armed at their producer index and never get a record,
+  // so they raise no event. On odd gaps the CQ is armed, so a record
+  // applied first raises an event on the old EQ and one applied after the
+  // CQ_SET raises none. The new state has another producer index, ring pass
+  // and EQ. The window finds the order in which every CQE lies wholly in the
+  // old or the new ring. Afterwards a record, an arm and another record must
+  // follow the new state.
+  localparam int SET_GAPS = 6;
+
+  task automatic run_cq_set_meet();
+    int unsigned cqn;
+    int unsigned trials = 0;
+    int unsigned set_first = 0;
+    int unsigned set_last = 0;
+    int unsigned seen;
+    bit [15:0] pi;
+
+    setup_cq_runs();
+    for (int phase = 0; phase < 2; phase++) begin
+      meet_setup(phase, !phase);
+      for (int place = 0; place < 3; place++)
+        for (int order = 0; order < 2; order++)
+          for (int gap = 0; gap < SET_GAPS; gap++) begin
+            cqn = meet_pool[trials % meet_pool.size()];
+            set_armed(cqn, gap % 2);
+            meet_open(cqn);
+            pi = model.cqs[cqn].pi + 16'(17 + $urandom_range(13, 0));
+
+            // CACHE STATE
+            if (place != 2)
+              send_completion(cqn, chance(30));
+            if (place == 1)
+              for (int k = 0; k < 8; k++)
+                send_beat(arm_beat(meet_spares[k % 4], model.cqs[meet_spares[k % 4]].pi, 1'b0), 1'b1);
+            if (place != 0)
+              foreach (meet_fillers[i])
+                send_completion(meet_fillers[i], chance(30));
+            while (cmp_queue.size() > 0)
+              step(1);
+            if (place == 2)
+              step(20);
+
+            // MEET
+            if (order == 0) begin
+              cq_set(cqn, pi, model.cqs[cqn].eqn == 1 ? 2 : 1, 1'b1);
+              step(gap);
+              send_completion(cqn, chance(30));
+            end else begin
+              send_completion(cqn, chance(30));
+              step(gap);
+              cq_set(cqn, pi, model.cqs[cqn].eqn == 1 ? 2 : 1, 1'b1);
+            end
+            meet_close();
+            if (meet_positions.size() > 0 && meet_positions[0] < meet_held)
+              set_first++;
+            trials++;
+
+            // NEW STATE
+            seen = model.cqs[cqn].observed;
+            send_completion(cqn, chance(30));
+            wait_cqes(cqn, seen + 1, 200);
+            set_armed(cqn, 1'b1);
+            send_completion(cqn, 1'b0);
+            wait_cq_quiet(cqn);
+          end
+    end
+    drain();
+    set_last = trials - set_first;
+    $display("cq_set_meet: %0d trials, the CQ_SET went ahead of the last record in %0d and after it in %0d", trials,
+             set_first, set_last);
+    if (set_first == 0 || set_last == 0)
+      bench_fail("the CQ_SETs never met the records in both orders");
+  endtask
+
+  // RUN: ARM_AFTER_MISS
+  // Four fillers push a CQ of the pool out of the cache, then one record of
+  // it misses, and an arm of it is taken on db_ from eight cycles before to
+  // six after the record's cmp_ transfer, so that for some offset the arm
+  // is picked in the cycle after the record's lookup. The CQ is armed or
+  // not, and the arm's consumer index is the producer index before the
+  // record or one behind it. An armed CQ raises two events when the record
+  // goes first (its own and the arm's) and one when the arm goes first, so
+  // the armed trials show the order and must show both.
+  localparam int ARM_OFFSETS = 15;
+
+  task automatic run_arm_after_miss();
+    int unsigned trials = 0;
+    int unsigned arm_first = 0;
+    int unsigned arm_last = 0;
+    bit armed;
+
+    setup_cq_runs();
+    for (int phase = 0; phase < 2; phase++) begin
+      meet_setup(!phase, phase);
+      for (int t = 0; t < 4 * ARM_OFFSETS; t++) begin
+        armed = (t / ARM_OFFSETS) % 2;
+        arm_trial(meet_pool[trials % meet_pool.size()], 1, t % ARM_OFFSETS - 8, armed, t / (2 * ARM_OFFSETS));
+        if (armed && meet_positions[0] == 0)
+          arm_first++;
+        else if (armed)
+          arm_last++;
+        trials++;
+      end
+    end
+    drain();
+    $display("arm_after_miss: %0d trials, on an armed CQ the arm went first in %0d and after the record in %0d",
+             trials, arm_first, arm_last);
+    if (arm_first == 0 || arm_last == 0)
+      bench_fail("the arms never met the records' misses in both orders");
+  endtask
+
+  // RUN: MISS_IN_FLIGHT
+  // As arm_after_miss, with two records of the CQ back to back at the full
+  // cmp_ rate, so the second is looked up while the first one's row is on
+  // its way, and the arm offset from 6 cycles before the first record to 6
+  // after it. On an armed CQ the count of events shows whether the arm went
+  // ahead of both records or not, and both must be seen.
+  localparam int FLIGHT_OFFSETS = 13;
+
+  task automatic run_miss_in_flight();
+    int unsigned trials = 0;
+    int unsigned later = 0;
+    int unsigned ahead = 0;
+    bit armed;
+
+    setup_cq_runs();
+    for (int phase = 0; phase < 2; phase++) begin
+      meet_setup(phase, phase);
+      for (int t = 0; t < 4 * FLIGHT_OFFSETS; t++) begin
+        armed = (t / FLIGHT_OFFSETS) % 2;
+        arm_trial(meet_pool[trials % meet_pool.size()], 2, t % FLIGHT_OFFSETS - 6, armed, t / (2 * FLIGHT_OFFSETS));
+        if (armed && meet_positions[0] == 0)
+          ahead++;
+        else if (armed)
+          later++;
+        trials++;
+      end
+    end
+    drain();
+    $display("miss_in_flight: %0d trials, on an armed CQ the arm went ahead of both records in %0d, later in %0d",
+             trials, ahead, later);
+    if (ahead == 0 || later == 0)
+      bench_fail("the arms never met the two records in both orders");
+  endtask
+
+  // RUN: SET_FILL
+  // Records rotate at the full cmp_ rate over eight CQs of one file, each a
+  // miss that evicts a changed entry. CQ_SETs of 16 uncached CQs of that
+  // file come every six cycles among them, and each evicts a changed entry
+  // too, which in revision A fills the three-entry write buffer. Next, each
+  // of eight more CQs gets a record, and a CQ_SET once its CQE has been
+  // seen, 0 to 3 cycles later, while the rotation evicts its changed entry.
+  // Every CQ_SET gives a new producer index and EQ, and each of the 24 CQs
+  // is then armed and gets two records, whose CQEs and events must follow
+  // the new state. Macro 0's high file comes first, then macro 1's low file.
+  task automatic run_set_fill();
+    int unsigned rotation [$];
+    int unsigned fresh [$];
+    int unsigned late [$];
+    int unsigned changed [$];
+    int unsigned seen;
+
+    setup_cq_runs();
+    for (int phase = 0; phase < 2; phase++) begin
+      rotation.delete();
+      fresh.delete();
+      late.delete();
+      for (int k = 0; k < 8; k++) begin
+        rotation.push_back(file_cq(80 + k, phase, !phase));
+        cq_set(rotation[k], $urandom, 0, 1'b1);
+        late.push_back(file_cq(110 + k, phase, !phase));
+        cq_set(late[k], $urandom, 0, 1'b1);
+      end
+      for (int k = 0; k < 16; k++)
+        fresh.push_back(file_cq(90 + k, phase, !phase));
+      wait_replies();
+      cmp_cqs = rotation;
+      cmp_rotate = 1;
+      cmp_turn = 0;
+      cmp_period = 1;
+      cmp_stream = 1;
+      step(20);
+
+      // CQ_SETS AMONG MISSES
+      foreach (fresh[k]) begin
+        cq_set(fresh[k], $urandom, 1 + k % 2, 1'b1);
+        step(6);
+      end
+      wait_replies();
+
+      // CQ_SETS OF EVICTED CQS
+      foreach (late[k]) begin
+        seen = model.cqs[late[k]].observed;
+        send_completion(late[k], chance(30));
+        wait_cqes(late[k], seen + 1, 200);
+        step(k % 4);
+        cq_set(late[k], $urandom, 2 - k % 2, 1'b1);
+      end
+      wait_replies();
+
+      // LATER RECORDS
+      changed = {fresh, late};
+      foreach (changed[k])
+        set_armed_quiet(changed[k]);
+      wait_db_idle();
+      step(6);
+      for (int round = 0; round < 2; round++)
+        foreach (changed[k]) begin
+          send_completion(changed[k], chance(30));
+          step(2);
+        end
+      cmp_stream = 0;
+      foreach (changed[k])
+        wait_cq_quiet(changed[k]);
+    end
+    drain();
+    $display("set_fill: %0d CQEs and %0d EQEs, every one checked", model.cqes, model.eqes);
+  endtask
+
+  // Arms a CQ that no record is on its way to, with no wait.
+  function automatic void set_armed_quiet(int unsigned cqn);
+    send_beat(arm_beat(cqn, model.cqs[cqn].pi, 1'b0), 1'b1);
+  endfunction
+
   // TEST SELECTION
   // +test takes one run or several separated by commas, which then follow
   // one another in one simulation, each from a reset of both domains with a
@@ -3689,27 +4398,32 @@ module qps_tb;
 
   task automatic run_test(string name);
     case (name)
-      "workload":      run_workload();
-      "latency":       run_latency();
-      "misses":        run_misses();
-      "backpressure":  run_backpressure();
-      "config":        run_config();
-      "rst_clk":       run_rst_clk();
-      "rst_tmr":       run_rst_tmr();
-      "ready_race":    run_ready_race();
-      "collide":       run_collide();
-      "moderation":    run_moderation();
-      "fetch_race":    run_fetch_race();
-      "wb_overtake":   run_wb_overtake();
-      "evict_hit":     run_evict_hit();
-      "rewind_credit": run_rewind_credit();
-      "event_storm":   run_event_storm();
-      "hw_slow":       run_hw_slow();
-      "arm_macro":     run_arm_macro();
-      "paired_cq":     run_paired_cq();
-      "one_macro":     run_one_macro();
-      "cq_rows":       run_cq_rows();
-      default:         bench_fail($sformatf("no run is called %s", name));
+      "workload":       run_workload();
+      "latency":        run_latency();
+      "misses":         run_misses();
+      "backpressure":   run_backpressure();
+      "config":         run_config();
+      "rst_clk":        run_rst_clk();
+      "rst_tmr":        run_rst_tmr();
+      "ready_race":     run_ready_race();
+      "collide":        run_collide();
+      "moderation":     run_moderation();
+      "fetch_race":     run_fetch_race();
+      "wb_overtake":    run_wb_overtake();
+      "evict_hit":      run_evict_hit();
+      "rewind_credit":  run_rewind_credit();
+      "event_storm":    run_event_storm();
+      "hw_slow":        run_hw_slow();
+      "arm_macro":      run_arm_macro();
+      "paired_cq":      run_paired_cq();
+      "one_macro":      run_one_macro();
+      "cq_rows":        run_cq_rows();
+      "rf_bypass":      run_rf_bypass();
+      "cq_set_meet":    run_cq_set_meet();
+      "arm_after_miss": run_arm_after_miss();
+      "miss_in_flight": run_miss_in_flight();
+      "set_fill":       run_set_fill();
+      default:          bench_fail($sformatf("no run is called %s", name));
     endcase
   endtask
 
