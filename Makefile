@@ -18,7 +18,7 @@ LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 draw = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 .PHONY: all synth floorplan place cts groute route hold-eco final gds picture route-picture pin-order power-sources early port-timing \
-  equivalence check-floorplan check-floorplan-bad check-floorplan-band-bad check-abstract-bad check-clock-tree check-clock-tree-bad signoff ci model FORCE
+  equivalence check-floorplan check-floorplan-bad check-floorplan-band-bad check-floorplan-files-bad check-abstract-bad check-clock-tree check-clock-tree-bad signoff ci model FORCE
 all: place
 
 # CONTENT STAMPS
@@ -29,7 +29,7 @@ stamp = scripts/stamp.sh
 SYNTH_SETTINGS = $(TOP) $(CELL_LIBS_SLOW) $(MACRO_LIBS) $(DONT_USE) $(synthesize)
 FLOORPLAN_SETTINGS = $(TECH_LEF) $(LEFS) $(CELL_LIBS_SLOW) $(MACRO_LIBS) $(DONT_USE) $(DIE_AREA) \
   $(CORE_AREA) $(SITE) $(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO) $(CONTEXT_CHANNEL) $(CONTEXT_ROW_GAP) $(CONTEXT_GAP_DENSITY) $(PIN_ROOM) $(TAG_STRIP_DENSITY) \
-  $(HOST_WRITE_CORNER) $(CQ_STATE_PLACE) $(STRAP_PITCH) $(MESH_PITCH) $(MESH_DENSE_OVER_CONTEXT) $(layout)
+  $(HOST_WRITE_CORNER) $(CQ_STATE_PLACE) $(CQ_PAIR_GAP) $(STRAP_PITCH) $(MESH_PITCH) $(MESH_DENSE_OVER_CONTEXT) $(layout)
 PLACE_SETTINGS = $(FLOORPLAN_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(SCAN_MAX_LENGTH)
 CTS_SETTINGS = $(PLACE_SETTINGS) $(CELL_LIBS_FAST) $(MIN_CLOCK_LAYER) $(CLOCK_WIRE_LAYER) $(CTS_ROOT_BUFFER) \
   $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_SRAM_BUFFER) $(CTS_SRAM_REACH) $(CTS_SRAM_TRIES) \
@@ -187,6 +187,14 @@ qps_compact:
 qps_compact-place:
 	$(MAKE) CONFIG=qps_compact place
 
+# REGISTER-FILE DERIVATIVE
+.PHONY: qps_cqrf qps_cqrf-place
+qps_cqrf:
+	$(MAKE) CONFIG=qps_cqrf gds
+
+qps_cqrf-place:
+	$(MAKE) CONFIG=qps_cqrf place
+
 # PICTURES
 picture: runs/place.png
 
@@ -331,31 +339,47 @@ check-floorplan-band-bad: $(BUILD)/floorplan/qps.def
 	  test $$status -eq 1 && grep -q "^FAIL outline/utilization .*64.17%" $(BUILD)/floorplan_band_bad.txt \
 	    && grep -q "^FAIL outline/die" $(BUILD)/floorplan_band_bad.txt
 
+# The derivative's floorplan with its files stacked as two pairs and one of
+# them turned must fail the row and the channels.
+check-floorplan-files-bad: $(BUILD)/floorplan/qps.def
+	@mkdir -p $(BUILD)/floorplan_files_bad
+	@python3 tests/cases/cq_files_bad/stack_files.py $< $(BUILD)/floorplan_files_bad/qps.def
+	@python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan_files_bad/qps.def \
+	  --placed $(BUILD)/floorplan_files_bad/qps.def --lef $(LEFS) --pin-order $(PIN_ORDER) --signoff signoff/$(CONFIG).toml \
+	  --die $(DIE_AREA) --core $(CORE_AREA) --cq-state $(CQ_STATE_PLACE) \
+	  > $(BUILD)/floorplan_files_bad.txt; \
+	  status=$$?; cat $(BUILD)/floorplan_files_bad.txt; \
+	  test $$status -eq 1 && grep -q "^FAIL macros/cq_row" $(BUILD)/floorplan_files_bad.txt \
+	    && grep -q "^FAIL macros/cq_channel .*even FN|FN" $(BUILD)/floorplan_files_bad.txt
+
 # SIGN-OFF
-# Every configuration is built to GDS with its views first. The four
+# Every configuration is built to GDS with its views first. The five
 # sign-offs then run two at a time, each followed by its own checks, and the
 # target fails if any of them failed. Each sign-off holds 8 to 10 GB, and
 # four side by side ran out of the machine's 47 GB. SIGNOFF_FLAGS=--record writes the
 # figures to runs/signoff.csv: give it to one configuration at a time
-# (SIGNOFF_FLAGS_A, _REVB, _1G or _COMPACT), since the runs share the file.
+# (SIGNOFF_FLAGS_A, _REVB, _1G, _COMPACT or _CQRF), since the runs share the file.
 SIGNOFF_JOBS = 6
 SIGNOFF_PARALLEL = 2
 SIGNOFF_FLAGS_A ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_REVB ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_1G ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_COMPACT ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_CQRF ?= $(SIGNOFF_FLAGS)
 verdicts = grep -E '^(FAIL|OPEN|N/A) |^ +(fail|note)|^SIGNOFF' $(1)
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) --out $(3) > $(4) 2>&1
 revb_checks = CHECKS=build/checks-revb CHECK_NETLIST=$(REVB)/final/qps.final.v CHECK_DEF=$(REVB)/final/qps.def HOLD_SDC=$(REVB_SDC)
 grade = CONFIG=qps_1g CHECKS=build/checks-qps_1g
 compact = CONFIG=qps_compact CHECKS=build/checks-qps_compact
+cqrf = CONFIG=qps_cqrf CHECKS=build/checks-qps_cqrf
 mk = $(MAKE) --no-print-directory
-SIGNOFF_PARTS = signoff-a signoff-b signoff-1g signoff-compact
+SIGNOFF_PARTS = signoff-a signoff-b signoff-1g signoff-compact signoff-cqrf
 .PHONY: $(SIGNOFF_PARTS)
 
 signoff: $(BUILD)/final/qps.gds $(REVB)/final/qps.gds
 	@$(mk) qps_1g
 	@$(mk) qps_compact
+	@$(mk) qps_cqrf
 	@$(mk) views
 	@status=0; \
 	  $(mk) -j$(SIGNOFF_PARALLEL) -k $(SIGNOFF_PARTS) || status=1; \
@@ -421,6 +445,20 @@ signoff-compact:
 	  $(mk) own-checks $(compact) CHECK_STAGE=final || status=1; \
 	  $(mk) equivalence-final-compact || status=1; \
 	  $(mk) check-views-spef-compact || status=1; \
+	  exit $$status; } > build/$@.txt 2>&1
+
+signoff-cqrf:
+	@{ status=0; echo "== register-file derivative"; \
+	  $(call signoff_run,qps_cqrf,$(SIGNOFF_FLAGS_CQRF),build/signoff-qps_cqrf,build/qps_cqrf/signoff.log) || status=1; \
+	  $(call verdicts,build/qps_cqrf/signoff.log); \
+	  $(mk) check-clock-tree $(cqrf) || status=1; \
+	  $(mk) check-floorplan $(cqrf) || status=1; \
+	  $(mk) check-floorplan $(cqrf) CHECK_PLACED=build/qps_cqrf/route/qps.def || status=1; \
+	  $(mk) check-floorplan-files-bad $(cqrf) > /dev/null && echo "PASS check-floorplan-files-bad" \
+	    || { echo "FAIL check-floorplan-files-bad"; status=1; }; \
+	  $(mk) own-checks $(cqrf) CHECK_STAGE=final || status=1; \
+	  $(mk) equivalence-final-cqrf || status=1; \
+	  $(mk) check-views-spef-cqrf || status=1; \
 	  exit $$status; } > build/$@.txt 2>&1
 
 # CI

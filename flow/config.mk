@@ -40,7 +40,8 @@ export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* \
 
 # SYNTHESIS
 export TOP = qps
-export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILE = design.json
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # FLOORPLAN
 # The outline was fixed at RTL freeze from the cells and macros of the

@@ -27,8 +27,14 @@ set context_data [macros_matching fakeram7_64x256 u_ctx_cache.*]
 set context_tags [macros_matching fakeram7_64x21 u_ctx_cache.*]
 set staging [macros_matching fakeram7_64x256 u_wqe_stage.*]
 set leaves [macros_matching fakeregfile_128x64 u_ready_tree.*]
-set cq_state [macros_matching fakeram_256x64 u_cmp_engine.*]
-foreach {group count} [list context_data 4 context_tags 4 staging 2 leaves 2 cq_state 2] {
+# The register-file derivative keeps the CQ state in four files.
+set cq_files [expr {$::env(CQ_STATE_PLACE) eq "south_centre_files"}]
+if {$cq_files} {
+  set cq_state [macros_matching fakeregfile_128x64 u_cmp_engine.*]
+} else {
+  set cq_state [macros_matching fakeram_256x64 u_cmp_engine.*]
+}
+foreach {group count} [list context_data 4 context_tags 4 staging 2 leaves 2 cq_state [expr {$cq_files ? 4 : 2}]] {
   if {[llength [set $group]] != $count} {
     error "floorplan: found [llength [set $group]] macros for $group, expected $count"
   }
@@ -95,8 +101,34 @@ if {$::env(CQ_STATE_PLACE) eq "south_west"} {
 } else {
   set cq_mid $centre_x
 }
-place_at [lindex $cq_state 0] [expr {$cq_mid - $cq_channel / 2 - $cq_width}] $cq_y MY
-place_at [lindex $cq_state 1] [expr {$cq_mid + $cq_channel / 2}] $cq_y R0
+if {$cq_files} {
+  # The files have their pins on a long edge, so two face each channel: the
+  # two files of the even pair west of the centre and those of the odd pair
+  # east of it, with their backs to the gap that holds the pair select.
+  set cq_height $leaf_height
+  set pair_gap $::env(CQ_PAIR_GAP)
+  set pair_width [expr {2 * $leaf_width + $cq_channel}]
+  set cq_channels {}
+  foreach {pair pair_x} [list even [expr {$cq_mid - $pair_gap / 2 - $pair_width}] odd [expr {$cq_mid + $pair_gap / 2}]] {
+    foreach inst $cq_state {
+      if {[string match *u_state_${pair}.u_low* [$inst getName]]} {
+        place_at $inst $pair_x $cq_y MY
+      } elseif {[string match *u_state_${pair}.u_high* [$inst getName]]} {
+        place_at $inst [expr {$pair_x + $leaf_width + $cq_channel}] $cq_y R0
+      }
+    }
+    lappend cq_channels [expr {$pair_x + $leaf_width + $cq_channel / 2}]
+  }
+} else {
+  place_at [lindex $cq_state 0] [expr {$cq_mid - $cq_channel / 2 - $cq_width}] $cq_y MY
+  place_at [lindex $cq_state 1] [expr {$cq_mid + $cq_channel / 2}] $cq_y R0
+  set cq_channels [list $cq_mid]
+}
+foreach inst $cq_state {
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    error "floorplan: [$inst getName] has no place in the CQ-state row"
+  }
+}
 
 # KEEP-OUTS
 # Macro pins need room for hold buffers, so a strip along each pin edge
@@ -128,8 +160,10 @@ foreach y [list [expr {$block_top - $tag_height}] $south_y] {
   create_blockage -region [list [expr {$tag_west_x + $tag_width + $room_start}] $y \
     [expr {$tag_east_x - $room_start}] [expr {$y + $tag_height}]] -max_density $::env(TAG_STRIP_DENSITY)
 }
-create_blockage -region [list [expr {$cq_mid - $cq_channel / 2 + $room_start}] $cq_y \
-  [expr {$cq_mid + $cq_channel / 2 - $room_start}] [expr {$cq_y + $cq_height}]] -max_density 50
+foreach channel_mid $cq_channels {
+  create_blockage -region [list [expr {$channel_mid - $cq_channel / 2 + $room_start}] $cq_y \
+    [expr {$channel_mid + $cq_channel / 2 - $room_start}] [expr {$cq_y + $cq_height}]] -max_density 50
+}
 
 # The gap between the rows of ways carries the routes from the west into
 # the channel, so its rows take cells at low density only.

@@ -53,10 +53,26 @@ pin_order_compact = doc/pin_order_compact.txt
 stages_compact = $(build_compact)/synth/stages
 SIGNOFF_SPEF_COMPACT ?= build/signoff-qps_compact/parasitics/SS.spef
 
-.PHONY: views views-a views-b views-1g views-compact check-views-a check-views-b check-views-1g check-views-compact \
-  check-views-spef-a check-views-spef-b check-views-spef-1g check-views-spef-compact check-views-bad \
-  equivalence-final-a equivalence-final-b equivalence-final-1g equivalence-final-compact
-views: views-a views-b views-1g views-compact
+# Register-file derivative
+# Revision A's pins and constraints on the derivative's own RTL.
+build_cqrf = build/qps_cqrf
+name_cqrf = qps_cqrf
+func_cqrf = constraints/func.sdc
+shift_cqrf = constraints/shift.sdc
+pin_order_cqrf = doc/pin_order_rev_a.txt
+stages_cqrf = $(build_cqrf)/synth/stages
+design_cqrf = design_cqrf.json
+SIGNOFF_SPEF_CQRF ?= build/signoff-qps_cqrf/parasitics/SS.spef
+
+# Every other configuration builds the RTL of design.json.
+design_file = $(or $(design_$(1)),design.json)
+design_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+
+.PHONY: views views-a views-b views-1g views-compact views-cqrf check-views-a check-views-b check-views-1g \
+  check-views-compact check-views-cqrf check-views-spef-a check-views-spef-b check-views-spef-1g check-views-spef-compact \
+  check-views-spef-cqrf check-views-bad equivalence-final-a equivalence-final-b equivalence-final-1g \
+  equivalence-final-compact equivalence-final-cqrf
+views: views-a views-b views-1g views-compact views-cqrf
 
 define revision_views
 views_$(1) = $$(build_$(1))/views
@@ -177,7 +193,7 @@ check-views-spef-$(1):
 # EQUIVALENCE
 # The synthesis stages serve as hints.
 equivalence-final-$(1):
-	PIN_CORES="$$(PIN_CORES)" SYNTH_STAGES=$$(stages_$(1)) \
+	PIN_CORES="$$(PIN_CORES)" SYNTH_STAGES=$$(stages_$(1)) RTL_FILES="$$(call design_rtl,$$(call design_file,$(1)))" \
 	  $$(prove_equal) $$(final_$(1))/qps.final.v build/equivalence-final-$(1)
 endef
 
@@ -185,6 +201,7 @@ $(eval $(call revision_views,a,A))
 $(eval $(call revision_views,b,B))
 $(eval $(call revision_views,1g,1G))
 $(eval $(call revision_views,compact,COMPACT))
+$(eval $(call revision_views,cqrf,CQRF))
 
 # READ-BACK CHECK
 # Arguments: work folder, DEF and the views' common stem.

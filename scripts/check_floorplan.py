@@ -267,9 +267,11 @@ def check_macros(check, placed, sizes, cq_place):
     tags = group("fakeram7_64x21", "u_ctx_cache.")
     staging = group("fakeram7_64x256", "u_wqe_stage.")
     leaves = group("fakeregfile_128x64", "u_ready_tree.")
-    cq = group("fakeram_256x64", "u_cmp_engine.")
+    files = cq_place == "south_centre_files"
+    cq = group("fakeregfile_128x64" if files else "fakeram_256x64", "u_cmp_engine.")
+    cq_count = 4 if files else 2
     counts = [len(data), len(tags), len(staging), len(leaves), len(cq)]
-    check.item("macros/count", counts == [4, 4, 2, 2, 2], "context data, tags, staging, leaves, CQ state: %s" % counts)
+    check.item("macros/count", counts == [4, 4, 2, 2, cq_count], "context data, tags, staging, leaves, CQ state: %s" % counts)
     if len(data) != 4:
         return
     boxes = {n: box_of(c, sizes) for n, c in found.items()}
@@ -301,12 +303,48 @@ def check_macros(check, placed, sizes, cq_place):
     else:
         south_centre = all(boxes[n][3] < block[1] + 2 and abs((boxes[n][0] + boxes[n][2]) / 2 - (die[0] + die[2]) / 2) < width / 6
                            for n, _ in cq)
-        check.item("macros/cq_state", len(cq) == 2 and south_centre, "south-centre, below the context block")
-    facing = len(cq) == 2 and PIN_EDGE.get(cq[0][1][3]) == "east" and PIN_EDGE.get(cq[1][1][3]) == "west" \
-        and boxes[cq[0][0]][2] < boxes[cq[1][0]][0]
-    check.item("macros/cq_channel", facing, "CQ pair facing across its channel: %s" % [c[3] for _, c in cq])
+        check.item("macros/cq_state", len(cq) == cq_count and south_centre, "south-centre, below the context block")
+    if files:
+        check_cq_files(check, cq, boxes)
+    else:
+        facing = len(cq) == 2 and PIN_EDGE.get(cq[0][1][3]) == "east" and PIN_EDGE.get(cq[1][1][3]) == "west" \
+            and boxes[cq[0][0]][2] < boxes[cq[1][0]][0]
+        check.item("macros/cq_channel", facing, "CQ pair facing across its channel: %s" % [c[3] for _, c in cq])
     status = [n for n, c in found.items() if c[1] is None]
     check.item("macros/placed", not status, "%d unplaced" % len(status))
+
+
+# The derivative's four files stand in one row: in each pair the low file's
+# pins face east and the high file's west across a channel of their own, and
+# the even pair lies west of the odd pair with their backs to each other.
+CQ_FILE_CHANNEL_UM = 16.0
+CQ_PAIR_GAP_MIN_UM = 4.0
+
+
+def check_cq_files(check, cq, boxes):
+    named = {}
+    for name, component in cq:
+        for pair in ("even", "odd"):
+            for half in ("low", "high"):
+                if ".u_state_%s.u_%s" % (pair, half) in name:
+                    named[(pair, half)] = (name, component)
+    check.item("macros/cq_files", len(named) == 4, "files found by name: %s" % sorted("%s_%s" % key for key in named))
+    if len(named) != 4:
+        return
+    one_row = len({round(boxes[n][1], 3) for n, _ in named.values()}) == 1
+    check.item("macros/cq_row", one_row, "four files in one row at y %s" % sorted({round(boxes[n][1], 3) for n, _ in named.values()}))
+    described = []
+    facing = True
+    for pair in ("even", "odd"):
+        low_name, low = named[(pair, "low")]
+        high_name, high = named[(pair, "high")]
+        channel = boxes[high_name][0] - boxes[low_name][2]
+        described.append("%s %s|%s %.2f um" % (pair, low[3], high[3], channel))
+        facing = facing and PIN_EDGE.get(low[3]) == "east" and PIN_EDGE.get(high[3]) == "west" \
+            and abs(channel - CQ_FILE_CHANNEL_UM) < 0.01
+    check.item("macros/cq_channel", facing, "each pair facing across a %.1f um channel: %s" % (CQ_FILE_CHANNEL_UM, ", ".join(described)))
+    gap = boxes[named[("odd", "low")][0]][0] - boxes[named[("even", "high")][0]][2]
+    check.item("macros/cq_pairs", gap >= CQ_PAIR_GAP_MIN_UM, "even pair west of the odd pair, %.2f um between their backs" % gap)
 
 
 def clock_of(instance, pin, placed, directions, drivers):
@@ -463,7 +501,7 @@ def main():
     parser.add_argument("--die", type=float, nargs=4, default=DIE)
     parser.add_argument("--core", type=float, nargs=4, default=CORE)
     parser.add_argument("--utilization", type=float, nargs=2, help="starting utilization band in percent")
-    parser.add_argument("--cq-state", choices=["south_centre", "south_west"], default="south_centre")
+    parser.add_argument("--cq-state", choices=["south_centre", "south_west", "south_centre_files"], default="south_centre")
     args = parser.parse_args()
     DIE[:] = args.die
     CORE[:] = args.core

@@ -44,7 +44,7 @@ check-scan-shift-bad:
 
 # RESET
 # The RTL's clock gate instantiates the kit's cell, so its model comes along.
-reset_x = python3 scripts/reset_x.py --design design.json --timeout 600 \
+reset_x = python3 scripts/reset_x.py --design $(DESIGN_FILE) --timeout 600 \
   --models $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS)
 
 check-reset-x:

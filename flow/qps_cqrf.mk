@@ -1,0 +1,20 @@
+# REGISTER-FILE DERIVATIVE
+# Revision A with the CQ state in four two-port register files. Its design
+# file lists the derivative's completion engine and CQ-state wrapper in
+# place of the released ones. Settings not named here are revision A's.
+DESIGN_FILE = design_cqrf.json
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+
+# FLOORPLAN
+# The four files stand in one row in the CQ pair's place, two facing pairs
+# with a 16 um pin channel each. The gap between the pairs' backs keeps
+# 6 um of rows between the halos for the pair select and the bypass.
+export CQ_STATE_PLACE = south_centre_files
+export CQ_PAIR_GAP = 10.0
+
+# HOLD
+# The first layout (run 027) ended at -2.4 ps of FF hold on the flow's
+# extraction, on input ports whose registers take the clock later than the
+# mean arrival that the port budgets count from. One more repair on the
+# routed layout in both modes, with the compact outline's margin.
+export HOLD_ECO_MARGIN = 8
