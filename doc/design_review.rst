@@ -782,8 +782,11 @@ One reading of the plan's section on the derivative against ordinary
 operation, limits and mode changes, and the budgets. Its figures held (16
 macros, 11,269 um2, 45 mW of assumed macro power against 43, each port of a
 file at most 0.6 busy in ``one_macro``), as did the CQ mapping, the 256-cycle
-sweep into file r[7], the scan enables and about 700 ps of read-path slack
-for the file select and the bypass.
+sweep into file r[7] and the scan enables. The plan's figure of about 700 ps
+of read-path slack did not hold: the read data feeds the CQE address add in
+the same cycle, and that path had +183.5 ps at SS in revision A's placement
+and +116.5 ps with the 4:1 select in the derivative's first placement (run
+026), met, with the file select register at +146.7 ps.
 
 .. list-table::
    :header-rows: 1

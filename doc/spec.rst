@@ -1266,12 +1266,14 @@ Timing
 ~~~~~~
 
 The read path from a file to the CQE build is revision A's, with a 4:1
-select (pair and file) in place of 2:1 after the 218 ps access, against
-about 700 ps of slack at SS in revision A. The new paths are the buffer
-compare against the looked-up CQ in the cycle of the buffer's write, the
-file select register to the read data select, read from the far file of
-the row, and the write address and data from the buffer register to the
-four files. They are timed at the first placement.
+select (pair and file) in place of 2:1 after the 218 ps access. It ends in
+the CQE address add of the same cycle, which had +183.5 ps at SS in
+revision A's placement and +116.5 ps in the derivative's first placement
+(run 026). The new paths are the buffer compare against the looked-up CQ
+in the cycle of the buffer's write, the file select register to the read
+data select, read from the far file of the row, and the write address and
+data from the buffer register to the four files. Run 026 gives each at
+every corner.
 
 Floorplan
 ~~~~~~~~~

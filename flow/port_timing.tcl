@@ -69,15 +69,15 @@ set long_paths [list \
   stall "-from [list $registers] -to [list [get_pins {u_cmp_engine.ready_q*/D u_cmp_engine.in_valid*/D}]]" \
   cmp_ready "-to [list [get_ports cmp_ready]]" \
   rd_middle "-from [list [get_cells u_wqe_fetch.rd_data_in*]] -to [list [get_cells u_wqe_fetch.stg_wr_data*]]" \
-  middle_staging "-from [list [get_cells u_wqe_fetch.stg_wr_data*]] -to [list [get_pins u_wqe_stage.*.u_macro/*]]"]
+  middle_staging "-from [list [get_cells u_wqe_fetch.stg_wr_data*]] -to [list [get_pins u_wqe_stage.*.u_macro/*]]" \
+  state_read "-from [list [get_cells {u_cmp_engine.u_state_*.u_macro u_cmp_engine.u_state_*.u_low u_cmp_engine.u_state_*.u_high}]]"]
 # The register-file derivative adds the buffer and tag compares in the
-# lookup, the read of each file through the select, and the buffer's write.
+# lookup, the file select of the read data, and the buffer's write.
 set files [get_cells -quiet {u_cmp_engine.u_state_*.u_low u_cmp_engine.u_state_*.u_high}]
 if {[llength $files]} {
   lappend long_paths \
     buffer_compare "-from [list [get_cells u_cmp_engine.buffer_cqn*]]" \
     pending_compare "-from [list [get_cells u_cmp_engine.cache_cqn*]]" \
-    file_read "-from [list $files]" \
     file_select "-from [list [get_cells u_cmp_engine.u_state_*.read_from_high*]]" \
     file_write "-from [list [get_cells u_cmp_engine.buffer_*]] -to [list [get_pins {u_cmp_engine.u_state_*.u_*/w*}]]"
 }
