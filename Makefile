@@ -172,7 +172,7 @@ $(BUILD)/final/qps.gds: $(BUILD)/final/qps.def flow/gds.py
 	  || (tail -20 $(BUILD)/final/gds.log; exit 1)
 
 # 1 GHZ GRADE
-.PHONY: qps_1g qps_1g-place grade-picture compact-pictures stage-picture ir-drop route-usage pin-access
+.PHONY: qps_1g qps_1g-place grade-picture compact-pictures cqrf-pictures stage-picture ir-drop route-usage pin-access
 qps_1g:
 	$(MAKE) CONFIG=qps_1g gds
 
@@ -217,6 +217,16 @@ runs/route_compact.png: $(COMPACT)/final/qps.def flow/picture.tcl
 # The drop map of the compact outline's placement, from make CONFIG=qps_compact
 # ir-drop with revision A's sign-off powers.
 runs/ir_compact_place.png: $(COMPACT)/place/ir/VDD.png
+	cp $< $@
+
+cqrf-pictures: runs/route_cqrf.png runs/ir_cqrf_place.png
+
+runs/route_cqrf.png: build/qps_cqrf/final/qps.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ $(draw) flow/picture.tcl > build/qps_cqrf/final/picture.log 2>&1
+
+# The drop map of the register-file derivative's placement, from make
+# CONFIG=qps_cqrf ir-drop with revision A's sign-off powers.
+runs/ir_cqrf_place.png: build/qps_cqrf/place/ir/VDD.png
 	cp $< $@
 
 # Any saved stage of any configuration, for reading while working.

@@ -11,7 +11,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # instance of the same name, macros with their assumed power added. Cells of
 # the reference that this layout does not have yet, such as the clock tree
 # and hold buffers, have their power spread over the placed cells by area.
+# A layout whose macros replace the reference's names, in IR_SPLIT, the
+# instances that share each reference macro's power equally.
 array set assumed_mw $::env(IR_MACRO_MW)
+array set split [expr {[info exists ::env(IR_SPLIT)] ? $::env(IR_SPLIT) : {}}]
 set powers [open $::env(IR_POWERS)]
 gets $powers header
 if {[lrange [split $header "\t"] 0 1] ne {instance cell} || [lindex [split $header "\t"] end] ne "total_w"} {
@@ -25,6 +28,16 @@ while {[gets $powers line] >= 0} {
   set watts [lindex [split $line "\t"] end]
   if {[info exists assumed_mw($cell)]} { set watts [expr {$watts + $assumed_mw($cell) * 1e-3}] }
   set inst [$block findInst $name]
+  if {$inst eq "NULL" && [info exists split($name)]} {
+    foreach part $split($name) {
+      set inst [$block findInst $part]
+      if {$inst eq "NULL"} { error "ir_drop: no instance $part to take a share of $name" }
+      set power($inst) [expr {$watts / [llength $split($name)]}]
+    }
+    set matched [expr {$matched + $watts}]
+    incr counted
+    continue
+  }
   if {$inst eq "NULL"} {
     set missing [expr {$missing + $watts}]
     continue

@@ -103,4 +103,34 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -path_group clk
   puts $file [format "%.1f  %d  %s  %s" [sta::time_sta_ui [$path_end slack]] [llength [lsort -unique $cells]] \
     [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
 }
+
+# CMP_ INPUT REGISTER CLOCK
+# On a layout with its clock tree: the clock arrival at the register behind
+# cmp_data[0] at its hold check, against the arrival at the register from
+# which the port budgets count, read off the expanded path of each corner.
+if {$clock_tree} {
+  puts $file "\ncmp_ input register clock at the hold check of cmp_data\[0\]"
+  puts $file [format "%-7s %11s %11s %9s  %s" corner register_ps budget_ps later_ps register]
+  set expanded [file rootname $report]_cmp_clock.txt
+  foreach corner $corners {
+    report_checks -path_delay min -corner $corner -from [get_ports {cmp_data[0]}] -format full_clock_expanded > $expanded
+    set lines [split [read [set stream [open $expanded]]] "\n"]
+    close $stream
+    set budget ""
+    set register ""
+    set previous ""
+    set capture 0
+    foreach line $lines {
+      if {[string match "*input external delay*" $line]} { set budget [lindex $previous 1] }
+      if {[string match "*data arrival time*" $line]} { set capture 1 }
+      if {$capture && [regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+[\^v]\s+(\S+)/CLK\s} $line -> time pin]} {
+        set register $time
+        set register_name $pin
+      }
+      if {[string trim $line] ne ""} { set previous $line }
+    }
+    if {$budget eq "" || $register eq ""} { error "port_timing: no clock arrivals in $expanded" }
+    puts $file [format "%-7s %11.1f %11.1f %9.1f  %s" $corner $register $budget [expr {$register - $budget}] $register_name]
+  }
+}
 close $file

@@ -18,3 +18,9 @@ export CQ_PAIR_GAP = 10.0
 # mean arrival that the port budgets count from. One more repair on the
 # routed layout in both modes, with the compact outline's margin.
 export HOLD_ECO_MARGIN = 8
+
+# STATIC DROP
+# With revision A's sign-off powers, each CQ-state macro's power is shared by
+# the two files of its pair.
+export IR_SPLIT = u_cmp_engine.u_state_even.u_macro {u_cmp_engine.u_state_even.u_low u_cmp_engine.u_state_even.u_high} \
+  u_cmp_engine.u_state_odd.u_macro {u_cmp_engine.u_state_odd.u_low u_cmp_engine.u_state_odd.u_high}
