@@ -47,19 +47,24 @@ The tools behind each step are listed in the tools note in ``tools/``.
    * - ``make qps_compact``
      - The compact outline to GDS in ``build/qps_compact`` (``make
        CONFIG=qps_compact`` runs any stage or check on it).
+   * - ``make qps_cqrf``
+     - The register-file derivative to GDS in ``build/qps_cqrf`` (``make
+       CONFIG=qps_cqrf`` runs any stage or check on it).
    * - ``make views``
-     - The hand-off views of both revisions, the grade and the compact
-       outline, and their read-back check.
+     - The hand-off views of both revisions, the grade, the compact
+       outline and the register-file derivative, and their read-back
+       check.
    * - ``make signoff``
-     - All four configurations and their views, then the whole sign-off of
+     - All five configurations and their views, then the whole sign-off of
        each into ``build/signoff-full``, ``build/signoff-revb``,
-       ``build/signoff-qps_1g`` and ``build/signoff-qps_compact``, two at
-       a time, each followed by its own checks and the comparison of its SS
+       ``build/signoff-qps_1g``, ``build/signoff-qps_compact`` and
+       ``build/signoff-qps_cqrf``, two at a time, each followed by its own checks and the comparison of its SS
        SPEF view with the sign-off's; then the index range assertions.
    * - ``make port-timing``
      - Setup and hold of every port group and direction at SS, TT and FF,
-       with the fifty worst ``clk`` paths, on the stage that
-       ``PORT_STAGE`` names.
+       the paths across the block, the fifty worst ``clk`` paths and, after
+       the tree, the ``cmp_`` input register's clock arrival, on the stage
+       that ``PORT_STAGE`` names (on ``PORT_SPEF`` if given).
    * - ``make ir-drop``
      - Static drop of both rails on the stage that ``IR_STAGE`` names, with
        the instance powers of a sign-off run (``IR_POWERS``), a map and the
@@ -85,13 +90,16 @@ The tools behind each step are listed in the tools note in ``tools/``.
      - Writes the bump feed points of the placed layout into the
        configuration's sign-off file.
    * - ``make picture``, ``make route-picture``
-     - Draw ``runs/place.png`` and ``runs/route.png``.
+     - Draw ``runs/place.png`` and ``runs/route.png``; ``make
+       cqrf-pictures`` draws ``runs/route_cqrf.png`` and copies the
+       derivative's drop map to ``runs/ir_cqrf_place.png``.
    * - ``make check-clock-tree``
      - Skew and insertion delay of ``clk`` on the final layout.
    * - ``make check-revb``
      - Revision B against revision A: clock cells, flops, disturbed share,
        pins.
-   * - ``make equivalence-final-a``, ``-b``, ``-1g``, ``-compact``
+   * - ``make equivalence-final-a``, ``-b``, ``-1g``, ``-compact``,
+       ``-cqrf``
      - Proves each configuration's final netlist equal to the RTL.
    * - ``make own-checks``
      - Our own scan shift, reset, SLVT, utilization and (on a final layout)
@@ -634,3 +642,56 @@ port budgets count from another mean arrival. It fails on any router
 violation. On the final layout it added 762 and 52 cells and left FF hold
 at +11.5 ps on the sign-off's extraction (run 023).
 
+
+Register-file derivative
+------------------------
+
+The register-file derivative builds the same stages in ``build/qps_cqrf``
+when make gets ``CONFIG=qps_cqrf`` (``make qps_cqrf`` for the whole flow).
+``flow/qps_cqrf.mk`` holds every setting that differs from revision A's,
+each for the reason below. The constraints, outline, pins, grid, bumps and
+every other setting are revision A's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Setting
+     - Value (revision A)
+     - Reason
+   * - ``DESIGN_FILE``
+     - ``design_cqrf.json`` (``design.json``)
+     - Lists the derivative's completion engine and CQ-state wrapper under
+       ``rtl/cqrf/`` in place of the released two; synthesis, the reset
+       check and the equivalence of the final netlist read it.
+   * - ``CQ_STATE_PLACE``
+     - ``south_centre_files`` (``south_centre``)
+     - The four files in one row in the CQ pair's place, as two facing
+       pairs with a 16 um pin channel each, the even pair west (design
+       review C-5).
+   * - ``CQ_PAIR_GAP``
+     - 10 um (none)
+     - Between the pairs' backs, leaving 6 um of rows between the halos
+       for the file select and the bypass.
+   * - ``HOLD_ECO_MARGIN``
+     - 8 ps (none)
+     - The first layout ended at -2.4 ps of FF hold on the flow's
+       extraction, on ``scan_in``, ``rd_data`` and ``cmp_data`` inputs
+       (run 027). The compact outline's margin and stage.
+   * - ``IR_SPLIT``
+     - the two CQ-state macros' power, each shared by its pair's two files
+       (none)
+     - The static drop of a placement reads revision A's sign-off powers
+       by instance name; the files take the power of the macro they
+       replace.
+
+Each file gets the abstract mend that the leaves get (the register-file
+abstract in the integration notes). ``make check-floorplan`` with
+``CONFIG=qps_cqrf`` checks the sixteen macros, the four files' row, their
+orientations, both channels and the gap between the pairs, and
+``make check-floorplan-files-bad`` passes only when it fails on a copy of
+the floorplan with the odd pair stacked on the even pair and one file
+turned. Port timing adds the write buffer's compare, the pending compare,
+the file select and the file write to the paths across the block, and
+gives the ``cmp_`` input register's clock arrival against the port
+budgets' reference on any layout with its tree.

@@ -1475,7 +1475,9 @@ modules and run with every test of the bench (``make check-index-bounds``).
 They are kept out of the sign-off bench, which may not reach inside the
 design. A planted case forces each index out of range for one cycle, and
 ``make check-index-bounds-bad`` passes only when all four assertions fail on
-it.
+it. In the register-file derivative, synthesis warns of the first read
+alone: its write buffer has one entry and no index, and the assertions,
+which bind into the released completion engine, run with revision A's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1509,9 +1511,12 @@ Other checks
 
 The protocol models run by ``make model`` check the protocol before the RTL:
 ``model/message.m`` covers the messages between the units for one or two QPs,
-and ``model/loop.m`` the context loop cycle by cycle with its slots, bypass
-and replays. The protocol model notes say what they leave out and what they
-found. Gate simulation from random and all-ones starts, coverage and mutants
+``model/loop.m`` the context loop cycle by cycle with its slots, bypass
+and replays, and ``model/cq_pipeline.m`` the register-file derivative's
+CQ-state pipeline cycle by cycle with its pending entries, write buffer and
+bypass. The protocol model notes say what they leave out, what their writer
+had to decide and what they found; the CQ-state model's one counterexample,
+from a copy without the bypass, is the bench run ``rf_bypass``. Gate simulation from random and all-ones starts, coverage and mutants
 run in sign-off. Our own scripts add a scan shift simulation through every
 chain, a short four-state simulation in which no control output is unknown
 after reset, the clock skew and insertion delay at every corner, hold with
