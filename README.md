@@ -87,14 +87,15 @@ the release runs, and `runs/route_1g.png`, `runs/place_compact.png`,
 
 ## Open
 
-- With arms to uncached CQs of a CQ macro that records keep busy (records
-  rotating over more than four CQs of one macro, which under the parity
-  select takes CQs of one parity or an odd stride), CQEs fall to 0.40 a
-  cycle at one arm in ten cycles, below one every two cycles (design review
-  S-6, row `cqe_rate_busy_cq_macro` of `signoff/pending`). Doorbells keep
-  their rate. Holding every CQ's arm in flops would fix it at about a fifth
-  of the cell budget. Paired CQ numbers (2k, 2k + 1) keep 0.4995. This holds
-  for all four configurations.
+- In revisions A and B, the 1 GHz grade and the compact outline, with arms
+  to uncached CQs of a CQ macro that records keep busy (records rotating
+  over more than four CQs of one macro, which under the parity select takes
+  CQs of one parity or an odd stride), CQEs fall to 0.40 a cycle at one arm
+  in ten cycles, below one every two cycles (design review S-6, row
+  `cqe_rate_busy_cq_macro` of `signoff/pending`). Doorbells keep their
+  rate. Paired CQ numbers (2k, 2k + 1) keep 0.4995. The register-file
+  derivative, with the CQ state in two-port files, gives 0.50 in that
+  pattern and is not covered by the row.
 - **1 GHz grade, hold margin.** FF hold keeps +6.9 ps against the 6 ps kept
   for the chip, on the `cmp_data` inputs. With an ideal edge at the pin, 16
   to 31 bits of `cmp_data` need up to 10.6 ps of delay outside the block;
@@ -104,7 +105,8 @@ the release runs, and `runs/route_1g.png`, `runs/place_compact.png`,
   because the kit's copy leaves no legal way onto those pins (run 007). The
   Makefile checks that nothing else differs. This is an assumption about the
   memory's layout until its own abstract is confirmed; the integration notes
-  give the details. It applies to all four configurations.
+  give the details. It applies to all five configurations, and in the
+  register-file derivative to its four CQ-state files as well.
 - Revision B's floorplan awaits the host-interface owner's approval.
 - The CQE rate also needs EQEs, write-backs and replies to take at most one
   `hw_` beat in two; with an EQE after every CQE a reply or write-back takes
@@ -132,7 +134,7 @@ the release runs, and `runs/route_1g.png`, `runs/place_compact.png`,
 | Path | Contents |
 |---|---|
 | `doc/` | Specification (`spec.rst`), interface (`interface.rst`), unit interfaces, integration notes, design review, protocol models, flow |
-| `rtl/` | RTL, one module per file; `macros/` holds the SRAM models |
+| `rtl/` | RTL, one module per file; `rtl/cqrf/` the register-file derivative's completion engine and CQ-state wrapper; `macros/` holds the SRAM models |
 | `tb/`, `model/qps_ref.sv` | Self-checking testbench and its reference model |
 | `model/` | Protocol models (`make model`, outside CI) |
 | `constraints/` | SDC for the `func` and `shift` modes |
@@ -151,39 +153,43 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off's lock, design, bench, coverage and mutant checks, the
-flow through placement for revision A, the 1 GHz grade and the compact
-outline side by side, the early sign-off on each placed DEF, equivalence of
-each placed netlist with the RTL, the floorplan check of all three and the
-compact outline's 64% bad case, the bad cases of the abstract, revision B
-and view checks, the lock and design checks of the revision B, grade and
-compact configurations, the project's own checks and the index range
-assertions, and ends with a line of passed and failed steps.
+It runs the sign-off's lock, design, bench, coverage and mutant checks, and
+the lock, design and bench checks of the register-file derivative on its
+own RTL; the flow through placement for revision A, the 1 GHz grade, the
+compact outline and the register-file derivative side by side, the early
+sign-off on each placed DEF, equivalence of each placed netlist with the
+RTL, the floorplan check of all four with the compact outline's 64% bad
+case and the derivative's stacked-files bad case, the bad cases of the
+abstract, revision B and view checks, the lock and design checks of the
+revision B, grade and compact configurations, the project's own checks and
+the index range assertions, and ends with a line of passed and failed
+steps.
 
-The sign-off of all four configurations, their sign-off runs two at a
-time (about three hours from a clean checkout, run 025):
+The sign-off of all five configurations, their sign-off runs two at a
+time:
 
     make signoff
 
-`make qps_1g` builds the grade to GDS in `build/qps_1g` and
-`make qps_compact` the compact outline in `build/qps_compact`;
-`make CONFIG=qps_1g TARGET` or `make CONFIG=qps_compact TARGET` runs any
-stage or check on them.
+`make qps_1g` builds the grade to GDS in `build/qps_1g`,
+`make qps_compact` the compact outline in `build/qps_compact` and
+`make qps_cqrf` the register-file derivative in `build/qps_cqrf`;
+`make CONFIG=qps_1g TARGET`, `CONFIG=qps_compact` or `CONFIG=qps_cqrf`
+runs any stage or check on them.
 
 Views: `make views` builds the GDS, LEF, Liberty at SS, TT and FF, netlists
 with and without supply pins, SPEF, stand-alone SDC, pin order and input
-hold table of both revisions, the grade and the compact outline into
-`build/qps/views`, `build/qps_revb/views`, `build/qps_1g/views` and
-`build/qps_compact/views` from their final layouts (`make gds`,
-`make revb`, `make qps_1g` and `make qps_compact` build those), and reads
-them back. The SPEF views are the final layout extracted with the kit's
+hold table of both revisions, the grade, the compact outline and the
+register-file derivative into `build/qps/views`, `build/qps_revb/views`,
+`build/qps_1g/views`, `build/qps_compact/views` and `build/qps_cqrf/views`
+from their final layouts (`make gds`, `make revb`, `make qps_1g`,
+`make qps_compact` and `make qps_cqrf` build those), and reads them back. The SPEF views are the final layout extracted with the kit's
 via cut resistances, and after each sign-off `make check-views-spef-X`
 holds the SS view equal to the sign-off's. The integration notes describe
 each view.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make early`,
-`make equivalence`, `make equivalence-final-a`, `-b`, `-1g` and
-`-compact`, `make port-timing`, `make ir-drop`, `make route-usage`,
+`make equivalence`, `make equivalence-final-a`, `-b`, `-1g`, `-compact`
+and `-cqrf`, `make port-timing`, `make ir-drop`, `make route-usage`,
 `make pin-access`, `make check-revb`, `make own-checks`,
 `make check-index-bounds`, `make model`. Build products go to `build/`,
 which is never committed.
