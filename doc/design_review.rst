@@ -808,7 +808,9 @@ and +116.5 ps with the 4:1 select in the derivative's first placement (run
      - CQ_SET takes a stage-A slot as in revision A and never writes a file.
        It replaces a cached entry, or takes a cache entry behind the buffered
        copy of its CQ, which is written first.
-     - the CQ-state model, bench case ``cq_set_meet``
+     - the CQ-state model (covers on a CQ_SET hitting a pending entry and
+       meeting its buffered CQ), bench cases ``cq_set_meet`` and
+       ``set_fill``, passed in revision A and the derivative (run 028)
    * - C-2
      - A lookup in the cycle after a miss on the same CQ reads the row again
        and leaves two copies in the cache, so a CQE slot is written twice or
@@ -818,8 +820,9 @@ and +116.5 ps with the 4:1 select in the derivative's first placement (run
        lookup of the CQ hits it and takes its state in its own stage B,
        after the row has arrived. The entry was used last and is never the
        victim.
-     - the CQ-state model, bench cases ``arm_after_miss`` and
-       ``miss_in_flight``
+     - the CQ-state model (cover on a lookup hitting a pending entry),
+       bench cases ``arm_after_miss`` and ``miss_in_flight``, passed in
+       revision A and the derivative (run 028)
    * - C-3
      - A parameter in ``qps_cmp_engine`` puts the released wrapper in a
        generate scope, which renames its macros in revision A's netlist and
@@ -829,7 +832,7 @@ and +116.5 ps with the 4:1 select in the derivative's first placement (run
        ``qps_sram_256x64`` with the released module names, under
        ``rtl/cqrf/``, listed only in ``design_cqrf.json``.
      - checksums of revision A's synthesized netlist and the four released
-       final DEFs at the derivative's first synthesis and at release 1.4
+       final DEFs, equal to release 1.3 (run 026), and at release 1.4
    * - C-4
      - The bench's runs keep each port of a file at most 0.6 busy and never
        look a victim up in its write cycle, so a design without the bypass
@@ -838,8 +841,10 @@ and +116.5 ps with the 4:1 select in the derivative's first placement (run
      - Directed cases valid in every configuration, written from the
        specification, and an assertion that fires when stage B uses read
        data of a row written in its read cycle.
-     - fault ``cqrf_bypass_removed`` fails the bench; the derivative's
-       coverage and mutants
+     - fault ``cqrf_bypass_removed`` fails the bench, by the assertion and,
+       with the assertion taken out, by stale CQEs (run 028); bench case
+       ``rf_bypass`` from the model's counterexample; the derivative's
+       coverage and mutants (run 028)
    * - C-5
      - With their pins on one long edge, four files around one channel need
        about 75 um of height against about 54 um free below the context
@@ -847,4 +852,5 @@ and +116.5 ps with the 4:1 select in the derivative's first placement (run
      - minor
      - One row of two facing pairs, each with a pin channel of its own, and
        the pair select and bypass between them.
-     - ``check-floorplan`` of the derivative, first-placement paths
+     - ``check-floorplan`` of the derivative and its stacked-files bad
+       case, the first placement's paths (run 026)

@@ -590,3 +590,86 @@ checkerboard, fed over 16 um pads.
 
 The register-file abstract exception above applies unchanged, with the
 same two instances and pins.
+
+Register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register-file derivative (``qps_cqrf``) keeps revision A's ports, pin
+order, outline, budgets, clocks, modes and supply, and holds the CQ state in
+four ``fakeregfile_128x64`` (``u_cmp_engine.u_state_even.u_low``,
+``.u_high``, ``u_cmp_engine.u_state_odd.u_low``, ``.u_high``) in place of
+the two ``fakeram_256x64``, 16 macros in all. Its behaviour at the ports
+is revision A's except for the CQE rate, which keeps one every two cycles
+with arms to CQs of a busy CQ-state file (``one_macro``), and the outcomes
+of a record meeting an arm or CQ_SET of its CQ, which the interface note
+gives for every configuration. Its views are ``build/qps_cqrf/views`` with
+the stem ``qps_cqrf``, and the pin order is revision A's. It is timed at
+the same corners, OCV and uncertainties as revision A.
+
+Its tree, from the clock tree check on the final layout (run 028):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean ``clk`` arrival at the registers
+     - Latest arrival (insertion delay)
+     - Skew
+   * - SS
+     - 248.1 ps
+     - 275.9 ps
+     - 44.6 ps
+   * - TT
+     - 188.0 ps
+     - 206.0 ps
+     - 30.6 ps
+   * - FF
+     - 154.9 ps
+     - 169.8 ps
+     - 26.3 ps
+
+The ``cmp_`` input register takes the clock 20.3 ps after the register from
+which the port budgets count, at FF on the sign-off's extraction (revision
+A 21.3 ps on the flow's). Hold at FF keeps +14.5 ps on the sign-off's
+extraction, and no input needs delay outside the block with an ideal edge
+at the pin: the timing views list no input short of hold, and the least
+hold slack in the FF view's session is +3.1 ps. The worst input of each
+interface in ``qps_cqrf_hold.txt``, least delay after the clock pin edge,
+SS / TT / FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Derivative
+   * - ``rd_``
+     - 202.6 / 154.2 / 130.6 ps
+   * - ``cmp_``
+     - 197.2 / 153.6 / 129.5 ps
+   * - ``db_``
+     - 171.6 / 140.8 / 122.9 ps
+   * - ``scan_in[0]`` to ``scan_in[28]``
+     - 169.9 / 139.8 / 123.3 ps
+   * - ``hw_ready``
+     - 141.4 / 119.6 / 111.5 ps
+   * - ``wqe_ready``
+     - 114.8 / 102.4 / 98.7 ps
+   * - ``rr_ready``
+     - 92.5 / 88.3 / 87.2 ps
+   * - ``scan_in[29]``
+     - -102.0 / -48.5 / -16.5 ps
+
+Its power and IR drop are not signed off: the derivative's locked limits
+give an assumed power for ``fakeram_256x64``, which it does not hold, and
+the sign-off's power and IR checks stop on that entry (pending rows
+``qps_cqrf:power`` and ``qps_cqrf:ir``). The project's own static drop
+analysis of the final layout, with revision A's sign-off powers and each
+CQ-state macro's power shared by the two files of its pair, reads 2.28% of
+VDD and 1.65% of VSS, the same as on revision A's final layout, whose
+sign-off reads 2.17% and 1.60%. The chip should plan with revision A's
+figures until the derivative's are signed off. The grid and bumps are
+revision A's.
+
+The register-file abstract exception above applies to the four CQ-state
+files as well: they are placed and routed against the same derived
+abstract as the two ready-tree leaves, six instances in all.

@@ -1389,7 +1389,8 @@ reset. Runs are chosen with ``+test=NAME``.
    * - ``one_macro``
      - Records rotating over eight CQs of one macro under the parity select,
        arms to 16 other CQs of that macro every ten cycles
-     - ``cqes_per_cycle_one_macro`` against the stated rate (0.40 here),
+     - ``cqes_per_cycle_one_macro`` against the stated rate (0.40 in the
+       released configurations, 0.50 in the register-file derivative),
        ``doorbells_per_cycle_one_macro``
    * - ``cq_rows``
      - For each CQ-state macro and each row bit, two CQs whose rows differ
@@ -1439,7 +1440,7 @@ then applies the first order allowed by the interface note (order free,
 but a record whose CQE was written before a doorbell was taken stays ahead
 of it) that gives exactly the CQEs written and the EQEs on each EQ, and
 checks the held writes against the model in the order they were written.
-All twelve runs took 4.0 s of simulation in the derivative's sign-off bench
+All twelve runs took 3.3 s of simulation in the derivative's sign-off bench
 (run 028).
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
@@ -1578,8 +1579,20 @@ the 6 ps kept for the chip. With a hold repair on the routed layout it
 passed its whole sign-off (run 024) and, with the other three
 configurations, release 1.3 (run 025).
 
+The register-file derivative is a fifth configuration with its own
+completion engine and CQ-state wrapper under ``rtl/cqrf/``; no released
+source changed, and revision A's synthesized netlist and the four released
+final DEFs stayed byte for byte those of release 1.3 (run 026). Its first
+layout needed a hold repair on the routed layout (run 027), and it passed
+every check of its sign-off but power and IR drop, which its locked limits
+stop with an assumed power for ``fakeram_256x64``, a macro it does not
+hold (run 028). Its bench, netlist simulation, coverage and mutant checks
+run on its own RTL.
+
 The miss-heavy issue rate with six lock slots is about 0.28 WQE a cycle.
-With arms to a CQ macro that records keep busy, the CQE rate falls below one
-every two cycles (S-6, open). Under the parity select that takes records on
-CQs of one macro (``one_macro``, 0.40 CQE a cycle). Figures that rest on the SRAMs' typical-only
+In the four released configurations, with arms to a CQ macro that records
+keep busy, the CQE rate falls below one every two cycles (S-6, open).
+Under the parity select that takes records on CQs of one macro
+(``one_macro``, 0.40 CQE a cycle). The register-file derivative keeps 0.50
+there (run 028). Figures that rest on the SRAMs' typical-only
 views (macro timing with a 10% derate, macro power, IR drop) are estimates.

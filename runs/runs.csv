@@ -24,3 +24,6 @@ run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,r
 023-compact-first-layout,22c20b6,final (c1ffefc),95.9,0.0,13.2,0,0,10745,"first layout: sign-off 29 passed, record missing, FF hold +5.9 ps on the sign-off's extraction; tag strip bound at 30%, the grade's hold margins and a hold ECO on the routed layout in both modes: FF hold +11.5 ps, tag strip 44%, no router violation, west edge clear of violations from the fifth iteration"
 024-compact-signoff,22c20b6,signoff (c1ffefc),108.0,0.0,12.0,0,0,10745,"whole sign-off of the compact outline with --record: SIGNOFF PASS, 29 passed (96.3 mW, IR 1.31% VDD, 690,481 um of wire); own checks 11 of 11 with FF hold +11.5 ps on the sign-off's extraction, clock tree, floorplan, equivalence and views passed; SS SPEF view equal to the sign-off's"
 025-release-1.3,22c20b6,signoff (3c17e31),41.2,0.0,6.9,0,0,10642,"make signoff --release from a clean checkout, sign-offs two at a time: SIGNOFF PASS for revisions A and B, the 1 GHz grade and the compact outline (bench 16 of 16, coverage 99.2/99.0%, mutants 27 of 30 and 20 of 20 in each); DEFs equal to runs 016, 019 and 023; every own check passed; 11,131 s. The first attempt from 6dc3fe7, four sign-offs side by side, ran out of memory"
+026-cqrf-first-placement,de8bb52,groute (3f4ac1e),20.5,0.0,12.4,0,not run,9958,"register-file derivative: 50,685 cells and 15,586 registers from synthesis; four fakeregfile_128x64 in one row as two facing pairs; placement +90.1 ps at SS against revision A's +99.1, every port group and new path met at each corner (file read to the CQE address +116.5 ps, file select +146.7 ps); static drop 2.28% VDD with revision A's powers, as revision A; global route without overflow; revision A's netlist and the four released DEFs equal to release 1.3"
+027-cqrf-first-layout,de8bb52,final (3f4ac1e),42.5,0.0,14.5,0,0,10597,"first layout: FF hold -2.4 ps on the flow's extraction at scan_in, rd_data and cmp_data inputs; cmp_ register clocked 20.3 ps after the budget reference at FF (compact 46.7); hold ECO at 8 ps margin added 1,608 cells: FF hold +14.5 ps on the sign-off's extraction, own checks 11 of 11, no router violation"
+028-cqrf-signoff,de8bb52,signoff (3f4ac1e),67.0,0.0,14.5,0,0,10597,"whole sign-off of the register-file derivative with --record: SIGNOFF OPEN, 27 passed, power and IR stopped by the locked limits' assumed power for fakeram_256x64, which the derivative does not hold; bench 16 of 16 with 0.50 CQE a cycle in every busy-CQ run, coverage 99.15/99.03%, mutants 27 of 30 and 20 of 20, six faults caught; own checks 11 of 11 with FF hold +14.5 ps, clock tree, floorplan, equivalence and views passed; own drop estimate 2.28% VDD"

@@ -21,6 +21,20 @@ those of run 016, the grade's that of run 019 and the compact outline's
 that of runs 023 and 024. Revision A, revision B, the 1 GHz grade and the
 compact outline are **signed off**.
 
+The register-file derivative (`qps_cqrf`) is revision A with the CQ state
+in four two-port register files (`fakeregfile_128x64`) in place of the two
+single-port `fakeram_256x64`, 16 macros, on revision A's outline, pins,
+budgets and clocks, with its own completion engine and CQ-state wrapper
+under `rtl/cqrf/` (runs 026 to 028). It keeps one CQE every two cycles in
+every bench run, `one_macro` included (0.50 against 0.40), and its sign-off
+passed 27 checks with every own check, but printed **`SIGNOFF OPEN`**: the
+power and IR drop checks stop on an assumed power that its locked limits
+give for `fakeram_256x64`, a macro that it does not hold (pending rows
+`qps_cqrf:power` and `qps_cqrf:ir`). The register-file derivative is
+**not signed off**. No released source changed, and revision A's
+synthesized netlist and the four released final DEFs are byte for byte
+those of release 1.3 (run 026).
+
 The compact outline (`qps_compact`) is revision A's netlist, macros, clocks,
 port budgets and pin order on a 231.120 x 146.070 um die (33,760 um2), 22.5%
 less area than revision A's, at 64.91% starting utilization. The CQ pair
@@ -41,40 +55,43 @@ CQ macro bandwidth. Revision B is a pin and budget ECO on revision A's final
 database: the host write bus moves to the western third of the south edge,
 and the `db_` input and `wqe_` output budgets rise to 625 ps. It awaits the
 host-interface owner's approval of the revised floorplan. The grade's
-budgets are revision A's scaled by 1000/1250 (400 and 448 ps). One
-requirement stays unmet in one traffic pattern (CQEs at 0.40 a cycle with
-arms to a CQ macro that missing records keep busy, below).
+budgets are revision A's scaled by 1000/1250 (400 and 448 ps). In the four
+released configurations one requirement stays unmet in one traffic pattern
+(CQEs at 0.40 a cycle with arms to a CQ macro that missing records keep
+busy, below); the register-file derivative meets it.
 
-| Target | Specification | Revision A | Revision B | 1 GHz grade | Compact outline | Source |
-|---|---|---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | slack at least 0 (`clk` 1.25 ns; grade 1.0 ns) | func +109.4 ps (SS), +279.9 (TT), +364.8 (FF), TNS 0; shift +898.3, +998.5, +1,045.7 | func +109.4 ps (SS), +279.3 (TT), +364.7 (FF), TNS 0; shift +897.8, +997.9, +1,045.6 | func +41.2 ps (SS), +206.6 (TT), +272.5 (FF), TNS 0; shift +908.4, +999.1, +1,045.5 | func +108.0 ps (SS), +278.3 (TT), +368.7 (FF), TNS 0; shift +866.2, +972.4, +1,027.9 | sign-off; A run 015 (22c20b6), B run 016 (08c4e6d), grade run 019 (da03fdb), compact run 024 (c1ffefc) |
-| Hold, 8 ps uncertainty | slack at least 0; 6 ps kept at FF for the chip | +31.0 ps (SS), +18.8 (TT), +7.9 (FF), both modes | +31.0 (SS), +18.8 (TT), +7.9 (FF) | +20.3 (SS), +10.2 (TT), +6.9 (FF), both modes | +39.2 (SS), +25.7 (TT), +12.0 (FF), both modes | sign-off; A run 015, B run 016, grade run 019, compact run 024 |
-| Port budgets | A and compact: 500 ps (`db_`, `wqe_`, `cmp_`), 560 ps (`rr_`, `rd_`, `hw_`); B: `db_` in, `wqe_` out 625 ps; grade: 400 and 448 ps | met at every corner; SS `db_` in +403.4, `wqe_` out +377.6, `hw_` in +236.0, out +333.6 ps | met at every corner; SS `db_` in +276.5, `wqe_` out +254.6, `hw_` in +172.1, out +292.9 ps | all twelve groups met at every corner; least at SS `rr_` in +75.2, `hw_` in +140.0, `rd_` in +147.2, `cmp_` in +165.1 ps | all twelve groups met at every corner; SS `db_` in +398.8, `wqe_` out +401.2, `hw_` in +283.0, out +310.0, least `rr_` in +107.4 ps | port slacks timed on each run's parasitics; A run 015, B run 016, grade run 019; compact on its SPEF view, run 024 |
-| Disturbed instances, rev B | at most 3%; no clock cell or flop changed | - | 0.85%: 245 added, 302 resized, 0 moved of 64,566; 1,175 clock cells and 15,784 registers and gates unchanged | - | - | sign-off goal and own check, run 016 |
-| Doorbells | 1 per cycle | 1.0 | same RTL | 1.0 | 1.0 | bench `workload`; run 015, grade run 019, compact run 024 |
-| WQEs | 1 per 2 cycles | 0.4996 | same RTL | 0.4996 | 0.4996 | bench `workload`; run 015, grade run 019, compact run 024 |
-| CQEs | 1 per 2 cycles | 0.50 (`workload`, `event_storm`, `arm_macro`); 0.4995 with paired CQ numbers; **0.40** with arms to a CQ macro that missing records keep busy | same RTL | 0.50; 0.4993 paired; **0.40** | 0.50; 0.4995 paired; **0.40** | bench; run 015, grade run 019, compact run 024 |
-| Completion record to CQE | at most 5 cycles | 5 | same RTL | 5 | 5 | bench `latency`; run 015, grade run 019, compact run 024 |
-| Bench | every run passes | 16 of 16 | same RTL | 16 of 16 at 1.0 ns | 16 of 16 | sign-off; runs 015 and 021, grade run 021, compact run 024 |
-| Coverage | 90% of lines and of branches | 99.2% of lines (1,306 of 1,317), 99.0% of branches (618 of 624) | same RTL | 99.2% of lines, 99.0% of branches at 1.0 ns | same RTL | sign-off; run 021 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 20 of 20 | same RTL | 27 of 30, 20 of 20 at 1.0 ns | same RTL | sign-off; run 021 |
-| Cells | about 50,000 | 51,041 from synthesis; 64,552 placed with clock tree, buffers and hold cells | 64,797 placed | 51,161 from synthesis; 66,293 placed | 51,041 from synthesis; 68,076 placed | sign-off; A run 015, B run 016, grade run 019, compact run 024 |
-| SRAM macros | 14 | 14 | 14 | 14 | 14 | design |
-| SLVT share | at most 35% of cells; LVT unrestricted | 4.3% | 4.5% | 4.7% SLVT, 5.4% LVT | 4.0% SLVT, 2.7% LVT | own script; A run 015, B run 016, grade run 019, compact run 024 |
-| Starting utilization | A: 50%; compact: 65% (own check 64.5 to 65.5%) | 50.0% at the floorplan, 53.4% routed, in the fixed core | 53.5% routed | 53.7% routed | 64.91% at the floorplan, 69.87% routed | own script; A run 015, B run 016, grade run 019, compact run 024 |
-| `clk` skew, insertion delay | 80 ps, 350 ps | 41.8 / 271.1 ps (SS), 29.0 / 204.8 (TT), 28.3 / 171.9 (FF) | 41.9 / 271.2 (SS), 29.0 / 204.8 (TT), 28.3 / 171.9 (FF) | 54.9 / 284.1 (SS), 48.2 / 222.2 (TT), 46.0 / 189.8 (FF) | 60.6 / 290.9 (SS), 51.7 / 223.3 (TT), 47.3 / 187.0 (FF) | own script; A run 015, B run 016, grade run 019, compact run 024 |
-| Signal layers | M1 to M7 | 0 router violations, 0 DRC markers in the windows judged, LVS clean | same | same | same | sign-off; A run 015, B run 016, grade run 019, compact run 024 |
-| Power | estimate | 96.4 mW | 96.4 mW | 120.1 mW | 96.3 mW | sign-off; run 016, grade run 019, compact run 024 |
-| Static IR drop | 3% per rail | 2.17% VDD, 1.60% VSS (estimate: typical-only SRAM power) | 2.17% VDD, 1.60% VSS | 2.69% VDD, 1.98% VSS (estimate) | 1.31% VDD, 1.30% VSS (estimate) | sign-off; A run 015, B run 016, grade run 019, compact run 024 |
-| Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | same chains | 30 chains, longest 556, shift simulated | 30 chains, longest 556, shift simulated | own script; A run 015, B run 016, grade run 019, compact run 024 |
-| Die | A: at most 43,600 um2; compact: at most 34,000 um2; 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | same outline | 231.120 x 146.070 um (33,760 um2) | sign-off; runs 015, 016, 019, 024 |
+| Target | Specification | Revision A | Revision B | 1 GHz grade | Compact outline | Register-file derivative | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Setup, SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | slack at least 0 (`clk` 1.25 ns; grade 1.0 ns) | func +109.4 ps (SS), +279.9 (TT), +364.8 (FF), TNS 0; shift +898.3, +998.5, +1,045.7 | func +109.4 ps (SS), +279.3 (TT), +364.7 (FF), TNS 0; shift +897.8, +997.9, +1,045.6 | func +41.2 ps (SS), +206.6 (TT), +272.5 (FF), TNS 0; shift +908.4, +999.1, +1,045.5 | func +108.0 ps (SS), +278.3 (TT), +368.7 (FF), TNS 0; shift +866.2, +972.4, +1,027.9 | func +67.0 ps (SS), +258.9 (TT), +362.5 (FF), TNS 0; shift +864.3, +971.6, +1,027.5 | sign-off; A run 015 (22c20b6), B run 016 (08c4e6d), grade run 019 (da03fdb), compact run 024 (c1ffefc); derivative run 028 (de8bb52) |
+| Hold, 8 ps uncertainty | slack at least 0; 6 ps kept at FF for the chip | +31.0 ps (SS), +18.8 (TT), +7.9 (FF), both modes | +31.0 (SS), +18.8 (TT), +7.9 (FF) | +20.3 (SS), +10.2 (TT), +6.9 (FF), both modes | +39.2 (SS), +25.7 (TT), +12.0 (FF), both modes | +29.5 (SS), +22.4 (TT), +14.5 (FF), both modes | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
+| Port budgets | A and compact: 500 ps (`db_`, `wqe_`, `cmp_`), 560 ps (`rr_`, `rd_`, `hw_`); B: `db_` in, `wqe_` out 625 ps; grade: 400 and 448 ps | met at every corner; SS `db_` in +403.4, `wqe_` out +377.6, `hw_` in +236.0, out +333.6 ps | met at every corner; SS `db_` in +276.5, `wqe_` out +254.6, `hw_` in +172.1, out +292.9 ps | all twelve groups met at every corner; least at SS `rr_` in +75.2, `hw_` in +140.0, `rd_` in +147.2, `cmp_` in +165.1 ps | all twelve groups met at every corner; SS `db_` in +398.8, `wqe_` out +401.2, `hw_` in +283.0, out +310.0, least `rr_` in +107.4 ps | revision A's; all twelve groups met at every corner; SS `db_` in +462.2, `wqe_` out +386.2, `hw_` in +268.7, out +350.4, least `rr_` in +67.5 ps | port slacks timed on each run's parasitics; A run 015, B run 016, grade run 019; compact on its SPEF view, run 024; derivative run 028 |
+| Disturbed instances, rev B | at most 3%; no clock cell or flop changed | - | 0.85%: 245 added, 302 resized, 0 moved of 64,566; 1,175 clock cells and 15,784 registers and gates unchanged | - | - | - | sign-off goal and own check, run 016 |
+| Doorbells | 1 per cycle | 1.0 | same RTL | 1.0 | 1.0 | 1.0 | bench `workload`; run 015, grade run 019, compact run 024; derivative run 028 |
+| WQEs | 1 per 2 cycles | 0.4996 | same RTL | 0.4996 | 0.4996 | 0.4992 | bench `workload`; run 015, grade run 019, compact run 024; derivative run 028 |
+| CQEs | 1 per 2 cycles | 0.50 (`workload`, `event_storm`, `arm_macro`); 0.4995 with paired CQ numbers; **0.40** with arms to a CQ macro that missing records keep busy | same RTL | 0.50; 0.4993 paired; **0.40** | 0.50; 0.4995 paired; **0.40** | 0.50 in every run: `workload`, `event_storm`, `arm_macro`, `paired_cq` and `one_macro` | bench; run 015, grade run 019, compact run 024; derivative run 028 |
+| Completion record to CQE | at most 5 cycles | 5 | same RTL | 5 | 5 | 5 | bench `latency`; run 015, grade run 019, compact run 024; derivative run 028 |
+| Bench | every run passes | 16 of 16 | same RTL | 16 of 16 at 1.0 ns | 16 of 16 | 16 of 16 on its own RTL | sign-off; runs 015 and 021, grade run 021, compact run 024; derivative run 028 |
+| Coverage | 90% of lines and of branches | 99.2% of lines (1,306 of 1,317), 99.0% of branches (618 of 624) | same RTL | 99.2% of lines, 99.0% of branches at 1.0 ns | same RTL | 99.15% of lines (1,284 of 1,295), 99.03% of branches (610 of 616) | sign-off; run 021; derivative run 028 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 20 of 20 | same RTL | 27 of 30, 20 of 20 at 1.0 ns | same RTL | 27 of 30, 20 of 20 | sign-off; run 021; derivative run 028 |
+| Cells | about 50,000 | 51,041 from synthesis; 64,552 placed with clock tree, buffers and hold cells | 64,797 placed | 51,161 from synthesis; 66,293 placed | 51,041 from synthesis; 68,076 placed | 50,669 from synthesis; 67,095 placed | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
+| SRAM macros | 14 | 14 | 14 | 14 | 14 | 16 (4 register files in place of 2 CQ-state macros) | design |
+| SLVT share | at most 35% of cells; LVT unrestricted | 4.3% | 4.5% | 4.7% SLVT, 5.4% LVT | 4.0% SLVT, 2.7% LVT | 4.3% | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
+| Starting utilization | A: 50%; compact: 65% (own check 64.5 to 65.5%) | 50.0% at the floorplan, 53.4% routed, in the fixed core | 53.5% routed | 53.7% routed | 64.91% at the floorplan, 69.87% routed | 49.2% at the floorplan, 52.9% routed | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
+| `clk` skew, insertion delay | 80 ps, 350 ps | 41.8 / 271.1 ps (SS), 29.0 / 204.8 (TT), 28.3 / 171.9 (FF) | 41.9 / 271.2 (SS), 29.0 / 204.8 (TT), 28.3 / 171.9 (FF) | 54.9 / 284.1 (SS), 48.2 / 222.2 (TT), 46.0 / 189.8 (FF) | 60.6 / 290.9 (SS), 51.7 / 223.3 (TT), 47.3 / 187.0 (FF) | 44.6 / 275.9 (SS), 30.6 / 206.0 (TT), 26.3 / 169.8 (FF) | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
+| Signal layers | M1 to M7 | 0 router violations, 0 DRC markers in the windows judged, LVS clean | same | same | same | same | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
+| Power | estimate | 96.4 mW | 96.4 mW | 120.1 mW | 96.3 mW | **not signed off** (locked limits, pending row) | sign-off; run 016, grade run 019, compact run 024; derivative run 028 |
+| Static IR drop | 3% per rail | 2.17% VDD, 1.60% VSS (estimate: typical-only SRAM power) | 2.17% VDD, 1.60% VSS | 2.69% VDD, 1.98% VSS (estimate) | 1.31% VDD, 1.30% VSS (estimate) | **not signed off**; own estimate 2.28% VDD, 1.65% VSS with revision A's powers | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
+| Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | same chains | 30 chains, longest 556, shift simulated | 30 chains, longest 556, shift simulated | 30 chains, longest 556, shift simulated | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
+| Die | A and derivative: at most 43,600 um2; compact: at most 34,000 um2; 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | same outline | 231.120 x 146.070 um (33,760 um2) | same outline as revision A | sign-off; runs 015, 016, 019, 024; derivative run 028 |
 
 Revision A's figures from run 015 (commit 22c20b6) equal those of runs
 016, 020, 021 and 025, whose layouts of revision A are byte for byte the
 same, as are revision B's of runs 016, 020, 021 and 025. The grade's
 figures from run 019 (layout of da03fdb) hold for releases 1.1 to 1.3,
 whose grade DEFs are byte for byte the same. The compact outline's figures
-from run 024 hold for release 1.3, whose compact DEF is the same. `runs/` holds
+from run 024 hold for release 1.3, whose compact DEF is the same. The
+register-file derivative's figures are from run 028, on the layout of
+runs 027 and 028 (RTL of de8bb52, flow of 3f4ac1e). `runs/` holds
 the record of each run named here: `runs/015-cq-macro-select.rst` the ten
 worst setup and hold paths of revision A, `runs/016-release-1.0.rst`
 revision A against revision B, `runs/017-grade-first-layout.rst` the
@@ -82,10 +99,26 @@ grade's first placement, `runs/021-release-1.2.rst` the release run with
 the bench's change, `runs/022-compact-first-placement.rst` to
 `runs/024-compact-signoff.rst` the compact outline from its floorplan to
 its sign-off with a table against revision A, `runs/025-release-1.3.rst`
-the release runs, and `runs/route_1g.png`, `runs/place_compact.png`,
-`runs/route_compact.png` and `runs/ir_compact_place.png` the pictures.
+the release runs, `runs/026-cqrf-first-placement.rst` to
+`runs/028-cqrf-signoff.rst` the register-file derivative from its first
+synthesis to its sign-off with tables against revision A, and
+`runs/route_1g.png`, `runs/place_compact.png`, `runs/route_compact.png`,
+`runs/ir_compact_place.png`, `runs/route_cqrf.png` and
+`runs/ir_cqrf_place.png` the pictures.
 
 ## Open
+
+- **Register-file derivative, power and IR drop.** Its locked limits are
+  revision A's and give `power.macro_mw` for `fakeram_256x64`, which the
+  derivative does not hold, so the sign-off's power and IR checks stop
+  and the derivative is not signed off (rows `qps_cqrf:power` and
+  `qps_cqrf:ir`). The limits, not the design, would have to change. The
+  project's own static drop on its final layout with revision A's powers
+  reads 2.28% of VDD and 1.65% of VSS, as on revision A's layout.
+- The register-file derivative's hold ECO added 1,608 cells for 52
+  endpoints under its 8 ps margin, twice the compact outline's count; the
+  cause was not looked into, and the routed utilization keeps 2.09 points
+  of the own check's room.
 
 - In revisions A and B, the 1 GHz grade and the compact outline, with arms
   to uncached CQs of a CQ macro that records keep busy (records rotating
