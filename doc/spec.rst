@@ -1286,6 +1286,26 @@ free below the context block. The files therefore stand in one row as two
 facing pairs, each with a pin channel of its own, with the select and
 bypass logic between the pairs (design review C-5).
 
+Protocol model
+~~~~~~~~~~~~~~
+
+``model/cq_pipeline.m`` checks this pipeline cycle by cycle before the RTL
+(``make model``): the ``cmp_`` input register, the arm queue and the CQ_SET
+command, the cache with its pending entries, the write buffer and one file
+with its read and write ports, on three CQs with at most five operations.
+It checks that stage B never applies an operation to a stale state, never
+uses a read of a row written in its read cycle, applies each CQ's
+operations in pick order, and can always empty. It leaves out the sweep
+(every row starts at zero), the second file and pair, two of the four
+cache entries, the EQ engine and the CQE ring, whose back pressure and
+refusals are free choices, and producer indices beyond three. Its writer
+had to decide that stage B's entry write lands before stage A's tag
+write in one cycle, that a read of a row being written returns the old
+row but is marked and never used, and that a CQ_SET that misses takes an
+entry without a read while its buffered copy is written first. Its one
+counterexample, from a copy without the bypass, is the bench run
+``rf_bypass``. The protocol model notes give the sizes, covers and times.
+
 Verification
 ------------
 
