@@ -832,7 +832,8 @@ and +116.5 ps with the 4:1 select in the derivative's first placement (run
        ``qps_sram_256x64`` with the released module names, under
        ``rtl/cqrf/``, listed only in ``design_cqrf.json``.
      - checksums of revision A's synthesized netlist and the four released
-       final DEFs, equal to release 1.3 (run 026), and at release 1.4
+       final DEFs, equal to release 1.3 (run 026) and again at release 1.4
+       (run 029)
    * - C-4
      - The bench's runs keep each port of a file at most 0.6 busy and never
        look a victim up in its write cycle, so a design without the bypass

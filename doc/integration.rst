@@ -458,11 +458,17 @@ corner lists these inputs in ``views/work/timing_CORNER.txt``.
      - none
      - none
      - none
+   * - Register-file derivative
+     - none
+     - none
+     - none
+     - none
 
 In the grade only ``cmp_data`` needs delay outside the block. Its other
 inputs meet hold with an ideal edge and the 0 ps minimum. The compact
-outline needs none. These figures are from the views of release 1.3 (run
-025); the views before it were written on the flow's extraction without via
+outline and the register-file derivative need none. These figures are
+from the views of release 1.3 (run 025), and the views of release 1.4
+(run 029) give the same worst inputs; the views before it were written on the flow's extraction without via
 resistance and gave 6.0 and 5.9 ps for ``rd_tag[5]`` at FF in the
 revisions and 7.8 ps for the grade.
 

@@ -1607,7 +1607,9 @@ layout needed a hold repair on the routed layout (run 027), and it passed
 every check of its sign-off but power and IR drop, which its locked limits
 stop with an assumed power for ``fakeram_256x64``, a macro it does not
 hold (run 028). Its bench, netlist simulation, coverage and mutant checks
-run on its own RTL.
+run on its own RTL. Release 1.4 (run 029) signed off the four released
+configurations again, with the derivative's directed runs in their bench,
+and left the derivative open on the same two checks.
 
 The miss-heavy issue rate with six lock slots is about 0.28 WQE a cycle.
 In the four released configurations, with arms to a CQ macro that records

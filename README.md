@@ -12,14 +12,17 @@ at 800 MHz, with 14 SRAM macros and full scan.
 
 ## Status
 
-Release 1.3 is commit 3c17e31. One `make signoff` with `--release` from a
-clean checkout of it (run 025) rebuilt revision A, revision B, the 1 GHz
-grade and the compact outline with their views, printed
-**`SIGNOFF PASS`** for all four, and passed every check of the project's
-own for all four. The final DEFs of revisions A and B are byte for byte
-those of run 016, the grade's that of run 019 and the compact outline's
-that of runs 023 and 024. Revision A, revision B, the 1 GHz grade and the
-compact outline are **signed off**.
+Release 1.4 is commit 62836bc. One `make signoff` with `--release` from a
+clean checkout of it (run 029) rebuilt all five configurations with their
+views, printed **`SIGNOFF PASS`** for revision A, revision B, the 1 GHz
+grade and the compact outline, and passed every check of the project's own
+for those four. The final DEFs of revisions A and B are byte for byte
+those of run 016 and release 1.3, the grade's that of run 019 and the
+compact outline's that of runs 023 and 024. Revision A, revision B, the
+1 GHz grade and the compact outline are **signed off**.
+The register-file derivative passed 28 checks of its sign-off in the same
+run and failed power and IR drop, which stop on its locked limits (below);
+it is not part of what release 1.4 signs off.
 
 The register-file derivative (`qps_cqrf`) is revision A with the CQ state
 in four two-port register files (`fakeregfile_128x64`) in place of the two
@@ -85,11 +88,12 @@ busy, below); the register-file derivative meets it.
 | Die | A and derivative: at most 43,600 um2; compact: at most 34,000 um2; 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | same outline | 231.120 x 146.070 um (33,760 um2) | same outline as revision A | sign-off; runs 015, 016, 019, 024; derivative run 028 |
 
 Revision A's figures from run 015 (commit 22c20b6) equal those of runs
-016, 020, 021 and 025, whose layouts of revision A are byte for byte the
-same, as are revision B's of runs 016, 020, 021 and 025. The grade's
-figures from run 019 (layout of da03fdb) hold for releases 1.1 to 1.3,
-whose grade DEFs are byte for byte the same. The compact outline's figures
-from run 024 hold for release 1.3, whose compact DEF is the same. The
+016, 020, 021, 025 and 029, whose layouts of revision A are byte for byte
+the same, as are revision B's of runs 016, 020, 021, 025 and 029. The
+grade's figures from run 019 (layout of da03fdb) hold for releases 1.1 to
+1.4, whose grade DEFs are byte for byte the same. The compact outline's
+figures from run 024 hold for releases 1.3 and 1.4, whose compact DEFs
+are the same. The
 register-file derivative's figures are from run 028, on the layout of
 runs 027 and 028 (RTL of de8bb52, flow of 3f4ac1e). `runs/` holds
 the record of each run named here: `runs/015-cq-macro-select.rst` the ten
@@ -101,7 +105,8 @@ the bench's change, `runs/022-compact-first-placement.rst` to
 its sign-off with a table against revision A, `runs/025-release-1.3.rst`
 the release runs, `runs/026-cqrf-first-placement.rst` to
 `runs/028-cqrf-signoff.rst` the register-file derivative from its first
-synthesis to its sign-off with tables against revision A, and
+synthesis to its sign-off with tables against revision A,
+`runs/029-release-1.4.rst` the release run, and
 `runs/route_1g.png`, `runs/place_compact.png`, `runs/route_compact.png`,
 `runs/ir_compact_place.png`, `runs/route_cqrf.png` and
 `runs/ir_cqrf_place.png` the pictures.
@@ -199,7 +204,7 @@ the index range assertions, and ends with a line of passed and failed
 steps.
 
 The sign-off of all five configurations, their sign-off runs two at a
-time:
+time (about three and a half hours from a clean checkout, run 029):
 
     make signoff
 
