@@ -11,3 +11,5 @@ prove_equal = tools/equivalence.py
 # with the kit's cell models and without their timing.
 simulate_rtl = $(simulate) --threads 4 --top $(1) -f $(2)
 simulate_netlist = $(simulate) --threads 4 -nospecify --top $(1) -f $(2)
+# The same with several tops, such as a bench and a module beside it.
+simulate_netlist_tops = $(simulate) --threads 4 -nospecify $(foreach top,$(1),--top $(top)) -f $(2)
