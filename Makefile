@@ -271,7 +271,42 @@ ir-drop: $(BUILD)/$(IR_STAGE)/qps.odb
 	IR_DIR=$(BUILD)/$(IR_STAGE)/ir START_DB=$< IR_POWERS=$(IR_POWERS) IR_MACRO_MW="$(MACRO_ASSUMED_MW)" \
 	  $(layout) flow/ir_drop.tcl > $(BUILD)/$(IR_STAGE)/ir_drop.log 2>&1 || (tail -20 $(BUILD)/$(IR_STAGE)/ir_drop.log; exit 1)
 	python3 scripts/ir_map.py --def $(BUILD)/$(IR_STAGE)/qps.def --log $(BUILD)/$(IR_STAGE)/ir_drop.log \
-	  --voltages $(BUILD)/$(IR_STAGE)/ir/VDD.voltage.csv $(BUILD)/$(IR_STAGE)/ir/VSS.voltage.csv --out $(BUILD)/$(IR_STAGE)/ir
+	  --voltages $(BUILD)/$(IR_STAGE)/ir/VDD.voltage.csv $(BUILD)/$(IR_STAGE)/ir/VSS.voltage.csv --out $(BUILD)/$(IR_STAGE)/ir \
+	  $(if $(IR_JUDGE),--judge)
+
+# IR_JUDGE=1 fails a drop over the limit of 3% of the supply. The bad case
+# drops 4.29% on VDD.
+check-ir-judge-bad:
+	@mkdir -p $(BUILD)/ir_bad
+	@python3 scripts/ir_map.py --def tests/cases/ir_bad/qps.def --log tests/cases/ir_bad/ir_drop.log \
+	  --voltages tests/cases/ir_bad/VDD.voltage.csv tests/cases/ir_bad/VSS.voltage.csv --out $(BUILD)/ir_bad --judge \
+	  > $(BUILD)/ir_bad.txt; \
+	  scripts/expect_failure.sh ir-judge-bad $$? $(BUILD)/ir_bad.txt "VDD 4.29%"
+
+# POWER ESTIMATE
+# The final layout's power at the typical corner on the bench's workload
+# window, simulated on the final netlist, with the views' extraction and the
+# assumed macro power. It stands in where the sign-off gives no power, and
+# its instance table serves the static drop above (IR_POWERS).
+POWER_DIR = $(BUILD)/final/power
+POWER_SPEF ?= $(BUILD)/views/work/qps.spef
+power-estimate: $(BUILD)/final/qps.odb $(POWER_SPEF)
+	@mkdir -p $(POWER_DIR)
+	@python3 scripts/power_estimate.py --design $(DESIGN_FILE) --netlist $(BUILD)/final/qps.final.v \
+	  --models $(CELL_MODELS) --macros $(MACRO_MODELS) --out $(POWER_DIR) --db $(BUILD)/final/qps.odb \
+	  --spef $(POWER_SPEF) --macro-mw "$(MACRO_ASSUMED_MW)" --layout '$(layout)' \
+	  --simulate '$(call simulate_netlist_tops,qps_tb power_window,$(abspath $(POWER_DIR))/files.f)'
+
+# The bad cases: a log whose window counts one WQE more than the bench's
+# figure gives, and an annotation report in which the dump names a third of
+# the pins.
+power_bad = tests/cases/power_bad
+check-power-bad:
+	@mkdir -p $(BUILD)
+	@python3 scripts/power_estimate.py --check-log $(power_bad)/simulation.log > $(BUILD)/power_bad_log.txt; \
+	  scripts/expect_failure.sh power-window-bad $$? $(BUILD)/power_bad_log.txt "the dump is not the measured window"
+	@python3 scripts/power_estimate.py --check-annotation $(power_bad)/annotation.txt > $(BUILD)/power_bad_annotation.txt; \
+	  scripts/expect_failure.sh power-annotation-bad $$? $(BUILD)/power_bad_annotation.txt "annotates 33.3% of"
 
 # ROUTE USAGE
 # Global routes by layer over the band below the context block, the gap
@@ -469,7 +504,21 @@ signoff-cqrf:
 	  $(mk) own-checks $(cqrf) CHECK_STAGE=final || status=1; \
 	  $(mk) equivalence-final-cqrf || status=1; \
 	  $(mk) check-views-spef-cqrf || status=1; \
+	  $(cqrf_power) \
 	  exit $$status; } > build/$@.txt 2>&1
+
+# The derivative's sign-off gives no power and no drop while its limits name
+# a macro that it does not hold (the pending rows qps_cqrf:power and
+# qps_cqrf:ir), so the power estimate and the static drop at that power,
+# judged against the 3% limit, stand in for them, each with its bad case.
+cqrf_power = \
+  $(mk) power-estimate $(cqrf) || status=1; \
+  $(mk) -s ir-drop $(cqrf) IR_STAGE=final IR_POWERS=build/qps_cqrf/final/power/instances.tsv IR_JUDGE=1 \
+    > build/qps_cqrf/final/ir_judge.txt 2>&1 || status=1; \
+  grep -E '^(VDD|VSS|PASS|FAIL) ' build/qps_cqrf/final/ir_judge.txt || { echo "FAIL ir-drop: no verdict"; status=1; }; \
+  $(mk) check-power-bad $(cqrf) > /dev/null && echo "PASS check-power-bad" || { echo "FAIL check-power-bad"; status=1; }; \
+  $(mk) check-ir-judge-bad $(cqrf) > /dev/null && echo "PASS check-ir-judge-bad" \
+    || { echo "FAIL check-ir-judge-bad"; status=1; };
 
 # CI
 ci:

@@ -89,6 +89,8 @@ step "register-file derivative: floorplan check on stacked files" make CONFIG=qp
 step "register-file abstract check on bad copies" make check-abstract-bad
 step "revision B check on a bad layout" make check-revb-bad
 step "view read-back check on bad views" make check-views-bad
+step "power estimate on a shifted window and a thin dump" make check-power-bad
+step "static drop verdict on a drop over the limit" make check-ir-judge-bad
 step "revision B sign-off configuration: lock, design" \
   signoff run signoff/qps_revb.toml --only lock,design -j 2 --out build/signoff-ci-revb
 step "grade sign-off configuration: lock, design" \

@@ -87,11 +87,13 @@ def main():
     parser.add_argument("--voltages", nargs=2, required=True, help="VDD and VSS voltage files")
     parser.add_argument("--limit-pct", type=float, default=3.0)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--judge", action="store_true", help="fail where a rail's worst drop is over the limit")
     args = parser.parse_args()
     die = read_die(args.layout)
     worst = read_worst(args.log)
     limit_v = SUPPLY_V * args.limit_pct / 100
     report = open(args.out + "/drop.txt", "w")
+    over = []
     for net, path, reported in zip(("VDD", "VSS"), args.voltages, worst):
         points = read_points(path, net)
         points.sort(reverse=True)
@@ -104,11 +106,18 @@ def main():
             1e3 * sum(p[0] for p in points) / len(points), len(points))
         print(line)
         report.write(line + "\n")
+        if points[0][0] > limit_v:
+            over.append("%s %.2f%%" % (net, 100 * points[0][0] / SUPPLY_V))
         for drop, x, y, name in points[:WORST_POINTS]:
             line = "  %7.2f mV at (%7.2f, %7.2f) %s" % (1e3 * drop, x, y, name)
             print(line)
             report.write(line + "\n")
     report.close()
+    if args.judge:
+        if over:
+            print("FAIL ir-drop: over the limit of %.1f%%: %s" % (args.limit_pct, ", ".join(over)))
+            sys.exit(1)
+        print("PASS ir-drop: both rails within %.1f%%" % args.limit_pct)
 
 
 if __name__ == "__main__":
