@@ -219,7 +219,7 @@ runs/route_compact.png: $(COMPACT)/final/qps.def flow/picture.tcl
 runs/ir_compact_place.png: $(COMPACT)/place/ir/VDD.png
 	cp $< $@
 
-cqrf-pictures: runs/route_cqrf.png runs/ir_cqrf_place.png
+cqrf-pictures: runs/route_cqrf.png runs/ir_cqrf_place.png runs/ir_cqrf_final_vss.png
 
 runs/route_cqrf.png: build/qps_cqrf/final/qps.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ $(draw) flow/picture.tcl > build/qps_cqrf/final/picture.log 2>&1
@@ -227,6 +227,12 @@ runs/route_cqrf.png: build/qps_cqrf/final/qps.def flow/picture.tcl
 # The drop map of the register-file derivative's placement, from make
 # CONFIG=qps_cqrf ir-drop with revision A's sign-off powers.
 runs/ir_cqrf_place.png: build/qps_cqrf/place/ir/VDD.png
+	cp $< $@
+
+# The VSS drop map of the derivative's final layout at its own estimated
+# power, from make CONFIG=qps_cqrf ir-drop IR_STAGE=final with the power
+# estimate's instance table.
+runs/ir_cqrf_final_vss.png: build/qps_cqrf/final/ir/VSS.png
 	cp $< $@
 
 # Any saved stage of any configuration, for reading while working.

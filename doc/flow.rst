@@ -67,8 +67,18 @@ The tools behind each step are listed in the tools note in ``tools/``.
        that ``PORT_STAGE`` names (on ``PORT_SPEF`` if given).
    * - ``make ir-drop``
      - Static drop of both rails on the stage that ``IR_STAGE`` names, with
-       the instance powers of a sign-off run (``IR_POWERS``), a map and the
-       worst points.
+       the instance powers of a sign-off run or of the power estimate
+       (``IR_POWERS``), a map and the worst points; ``IR_JUDGE=1`` fails a
+       rail over 3%, and ``check-ir-judge-bad`` passes only when that
+       verdict fails on a drop of 4.29%.
+   * - ``make power-estimate``
+     - The final layout's power at the typical corner: the bench's
+       ``workload`` run on the final netlist, its measured window dumped
+       and checked against the bench's doorbell and WQE figures, the views'
+       extraction, and the assumed macro power added to the macros' views.
+       Writes ``final/power/summary.txt`` and an instance table for
+       ``make ir-drop``; ``check-power-bad`` passes only when the window
+       and annotation checks fail on their bad cases.
    * - ``make route-usage``
      - Global route usage by layer over the band below the context block,
        the gap between its rows and the block, with the nets that cross a
@@ -92,7 +102,9 @@ The tools behind each step are listed in the tools note in ``tools/``.
    * - ``make picture``, ``make route-picture``
      - Draw ``runs/place.png`` and ``runs/route.png``; ``make
        cqrf-pictures`` draws ``runs/route_cqrf.png`` and copies the
-       derivative's drop map to ``runs/ir_cqrf_place.png``.
+       derivative's drop maps to ``runs/ir_cqrf_place.png`` (placement,
+       revision A's powers) and ``runs/ir_cqrf_final_vss.png`` (final
+       layout, VSS, its own estimated power).
    * - ``make check-clock-tree``
      - Skew and insertion delay of ``clk`` on the final layout.
    * - ``make check-revb``
@@ -695,3 +707,10 @@ turned. Port timing adds the write buffer's compare, the pending compare,
 the file select and the file write to the paths across the block, and
 gives the ``cmp_`` input register's clock arrival against the port
 budgets' reference on any layout with its tree.
+
+While the derivative's sign-off gives no power and no drop (the pending
+rows ``qps_cqrf:power`` and ``qps_cqrf:ir``), its part of ``make signoff``
+runs ``make power-estimate`` and the static drop at that power with
+``IR_JUDGE=1`` in their place, each with its bad case. The same estimate on
+revision A's final layout reads 2.6% above revision A's sign-off power
+(run 030).

@@ -668,13 +668,17 @@ SS / TT / FF:
 Its power and IR drop are not signed off: the derivative's locked limits
 give an assumed power for ``fakeram_256x64``, which it does not hold, and
 the sign-off's power and IR checks stop on that entry (pending rows
-``qps_cqrf:power`` and ``qps_cqrf:ir``). The project's own static drop
-analysis of the final layout, with revision A's sign-off powers and each
-CQ-state macro's power shared by the two files of its pair, reads 2.28% of
-VDD and 1.65% of VSS, the same as on revision A's final layout, whose
-sign-off reads 2.17% and 1.60%. The chip should plan with revision A's
-figures until the derivative's are signed off. The grid and bumps are
-revision A's.
+``qps_cqrf:power`` and ``qps_cqrf:ir``). The project's own estimate
+(run 030), the bench's workload window simulated on the final netlist at
+the typical corner with the assumed macro power added to the macros'
+views, reads 114.0 mW, against 98.9 mW by the same method on revision A,
+whose sign-off reads 96.4 mW. The 15.1 mW more are the four register
+files': their Liberty views draw 4.43 mW each against 2.29 mW for each
+``fakeram_256x64``. The static drop at that power reads 2.28% of VDD and
+2.23% of VSS, the worst VSS at the two outer CQ files, against revision
+A's signed-off 2.17% and 1.60%. The chip should plan with about 15 mW more
+than revision A for the derivative until its power is signed off. The grid
+and bumps are revision A's.
 
 The register-file abstract exception above applies to the four CQ-state
 files as well: they are placed and routed against the same derived

@@ -1609,7 +1609,11 @@ stop with an assumed power for ``fakeram_256x64``, a macro it does not
 hold (run 028). Its bench, netlist simulation, coverage and mutant checks
 run on its own RTL. Release 1.4 (run 029) signed off the four released
 configurations again, with the derivative's directed runs in their bench,
-and left the derivative open on the same two checks.
+and left the derivative open on the same two checks. The project's own
+estimate stands in for them (run 030): 114.0 mW on the workload window,
+15.1 mW over revision A by the same method, all in the register files'
+Liberty views and assumed power, and a static drop of 2.28% of VDD and
+2.23% of VSS at that power.
 
 The miss-heavy issue rate with six lock slots is about 0.28 WQE a cycle.
 In the four released configurations, with arms to a CQ macro that records

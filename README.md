@@ -34,7 +34,10 @@ passed 27 checks with every own check, but printed **`SIGNOFF OPEN`**: the
 power and IR drop checks stop on an assumed power that its locked limits
 give for `fakeram_256x64`, a macro that it does not hold (pending rows
 `qps_cqrf:power` and `qps_cqrf:ir`). The register-file derivative is
-**not signed off**. No released source changed, and revision A's
+**not signed off**. In their place the project's own power estimate and
+static drop on its final layout stand in (run 030, scripts of 6e0ca9a):
+114.0 mW at the typical corner on the bench's workload window, and 2.28%
+of VDD and 2.23% of VSS at that power, within 3%. No released source changed, and revision A's
 synthesized netlist and the four released final DEFs are byte for byte
 those of release 1.3 (run 026).
 
@@ -82,8 +85,8 @@ busy, below); the register-file derivative meets it.
 | Starting utilization | A: 50%; compact: 65% (own check 64.5 to 65.5%) | 50.0% at the floorplan, 53.4% routed, in the fixed core | 53.5% routed | 53.7% routed | 64.91% at the floorplan, 69.87% routed | 49.2% at the floorplan, 52.9% routed | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
 | `clk` skew, insertion delay | 80 ps, 350 ps | 41.8 / 271.1 ps (SS), 29.0 / 204.8 (TT), 28.3 / 171.9 (FF) | 41.9 / 271.2 (SS), 29.0 / 204.8 (TT), 28.3 / 171.9 (FF) | 54.9 / 284.1 (SS), 48.2 / 222.2 (TT), 46.0 / 189.8 (FF) | 60.6 / 290.9 (SS), 51.7 / 223.3 (TT), 47.3 / 187.0 (FF) | 44.6 / 275.9 (SS), 30.6 / 206.0 (TT), 26.3 / 169.8 (FF) | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
 | Signal layers | M1 to M7 | 0 router violations, 0 DRC markers in the windows judged, LVS clean | same | same | same | same | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
-| Power | estimate | 96.4 mW | 96.4 mW | 120.1 mW | 96.3 mW | **not signed off** (locked limits, pending row) | sign-off; run 016, grade run 019, compact run 024; derivative run 028 |
-| Static IR drop | 3% per rail | 2.17% VDD, 1.60% VSS (estimate: typical-only SRAM power) | 2.17% VDD, 1.60% VSS | 2.69% VDD, 1.98% VSS (estimate) | 1.31% VDD, 1.30% VSS (estimate) | **not signed off**; own estimate 2.28% VDD, 1.65% VSS with revision A's powers | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
+| Power | estimate | 96.4 mW | 96.4 mW | 120.1 mW | 96.3 mW | **not signed off** (locked limits, pending row); own estimate 114.0 mW, against 98.9 mW by the same method on revision A | sign-off; run 016, grade run 019, compact run 024; derivative own estimate run 030 |
+| Static IR drop | 3% per rail | 2.17% VDD, 1.60% VSS (estimate: typical-only SRAM power) | 2.17% VDD, 1.60% VSS | 2.69% VDD, 1.98% VSS (estimate) | 1.31% VDD, 1.30% VSS (estimate) | **not signed off**; own estimate 2.28% VDD, 2.23% VSS at its estimated power | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative own estimate run 030 |
 | Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | same chains | 30 chains, longest 556, shift simulated | 30 chains, longest 556, shift simulated | 30 chains, longest 556, shift simulated | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
 | Die | A and derivative: at most 43,600 um2; compact: at most 34,000 um2; 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | same outline | 231.120 x 146.070 um (33,760 um2) | same outline as revision A | sign-off; runs 015, 016, 019, 024; derivative run 028 |
 
@@ -95,7 +98,8 @@ grade's figures from run 019 (layout of da03fdb) hold for releases 1.1 to
 figures from run 024 hold for releases 1.3 and 1.4, whose compact DEFs
 are the same. The
 register-file derivative's figures are from run 028, on the layout of
-runs 027 and 028 (RTL of de8bb52, flow of 3f4ac1e). `runs/` holds
+runs 027 and 028 (RTL of de8bb52, flow of 3f4ac1e), and its power and
+drop estimates from run 030 on the same layout. `runs/` holds
 the record of each run named here: `runs/015-cq-macro-select.rst` the ten
 worst setup and hold paths of revision A, `runs/016-release-1.0.rst`
 revision A against revision B, `runs/017-grade-first-layout.rst` the
@@ -106,10 +110,12 @@ its sign-off with a table against revision A, `runs/025-release-1.3.rst`
 the release runs, `runs/026-cqrf-first-placement.rst` to
 `runs/028-cqrf-signoff.rst` the register-file derivative from its first
 synthesis to its sign-off with tables against revision A,
-`runs/029-release-1.4.rst` the release run, and
+`runs/029-release-1.4.rst` the release run, `runs/030-power-estimate.rst`
+the derivative's own power and drop estimates with revision A's for
+comparison, and
 `runs/route_1g.png`, `runs/place_compact.png`, `runs/route_compact.png`,
-`runs/ir_compact_place.png`, `runs/route_cqrf.png` and
-`runs/ir_cqrf_place.png` the pictures.
+`runs/ir_compact_place.png`, `runs/route_cqrf.png`,
+`runs/ir_cqrf_place.png` and `runs/ir_cqrf_final_vss.png` the pictures.
 
 ## Open
 
@@ -118,12 +124,23 @@ synthesis to its sign-off with tables against revision A,
   derivative does not hold, so the sign-off's power and IR checks stop
   and the derivative is not signed off (rows `qps_cqrf:power` and
   `qps_cqrf:ir`). The limits, not the design, would have to change. The
-  project's own static drop on its final layout with revision A's powers
-  reads 2.28% of VDD and 1.65% of VSS, as on revision A's layout.
-- The register-file derivative's hold ECO added 1,608 cells for 52
-  endpoints under its 8 ps margin, twice the compact outline's count; the
-  cause was not looked into, and the routed utilization keeps 2.09 points
-  of the own check's room.
+  project's own checks stand in, in the derivative's part of `make signoff`
+  (run 030): `make power-estimate` simulates the bench's workload run on
+  the final netlist, dumps its measured window, checks the window against
+  the bench's figures and reports power at the typical corner with the
+  assumed macro power; it reads 114.0 mW, and 98.9 mW on revision A, whose
+  sign-off reads 96.4 mW. The static drop at that power reads 2.28% of VDD
+  and 2.23% of VSS, within 3%. The derivative draws 15.1 mW more than
+  revision A, all in its register files, whose Liberty views draw 4.43 mW
+  each against 2.29 mW for each `fakeram_256x64`; the plan counted only
+  the assumed power.
+- The register-file derivative's hold ECO added 1,608 cells, twice the
+  compact outline's count. Of the 1,506 pins that the functional pass's
+  cells delay, 1,094 are scan inputs on shift paths, which the flow times
+  with the scan enable free (run 030); why the repair buffered so many
+  more pins than the 52 endpoints it reported under its 8 ps margin was not
+  studied. The routed utilization keeps 2.09 points of the own check's
+  room.
 
 - In revisions A and B, the 1 GHz grade and the compact outline, with arms
   to uncached CQs of a CQ macro that records keep busy (records rotating
@@ -198,7 +215,8 @@ compact outline and the register-file derivative side by side, the early
 sign-off on each placed DEF, equivalence of each placed netlist with the
 RTL, the floorplan check of all four with the compact outline's 64% bad
 case and the derivative's stacked-files bad case, the bad cases of the
-abstract, revision B and view checks, the lock and design checks of the
+abstract, revision B, view, power estimate and drop verdict checks, the
+lock and design checks of the
 revision B, grade and compact configurations, the project's own checks and
 the index range assertions, and ends with a line of passed and failed
 steps.
@@ -227,7 +245,8 @@ each view.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make early`,
 `make equivalence`, `make equivalence-final-a`, `-b`, `-1g`, `-compact`
-and `-cqrf`, `make port-timing`, `make ir-drop`, `make route-usage`,
+and `-cqrf`, `make port-timing`, `make ir-drop`, `make power-estimate`,
+`make route-usage`,
 `make pin-access`, `make check-revb`, `make own-checks`,
 `make check-index-bounds`, `make model`. Build products go to `build/`,
 which is never committed.
