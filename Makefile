@@ -17,8 +17,8 @@ REVB_SDC = constraints/func_revb.sdc
 LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 draw = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-.PHONY: all synth floorplan place cts groute route hold-eco final gds picture route-picture pin-order power-sources early port-timing \
-  equivalence check-floorplan check-floorplan-bad check-floorplan-band-bad check-floorplan-files-bad check-abstract-bad check-clock-tree check-clock-tree-bad signoff ci model FORCE
+.PHONY: all synth floorplan place cts groute route hold-eco hold-eco-ends final gds picture route-picture pin-order power-sources early port-timing \
+  equivalence check-floorplan check-floorplan-bad check-floorplan-band-bad check-floorplan-files-bad check-abstract-bad check-clock-tree check-clock-tree-bad check-eco-cells-bad signoff ci model FORCE
 all: place
 
 # CONTENT STAMPS
@@ -157,6 +157,18 @@ $(BUILD)/hold_eco/qps.def: $(BUILD)/hold_eco/inputs.sum
 	scripts/check_log.sh $(BUILD)/hold_eco/shift.log
 	@cat $(BUILD)/hold_eco/func_summary.txt $(BUILD)/hold_eco/shift_summary.txt
 
+# The hold slack that the pins delayed by the functional pass had before
+# it, at each corner, against its margin.
+hold-eco-ends: $(BUILD)/hold_eco/qps.def
+	mkdir -p $(BUILD)/hold_eco/ends
+	STAGE_DIR=$(BUILD)/hold_eco/ends START_DB=$(BUILD)/route/qps.odb \
+	  $(layout) flow/hold_ends.tcl > $(BUILD)/hold_eco/ends/ends.log 2>&1 || (tail -30 $(BUILD)/hold_eco/ends/ends.log; exit 1)
+	scripts/check_log.sh $(BUILD)/hold_eco/ends/ends.log
+	python3 scripts/eco_cells.py $(BUILD)/route/qps.def $(BUILD)/hold_eco/func.def \
+	  --margin $(HOLD_ECO_MARGIN) $(BUILD)/hold_eco/ends/hold_slow.txt $(BUILD)/hold_eco/ends/hold_fast.txt \
+	  > $(BUILD)/hold_eco/ends/func_cells.txt || (cat $(BUILD)/hold_eco/ends/func_cells.txt; exit 1)
+	@cat $(BUILD)/hold_eco/ends/func_cells.txt
+
 final: $(BUILD)/final/qps.def
 
 $(BUILD)/final/qps.def: $(BUILD)/final/inputs.sum
@@ -288,6 +300,14 @@ check-ir-judge-bad:
 	  --voltages tests/cases/ir_bad/VDD.voltage.csv tests/cases/ir_bad/VSS.voltage.csv --out $(BUILD)/ir_bad --judge \
 	  > $(BUILD)/ir_bad.txt; \
 	  scripts/expect_failure.sh ir-judge-bad $$? $(BUILD)/ir_bad.txt "VDD 4.29%"
+
+# The ECO cell count fails on a hold report row that is cut short.
+eco_cells_bad = tests/cases/eco_cells_bad
+check-eco-cells-bad:
+	@mkdir -p $(BUILD)
+	@python3 scripts/eco_cells.py $(eco_cells_bad)/before.def $(eco_cells_bad)/after.def \
+	  --margin 8 $(eco_cells_bad)/hold_fast.txt > $(BUILD)/eco_cells_bad.txt; \
+	  scripts/expect_failure.sh eco-cells-bad $$? $(BUILD)/eco_cells_bad.txt "hold_fast.txt:7 is not an endpoint row"
 
 # POWER ESTIMATE
 # The final layout's power at the typical corner on the bench's workload
