@@ -646,13 +646,21 @@ The hold ECO starts from the routed database. It extracts the layout with
 the platform's rules, reads each corner's parasitics and then the mode's
 constraints, so that the port budgets count from the mean clock arrival of
 the routed layout, as the sign-off's do. Hold is repaired with delay cells
-only where an end is under the margin, the cells that repair left alone are
-locked through detailed placement, the nets of new, resized or moved cells
+and sizing. The repair takes on every end under the margin, and also pads
+ends that meet the margin by less than it keeps in hand against coupling
+and variation, within a small share of the cell area; most of its cells
+are that padding (``make hold-eco-ends``, run 031). The cells that repair
+left alone are locked through detailed placement, the nets of new, resized or moved cells
 lose their wires, and those nets are routed again. The stage does this in
 the functional mode and then, from that result, in the shift mode, whose
 port budgets count from another mean arrival. It fails on any router
 violation. On the final layout it added 762 and 52 cells and left FF hold
-at +11.5 ps on the sign-off's extraction (run 023).
+at +11.5 ps on the sign-off's extraction (run 023). Of the 732 register
+inputs that the functional pass's cells delay there, 17 were under the
+8 ps margin before it and 715 met it, 536 of them by 7 to 17 ps; in the
+register-file derivative 52 of 1,470 were under it and 1,418 met it
+(run 031). ``make hold-eco-ends`` prints that table for a configuration
+from the routed layout's endpoint hold reports at each corner.
 
 
 Register-file derivative

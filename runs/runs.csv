@@ -29,3 +29,4 @@ run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,r
 028-cqrf-signoff,de8bb52,signoff (3f4ac1e),67.0,0.0,14.5,0,0,10597,"whole sign-off of the register-file derivative with --record: SIGNOFF OPEN, 27 passed, power and IR stopped by the locked limits' assumed power for fakeram_256x64, which the derivative does not hold; bench 16 of 16 with 0.50 CQE a cycle in every busy-CQ run, coverage 99.15/99.03%, mutants 27 of 30 and 20 of 20, six faults caught; own checks 11 of 11 with FF hold +14.5 ps, clock tree, floorplan, equivalence and views passed; own drop estimate 2.28% VDD"
 029-release-1.4,22c20b6 and de8bb52,signoff (62836bc),67.0,0.0,6.9,0,0,10597,"make signoff --release from a clean checkout, 12,833 s: SIGNOFF PASS for revisions A and B, the 1 GHz grade and the compact outline with every own check passed (bench 16 of 16 with the derivative's five directed runs); the register-file derivative 28 passed and failed power and IR on its locked limits' fakeram_256x64 entry, not signed off; all five final DEFs equal to runs 016, 019, 023 and 027"
 030-power-estimate,22c20b6 and de8bb52,final (6e0ca9a),,,,,,,"own power estimate on the release 1.4 layouts, bench workload window simulated on the final netlists, typical corner, assumed macro power added: derivative 114.04 mW (register-file views 17.74 mW against 4.58 for the two CQ-state macros), revision A 98.94 mW against its sign-off's 96.41; static drop at those powers 2.28% VDD / 2.23% VSS in the derivative, 2.28% / 1.66% in revision A, within 3%; the derivative's hold ECO cells delay 1,094 scan inputs and 376 data inputs"
+031-hold-eco-ends,de8bb52,route and signoff (316824b),67.0,0.0,14.5,0,0,10597,"hold slack before the hold ECO of the register inputs its functional pass delays: derivative 52 of 1,470 under the 8 ps margin and 1,418 meeting it (1,087 scan inputs), compact outline 17 of 732 under it; the rest is the repair's padding of ends that meet the margin; derivative sign-off part with the power estimate and judged drop: SIGNOFF OPEN on power and ir (locked limits), 114.04 mW, 2.28% VDD and 2.23% VSS, every own check passed once the views were built"

@@ -112,7 +112,8 @@ the release runs, `runs/026-cqrf-first-placement.rst` to
 synthesis to its sign-off with tables against revision A,
 `runs/029-release-1.4.rst` the release run, `runs/030-power-estimate.rst`
 the derivative's own power and drop estimates with revision A's for
-comparison, and
+comparison, `runs/031-hold-eco-ends.rst` the slack before the hold ECO of
+the ends its cells delay, and
 `runs/route_1g.png`, `runs/place_compact.png`, `runs/route_compact.png`,
 `runs/ir_compact_place.png`, `runs/route_cqrf.png`,
 `runs/ir_cqrf_place.png` and `runs/ir_cqrf_final_vss.png` the pictures.
@@ -135,12 +136,15 @@ comparison, and
   each against 2.29 mW for each `fakeram_256x64`; the plan counted only
   the assumed power.
 - The register-file derivative's hold ECO added 1,608 cells, twice the
-  compact outline's count. Of the 1,506 pins that the functional pass's
-  cells delay, 1,094 are scan inputs on shift paths, which the flow times
-  with the scan enable free (run 030); why the repair buffered so many
-  more pins than the 52 endpoints it reported under its 8 ps margin was not
-  studied. The routed utilization keeps 2.09 points of the own check's
-  room.
+  compact outline's count. Most of them pad ends that already met the
+  8 ps margin: of the 1,470 register inputs that the functional pass
+  delays, 52 were under the margin before it and 1,418 met it, 1,087 of
+  them scan inputs, 788 of those by 7 ps or more (`make hold-eco-ends`,
+  run 031); the repair keeps that much in hand against coupling and
+  variation. The derivative's layout has four times the compact outline's
+  scan inputs within 15 ps of hold (313 against 77), which was not traced
+  further. The padding is kept; the routed utilization keeps 2.09 points
+  of the own check's room.
 
 - In revisions A and B, the 1 GHz grade and the compact outline, with arms
   to uncached CQs of a CQ macro that records keep busy (records rotating
@@ -215,8 +219,8 @@ compact outline and the register-file derivative side by side, the early
 sign-off on each placed DEF, equivalence of each placed netlist with the
 RTL, the floorplan check of all four with the compact outline's 64% bad
 case and the derivative's stacked-files bad case, the bad cases of the
-abstract, revision B, view, power estimate and drop verdict checks, the
-lock and design checks of the
+abstract, revision B, view, power estimate and drop verdict checks and of
+the hold ECO cell count, the lock and design checks of the
 revision B, grade and compact configurations, the project's own checks and
 the index range assertions, and ends with a line of passed and failed
 steps.
@@ -246,7 +250,7 @@ each view.
 Other targets: `make synth`, `make floorplan`, `make place`, `make early`,
 `make equivalence`, `make equivalence-final-a`, `-b`, `-1g`, `-compact`
 and `-cqrf`, `make port-timing`, `make ir-drop`, `make power-estimate`,
-`make route-usage`,
+`make route-usage`, `make hold-eco-ends`,
 `make pin-access`, `make check-revb`, `make own-checks`,
 `make check-index-bounds`, `make model`. Build products go to `build/`,
 which is never committed.
