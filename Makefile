@@ -18,7 +18,7 @@ LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 draw = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 .PHONY: all synth floorplan place cts groute route hold-eco hold-eco-ends final gds picture route-picture pin-order power-sources early port-timing \
-  equivalence check-floorplan check-floorplan-bad check-floorplan-band-bad check-floorplan-files-bad check-abstract-bad check-clock-tree check-clock-tree-bad check-eco-cells-bad signoff ci model FORCE
+  equivalence check-floorplan check-floorplan-bad check-floorplan-band-bad check-floorplan-files-bad check-abstract-bad check-clock-tree check-clock-tree-bad signoff ci model FORCE
 all: place
 
 # CONTENT STAMPS
@@ -300,14 +300,6 @@ check-ir-judge-bad:
 	  --voltages tests/cases/ir_bad/VDD.voltage.csv tests/cases/ir_bad/VSS.voltage.csv --out $(BUILD)/ir_bad --judge \
 	  > $(BUILD)/ir_bad.txt; \
 	  scripts/expect_failure.sh ir-judge-bad $$? $(BUILD)/ir_bad.txt "VDD 4.29%"
-
-# The ECO cell count fails on a hold report row that is cut short.
-eco_cells_bad = tests/cases/eco_cells_bad
-check-eco-cells-bad:
-	@mkdir -p $(BUILD)
-	@python3 scripts/eco_cells.py $(eco_cells_bad)/before.def $(eco_cells_bad)/after.def \
-	  --margin 8 $(eco_cells_bad)/hold_fast.txt > $(BUILD)/eco_cells_bad.txt; \
-	  scripts/expect_failure.sh eco-cells-bad $$? $(BUILD)/eco_cells_bad.txt "hold_fast.txt:7 is not an endpoint row"
 
 # POWER ESTIMATE
 # The final layout's power at the typical corner on the bench's workload

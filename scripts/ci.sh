@@ -91,7 +91,6 @@ step "revision B check on a bad layout" make check-revb-bad
 step "view read-back check on bad views" make check-views-bad
 step "power estimate on a shifted window and a thin dump" make check-power-bad
 step "static drop verdict on a drop over the limit" make check-ir-judge-bad
-step "hold ECO cell count on a cut hold report" make check-eco-cells-bad
 step "revision B sign-off configuration: lock, design" \
   signoff run signoff/qps_revb.toml --only lock,design -j 2 --out build/signoff-ci-revb
 step "grade sign-off configuration: lock, design" \

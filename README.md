@@ -219,8 +219,8 @@ compact outline and the register-file derivative side by side, the early
 sign-off on each placed DEF, equivalence of each placed netlist with the
 RTL, the floorplan check of all four with the compact outline's 64% bad
 case and the derivative's stacked-files bad case, the bad cases of the
-abstract, revision B, view, power estimate and drop verdict checks and of
-the hold ECO cell count, the lock and design checks of the
+abstract, revision B, view, power estimate and drop verdict checks, the
+lock and design checks of the
 revision B, grade and compact configurations, the project's own checks and
 the index range assertions, and ends with a line of passed and failed
 steps.
