@@ -217,6 +217,7 @@ module qps_tb;
   int unsigned     fetches [int unsigned];   // WQE reads accepted on rr_, by QP
   int unsigned     fetches_at_issue [int unsigned];  // the same when the QP's last WQE left
   int unsigned     last_fetch_tag = 63;
+  int unsigned     fetch_tag [int unsigned];  // of each QP's last WQE fetch
   bit [255:0]      reply_data [$];        // replies to READ_REG, in order
   longint unsigned reply_due [$];         // last beat of each packet owed a reply
   bit              reply_timed [$];       // whose command acts at once
@@ -552,6 +553,7 @@ module qps_tb;
     fetches.delete();
     fetches_at_issue.delete();
     last_fetch_tag = 63;
+    fetch_tag.delete();
     reply_data.delete();
     reply_due.delete();
     reply_timed.delete();
@@ -892,6 +894,7 @@ module qps_tb;
       if (!fetches.exists(sq_owner(rr_addr)))
         fetches[sq_owner(rr_addr)] = 0;
       fetches[sq_owner(rr_addr)]++;
+      fetch_tag[sq_owner(rr_addr)] = rr_tag;
     end
     tag_busy[rr_tag] = 1;
     free_at = memory.pending_until(rr_addr);
@@ -2329,7 +2332,9 @@ module qps_tb;
   task automatic run_fetch_race();
     int unsigned qpn;
     int unsigned pad;
+    int unsigned entry;
     bit covered [int unsigned];
+    bit swept [int unsigned];
     int unsigned rings [$];
     int unsigned busy [$];
     int unsigned order [$];
@@ -2508,19 +2513,27 @@ module qps_tb;
     // doorbell follows, so the QP must not be fetched a third time. Every
     // other time its read is held until WQE f has left, so that it is dropped
     // at the head of staging. In the second, the host posts it and rings
-    // while its read is held, and it must leave. Where the next unposted WQE
-    // would land in an entry already covered, one fetch of another QP moves
-    // it on.
+    // while its read is held, and it must leave. Fetches of another QP move
+    // the next unposted WQE on to the first entry that no round has swept.
+    // An entry is covered only by a round that passed and whose own unposted
+    // WQE took it. A failed round marks the entry it aimed at as swept, so
+    // that the sweep moves on.
     pad = qp_in_set(36, 0);
-    setup_qp(pad, 0, 0, $urandom, $urandom);
+    setup_qp(pad, 6, 0, $urandom, $urandom);
     qpn = qp_in_set(37, 0);
     setup_qp(qpn, 1, 2, $urandom, $urandom);
+
+    // The QPs of the runs above may still fetch unposted WQEs until their
+    // rewinds land. Wait for them, so that each fetch of the sweep takes the
+    // entry after the last one seen on rr_.
+    wait_fetch_quiet(100);
+
     covered.delete();
-    for (int i = 0; i < 160 && covered.size() < 64; i++) begin
+    swept.delete();
+    for (int i = 0; i < 160 && swept.size() < 64; i++) begin
       int unsigned before_count;
       int unsigned target = model.qp(qpn).issued + 1;
-      if (covered.exists((last_fetch_tag + 2) % 64))
-        pad_fetch(pad);
+      pad_to_entry(pad, swept, entry);
       before_count = fetch_count(qpn);
       void'(post(qpn, 1));
       if (i % 2)
@@ -2530,11 +2543,14 @@ module qps_tb;
       step(20);
       release_all();
       wait_sq_quiet('{qpn});
-      if (fetch_count(qpn) - before_count == 2)
-        covered[last_fetch_tag] = 1;
-      else
+      if (fetch_count(qpn) - before_count == 2) begin
+        covered[fetch_tag[qpn]] = 1;
+        swept[fetch_tag[qpn]] = 1;
+      end else begin
         bench_fail($sformatf("QP %0d fetched %0d times for one posted WQE and no doorbell after it, last tag %0d",
-                             qpn, fetch_count(qpn) - before_count, last_fetch_tag));
+                             qpn, fetch_count(qpn) - before_count, fetch_tag.exists(qpn) ? fetch_tag[qpn] : 64));
+        swept[entry] = 1;
+      end
       void'(grant(qpn, 1));
       wait_replies();
     end
@@ -2544,23 +2560,32 @@ module qps_tb;
     setup_qp(qpn, 1, 2, $urandom, $urandom);
     hold_sampled = 1;
     covered.delete();
-    for (int i = 0; i < 160 && covered.size() < 64; i++) begin
+    swept.delete();
+    for (int i = 0; i < 160 && swept.size() < 64; i++) begin
       int unsigned target = model.qp(qpn).issued + 2;
-      if (covered.exists((last_fetch_tag + 2) % 64))
-        pad_fetch(pad);
+      int unsigned held_tags [$];
+      pad_to_entry(pad, swept, entry);
       void'(post(qpn, 1));
       hold(model.qp(qpn).slot(model.qp(qpn).fetch + 16'd1));
       ring(qpn);
       step(40);
       foreach (reads[k])
-        if (reads[k].held)
-          covered[reads[k].tag] = 1;
+        if (reads[k].held && reads[k].tag < 64 && sq_owner(reads[k].address) == qpn)
+          held_tags.push_back(reads[k].tag);
       void'(post(qpn, 1));
       ring(qpn);
       step(20);
       release_all();
       wait_issued(qpn, target, 500);
       wait_sq_quiet('{qpn});
+      if (model.qp(qpn).issued >= target) begin
+        foreach (held_tags[k]) begin
+          covered[held_tags[k]] = 1;
+          swept[held_tags[k]] = 1;
+        end
+      end else begin
+        swept[entry] = 1;
+      end
       void'(grant(qpn, 2));
       wait_replies();
     end
@@ -2607,13 +2632,41 @@ module qps_tb;
     drain();
   endtask
 
-  // One fetch of a QP with a ring of one entry and no credit
-  task automatic pad_fetch(int unsigned qpn);
-    int unsigned target = model.qp(qpn).issued + 1;
-    void'(post(qpn, 1));
-    void'(grant(qpn, 1));
-    wait_issued(qpn, target, 500);
-    wait_sq_quiet('{qpn});
+  // Pads with fetches of a QP without credit until the fetch after next
+  // lands in an entry not yet swept, and returns that entry.
+  task automatic pad_to_entry(int unsigned qpn, ref bit swept [int unsigned], output int unsigned entry);
+    int unsigned count = 0;
+    int unsigned target;
+    while (count < 63 && swept.exists((last_fetch_tag + 2 + count) % 64))
+      count++;
+    if (count > 0) begin
+      target = model.qp(qpn).issued + count;
+      void'(post(qpn, count));
+      void'(grant(qpn, count));
+      wait_issued(qpn, target, 500 + 8 * count);
+      wait_sq_quiet('{qpn});
+    end
+    entry = (last_fetch_tag + 2) % 64;
+  endtask
+
+  // No WQE read is outstanding and nothing has been sent on rr_ for a window
+  // of cycles.
+  task automatic wait_fetch_quiet(int unsigned window, int unsigned limit = 3000);
+    int unsigned seen = rr_count;
+    int unsigned quiet = 0;
+    int unsigned waited = 0;
+    while (quiet < window && waited < limit) begin
+      bit busy_read = serving && serve.tag < 64;
+      foreach (reads[i])
+        if (reads[i].tag < 64)
+          busy_read = 1;
+      quiet = busy_read || rr_count != seen ? 0 : quiet + 1;
+      seen = rr_count;
+      @(posedge clk);
+      waited++;
+    end
+    if (quiet < window)
+      bench_fail($sformatf("WQE reads did not settle within %0d cycles", limit));
   endtask
 
   // Reads of a held line wait until the run releases them.
@@ -4390,6 +4443,142 @@ module qps_tb;
     send_beat(arm_beat(cqn, model.cqs[cqn].pi, 1'b0), 1'b1);
   endfunction
 
+  // RUN: IDLE_CREDIT
+  // Six QPs hold more send credit than they have posted WQEs and are rung
+  // once. Each issues its posted WQEs and fetches at least one unposted WQE,
+  // whose drop clears its ready bit and returns its credit, so it must not
+  // be fetched again until its next doorbell. Three of them keep so much
+  // credit that no pick at zero credit can have cleared the bit first. Two
+  // more QPs are rung again while the reads of their unposted WQEs are held,
+  // and their rewinds must set the bit: one fetches its unposted WQE again,
+  // the other issues the WQE posted with that doorbell. Last, every QP posts
+  // again, is rung and must be served.
+  task automatic run_idle_credit();
+    int unsigned logs [6] = '{2, 3, 4, 5, 3, 6};
+    int unsigned credits [6] = '{1, 2, 16, 32, 8, 40};
+    int unsigned posts [6] = '{0, 1, 0, 2, 3, 1};
+    int unsigned idle [$];
+    int unsigned late [$];
+    int unsigned all [$];
+    int unsigned credit [int unsigned];
+    int unsigned posted [int unsigned];
+    int unsigned at_release [int unsigned];
+    int unsigned least = 1000;
+    int unsigned most = 0;
+
+    setup_registers();
+
+    // ONE DOORBELL, CREDIT LEFT
+    idle = '{qp_in_set(40, 0), qp_in_set(40, 1), qp_in_set(41, 0), qp_in_set(42, 0), qp_in_set(42, 1),
+             qp_in_set(43, 0)};
+    foreach (idle[i]) begin
+      setup_qp(idle[i], logs[i], credits[i], $urandom, $urandom);
+      credit[idle[i]] = credits[i];
+      posted[idle[i]] = post(idle[i], posts[i]);
+    end
+    ring_all(idle);
+    foreach (idle[i]) begin
+      wait_fetched(idle[i], posted[idle[i]] + 1, 1000);
+      wait_issued(idle[i], posted[idle[i]], 1000);
+    end
+    check_stopped(idle, 400);
+    foreach (idle[i]) begin
+      int unsigned extra = fetch_count(idle[i]) - posted[idle[i]];
+      least = extra < least ? extra : least;
+      most = extra > most ? extra : most;
+      if (credit[idle[i]] >= posted[idle[i]] + 8 && fetch_count(idle[i]) >= credit[idle[i]])
+        bench_fail($sformatf("QP %0d spent all %0d of its credit before it stopped, so no clear at the drop was needed",
+                             idle[i], credit[idle[i]]));
+    end
+    $display("idle_credit: %0d QPs fetched %0d to %0d times past their posted WQEs, then not at all for 400 cycles",
+             idle.size(), least, most);
+
+    // DOORBELL AFTER THE UNPOSTED FETCH
+    // Every unposted read of the late QPs is held, so their second doorbell
+    // comes after the first unposted fetch and before its drop. The QPs then
+    // spend all their credit and are picked at zero credit, which clears
+    // their bits before the drop, so only the rewinds can set them again.
+    late = '{qp_in_set(41, 1), qp_in_set(44, 0)};
+    setup_qp(late[0], 3, 3, $urandom, $urandom);
+    setup_qp(late[1], 4, 12, $urandom, $urandom);
+    posted[late[0]] = post(late[0], 2);
+    posted[late[1]] = post(late[1], 1);
+    foreach (late[i]) begin
+      qps_qp q = model.qp(late[i]);
+      credit[late[i]] = q.credit;
+      for (int k = posted[late[i]]; k < q.credit; k++)
+        hold(q.slot(q.fetch + 16'(k)));
+    end
+    hold_sampled = 1;
+    ring_all(late);
+    foreach (late[i])
+      wait_read_pending(model.qp(late[i]).slot(model.qp(late[i]).fetch + 16'(posted[late[i]])), 500);
+    posted[late[1]] += post(late[1], 1);
+    ring_all(late);
+    foreach (late[i])
+      wait_fetched(late[i], credit[late[i]], 500);
+    step(60);
+    foreach (late[i]) begin
+      if (fetch_count(late[i]) != credit[late[i]])
+        bench_fail($sformatf("QP %0d fetched %0d times with credit %0d while its unposted reads were held", late[i],
+                             fetch_count(late[i]), credit[late[i]]));
+      at_release[late[i]] = fetch_count(late[i]);
+    end
+    release_all();
+    hold_sampled = 0;
+    foreach (late[i])
+      wait_issued(late[i], posted[late[i]], 1000);
+    all = {idle, late};
+    check_stopped(all, 400);
+    foreach (late[i])
+      if (fetch_count(late[i]) == at_release[late[i]])
+        bench_fail($sformatf("QP %0d was not fetched after its rewind, although rung after its unposted fetch",
+                             late[i]));
+    $display("idle_credit: %0d QPs rung after their unposted fetch were fetched again after the rewind", late.size());
+
+    // POST AND RING AGAIN
+    foreach (all[i]) begin
+      qps_qp q = model.qp(all[i]);
+      posted[all[i]] = q.issued + post(all[i], q.credit < 2 ? q.credit : 2);
+    end
+    ring_all(all);
+    foreach (all[i])
+      wait_issued(all[i], posted[all[i]], 1000);
+    check_stopped(all, 400);
+    drain();
+    check_contexts(all);
+  endtask
+
+  task automatic wait_fetched(int unsigned qpn, int unsigned count, int unsigned limit);
+    int unsigned waited = 0;
+    while (fetch_count(qpn) < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_fail($sformatf("QP %0d was fetched %0d times within %0d cycles, expected %0d", qpn, fetch_count(qpn),
+                             limit, count));
+        break;
+      end
+    end
+  endtask
+
+  // Once their reads are answered and their rewinds have landed, none of the
+  // QPs may be fetched in the window, in which no doorbell names them.
+  task automatic check_stopped(int unsigned qpns [$], int unsigned window);
+    int unsigned baseline [int unsigned];
+    // The wait is repeated, because a pick taken just before a clear reached
+    // the ready tree may fetch again after the first wait has seen no read.
+    wait_sq_quiet(qpns);
+    wait_sq_quiet(qpns);
+    foreach (qpns[i])
+      baseline[qpns[i]] = fetch_count(qpns[i]);
+    step(window);
+    foreach (qpns[i])
+      if (fetch_count(qpns[i]) != baseline[qpns[i]])
+        bench_fail($sformatf("QP %0d fetched %0d times in %0d cycles with no doorbell after its unposted WQE", qpns[i],
+                             fetch_count(qpns[i]) - baseline[qpns[i]], window));
+  endtask
+
   // TEST SELECTION
   // +test takes one run or several separated by commas, which then follow
   // one another in one simulation, each from a reset of both domains with a
@@ -4423,6 +4612,7 @@ module qps_tb;
       "arm_after_miss": run_arm_after_miss();
       "miss_in_flight": run_miss_in_flight();
       "set_fill":       run_set_fill();
+      "idle_credit":    run_idle_credit();
       default:          bench_fail($sformatf("no run is called %s", name));
     endcase
   endtask
