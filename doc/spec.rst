@@ -1367,8 +1367,13 @@ reset. Runs are chosen with ``+test=NAME``.
        ``clk`` cycles in one ``tmr_clk`` cycle
    * - ``fetch_race``
      - Doorbells racing unposted fetches (model findings M1 and M2), held
-       reads, rings of one and two entries answered out of order
-     - Every posted WQE leaves exactly once, no QP stalls
+       reads, rings of one and two entries answered out of order, then two
+       sweeps that put a QP's unposted WQE in each of the 64 staging
+       entries, once with no doorbell after it and once posted and rung
+       while its read is held
+     - Every posted WQE leaves exactly once, no QP stalls, a QP with no
+       doorbell after its unposted WQE is not fetched again, and each
+       sweep covers an entry only with its own QP's fetch
    * - ``wb_overtake``
      - A dirty QP evicted while ``hw_ready`` is low for 40 cycles and while
        CQEs hold the port, then picked again
@@ -1446,22 +1451,29 @@ reset. Runs are chosen with ``+test=NAME``.
        evict at the full rate, then CQ_SETs of CQs just evicted, 0 to 3
        cycles after their CQE
      - Every later CQE and event follows the new state
+   * - ``idle_credit``
+     - Six QPs with more send credit than posted WQEs, each rung once; two
+       more rung again while the reads of their unposted WQEs are held;
+       then every QP posts and is rung again
+     - No fetch for 400 cycles once the drops have landed, with credit
+       left; the QPs rung after their unposted fetch are fetched again
+       after the rewind; every later WQE leaves
 
 ``+test=`` also takes a list of runs separated by commas, each started from
 a reset of both domains with a fresh host memory and reference model. The
-sign-off runs the last fourteen rows as one such list, because its bench
+sign-off runs the last fifteen rows as one such list, because its bench
 list holds at most twelve entries, so one failure there is reported for the
-list and the log names the run. The last five rows are the register-file
-derivative's directed cases (design review C-1 to C-4) and run in every
-configuration. While one of them has a record and an arm or CQ_SET of one
+list and the log names the run. The five rows from ``rf_bypass`` to
+``set_fill`` are the register-file derivative's directed cases (design
+review C-1 to C-4) and run in every configuration. While one of them has a record and an arm or CQ_SET of one
 CQ close together, the bench holds that CQ's records, doorbells, CQEs,
 EQEs and replies back from the reference model until the traffic settles,
 then applies the first order allowed by the interface note (order free,
 but a record whose CQE was written before a doorbell was taken stays ahead
 of it) that gives exactly the CQEs written and the EQEs on each EQ, and
 checks the held writes against the model in the order they were written.
-All twelve runs took 3.3 s of simulation in the derivative's sign-off bench
-(run 028).
+All twelve runs took 2.8 s of simulation in the derivative's sign-off bench
+and 2.4 s in revision A's (run 032, the runs' own wall times added up).
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic. In run 013 (RTL of 1ca498b) the bench caught 27 of 30 and 20
@@ -1470,14 +1482,26 @@ of 20, and at the grade's 1.0 ns it catches the same 27 of 30 and 20 of 20
 the doorbells behind a packet that waits for the decoder: the doorbell
 merge's pop made to wait for a free packet register on every beat, which at
 1.25 ns only the EQE delay bound of ``hw_slow`` had caught. The ``config``
-run now catches it at both periods. The survivors, and why the bench does
-not see them:
+run now catches it at both periods.
 
-* The doorbell-seen compare of the staging stuck at true marks every entry
-  on every doorbell. A QP then keeps its ready bit more often, which costs
-  extra fetches and is allowed by the interface note.
+A third survivor, the doorbell-seen compare of one staging entry stuck at
+true, kept that entry's mark set, so a QP whose unposted WQE was dropped
+there kept its ready bit with no doorbell and was fetched a third time.
+``fetch_race`` sweeps an unposted WQE through every staging entry to catch
+exactly this, but it credited each round to the tag of the last WQE fetch
+of any QP. Fetches of other QPs still arriving from the run's earlier parts
+took that tag in the sweep's first round, so at the sign-off's seed the
+faulty entry was counted without being tested. The sweep now waits until
+the other QPs' reads have settled, credits an entry only to the swept QP's
+own fetch, and pads with fetches of another QP to the next entry not yet
+swept. It catches the mutant, and the bench catches 28 of 30 and 20 of 20
+in every configuration (run 032). The two survivors, and why the bench
+does not see them:
+
 * An inverted clock on the clock gate of one staging entry makes that entry
-  take the same mark half a cycle early, with the same effect.
+  take its doorbell-seen mark half a cycle early. A QP then keeps its ready
+  bit more often, which costs extra fetches and is allowed by the interface
+  note.
 * The sweep-done product of the top stuck at true opens the completion port
   on its own sweep alone, which is the longest of the three, so nothing
   changes after any reset.
