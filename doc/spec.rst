@@ -1477,7 +1477,7 @@ and 2.4 s in revision A's (run 032, the runs' own wall times added up).
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic. In run 013 (RTL of 1ca498b) the bench caught 27 of 30 and 20
-of 20, and at the grade's 1.0 ns it catches the same 27 of 30 and 20 of 20
+of 20, and at the grade's 1.0 ns it caught the same 27 of 30 and 20 of 20
 (run 021). There a fourth mutant survived until the ``config`` run checked
 the doorbells behind a packet that waits for the decoder: the doorbell
 merge's pop made to wait for a free packet register on every beat, which at

@@ -24,6 +24,17 @@ The register-file derivative passed 28 checks of its sign-off in the same
 run and failed power and IR drop, which stop on its locked limits (below);
 it is not part of what release 1.4 signs off.
 
+Since release 1.4 the bench has changed, and the Makefile has gained the
+power estimate and the hold ECO report. The RTL, constraints and flow
+stages are those of release 1.4, and the final DEFs rebuilt from main are
+byte for byte its own (runs 031 and 032). The bench's staging sweep now tests
+every entry, and a new run, `idle_credit`, checks that a QP with spare
+credit stops being fetched after its unposted WQE is dropped. On main
+(4213a82) the sign-off's bench, gate-level, coverage and mutant checks
+passed in all five configurations, with 28 of 30 mutants caught where 27
+were before, and every bench figure unchanged (run 032). The layout checks
+were not run again on main, because their inputs are those of release 1.4.
+
 The register-file derivative (`qps_cqrf`) is revision A with the CQ state
 in four two-port register files (`fakeregfile_128x64`) in place of the two
 single-port `fakeram_256x64`, 16 macros, on revision A's outline, pins,
@@ -76,9 +87,9 @@ busy, below); the register-file derivative meets it.
 | WQEs | 1 per 2 cycles | 0.4996 | same RTL | 0.4996 | 0.4996 | 0.4992 | bench `workload`; run 015, grade run 019, compact run 024; derivative run 028 |
 | CQEs | 1 per 2 cycles | 0.50 (`workload`, `event_storm`, `arm_macro`); 0.4995 with paired CQ numbers; **0.40** with arms to a CQ macro that missing records keep busy | same RTL | 0.50; 0.4993 paired; **0.40** | 0.50; 0.4995 paired; **0.40** | 0.50 in every run: `workload`, `event_storm`, `arm_macro`, `paired_cq` and `one_macro` | bench; run 015, grade run 019, compact run 024; derivative run 028 |
 | Completion record to CQE | at most 5 cycles | 5 | same RTL | 5 | 5 | 5 | bench `latency`; run 015, grade run 019, compact run 024; derivative run 028 |
-| Bench | every run passes | 16 of 16 | same RTL | 16 of 16 at 1.0 ns | 16 of 16 | 16 of 16 on its own RTL | sign-off; runs 015 and 021, grade run 021, compact run 024; derivative run 028 |
-| Coverage | 90% of lines and of branches | 99.2% of lines (1,306 of 1,317), 99.0% of branches (618 of 624) | same RTL | 99.2% of lines, 99.0% of branches at 1.0 ns | same RTL | 99.15% of lines (1,284 of 1,295), 99.03% of branches (610 of 616) | sign-off; run 021; derivative run 028 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 20 of 20 | same RTL | 27 of 30, 20 of 20 at 1.0 ns | same RTL | 27 of 30, 20 of 20 | sign-off; run 021; derivative run 028 |
+| Bench | every run passes | 16 of 16 | 16 of 16 | 16 of 16 at 1.0 ns | 16 of 16 | 16 of 16 on its own RTL | sign-off; run 032 (bench of 4213a82) for all five; before it runs 015, 021, 024 and 028 |
+| Coverage | 90% of lines and of branches | 99.2% of lines (1,306 of 1,317), 99.0% of branches (618 of 624) | 99.2% of lines, 99.0% of branches | 99.2% of lines, 99.0% of branches at 1.0 ns | 99.2% of lines, 99.0% of branches | 99.15% of lines (1,284 of 1,295), 99.03% of branches (610 of 616) | sign-off; run 032, the same as runs 021 and 028 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 at 1.0 ns | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off; run 032 (bench of 4213a82); 27 of 30 before it (runs 021 and 028) |
 | Cells | about 50,000 | 51,041 from synthesis; 64,552 placed with clock tree, buffers and hold cells | 64,797 placed | 51,161 from synthesis; 66,293 placed | 51,041 from synthesis; 68,076 placed | 50,669 from synthesis; 67,095 placed | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
 | SRAM macros | 14 | 14 | 14 | 14 | 14 | 16 (4 register files in place of 2 CQ-state macros) | design |
 | SLVT share | at most 35% of cells; LVT unrestricted | 4.3% | 4.5% | 4.7% SLVT, 5.4% LVT | 4.0% SLVT, 2.7% LVT | 4.3% | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
@@ -113,7 +124,8 @@ synthesis to its sign-off with tables against revision A,
 `runs/029-release-1.4.rst` the release run, `runs/030-power-estimate.rst`
 the derivative's own power and drop estimates with revision A's for
 comparison, `runs/031-hold-eco-ends.rst` the slack before the hold ECO of
-the ends its cells delay, and
+the ends its cells delay, `runs/032-staging-sweep.rst` the bench's staging
+sweep and the bench-based checks on it, and
 `runs/route_1g.png`, `runs/place_compact.png`, `runs/route_compact.png`,
 `runs/ir_compact_place.png`, `runs/route_cqrf.png`,
 `runs/ir_cqrf_place.png` and `runs/ir_cqrf_final_vss.png` the pictures.
@@ -172,7 +184,14 @@ the ends its cells delay, and
   its beat from a CQE (design review R-5).
 - With six lock slots the miss-heavy issue rate is about 0.28 WQE a cycle,
   below the plan's estimate of one third (run 010).
-- Three mutants survive the bench; `doc/spec.rst` gives the reason for each.
+- Two mutants survive the bench in every configuration (run 032);
+  `doc/spec.rst` gives the reason for each.
+- After an unposted WQE is dropped, a QP with credit left can be fetched
+  up to three more times by picks made before the ready-bit clear reached
+  the ready tree (in `idle_credit`, a QP with three posted WQEs and a
+  credit of 8 was fetched eight times before the drop and three times
+  after its rewind, run 032). The specification allows such stale picks, and
+  they cost `rr_` bandwidth only.
 - The three SPEF views of each configuration are one extraction, because
   the kit has one set of RC rules; the timing views carry the cell corners
   only. The Liberty cell is named `qps` in every configuration, so a chip
