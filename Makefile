@@ -158,7 +158,8 @@ $(BUILD)/hold_eco/qps.def: $(BUILD)/hold_eco/inputs.sum
 	@cat $(BUILD)/hold_eco/func_summary.txt $(BUILD)/hold_eco/shift_summary.txt
 
 # The hold slack that the pins delayed by the functional pass had before
-# it, at each corner, against its margin.
+# it, at each corner, against its margin, and the shift links within 30 ps
+# of hold at the fast corner by unit and slack band.
 hold-eco-ends: $(BUILD)/hold_eco/qps.def
 	mkdir -p $(BUILD)/hold_eco/ends
 	STAGE_DIR=$(BUILD)/hold_eco/ends START_DB=$(BUILD)/route/qps.odb \
@@ -168,6 +169,9 @@ hold-eco-ends: $(BUILD)/hold_eco/qps.def
 	  --margin $(HOLD_ECO_MARGIN) $(BUILD)/hold_eco/ends/hold_slow.txt $(BUILD)/hold_eco/ends/hold_fast.txt \
 	  > $(BUILD)/hold_eco/ends/func_cells.txt || (cat $(BUILD)/hold_eco/ends/func_cells.txt; exit 1)
 	@cat $(BUILD)/hold_eco/ends/func_cells.txt
+	python3 scripts/shift_links.py $(BUILD)/hold_eco/ends/shift_links.txt > $(BUILD)/hold_eco/ends/shift_links_summary.txt \
+	  || (cat $(BUILD)/hold_eco/ends/shift_links_summary.txt; exit 1)
+	@cat $(BUILD)/hold_eco/ends/shift_links_summary.txt
 
 final: $(BUILD)/final/qps.def
 
