@@ -17,7 +17,7 @@ REVB_SDC = constraints/func_revb.sdc
 LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 draw = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-.PHONY: all synth floorplan place cts groute route hold-eco hold-eco-ends final gds picture route-picture pin-order power-sources early port-timing \
+.PHONY: all synth floorplan place cts groute route hold-eco hold-ends hold-eco-ends final gds picture route-picture pin-order power-sources early port-timing \
   equivalence check-floorplan check-floorplan-bad check-floorplan-band-bad check-floorplan-files-bad check-abstract-bad check-clock-tree check-clock-tree-bad signoff ci model FORCE
 all: place
 
@@ -157,21 +157,27 @@ $(BUILD)/hold_eco/qps.def: $(BUILD)/hold_eco/inputs.sum
 	scripts/check_log.sh $(BUILD)/hold_eco/shift.log
 	@cat $(BUILD)/hold_eco/func_summary.txt $(BUILD)/hold_eco/shift_summary.txt
 
+# Every endpoint's hold slack under 100 ps at each corner of the routed
+# layout, on the hold ECO's extraction and constraints, and the shift links
+# within 30 ps of hold at the fast corner by unit and slack band. It serves
+# configurations with and without a hold ECO stage.
+ENDS = $(BUILD)/route/ends
+hold-ends: $(BUILD)/route/qps.def
+	mkdir -p $(ENDS)
+	STAGE_DIR=$(ENDS) START_DB=$(BUILD)/route/qps.odb \
+	  $(layout) flow/hold_ends.tcl > $(ENDS)/ends.log 2>&1 || (tail -30 $(ENDS)/ends.log; exit 1)
+	scripts/check_log.sh $(ENDS)/ends.log
+	python3 scripts/shift_links.py $(ENDS)/shift_links.txt > $(ENDS)/shift_links_summary.txt \
+	  || (cat $(ENDS)/shift_links_summary.txt; exit 1)
+	@cat $(ENDS)/shift_links_summary.txt
+
 # The hold slack that the pins delayed by the functional pass had before
-# it, at each corner, against its margin, and the shift links within 30 ps
-# of hold at the fast corner by unit and slack band.
-hold-eco-ends: $(BUILD)/hold_eco/qps.def
-	mkdir -p $(BUILD)/hold_eco/ends
-	STAGE_DIR=$(BUILD)/hold_eco/ends START_DB=$(BUILD)/route/qps.odb \
-	  $(layout) flow/hold_ends.tcl > $(BUILD)/hold_eco/ends/ends.log 2>&1 || (tail -30 $(BUILD)/hold_eco/ends/ends.log; exit 1)
-	scripts/check_log.sh $(BUILD)/hold_eco/ends/ends.log
+# it, at each corner, against its margin.
+hold-eco-ends: hold-ends $(BUILD)/hold_eco/qps.def
 	python3 scripts/eco_cells.py $(BUILD)/route/qps.def $(BUILD)/hold_eco/func.def \
-	  --margin $(HOLD_ECO_MARGIN) $(BUILD)/hold_eco/ends/hold_slow.txt $(BUILD)/hold_eco/ends/hold_fast.txt \
-	  > $(BUILD)/hold_eco/ends/func_cells.txt || (cat $(BUILD)/hold_eco/ends/func_cells.txt; exit 1)
-	@cat $(BUILD)/hold_eco/ends/func_cells.txt
-	python3 scripts/shift_links.py $(BUILD)/hold_eco/ends/shift_links.txt > $(BUILD)/hold_eco/ends/shift_links_summary.txt \
-	  || (cat $(BUILD)/hold_eco/ends/shift_links_summary.txt; exit 1)
-	@cat $(BUILD)/hold_eco/ends/shift_links_summary.txt
+	  --margin $(HOLD_ECO_MARGIN) $(ENDS)/hold_slow.txt $(ENDS)/hold_fast.txt \
+	  > $(ENDS)/func_cells.txt || (cat $(ENDS)/func_cells.txt; exit 1)
+	@cat $(ENDS)/func_cells.txt
 
 final: $(BUILD)/final/qps.def
 

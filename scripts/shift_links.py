@@ -6,9 +6,12 @@ the fast corner, with the path that sets its slack. The summary counts
 the rows by slack band, for the whole block and for each unit (the first
 level of the instance name), and gives the medians of the clock skew
 (capture clock arrival less launch clock arrival), the launch-to-input
-delay (data arrival less launch clock arrival), the distance between the
-two registers, and the pins and routed length of the net that the start
-drives. Rows that start at a port are counted apart. It also prints the
+delay (data arrival less launch clock arrival), the requirement (data
+arrival less slack less capture clock arrival: the hold time and the
+uncertainty, less the common clock path's pessimism), the distance
+between the two registers, and the pins and routed length of the net that
+the start drives, and the means of the skew, the delay, the requirement
+and the capture clock arrival over every row that starts at a register. Rows that start at a port are counted apart. It also prints the
 count in each 1 ps bin of slack from 0 to 30 ps.
 
 A line that is neither the header nor a row of the expected form fails
@@ -62,8 +65,10 @@ def summary(label, rows):
             continue
         skew = [row[4] - row[3] for row in chosen]
         delay = [row[5] - row[3] for row in chosen]
-        lines.append("  %-14s %-12s %6d %8.1f %8.1f %8.1f %6.0f %8.1f" % (
+        need = [row[5] - row[2] - row[4] for row in chosen]
+        lines.append("  %-14s %-12s %6d %8.1f %8.1f %8.1f %8.1f %6.0f %8.1f" % (
             label, band_name(low, high), len(chosen), statistics.median(skew), statistics.median(delay),
+            statistics.median(need),
             statistics.median(row[6] for row in chosen), statistics.median(row[7] for row in chosen),
             statistics.median(row[8] for row in chosen)))
     return lines
@@ -82,12 +87,17 @@ def main(argv):
     ports = [row for row in rows if row[3] is None]
     print("shift links within 30 ps of hold at the fast corner: %d, of which %d start at a port"
           % (len(rows), len(ports)))
-    print("  %-14s %-12s %6s %8s %8s %8s %6s %8s" % ("unit", "slack", "links", "skew", "delay", "dist_um",
-                                                     "pins", "net_um"))
+    print("  %-14s %-12s %6s %8s %8s %8s %8s %6s %8s" % ("unit", "slack", "links", "skew", "delay", "require",
+                                                         "dist_um", "pins", "net_um"))
     print("\n".join(summary("all", linked)))
     units = collections.Counter(row[0].split(".")[0] for row in linked if row[2] < 15.0)
     for unit, _ in units.most_common(4):
         print("\n".join(summary(unit, [row for row in linked if row[0].split(".")[0] == unit])))
+    print("  means over %d links from registers: skew %.2f ps, delay %.2f ps, requirement %.2f ps, "
+          "capture clock %.1f ps" % (len(linked), statistics.mean(row[4] - row[3] for row in linked),
+                                     statistics.mean(row[5] - row[3] for row in linked),
+                                     statistics.mean(row[5] - row[2] - row[4] for row in linked),
+                                     statistics.mean(row[4] for row in linked)))
     bins = [sum(1 for row in linked if step <= row[2] < step + 1) for step in range(30)]
     print("  links by 1 ps of slack from 0 ps: %s" % " ".join(str(count) for count in bins))
     return 0
