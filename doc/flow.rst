@@ -661,6 +661,15 @@ inputs that the functional pass's cells delay there, 17 were under the
 register-file derivative 52 of 1,470 were under it and 1,418 met it
 (run 031). ``make hold-eco-ends`` prints that table for a configuration
 from the routed layout's endpoint hold reports at each corner.
+``make hold-ends`` writes those reports in any configuration and sums the
+scan inputs within 30 ps of hold at FF by unit and slack band, with their
+skew, launch-to-input delay and hold requirement. Most of the padded scan
+inputs are links between neighbouring registers whose short clock-to-QN
+delay meets the hold requirement by 8 to 20 ps, with no skew to speak of.
+On revision A's outline there are more of them than on the compact
+outline and the grade (169 and 276 under 15 ps in revision A and the
+derivative, 67 and 40 in the compact outline and the grade), whose links
+are 1.2 to 1.8 ps slower on average (run 033).
 
 
 Register-file derivative

@@ -125,7 +125,8 @@ synthesis to its sign-off with tables against revision A,
 the derivative's own power and drop estimates with revision A's for
 comparison, `runs/031-hold-eco-ends.rst` the slack before the hold ECO of
 the ends its cells delay, `runs/032-staging-sweep.rst` the bench's staging
-sweep and the bench-based checks on it, and
+sweep and the bench-based checks on it, `runs/033-shift-links.rst` the
+shift links near hold on four routed layouts, and
 `runs/route_1g.png`, `runs/place_compact.png`, `runs/route_compact.png`,
 `runs/ir_compact_place.png`, `runs/route_cqrf.png`,
 `runs/ir_cqrf_place.png` and `runs/ir_cqrf_final_vss.png` the pictures.
@@ -153,10 +154,14 @@ sweep and the bench-based checks on it, and
   delays, 52 were under the margin before it and 1,418 met it, 1,087 of
   them scan inputs, 788 of those by 7 ps or more (`make hold-eco-ends`,
   run 031); the repair keeps that much in hand against coupling and
-  variation. The derivative's layout has four times the compact outline's
-  scan inputs within 15 ps of hold (313 against 77), which was not traced
-  further. The padding is kept; the routed utilization keeps 2.09 points
-  of the own check's room.
+  variation. The derivative has more scan inputs near hold than the
+  compact outline, but as many as revision A on the same outline (276 and
+  169 links under 15 ps at FF, against 67 in the compact outline and 40 in
+  the grade): they join neighbouring registers without skew, and their
+  launch-to-input delay is 1.2 to 1.8 ps shorter on average on revision
+  A's outline, for a reason not traced (`make hold-ends`, run 033). The
+  padding is kept; the routed utilization keeps 2.09 points of the own
+  check's room.
 
 - In revisions A and B, the 1 GHz grade and the compact outline, with arms
   to uncached CQs of a CQ macro that records keep busy (records rotating
@@ -269,7 +274,7 @@ each view.
 Other targets: `make synth`, `make floorplan`, `make place`, `make early`,
 `make equivalence`, `make equivalence-final-a`, `-b`, `-1g`, `-compact`
 and `-cqrf`, `make port-timing`, `make ir-drop`, `make power-estimate`,
-`make route-usage`, `make hold-eco-ends`,
+`make route-usage`, `make hold-ends`, `make hold-eco-ends`,
 `make pin-access`, `make check-revb`, `make own-checks`,
 `make check-index-bounds`, `make model`. Build products go to `build/`,
 which is never committed.
