@@ -32,3 +32,4 @@ run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,r
 031-hold-eco-ends,de8bb52,route and signoff (316824b),67.0,0.0,14.5,0,0,10597,"hold slack before the hold ECO of the register inputs its functional pass delays: derivative 52 of 1,470 under the 8 ps margin and 1,418 meeting it (1,087 scan inputs), compact outline 17 of 732 under it; the rest is the repair's padding of ends that meet the margin; derivative sign-off part with the power estimate and judged drop: SIGNOFF OPEN on power and ir (locked limits), 114.04 mW, 2.28% VDD and 2.23% VSS, every own check passed once the views were built"
 032-staging-sweep,22c20b6 and de8bb52,bench (4213a82),,,,,,,"fetch_race's staging sweep credited each round to the last WQE fetch of any QP, so one entry went untested at the sign-off's seed and the doorbell-seen mutant of that entry survived; fixed, plus run idle_credit; bench 16 of 16, gate-level runs 24 of 24 and mutants 28 of 30 and 20 of 20 in all five configurations, coverage unchanged, every bench figure unchanged, faults 5 of 5 (A) and 6 of 6 (derivative)"
 033-shift-links,22c20b6 and de8bb52,route (5d37e23),,,,,,,"scan inputs within 30 ps of hold at FF on the routed layouts: under 15 ps 169 (revision A), 276 (derivative), 67 (compact outline), 40 (grade); neighbouring registers, median skew -0.9 to +2.2 ps; mean launch-to-input delay 45.02 and 45.27 ps on revision A's outline against 46.86 and 46.44 on the compact outline and the grade at a like requirement; the derivative's count is revision A's outline's, not its memories'; final DEFs as release 1.4"
+034-main-signoff,22c20b6 and de8bb52,signoff (0bd823a),67.0,0.0,14.5,0,0,10597,"make signoff of main from a clean checkout, 122 min, exit 0: SIGNOFF PASS for revisions A and B, the grade and the compact outline, SIGNOFF OPEN for the derivative on power and ir only (locked limits); every own check passed; bench 16/16, gatesim 24/24, mutants 28/30 and 20/20 in all five; final DEFs as release 1.4; derivative stand-ins 114.04 mW, 2.28% VDD, 2.23% VSS"

@@ -32,8 +32,13 @@ every entry, and a new run, `idle_credit`, checks that a QP with spare
 credit stops being fetched after its unposted WQE is dropped. On main
 (4213a82) the sign-off's bench, gate-level, coverage and mutant checks
 passed in all five configurations, with 28 of 30 mutants caught where 27
-were before, and every bench figure unchanged (run 032). The layout checks
-were not run again on main, because their inputs are those of release 1.4.
+were before, and every bench figure unchanged (run 032). The whole
+`make signoff` of 0bd823a from a clean checkout (run 034) then printed
+**`SIGNOFF PASS`** for revision A, revision B, the 1 GHz grade and the
+compact outline, `SIGNOFF OPEN` for the register-file derivative on power
+and IR drop alone, and passed every own check, with all five final DEFs
+byte for byte those of release 1.4. The commits after 0bd823a change the
+hold reports, run records and documents only.
 
 The register-file derivative (`qps_cqrf`) is revision A with the CQ state
 in four two-port register files (`fakeregfile_128x64`) in place of the two
@@ -87,9 +92,9 @@ busy, below); the register-file derivative meets it.
 | WQEs | 1 per 2 cycles | 0.4996 | same RTL | 0.4996 | 0.4996 | 0.4992 | bench `workload`; run 015, grade run 019, compact run 024; derivative run 028 |
 | CQEs | 1 per 2 cycles | 0.50 (`workload`, `event_storm`, `arm_macro`); 0.4995 with paired CQ numbers; **0.40** with arms to a CQ macro that missing records keep busy | same RTL | 0.50; 0.4993 paired; **0.40** | 0.50; 0.4995 paired; **0.40** | 0.50 in every run: `workload`, `event_storm`, `arm_macro`, `paired_cq` and `one_macro` | bench; run 015, grade run 019, compact run 024; derivative run 028 |
 | Completion record to CQE | at most 5 cycles | 5 | same RTL | 5 | 5 | 5 | bench `latency`; run 015, grade run 019, compact run 024; derivative run 028 |
-| Bench | every run passes | 16 of 16 | 16 of 16 | 16 of 16 at 1.0 ns | 16 of 16 | 16 of 16 on its own RTL | sign-off; run 032 (bench of 4213a82) for all five; before it runs 015, 021, 024 and 028 |
+| Bench | every run passes | 16 of 16 | 16 of 16 | 16 of 16 at 1.0 ns | 16 of 16 | 16 of 16 on its own RTL | sign-off; runs 032 and 034 (bench of 4213a82) for all five; before it runs 015, 021, 024 and 028 |
 | Coverage | 90% of lines and of branches | 99.2% of lines (1,306 of 1,317), 99.0% of branches (618 of 624) | 99.2% of lines, 99.0% of branches | 99.2% of lines, 99.0% of branches at 1.0 ns | 99.2% of lines, 99.0% of branches | 99.15% of lines (1,284 of 1,295), 99.03% of branches (610 of 616) | sign-off; run 032, the same as runs 021 and 028 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 at 1.0 ns | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off; run 032 (bench of 4213a82); 27 of 30 before it (runs 021 and 028) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 at 1.0 ns | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off; runs 032 and 034 (bench of 4213a82); 27 of 30 before it (runs 021 and 028) |
 | Cells | about 50,000 | 51,041 from synthesis; 64,552 placed with clock tree, buffers and hold cells | 64,797 placed | 51,161 from synthesis; 66,293 placed | 51,041 from synthesis; 68,076 placed | 50,669 from synthesis; 67,095 placed | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
 | SRAM macros | 14 | 14 | 14 | 14 | 14 | 16 (4 register files in place of 2 CQ-state macros) | design |
 | SLVT share | at most 35% of cells; LVT unrestricted | 4.3% | 4.5% | 4.7% SLVT, 5.4% LVT | 4.0% SLVT, 2.7% LVT | 4.3% | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
@@ -102,15 +107,17 @@ busy, below); the register-file derivative meets it.
 | Die | A and derivative: at most 43,600 um2; compact: at most 34,000 um2; 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | same outline | 231.120 x 146.070 um (33,760 um2) | same outline as revision A | sign-off; runs 015, 016, 019, 024; derivative run 028 |
 
 Revision A's figures from run 015 (commit 22c20b6) equal those of runs
-016, 020, 021, 025 and 029, whose layouts of revision A are byte for byte
-the same, as are revision B's of runs 016, 020, 021, 025 and 029. The
+016, 020, 021, 025, 029 and 034, whose layouts of revision A are byte for
+byte the same, as are revision B's of runs 016, 020, 021, 025, 029 and
+034. The
 grade's figures from run 019 (layout of da03fdb) hold for releases 1.1 to
-1.4, whose grade DEFs are byte for byte the same. The compact outline's
-figures from run 024 hold for releases 1.3 and 1.4, whose compact DEFs
-are the same. The
+1.4 and run 034, whose grade DEFs are byte for byte the same. The compact outline's
+figures from run 024 hold for releases 1.3 and 1.4 and run 034, whose
+compact DEFs are the same. The
 register-file derivative's figures are from run 028, on the layout of
-runs 027 and 028 (RTL of de8bb52, flow of 3f4ac1e), and its power and
-drop estimates from run 030 on the same layout. `runs/` holds
+runs 027 and 028 (RTL of de8bb52, flow of 3f4ac1e), which runs 029 and
+034 rebuilt byte for byte, and its power and drop estimates from run 030
+on the same layout. `runs/` holds
 the record of each run named here: `runs/015-cq-macro-select.rst` the ten
 worst setup and hold paths of revision A, `runs/016-release-1.0.rst`
 revision A against revision B, `runs/017-grade-first-layout.rst` the
@@ -126,7 +133,8 @@ the derivative's own power and drop estimates with revision A's for
 comparison, `runs/031-hold-eco-ends.rst` the slack before the hold ECO of
 the ends its cells delay, `runs/032-staging-sweep.rst` the bench's staging
 sweep and the bench-based checks on it, `runs/033-shift-links.rst` the
-shift links near hold on four routed layouts, and
+shift links near hold on four routed layouts, `runs/034-main-signoff.rst`
+the whole sign-off of main after the bench change, and
 `runs/route_1g.png`, `runs/place_compact.png`, `runs/route_compact.png`,
 `runs/ir_compact_place.png`, `runs/route_cqrf.png`,
 `runs/ir_cqrf_place.png` and `runs/ir_cqrf_final_vss.png` the pictures.
