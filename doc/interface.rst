@@ -302,8 +302,40 @@ Registers
    * - 7
      - STATUS
      - read only
-     - [0] timer domain ready (all moderation periods delivered), [31:16]
-       error packets counted since reset, saturating.
+     - Status fields, in the table below.
+
+STATUS has the fields below, and its other bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 20 52
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - [0]
+     - Timer domain ready
+     - 0
+     - All moderation periods delivered (see Reset).
+   * - [31:16]
+     - Error packets
+     - 0 on a ``clk`` reset, kept on a ``tmr_clk`` reset
+     - Error packets counted, saturating at 65,535.
+   * - [47:32]
+     - Disabled-CQ records
+     - 0 on a ``clk`` reset, kept on a ``tmr_clk`` reset
+     - Reads 0 except in ``qps_cqrf_eco``, the register-file derivative's
+       metal-only change. There it counts the completion records consumed
+       without a write because their CQ is not enabled, each once, and
+       stays at 65,535 once it gets there. A record is counted two cycles
+       after it leaves the CQ stage, the point where a record of an enabled
+       CQ enters the CQE register. A READ_REG takes STATUS in the cycle
+       after the decoder accepts the packet. A read taken in the cycle in
+       which a record is counted returns the value before it, and a read
+       taken in any later cycle includes it. Without contention, a record
+       taken on ``cmp_`` in cycle 0 is counted in cycle 4 (*Lechwe-QPS
+       specification*, Disabled-CQ record count).
 
 Register writes change the addresses of later writes and fetches only. The
 host must quiesce the block before it moves a table that is in use.
@@ -431,7 +463,8 @@ A completion record is 128 bits:
 
 Each record writes one CQE to its CQ, at CQ_BASE + 32 (CQN 2^CQ_LOG + (pi mod
 2^CQ_LOG)), where pi is the CQ's producer index, which then advances by one.
-A record for a CQ that is not enabled is consumed and writes nothing.
+A record for a CQ that is not enabled is consumed and writes nothing. In
+``qps_cqrf_eco`` it is counted in STATUS [47:32].
 
 CQ state
 ~~~~~~~~

@@ -1306,6 +1306,176 @@ entry without a read while its buffered copy is written first. Its one
 counterexample, from a copy without the bypass, is the bench run
 ``rf_bypass``. The protocol model notes give the sizes, covers and times.
 
+Disabled-CQ record count
+------------------------
+
+A completion record for a CQ that is not enabled is consumed and writes
+nothing. A driver that tears a CQ down while completions are in flight
+therefore loses them without a trace. The configuration ``qps_cqrf_eco``
+counts these records in STATUS [47:32]. It is the register-file derivative
+(``qps_cqrf``, the base below) with this one change, made in metal only on
+the spare cells of the base's final layout. The base's rates, cycle figures,
+outline and pins hold unchanged. The change's RTL is kept apart
+from the base's, so no source of the base or of the released configurations
+changes. In ``qps_cqrf`` and in the other configurations the decoder drives
+zeros in STATUS [47:32], and the count is always 0 there.
+
+Counted records
+~~~~~~~~~~~~~~~
+
+A record leaves stage B of the CQ-state pipeline in the cycle in which
+``b_move`` is high with ``b_kind`` at ``OP_CMP``. When the enable bit of its
+old state (``cq_enabled``) is low, the record writes no CQE, raises no event
+and leaves the CQ state as it was. We call this a drop, and the change counts
+it. In the completion engine's terms the condition is
+
+.. code-block:: verilog
+
+   b_move & (b_kind == OP_CMP) & ~cq_enabled
+
+which equals ``b_move & ~changed``. It holds for the retiring records whose
+``write_cqe`` is low.
+
+A record for a disabled CQ waits in stage B while the CQE register is full
+(``b_stall``), as any record does, because the stall does not look at the
+enable. No operation is issued while it waits, and the cache entry, held read
+data or buffer copy that it takes its state from cannot change. The outcome
+of the record is thus settled for as long as it stalls, and since ``b_move``
+is high only in the cycle it leaves, it is counted once however long it
+stalled. A lookup that hits a pending entry adds no wait in stage B (see
+CQ-state pipeline), and the time a record spends in the input register ahead
+of stage A has no effect on the count.
+
+Whether a record counts follows the state it is applied to in pick order. A
+record applied after a CQ_SET that disables its CQ is counted, and one
+applied after a CQ_SET that enables the CQ writes its CQE.
+
+Timing
+~~~~~~
+
+A drop reaches STATUS through three registers: one beside stage B in the
+completion engine, one at the decoder at the far end of the crossing, and
+the count itself. A STATUS read is a READ_REG of register 7. The decoder
+takes its value from the register read mux in the packet's decode cycle,
+which is the cycle after the decoder accepts the packet. Below, a read in
+cycle c is one decoded in cycle c, and the record retires in cycle t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - State
+   * - t
+     - The record leaves stage B with the drop condition true.
+   * - t + 1
+     - ``u_cmp_engine.disabled_drop`` is high and crosses the block.
+   * - t + 2
+     - ``u_cfg_decode.disabled_drop_seen`` is high. The drop is counted, and
+       ``u_cfg_decode.disabled_count`` takes the new value at the end of the
+       cycle.
+   * - t + 3
+     - ``disabled_count`` holds the new value.
+
+The count therefore moves two cycles after the retirement. A STATUS read in
+cycle t + 2, the cycle in which the drop is counted, returns the old value,
+and a read in cycle t + 3 or later is the first to return the new one.
+Without contention a record taken on ``cmp_`` in cycle 0 leaves stage B in
+cycle 2 (see Completion path), is counted in cycle 4 and first shows in a
+read in cycle 5. Two records can leave stage B in consecutive cycles when a
+stall ends with a record waiting behind it. Each register of the path
+carries one drop a cycle, so consecutive drops are counted in consecutive
+cycles and none is lost.
+
+Saturation and reset
+~~~~~~~~~~~~~~~~~~~~
+
+The count stops at 65,535 and stays there until a ``clk`` reset. Drops after
+that are not counted, and the count does not wrap.
+
+The three registers are in the ``clk`` domain, with a synchronous reset on
+``rst``, the third stage of the ``clk`` reset synchronizer.
+
+* A ``clk`` reset (``rst_n``) clears them. A drop that is still in
+  ``disabled_drop`` or ``disabled_drop_seen`` when ``rst`` rises is lost with
+  the count. The field reads 0 in the first cycle after the reset ends, and
+  it stays 0 until a drop is counted after the ports open. No STATUS read can
+  be decoded in that first cycle, because the decoder takes no packet before
+  the sweep has ended.
+* A ``tmr_clk`` reset (``tmr_rst_n``) alone does not touch them, and records
+  go on being counted through it. A STATUS read in the first cycle after it
+  ends returns in [47:32] the count as if there had been no reset, with each
+  drop that retired three or more cycles before the read. Bits [31:16] are
+  unchanged, and bit 0 is low until the 16 periods have been acknowledged
+  again.
+
+Logic
+~~~~~
+
+The change adds these registers, all clocked by ``clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 8 32
+
+   * - Register
+     - Place
+     - Bits
+     - Next value
+   * - ``u_cmp_engine.disabled_drop``
+     - Beside stage B, in the channel of the CQ-state files
+     - 1
+     - The drop condition
+   * - ``u_cfg_decode.disabled_drop_seen``
+     - At the decoder
+     - 1
+     - ``disabled_drop``
+   * - ``u_cfg_decode.disabled_count``
+     - At the decoder
+     - 16
+     - One more while ``disabled_drop_seen`` is high and the count is below
+       65,535
+
+The engine drives ``disabled_drop`` on an output of the same name, and the
+top connects it to an input of that name on the decoder.
+
+* The drop condition is formed from signals that stage B already has, and
+  ``disabled_drop`` takes it at the end of the retirement cycle.
+* The wire from ``disabled_drop`` crosses the block in a cycle of its own
+  and ends in ``disabled_drop_seen``. Neither the drop condition nor the
+  counter shares a cycle with the crossing.
+* The counter is built of four 4-bit carry-lookahead groups. Each group forms
+  its propagate (all four bits set) and increments locally from its carry
+  in. The carry into group k is the increment enable and the propagates of
+  groups 0 to k - 1. The count is saturated when all four propagates are
+  high, which is the carry out of group 3, and the increment enable is
+  ``disabled_drop_seen`` while the count is not saturated. A ripple
+  incrementer spread over spare clusters about 25 um apart would not meet
+  1.25 ns.
+* STATUS [47:32] joins the decoder's read mux. The STATUS arm of the
+  register read (``register_value``) takes ``disabled_count`` in [47:32],
+  where it has zeros in the base. The mux feeds the payload register in the
+  decode cycle of a READ_REG, and the reply carries the count in its bits
+  [111:96].
+
+The change takes about 120 cells and 18 flops. It is made on the base's
+spare cells, and the run record lists those it took by type and cluster.
+
+Metal-only rule
+~~~~~~~~~~~~~~~
+
+The change starts from the base's final layout and alters spare cells and
+wiring only:
+
+* Every base cell stays, with its place and orientation, and so do the fill,
+  the clock tree and its sinks, the pins and the outline. The 18 flops must
+  therefore be spare flops that the clock tree already reaches.
+* M5 and the layers above, with their vias, are held. They are named as held
+  before the change is first routed.
+* Spare cells are connected, and base nets are cut and joined again below
+  M5 where the change meets them (the inputs of the drop condition beside
+  stage B and the STATUS arm of the read mux).
+
 Verification
 ------------
 
