@@ -11,7 +11,6 @@ top_layer = "M7"
 
 [power]                            # assumed SRAM power, added to each instance
 macro_mw.fakeram7_64x256 = 4.0
-macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeregfile_128x64 = 2.5
 macro_mw.fakeram7_64x21 = 1.5
 
