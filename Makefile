@@ -30,7 +30,8 @@ SYNTH_SETTINGS = $(TOP) $(CELL_LIBS_SLOW) $(MACRO_LIBS) $(DONT_USE) $(synthesize
 FLOORPLAN_SETTINGS = $(TECH_LEF) $(LEFS) $(CELL_LIBS_SLOW) $(MACRO_LIBS) $(DONT_USE) $(DIE_AREA) \
   $(CORE_AREA) $(SITE) $(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO) $(CONTEXT_CHANNEL) $(CONTEXT_ROW_GAP) $(CONTEXT_GAP_DENSITY) $(PIN_ROOM) $(TAG_STRIP_DENSITY) \
   $(HOST_WRITE_CORNER) $(CQ_STATE_PLACE) $(CQ_PAIR_GAP) $(STRAP_PITCH) $(MESH_PITCH) $(MESH_DENSE_OVER_CONTEXT) $(layout)
-PLACE_SETTINGS = $(FLOORPLAN_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(SCAN_MAX_LENGTH)
+PLACE_SETTINGS = $(FLOORPLAN_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(SCAN_MAX_LENGTH) \
+  $(SPARE_PITCH) $(SPARE_TIMER_CLUSTERS)
 CTS_SETTINGS = $(PLACE_SETTINGS) $(CELL_LIBS_FAST) $(MIN_CLOCK_LAYER) $(CLOCK_WIRE_LAYER) $(CTS_ROOT_BUFFER) \
   $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_SRAM_BUFFER) $(CTS_SRAM_REACH) $(CTS_SRAM_TRIES) \
   $(CTS_SRAM_TOLERANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(PORT_BUFFER)
@@ -46,7 +47,8 @@ $(BUILD)/floorplan/inputs.sum: $(BUILD)/synth/qps.synth.v FORCE
 	  flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 
 $(BUILD)/place/inputs.sum: $(BUILD)/floorplan/qps.odb FORCE
-	@$(stamp) $@ "$(PLACE_SETTINGS)" $< $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl
+	@$(stamp) $@ "$(PLACE_SETTINGS)" $< $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl \
+	  $(if $(SPARE_PITCH),flow/spares.tcl)
 
 $(BUILD)/cts/inputs.sum: $(BUILD)/place/qps.def FORCE
 	@$(stamp) $@ "$(CTS_SETTINGS)" $(BUILD)/place/qps.odb $(FUNC_SDC) flow/setup.tcl flow/cts.tcl
@@ -216,6 +218,40 @@ qps_cqrf:
 
 qps_cqrf-place:
 	$(MAKE) CONFIG=qps_cqrf place
+
+# METAL-ONLY CHANGE OF THE DERIVATIVE
+# The change's RTL, model and bench are patches in eco/qps_cqrf_eco, applied
+# to copies of the derivative's sources, so that the derivative and the
+# locked files stay as they are. The copies are made again whenever a
+# source or a patch changes.
+ECO = build/qps_cqrf_eco
+ECO_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design_cqrf.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+ECO_PATCHES = $(sort $(wildcard eco/qps_cqrf_eco/*.patch))
+.PHONY: eco-sources eco-faults
+eco-sources: $(ECO)/src/applied.sum
+
+$(ECO)/src/inputs.sum: FORCE
+	@$(stamp) $@ "" $(ECO_SOURCES) $(ECO_PATCHES)
+
+$(ECO)/src/applied.sum: $(ECO)/src/inputs.sum
+	rm -rf $(ECO)/src.new
+	mkdir -p $(ECO)/src.new
+	tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO)/src.new
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO)/src.new < $$patch || exit 1; done
+	cp $< $(ECO)/src.new/inputs.sum
+	rm -rf $(ECO)/src.old
+	if [ -d $(ECO)/src ]; then mv $(ECO)/src $(ECO)/src.old; fi
+	mv $(ECO)/src.new $(ECO)/src
+	rm -rf $(ECO)/src.old
+	cd $(ECO)/src && sha256sum $(ECO_SOURCES) > applied.sum
+
+# The change's sign-off runs the derivative's faults and its own on the
+# patched copies, so each patch is rewritten to name the copy.
+ECO_FAULTS = $(wildcard tests/faults/*.patch) $(wildcard eco/qps_cqrf_eco/faults/*.patch)
+eco-faults: eco-sources
+	@mkdir -p $(ECO)/faults
+	@for fault in $(ECO_FAULTS); do \
+	  sed -E 's#^(---|\+\+\+) ([ab])/#\1 \2/$(ECO)/src/#' $$fault > $(ECO)/faults/$$(basename $$fault); done
 
 # PICTURES
 picture: runs/place.png

@@ -11,6 +11,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # Detailed placement would clear them of cells altogether.
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 
+# SPARE CELLS
+# Placed before the chains are stitched, so that their flops join a chain
+# and legalization takes them in with the rest.
+if {[info exists ::env(SPARE_PITCH)]} { source flow/spares.tcl }
+
 # SCAN CHAINS
 # Stitched by place once the registers have one.
 scan_stitch $stage_dir/scan_chains.txt

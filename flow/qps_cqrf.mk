@@ -12,6 +12,13 @@ export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 export CQ_STATE_PLACE = south_centre_files
 export CQ_PAIR_GAP = 10.0
 
+# SPARE CELLS
+# Clusters of spare cells on a grid of at most 25 um over the rows, for a
+# later change in metal only. The two clusters nearest the event timers
+# clock their flops from tmr_clk.
+export SPARE_PITCH = 25
+export SPARE_TIMER_CLUSTERS = 2
+
 # HOLD
 # The first layout (run 027) ended at -2.4 ps of FF hold on the flow's
 # extraction, on input ports whose registers take the clock later than the
