@@ -64,7 +64,7 @@ $(BUILD)/route/inputs.sum: $(BUILD)/groute/qps.def FORCE
 FINAL_FROM = $(if $(HOLD_ECO_MARGIN),hold_eco,route)
 
 $(BUILD)/hold_eco/inputs.sum: $(BUILD)/route/qps.def FORCE
-	@$(stamp) $@ "$(ROUTE_SETTINGS) $(HOLD_ECO_MARGIN)" $(BUILD)/route/qps.odb $(FUNC_SDC) constraints/shift.sdc \
+	@$(stamp) $@ "$(ROUTE_SETTINGS) $(HOLD_ECO_MARGIN) $(HOLD_ECO_AT_LOADS)" $(BUILD)/route/qps.odb $(FUNC_SDC) constraints/shift.sdc \
 	  flow/setup.tcl flow/hold_eco.tcl
 
 $(BUILD)/final/inputs.sum: $(BUILD)/$(FINAL_FROM)/qps.def FORCE
@@ -400,7 +400,7 @@ check-floorplan: $(CHECK_PLACED)
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/qps.def --placed $< --lef $(LEFS) \
 	  --pin-order $(PIN_ORDER) --signoff signoff/$(CONFIG).toml --die $(DIE_AREA) --core $(CORE_AREA) \
 	  --cq-state $(CQ_STATE_PLACE) $(if $(START_UTILIZATION),--utilization $(START_UTILIZATION)) \
-	  $(if $(findstring /place/,$<),,--routed)
+	  $(if $(SPARE_PITCH),--spares $(SPARE_PITCH) $(SPARE_TIMER_CLUSTERS)) $(if $(findstring /place/,$<),,--routed)
 
 # The clock tree is measured at every corner on the final layout's
 # parasitics, over every register and SRAM clock pin of clk.
@@ -460,6 +460,18 @@ check-floorplan-files-bad: $(BUILD)/floorplan/qps.def
 	  status=$$?; cat $(BUILD)/floorplan_files_bad.txt; \
 	  test $$status -eq 1 && grep -q "^FAIL macros/cq_row" $(BUILD)/floorplan_files_bad.txt \
 	    && grep -q "^FAIL macros/cq_channel .*even FN|FN" $(BUILD)/floorplan_files_bad.txt
+
+# The derivative's placement without one of its spare clusters must fail
+# the cluster count.
+check-floorplan-spares-bad: $(BUILD)/place/qps.def
+	@mkdir -p $(BUILD)/floorplan_spares_bad
+	@python3 tests/cases/spares_bad/drop_cluster.py $< spare_1_2 $(BUILD)/floorplan_spares_bad/qps.def > /dev/null
+	@python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/qps.def \
+	  --placed $(BUILD)/floorplan_spares_bad/qps.def --lef $(LEFS) --pin-order $(PIN_ORDER) --signoff signoff/$(CONFIG).toml \
+	  --die $(DIE_AREA) --core $(CORE_AREA) --cq-state $(CQ_STATE_PLACE) --spares $(SPARE_PITCH) $(SPARE_TIMER_CLUSTERS) \
+	  > $(BUILD)/floorplan_spares_bad.txt; \
+	  status=$$?; cat $(BUILD)/floorplan_spares_bad.txt; \
+	  test $$status -eq 1 && grep -q "^FAIL spares/count .*48 clusters, 49 grid points" $(BUILD)/floorplan_spares_bad.txt
 
 # SIGN-OFF
 # Every configuration is built to GDS with its views first. The five

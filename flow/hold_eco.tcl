@@ -33,10 +33,56 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}$location [$inst getOrient]]
 }
 
+# HOLD AT THE LOADS
+# Each register input under the margin gets a delay cell of its own, the
+# smallest that clears the margin without costing setup, so that the other
+# loads of its driver keep their timing. A cell at a shared driver delays
+# every load, most of which had the margin already.
+proc worst_hold {pin} {
+  sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+}
+proc worst_setup {pin} {
+  sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+}
+
+proc repair_hold_at_loads {margin} {
+  set sizes $::env(HOLD_CELLS)
+  set added 0
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$path_end endpoint]
+    set name [get_full_name $pin]
+    if {[llength [get_ports -quiet $name]]} {
+      lappend short $name
+      continue
+    }
+    set cell [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $pin -buffer_name hold_load_$added \
+      -net_name hold_load_net_$added]
+    set cell_name [$cell getName]
+    incr added
+    foreach size [lrange $sizes 1 end] {
+      if {[worst_hold $pin] >= $margin} break
+      set smaller [[$cell getMaster] getName]
+      replace_cell [get_cells $cell_name] $size
+      if {[worst_setup $pin] < 0} {
+        replace_cell [get_cells $cell_name] $smaller
+        break
+      }
+    }
+    if {[worst_hold $pin] < $margin} { lappend short $name }
+  }
+  puts "ECO $::pass: $added delay cells at the loads, [llength $short] inputs still under the margin"
+  foreach name $short { puts "ECO $::pass: under the margin after repair: $name" }
+}
+
 # REPAIR
 # Only hold is repaired, with delay cells, and setup keeps what it has.
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN)
+if {[info exists ::env(HOLD_ECO_AT_LOADS)]} {
+  repair_hold_at_loads $::env(HOLD_ECO_MARGIN)
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN)
+}
 
 # Every cell that repair left as it was is locked, so that only new and
 # resized cells move.

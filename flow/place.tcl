@@ -7,14 +7,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Timing-driven from the first run, at the real clock.
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# SPARE CELLS
+# Placed before the chains are stitched, so that their flops join a chain
+# and legalization takes them in with the rest. They keep out of the pin
+# strips, which are still there to be found.
+if {[info exists ::env(SPARE_PITCH)]} { source flow/spares.tcl }
+
 # The half-density strips at the macro pins guide global placement only.
 # Detailed placement would clear them of cells altogether.
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
-
-# SPARE CELLS
-# Placed before the chains are stitched, so that their flops join a chain
-# and legalization takes them in with the rest.
-if {[info exists ::env(SPARE_PITCH)]} { source flow/spares.tcl }
 
 # SCAN CHAINS
 # Stitched by place once the registers have one.

@@ -25,6 +25,9 @@ export SPARE_TIMER_CLUSTERS = 2
 # mean arrival that the port budgets count from. One more repair on the
 # routed layout in both modes, with the compact outline's margin.
 export HOLD_ECO_MARGIN = 8
+# A delay cell at each input under the margin, not at the shared driver:
+# run 031 found 1,470 inputs delayed for 52 under the margin.
+export HOLD_ECO_AT_LOADS = 1
 
 # STATIC DROP
 # With revision A's sign-off powers, each CQ-state macro's power is shared by

@@ -39,18 +39,44 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 
+# A centre in a pin strip moves out over the strip's nearest edge, as the
+# strips must keep their low density.
+set strips {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] >= 100.0} continue
+  set box [$blockage getBBox]
+  lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 set pitch [um $::env(SPARE_PITCH)]
 set columns [expr {max(1, int(ceil(double(($rows_x1 - $rows_x0)) / $pitch)))}]
 set grid_rows [expr {max(1, int(ceil(double(($rows_y1 - $rows_y0)) / $pitch)))}]
 set step_x [expr {double(($rows_x1 - $rows_x0)) / $columns}]
 set step_y [expr {double(($rows_y1 - $rows_y0)) / $grid_rows}]
 
-proc in_keepout {x y} {
-  foreach box $::keepouts {
+proc inside {boxes x y} {
+  foreach box $boxes {
     lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return $box }
   }
-  return 0
+  return {}
+}
+
+proc out_of_strips {x y} {
+  set strip [inside $::strips $x $y]
+  if {$strip eq {}} { return [list $x $y] }
+  lassign $strip x0 y0 x1 y1
+  set clearance [um 2.0]
+  set best {}
+  foreach point [list [list [expr {$x0 - $clearance}] $y] [list [expr {$x1 + $clearance}] $y] \
+                      [list $x [expr {$y0 - $clearance}]] [list $x [expr {$y1 + $clearance}]]] {
+    lassign $point px py
+    if {[inside $::keepouts $px $py] ne {} || [inside $::strips $px $py] ne {}} continue
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq {} || $distance < [lindex $best 2]} { set best [list $px $py $distance] }
+  }
+  if {$best eq {}} { return {} }
+  lrange $best 0 1
 }
 
 set clusters {}
@@ -58,8 +84,10 @@ for {set row 0} {$row < $grid_rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {round($rows_x0 + ($column + 0.5) * $step_x)}]
     set y [expr {round($rows_y0 + ($row + 0.5) * $step_y)}]
-    if {[in_keepout $x $y]} continue
-    lappend clusters [list "spare_${column}_${row}" $x $y]
+    if {[inside $keepouts $x $y] ne {}} continue
+    set point [out_of_strips $x $y]
+    if {$point eq {}} continue
+    lappend clusters [list "spare_${column}_${row}" {*}$point]
   }
 }
 

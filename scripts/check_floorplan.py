@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -20,6 +21,18 @@ EAST = ["wqe_", "cmp_"]
 NORTH = ["clk", "tmr_clk", "rst_n", "tmr_rst_n", "scan_en", "test_mode", "scan_in", "scan_out"]
 CENTRE_TOLERANCE = 0.02
 ROW_HEIGHT_UM = 0.27
+
+# One spare cluster, by master.
+SPARE_MIX = {
+    "NAND2x1_ASAP7_75t_R": 4, "NOR2x1_ASAP7_75t_R": 4, "INVx1_ASAP7_75t_R": 2, "BUFx2_ASAP7_75t_R": 2,
+    "AOI22x1_ASAP7_75t_R": 2, "OAI22x1_ASAP7_75t_R": 2, "XOR2x1_ASAP7_75t_R": 2, "XNOR2x1_ASAP7_75t_R": 2,
+    "HB1xp67_ASAP7_75t_R": 1, "TIELOx1_ASAP7_75t_R": 1, "TIEHIx1_ASAP7_75t_R": 1, "SDFHx1_ASAP7_75t_R": 2,
+}
+SPARE_FLOP = "SDFHx1_ASAP7_75t_R"
+# Row points may lie farther than the pitch from a cluster only where grid
+# points fall on macros, as in the slivers of rows between the context block
+# and the die's north edge.
+SPARE_REACH_PITCHES = 2.5
 
 # Pin edge in each orientation, for macros whose pins are on the west edge in R0.
 PIN_EDGE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
@@ -442,6 +455,81 @@ def check_chains(check, placed, directions):
     check.item("scan/no_synchronizer_end", not first_stage, "chains ending on a first stage: %d" % len(first_stage))
 
 
+def check_spares(check, floorplan, placed, sizes, directions, pitch, timer_clusters):
+    # The grid that the placement stage draws, from the rows and the macros
+    # with their halos.
+    rows = floorplan["rows"]
+    x0, y0 = min(r[0] for r in rows), min(r[1] for r in rows)
+    x1, y1 = max(r[2] for r in rows), max(r[3] for r in rows)
+    macros = [box_of(c, sizes) for c in placed["components"].values() if c[0].startswith("fake")]
+    keepouts = [[b[0] - HALO_UM, b[1] - HALO_UM, b[2] + HALO_UM, b[3] + HALO_UM] for b in macros]
+    columns = max(1, math.ceil((x1 - x0) / pitch - 1e-9))
+    grid_rows = max(1, math.ceil((y1 - y0) / pitch - 1e-9))
+    def covered(x, y):
+        return any(k[0] <= x <= k[2] and k[1] <= y <= k[3] for k in keepouts)
+    expected = sum(1 for row in range(grid_rows) for column in range(columns)
+                   if not covered(x0 + (column + 0.5) * (x1 - x0) / columns, y0 + (row + 0.5) * (y1 - y0) / grid_rows))
+
+    clusters = {}
+    for name, component in placed["components"].items():
+        match = re.match(r"(spare_\d+_\d+)_", name)
+        if match:
+            clusters.setdefault(match.group(1), []).append((name, component))
+    check.item("spares/count", len(clusters) == expected,
+               "%d clusters, %d grid points of %d x %d off the macros and halos" % (len(clusters), expected, columns, grid_rows))
+
+    wrong_mix = []
+    for name, cells in sorted(clusters.items()):
+        mix = {}
+        for _, component in cells:
+            mix[component[0]] = mix.get(component[0], 0) + 1
+        if mix != SPARE_MIX:
+            wrong_mix.append(name)
+    check.item("spares/mix", clusters and not wrong_mix, "%d cells a cluster, %d clusters off the mix%s" % (
+        sum(SPARE_MIX.values()), len(wrong_mix), (": " + ", ".join(wrong_mix[:3])) if wrong_mix else ""))
+
+    drivers = {}
+    for net, terms in placed["nets"].items():
+        for inst, pin in terms:
+            if inst != "PIN" and inst in placed["components"]:
+                if directions.get(placed["components"][inst][0], {}).get(pin) == "OUTPUT":
+                    drivers[net] = (inst, pin)
+    clocks = {}
+    for name, cells in clusters.items():
+        domains = {clock_of(n, "CLK", placed, directions, drivers) for n, c in cells if c[0] == SPARE_FLOP}
+        clocks[name] = domains.pop() if len(domains) == 1 else "mixed"
+    timer = sorted(n for n, c in clocks.items() if c == "tmr_clk")
+    other = [n for n, c in clocks.items() if c not in ("clk", "tmr_clk")]
+    flops = {clock: 2 * sum(1 for c in clocks.values() if c == clock) for clock in ("clk", "tmr_clk")}
+    check.item("spares/flop_clocks", len(timer) == timer_clusters and not other,
+               "spare flops on clk %d, on tmr_clk %d (%s), on neither %d" % (
+                   flops["clk"], flops["tmr_clk"], ", ".join(timer), len(other)))
+
+    inside = [n for cells in clusters.values() for n, c in cells if any(overlap(k, box_of(c, sizes)) > 0 for k in keepouts)]
+    check.item("spares/keepout", not inside, "%d spare cells under a macro or its halo%s" % (
+        len(inside), (": " + ", ".join(inside[:3])) if inside else ""))
+
+    # Every row point off the macros and halos, every 2 um along every
+    # fourth row, against the nearest cluster's centre.
+    centres = []
+    for cells in clusters.values():
+        boxes = [box_of(c, sizes) for _, c in cells]
+        centres.append((sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)), sum(b[1] + b[3] for b in boxes) / (2 * len(boxes))))
+    farthest = (0.0, None)
+    for row in rows[::4]:
+        y = (row[1] + row[3]) / 2
+        x = row[0]
+        while x <= row[2]:
+            if not covered(x, y) and centres:
+                distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
+                if distance > farthest[0]:
+                    farthest = (distance, (x, y))
+            x += 2.0
+    check.item("spares/reach", centres and farthest[0] <= SPARE_REACH_PITCHES * pitch,
+               "farthest row point %.1f um from a cluster (limit %.1f um)%s" % (
+                   farthest[0], SPARE_REACH_PITCHES * pitch, " at %.0f, %.0f" % farthest[1] if farthest[1] else ""))
+
+
 def check_layers(check, placed, settings):
     low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
     check.item("layers/settings", low in SIGNAL_LAYERS and high == SIGNAL_LAYERS[-1],
@@ -501,6 +589,8 @@ def main():
     parser.add_argument("--die", type=float, nargs=4, default=DIE)
     parser.add_argument("--core", type=float, nargs=4, default=CORE)
     parser.add_argument("--utilization", type=float, nargs=2, help="starting utilization band in percent")
+    parser.add_argument("--spares", type=float, nargs=2, metavar=("PITCH", "TIMER_CLUSTERS"),
+                        help="spare clusters on a grid of at most PITCH um, TIMER_CLUSTERS of them on tmr_clk")
     parser.add_argument("--cq-state", choices=["south_centre", "south_west", "south_centre_files"], default="south_centre")
     args = parser.parse_args()
     DIE[:] = args.die
@@ -521,6 +611,8 @@ def main():
     check_recorded_order(check, placed, args.pin_order)
     check_macros(check, placed, sizes, args.cq_state)
     check_chains(check, placed, directions)
+    if args.spares:
+        check_spares(check, floorplan, placed, sizes, directions, args.spares[0], int(args.spares[1]))
     check_layers(check, placed, settings)
     check_power_sources(check, args.placed, args.signoff)
     print("%d passed, %d failed" % (check.passed, check.failed))
