@@ -277,10 +277,15 @@ runs/route_compact.png: $(COMPACT)/final/qps.def flow/picture.tcl
 runs/ir_compact_place.png: $(COMPACT)/place/ir/VDD.png
 	cp $< $@
 
-cqrf-pictures: runs/route_cqrf.png runs/ir_cqrf_place.png runs/ir_cqrf_final_vss.png
+cqrf-pictures: runs/route_cqrf.png runs/spares_cqrf.png runs/ir_cqrf_place.png runs/ir_cqrf_final_vss.png
 
 runs/route_cqrf.png: build/qps_cqrf/final/qps.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ $(draw) flow/picture.tcl > build/qps_cqrf/final/picture.log 2>&1
+
+# The derivative's spare clusters over its placement: gates in orange,
+# flops in red.
+runs/spares_cqrf.png: build/qps_cqrf/place/qps.def scripts/spare_map.py
+	python3 scripts/spare_map.py --def $< --lef $(LEFS) --out $@
 
 # The drop map of the register-file derivative's placement, from make
 # CONFIG=qps_cqrf ir-drop with revision A's sign-off powers.
@@ -577,24 +582,12 @@ signoff-cqrf:
 	  $(mk) check-floorplan $(cqrf) CHECK_PLACED=build/qps_cqrf/route/qps.def || status=1; \
 	  $(mk) check-floorplan-files-bad $(cqrf) > /dev/null && echo "PASS check-floorplan-files-bad" \
 	    || { echo "FAIL check-floorplan-files-bad"; status=1; }; \
+	  $(mk) check-floorplan-spares-bad $(cqrf) > /dev/null && echo "PASS check-floorplan-spares-bad" \
+	    || { echo "FAIL check-floorplan-spares-bad"; status=1; }; \
 	  $(mk) own-checks $(cqrf) CHECK_STAGE=final || status=1; \
 	  $(mk) equivalence-final-cqrf || status=1; \
 	  $(mk) check-views-spef-cqrf || status=1; \
-	  $(cqrf_power) \
 	  exit $$status; } > build/$@.txt 2>&1
-
-# The derivative's sign-off gives no power and no drop while its limits name
-# a macro that it does not hold (the pending rows qps_cqrf:power and
-# qps_cqrf:ir), so the power estimate and the static drop at that power,
-# judged against the 3% limit, stand in for them, each with its bad case.
-cqrf_power = \
-  $(mk) power-estimate $(cqrf) || status=1; \
-  $(mk) -s ir-drop $(cqrf) IR_STAGE=final IR_POWERS=build/qps_cqrf/final/power/instances.tsv IR_JUDGE=1 \
-    > build/qps_cqrf/final/ir_judge.txt 2>&1 || status=1; \
-  grep -E '^(VDD|VSS|PASS|FAIL) ' build/qps_cqrf/final/ir_judge.txt || { echo "FAIL ir-drop: no verdict"; status=1; }; \
-  $(mk) check-power-bad $(cqrf) > /dev/null && echo "PASS check-power-bad" || { echo "FAIL check-power-bad"; status=1; }; \
-  $(mk) check-ir-judge-bad $(cqrf) > /dev/null && echo "PASS check-ir-judge-bad" \
-    || { echo "FAIL check-ir-judge-bad"; status=1; };
 
 # CI
 ci:

@@ -86,6 +86,7 @@ step "register-file derivative: floorplan and scan check" make CONFIG=qps_cqrf c
 step "floorplan check on a bad floorplan" make check-floorplan-bad
 step "compact outline: floorplan check on a 64% outline" make CONFIG=qps_compact check-floorplan-band-bad
 step "register-file derivative: floorplan check on stacked files" make CONFIG=qps_cqrf check-floorplan-files-bad
+step "register-file derivative: floorplan check without one spare cluster" make CONFIG=qps_cqrf check-floorplan-spares-bad
 step "register-file abstract check on bad copies" make check-abstract-bad
 step "revision B check on a bad layout" make check-revb-bad
 step "view read-back check on bad views" make check-views-bad
