@@ -855,3 +855,94 @@ and +116.5 ps with the 4:1 select in the derivative's first placement (run
        the pair select and bypass between them.
      - ``check-floorplan`` of the derivative and its stacked-files bad
        case, the first placement's paths (run 026)
+
+Review of the spare cells and the metal-only change
+---------------------------------------------------
+
+One reading of the plan's section on spare cells and the first metal-only
+change, against ordinary operation, limits and mode changes, and the
+budgets. Its own figures held for the first mix (about 44 clusters, 88
+spare flops, chains of about 526 flops with them, 0.1 to 0.3 mW of clock
+power for the flops). The base as built has 49 clusters and 98 spare flops
+on a grid of at most 25 um, with chains of 522 flops and 560 in the
+``tmr_clk`` chain (run 035). The timing figures below are estimates from
+the kit's slow Liberty with an assumed wire load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The change's nets are routed incrementally on the routed base. The
+       router also moves neighbouring wires and clock trunks and cannot
+       lower its top layer on that database, so held M5 to M7 fail the
+       frozen check, a layer list chosen after the route could never fail,
+       and moved clock trunks shift arrivals at base flops with little FF
+       hold.
+     - serious
+     - The held layers are named in the change's configuration before the
+       first route. The change is routed in a scratch session from the
+       base DEF with every other net, clock nets included, held as special
+       wiring, only the changed nets routed up to the named top layer, and
+       their wiring spliced into the patched DEF.
+     - the change's frozen check with its layer list and its FF hold, in
+       the change's sign-off (not run yet)
+   * - E-2
+     - The drop crosses up to about 300 um on spare ``BUFx2`` (0.6 to
+       1.0 ns at SS) into a 16-stage ripple incrementer whose bits lie in
+       clusters 25 um apart (about 1.0 ns), 1.9 to 2.4 ns in one cycle.
+     - serious
+     - The drop is registered in a spare flop at the CQ stage and again at
+       the decoder, so the count lags the record's retirement by two
+       cycles, as the interface note states. The incrementer has 4-bit
+       carry-lookahead groups with saturation from the group carries, and
+       the bound netlist is timed before routing.
+     - the change's timing on the bound netlist and its sign-off (not run
+       yet)
+   * - E-3
+     - With lookahead, reset, saturation and a read mux of AOI22 and INV,
+       the change needs about 120 cells and 18 flops, about 72 of them
+       NAND2 and NOR2, against about 70 gates from about 8 clusters.
+     - minor
+     - Four each of NAND2 and NOR2 in a cluster, about 9 clusters around
+       the decoder for the counter, and the paths timed with that spread.
+     - the base's floorplan check (mix of every cluster, run 035); the
+       change's run record, spares used by type and cluster (not run yet)
+   * - E-4
+     - ``NAND2xp5``, ``NOR2xp33``, ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``
+       and ``XNOR2xp5`` match the ``xp`` pattern of the dont-use list, so
+       a synthesis onto the spare types through the flow's settings has
+       only ``INVx1`` and ``BUFx2`` and cannot map the change.
+     - minor
+     - The x1 sizes of those gates, which the list allows. ``HB1xp67``
+       stays and is bound by hand.
+     - the base's floorplan check (run 035); the change's synthesis onto
+       the spare types (not run yet)
+   * - E-5
+     - A late fix in the event timers needs a ``tmr_clk`` flop. Every spare
+       flop is a ``clk`` sink, and moving one changes both trees' sinks,
+       which the frozen clock-tree check fails.
+     - minor
+     - The clusters nearest the event timers put their flops on
+       ``tmr_clk``, in that domain's chain.
+     - the base's floorplan check (4 spare flops on ``tmr_clk``, 94 on
+       ``clk``) and scan shift simulation through every chain (runs 035
+       and 036)
+   * - E-6
+     - ``hw_`` back pressure holds a record for a disabled CQ in the CQ
+       stage for k cycles, or it waits on a pending entry. A drop taken
+       from "valid and not enabled" counts k, and no planned case stalls
+       the stage.
+     - minor
+     - The drop is taken where the record retires without a write. STATUS
+       is read at the end of the backpressure run and of the register-file
+       directed runs with disabled-CQ records mixed in, and a fault that
+       counts a stalled record in every cycle must fail the bench.
+     - those bench reads and the fault
+       ``stalled_record_counted_each_cycle`` in the change's sign-off (not
+       run yet)

@@ -1306,6 +1306,116 @@ entry without a read while its buffered copy is written first. Its one
 counterexample, from a copy without the bypass, is the bench run
 ``rf_bypass``. The protocol model notes give the sizes, covers and times.
 
+Spare cells
+~~~~~~~~~~~
+
+The derivative is the configuration that a chip would take next, so its
+base layers hold spare cells, and a late functional change can be made in
+metal only. The cells stand in clusters, one at the centre of each cell of
+a grid drawn over the rows, unless that centre falls on a macro or its
+halo. The grid divides the rows into equal cells of at most 25 um, so that
+no point of a cell is more than about 17 um from its centre. On the
+derivative's outline that gives 11 x 7 cells of 23.49 x 23.07 um, of which
+28 fall on macros, and 49 clusters remain. A centre that falls in a pin
+strip moves out over the strip's nearest edge, because the strips must keep
+their low density. The clusters are created after global placement, before
+the scan chains are stitched, and are legalized with the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (``_ASAP7_75t_R``)
+     - In a cluster
+     - In the base
+     - Use
+   * - ``NAND2x1``
+     - 4
+     - 196
+     - logic
+   * - ``NOR2x1``
+     - 4
+     - 196
+     - logic
+   * - ``INVx1``
+     - 2
+     - 98
+     - logic
+   * - ``BUFx2``
+     - 2
+     - 98
+     - long nets and slew
+   * - ``AOI22x1``
+     - 2
+     - 98
+     - logic, select
+   * - ``OAI22x1``
+     - 2
+     - 98
+     - logic, select
+   * - ``XOR2x1``
+     - 2
+     - 98
+     - adders, compares
+   * - ``XNOR2x1``
+     - 2
+     - 98
+     - adders, compares
+   * - ``HB1xp67``
+     - 1
+     - 49
+     - hold
+   * - ``SDFHx1``
+     - 2
+     - 98
+     - registers
+   * - ``TIELOx1``
+     - 1
+     - 49
+     - inputs of the cluster
+   * - ``TIEHIx1``
+     - 1
+     - 49
+     - inputs of the cluster
+
+A cluster holds 25 cells in about 3.1 um2, so the base holds 1,225 spare
+cells in about 151 um2, 0.36% of the core. The gates are the x1 sizes
+because the flow's dont-use list bars the ``xp`` sizes from synthesis, and
+a change is synthesized onto these types (design review E-4). Only the
+hold cell is an ``xp`` size, and it is bound by hand. Each cluster has four
+NAND2 and four NOR2 because the first planned change needs about 72 of
+them within reach of the decoder (E-3). The gates' inputs are tied, those
+of NOR2, OAI22 and XNOR2 high and the rest low, so that every output rests
+at a fixed value. The gates and ties are dont_touch, so that repair never
+takes them.
+
+The two flops of a cluster are scan flops of the design's own type, with
+D tied low. Their clock pins are on the clock net before the tree is
+built, so the tree drives them as sinks and a later change adds none. The
+two clusters nearest the middle of the ``tmr_clk`` registers put their
+flops on ``tmr_clk`` (spare_1_0 and spare_1_1, 4 flops), and every other
+spare flop is on ``clk`` (94 flops), so that a fix in either domain can
+take a flop without moving a sink between trees (E-5). The flops are
+stitched into the chains like any register. The 29 ``clk`` chains then
+hold 522 flops (the last 508), and the ``tmr_clk`` chain 560, within 600.
+
+The floorplan check holds the clusters: their count against the grid drawn
+from the rows and macros, the mix of each cluster, the spare flops on each
+clock, no spare cell under a macro or its halo, and the farthest row point
+from a cluster's centre. That distance may exceed the pitch only where grid
+points fall on macros, and is bounded at 2.5 pitches. On the base it is
+58.1 um, in the row sliver between the staging macro and the die's north
+edge.
+
+Hold repair at the loads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's hold ECO on the routed layout puts a delay cell in front
+of each register input under its 8 ps margin, the smallest of ``HB2xp67``,
+``HB3xp67`` and ``HB4xp67`` that clears the margin without costing setup.
+The repair's own buffering at a shared driver delayed every load of that
+driver, 1,470 register inputs for 52 under the margin in release 1.4
+(run 031), most of which had the margin already.
+
 Disabled-CQ record count
 ------------------------
 
