@@ -13,3 +13,6 @@ simulate_rtl = $(simulate) --threads 4 --top $(1) -f $(2)
 simulate_netlist = $(simulate) --threads 4 -nospecify --top $(1) -f $(2)
 # The same with several tops, such as a bench and a module beside it.
 simulate_netlist_tops = $(simulate) --threads 4 -nospecify $(foreach top,$(1),--top $(top)) -f $(2)
+
+# The metal-only change's gates, synthesized onto the spare cells' types.
+synthesize_patch = $(PIN_CORES) gatesyn tools/eco_synth.tcl
