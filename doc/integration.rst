@@ -612,7 +612,8 @@ gives for every configuration. Its views are ``build/qps_cqrf/views`` with
 the stem ``qps_cqrf``, and the pin order is revision A's. It is timed at
 the same corners, OCV and uncertainties as revision A.
 
-Its tree, from the clock tree check on the final layout (run 028):
+Its tree, from the clock tree check on the final layout with spare cells
+(run 036):
 
 .. list-table::
    :header-rows: 1
@@ -622,24 +623,25 @@ Its tree, from the clock tree check on the final layout (run 028):
      - Latest arrival (insertion delay)
      - Skew
    * - SS
-     - 248.1 ps
-     - 275.9 ps
-     - 44.6 ps
+     - 253.5 ps
+     - 281.0 ps
+     - 43.3 ps
    * - TT
-     - 188.0 ps
-     - 206.0 ps
-     - 30.6 ps
+     - 192.0 ps
+     - 211.6 ps
+     - 31.8 ps
    * - FF
-     - 154.9 ps
-     - 169.8 ps
-     - 26.3 ps
+     - 158.0 ps
+     - 173.1 ps
+     - 26.1 ps
 
-The ``cmp_`` input register takes the clock 20.3 ps after the register from
-which the port budgets count, at FF on the sign-off's extraction (revision
-A 21.3 ps on the flow's). Hold at FF keeps +14.5 ps on the sign-off's
-extraction, and no input needs delay outside the block with an ideal edge
-at the pin: the timing views list no input short of hold, and the least
-hold slack in the FF view's session is +3.1 ps. The worst input of each
+Hold at FF keeps +7.8 ps on the sign-off's extraction, against the port
+budgets' minimum delay of 0 from the mean clock arrival. With an ideal edge
+at the pin, 18 bits of ``cmp_data`` need up to 6.7 ps of delay outside the
+block at FF (``cmp_data[72]``), and one of them 1.9 ps at TT; the FF timing
+view lists them, and SS needs none. Release 1.4's derivative needed none,
+because its hold repair padded every input of a shared driver; the repair
+now stops at the 8 ps margin inside the block. The worst input of each
 interface in ``qps_cqrf_hold.txt``, least delay after the clock pin edge,
 SS / TT / FF:
 
@@ -648,37 +650,49 @@ SS / TT / FF:
 
    * - Inputs
      - Derivative
-   * - ``rd_``
-     - 202.6 / 154.2 / 130.6 ps
    * - ``cmp_``
-     - 197.2 / 153.6 / 129.5 ps
-   * - ``db_``
-     - 171.6 / 140.8 / 122.9 ps
+     - 215.5 / 167.6 / 143.1 ps
    * - ``scan_in[0]`` to ``scan_in[28]``
-     - 169.9 / 139.8 / 123.3 ps
+     - 186.6 / 151.3 / 132.8 ps
+   * - ``rd_``
+     - 209.1 / 157.6 / 132.1 ps
+   * - ``db_``
+     - 163.3 / 135.4 / 123.1 ps
    * - ``hw_ready``
-     - 141.4 / 119.6 / 111.5 ps
+     - 140.7 / 118.0 / 108.8 ps
    * - ``wqe_ready``
-     - 114.8 / 102.4 / 98.7 ps
+     - 133.2 / 114.2 / 106.5 ps
    * - ``rr_ready``
-     - 92.5 / 88.3 / 87.2 ps
+     - 146.0 / 118.3 / 104.5 ps
    * - ``scan_in[29]``
-     - -102.0 / -48.5 / -16.5 ps
+     - -32.0 / -4.5 / 13.6 ps
 
-Its power and IR drop are not signed off: the derivative's locked limits
-give an assumed power for ``fakeram_256x64``, which it does not hold, and
-the sign-off's power and IR checks stop on that entry (pending rows
-``qps_cqrf:power`` and ``qps_cqrf:ir``). The project's own estimate
-(run 030), the bench's workload window simulated on the final netlist at
-the typical corner with the assumed macro power added to the macros'
-views, reads 114.0 mW, against 98.9 mW by the same method on revision A,
-whose sign-off reads 96.4 mW. The 15.1 mW more are the four register
-files': their Liberty views draw 4.43 mW each against 2.29 mW for each
-``fakeram_256x64``. The static drop at that power reads 2.28% of VDD and
-2.23% of VSS, the worst VSS at the two outer CQ files, against revision
-A's signed-off 2.17% and 1.60%. The chip should plan with about 15 mW more
-than revision A for the derivative until its power is signed off. The grid
-and bumps are revision A's.
+At the workload's power (111.5 mW at the typical corner, an estimate from
+the register files' Liberty and assumed power, run 036) the derivative adds
+a static drop of 2.20% of VDD (15.4 mV) and 2.94% of VSS (20.6 mV),
+measured from the bump pads, the worst VSS at the even pair's high file.
+That is 15.1 mW and 1.34 points of VSS more than revision A's signed-off
+96.4 mW and 1.60%, on revision A's grid and bumps, and leaves 0.06% of the
+block's 3% on VSS. The chip's IR budget must count these on top of its own
+drops.
+
+Spare cells
+^^^^^^^^^^^
+
+The derivative's base layers hold 49 clusters of spare cells, one on each
+cell of a grid of at most 25 um over the rows, off the macros and their
+halos (``runs/spares_cqrf.png``). A later functional change can use them
+with new wiring only, so that only the metal masks change. Each cluster
+holds four ``NAND2x1`` and four ``NOR2x1``, two each of ``INVx1``,
+``BUFx2``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and ``XNOR2x1``, one
+``HB1xp67``, a ``TIELOx1`` and a ``TIEHIx1`` that tie the cluster's inputs,
+and two ``SDFHx1`` scan flops with D tied low: 1,225 cells, 98 of them
+flops. The flops are clock sinks of the tree already, 94 on ``clk`` and 4
+on ``tmr_clk`` (clusters ``spare_1_0`` and ``spare_1_1``, nearest the
+event timers), and sit in the scan chains, so a change that takes one adds
+no sink and keeps the chains. The spares are named
+``spare_COLUMN_ROW_KIND_N``; their outputs are unconnected, and every
+output rests at a fixed value.
 
 The register-file abstract exception above applies to the four CQ-state
 files as well: they are placed and routed against the same derived

@@ -98,18 +98,19 @@ qps_cqrf,bench_doorbells_per_cycle_one_macro,1
 qps_cqrf,bench_doorbells_per_cycle_paired_cq,1
 qps_cqrf,bench_wqes_per_cycle,0.4992
 qps_cqrf,bench_wqes_per_cycle_miss,0.2827
-qps_cqrf,cell_area_um2,10596.6
+qps_cqrf,cell_area_um2,10533.4
 qps_cqrf,core_area_um2,41719.6
 qps_cqrf,die_area_um2,43552.1
 qps_cqrf,excepted_endpoints,164
 qps_cqrf,exceptions,20
-qps_cqrf,hold_slack_ns,0.014509
+qps_cqrf,hold_slack_ns,0.007784
 qps_cqrf,max_delays_ns,1.25
 qps_cqrf,period_ns,1.25
-qps_cqrf,setup_slack_ns,0.067027
+qps_cqrf,power_mw,111.497
+qps_cqrf,setup_slack_ns,0.130294
 qps_cqrf,synth_cells,50669
-qps_cqrf,timed_endpoints,68378
-qps_cqrf,wire_length_um,717527
+qps_cqrf,timed_endpoints,68574
+qps_cqrf,wire_length_um,713082
 qps_revb,bench_cqe_latency_cycles,5
 qps_revb,bench_cqes_per_cycle,0.5
 qps_revb,bench_cqes_per_cycle_arm_idle_macro,0.5

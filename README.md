@@ -24,38 +24,34 @@ The register-file derivative passed 28 checks of its sign-off in the same
 run and failed power and IR drop, which stop on its locked limits (below);
 it is not part of what release 1.4 signs off.
 
-Since release 1.4 the bench has changed, and the Makefile has gained the
-power estimate and the hold ECO report. The RTL, constraints and flow
-stages are those of release 1.4, and the final DEFs rebuilt from main are
-byte for byte its own (runs 031 and 032). The bench's staging sweep now tests
-every entry, and a new run, `idle_credit`, checks that a QP with spare
-credit stops being fetched after its unposted WQE is dropped. On main
-(4213a82) the sign-off's bench, gate-level, coverage and mutant checks
-passed in all five configurations, with 28 of 30 mutants caught where 27
-were before, and every bench figure unchanged (run 032). The whole
-`make signoff` of 0bd823a from a clean checkout (run 034) then printed
-**`SIGNOFF PASS`** for revision A, revision B, the 1 GHz grade and the
-compact outline, `SIGNOFF OPEN` for the register-file derivative on power
-and IR drop alone, and passed every own check, with all five final DEFs
-byte for byte those of release 1.4. The commits after 0bd823a change the
-hold reports, run records and documents only.
+Since release 1.4 the register-file derivative's base layers hold spare
+cells for a later change in metal only, its hold ECO puts its delay cells
+at the failing inputs, and its locked limits no longer name
+`fakeram_256x64`. Its sign-off now prints **`SIGNOFF PASS`** (run 036),
+with every own check passing. The other four configurations, their sources
+and their final DEFs are those of release 1.4. Before that, the bench's
+staging sweep came to test every entry and gained the run `idle_credit`
+(run 032), and the whole `make signoff` of 0bd823a from a clean checkout
+printed **`SIGNOFF PASS`** for revision A, revision B, the 1 GHz grade and
+the compact outline, with all five final DEFs byte for byte those of
+release 1.4 (run 034). Release 1.5, with all five configurations, is not
+made yet.
 
 The register-file derivative (`qps_cqrf`) is revision A with the CQ state
 in four two-port register files (`fakeregfile_128x64`) in place of the two
 single-port `fakeram_256x64`, 16 macros, on revision A's outline, pins,
 budgets and clocks, with its own completion engine and CQ-state wrapper
 under `rtl/cqrf/` (runs 026 to 028). It keeps one CQE every two cycles in
-every bench run, `one_macro` included (0.50 against 0.40), and its sign-off
-passed 27 checks with every own check, but printed **`SIGNOFF OPEN`**: the
-power and IR drop checks stop on an assumed power that its locked limits
-give for `fakeram_256x64`, a macro that it does not hold (pending rows
-`qps_cqrf:power` and `qps_cqrf:ir`). The register-file derivative is
-**not signed off**. In their place the project's own power estimate and
-static drop on its final layout stand in (run 030, scripts of 6e0ca9a):
-114.0 mW at the typical corner on the bench's workload window, and 2.28%
-of VDD and 2.23% of VSS at that power, within 3%. No released source changed, and revision A's
-synthesized netlist and the four released final DEFs are byte for byte
-those of release 1.3 (run 026).
+every bench run, `one_macro` included (0.50 against 0.40). Its base holds
+49 clusters of 25 spare cells on a grid of at most 25 um, 1,225 cells in
+151.5 um2 (0.36% of the core): 196 each of `NAND2x1` and `NOR2x1`, 98 each
+of `INVx1`, `BUFx2`, `AOI22x1`, `OAI22x1`, `XOR2x1` and `XNOR2x1`, 49
+`HB1xp67`, 49 each of the two tie cells and 98 scan flops, 4 of them on
+`tmr_clk` (run 035, `runs/spares_cqrf.png`). Its sign-off reads 111.5 mW
+and a static drop of 2.20% of VDD and 2.94% of VSS (run 036). Its hold ECO
+added 3 cells for the 3 inputs under its margin, where release 1.4's
+repair at the shared drivers added 1,608 and delayed 1,470 inputs. No
+released source changed.
 
 The compact outline (`qps_compact`) is revision A's netlist, macros, clocks,
 port budgets and pin order on a 231.120 x 146.070 um die (33,760 um2), 22.5%
@@ -84,27 +80,27 @@ busy, below); the register-file derivative meets it.
 
 | Target | Specification | Revision A | Revision B | 1 GHz grade | Compact outline | Register-file derivative | Source |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Setup, SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | slack at least 0 (`clk` 1.25 ns; grade 1.0 ns) | func +109.4 ps (SS), +279.9 (TT), +364.8 (FF), TNS 0; shift +898.3, +998.5, +1,045.7 | func +109.4 ps (SS), +279.3 (TT), +364.7 (FF), TNS 0; shift +897.8, +997.9, +1,045.6 | func +41.2 ps (SS), +206.6 (TT), +272.5 (FF), TNS 0; shift +908.4, +999.1, +1,045.5 | func +108.0 ps (SS), +278.3 (TT), +368.7 (FF), TNS 0; shift +866.2, +972.4, +1,027.9 | func +67.0 ps (SS), +258.9 (TT), +362.5 (FF), TNS 0; shift +864.3, +971.6, +1,027.5 | sign-off; A run 015 (22c20b6), B run 016 (08c4e6d), grade run 019 (da03fdb), compact run 024 (c1ffefc); derivative run 028 (de8bb52) |
-| Hold, 8 ps uncertainty | slack at least 0; 6 ps kept at FF for the chip | +31.0 ps (SS), +18.8 (TT), +7.9 (FF), both modes | +31.0 (SS), +18.8 (TT), +7.9 (FF) | +20.3 (SS), +10.2 (TT), +6.9 (FF), both modes | +39.2 (SS), +25.7 (TT), +12.0 (FF), both modes | +29.5 (SS), +22.4 (TT), +14.5 (FF), both modes | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
-| Port budgets | A and compact: 500 ps (`db_`, `wqe_`, `cmp_`), 560 ps (`rr_`, `rd_`, `hw_`); B: `db_` in, `wqe_` out 625 ps; grade: 400 and 448 ps | met at every corner; SS `db_` in +403.4, `wqe_` out +377.6, `hw_` in +236.0, out +333.6 ps | met at every corner; SS `db_` in +276.5, `wqe_` out +254.6, `hw_` in +172.1, out +292.9 ps | all twelve groups met at every corner; least at SS `rr_` in +75.2, `hw_` in +140.0, `rd_` in +147.2, `cmp_` in +165.1 ps | all twelve groups met at every corner; SS `db_` in +398.8, `wqe_` out +401.2, `hw_` in +283.0, out +310.0, least `rr_` in +107.4 ps | revision A's; all twelve groups met at every corner; SS `db_` in +462.2, `wqe_` out +386.2, `hw_` in +268.7, out +350.4, least `rr_` in +67.5 ps | port slacks timed on each run's parasitics; A run 015, B run 016, grade run 019; compact on its SPEF view, run 024; derivative run 028 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | slack at least 0 (`clk` 1.25 ns; grade 1.0 ns) | func +109.4 ps (SS), +279.9 (TT), +364.8 (FF), TNS 0; shift +898.3, +998.5, +1,045.7 | func +109.4 ps (SS), +279.3 (TT), +364.7 (FF), TNS 0; shift +897.8, +997.9, +1,045.6 | func +41.2 ps (SS), +206.6 (TT), +272.5 (FF), TNS 0; shift +908.4, +999.1, +1,045.5 | func +108.0 ps (SS), +278.3 (TT), +368.7 (FF), TNS 0; shift +866.2, +972.4, +1,027.9 | func +130.3 ps (SS), +314.9 (TT), +390.4 (FF), TNS 0; shift +860.1, +967.7, +1,024.9 | sign-off; A run 015 (22c20b6), B run 016 (08c4e6d), grade run 019 (da03fdb), compact run 024 (c1ffefc); derivative run 036 (de8bb52, flow of 911c914) |
+| Hold, 8 ps uncertainty | slack at least 0; 6 ps kept at FF for the chip | +31.0 ps (SS), +18.8 (TT), +7.9 (FF), both modes | +31.0 (SS), +18.8 (TT), +7.9 (FF) | +20.3 (SS), +10.2 (TT), +6.9 (FF), both modes | +39.2 (SS), +25.7 (TT), +12.0 (FF), both modes | +32.3 (SS), +19.2 (TT), +7.8 (FF), both modes | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative run 036 |
+| Port budgets | A and compact: 500 ps (`db_`, `wqe_`, `cmp_`), 560 ps (`rr_`, `rd_`, `hw_`); B: `db_` in, `wqe_` out 625 ps; grade: 400 and 448 ps | met at every corner; SS `db_` in +403.4, `wqe_` out +377.6, `hw_` in +236.0, out +333.6 ps | met at every corner; SS `db_` in +276.5, `wqe_` out +254.6, `hw_` in +172.1, out +292.9 ps | all twelve groups met at every corner; least at SS `rr_` in +75.2, `hw_` in +140.0, `rd_` in +147.2, `cmp_` in +165.1 ps | all twelve groups met at every corner; SS `db_` in +398.8, `wqe_` out +401.2, `hw_` in +283.0, out +310.0, least `rr_` in +107.4 ps | revision A's; all twelve groups met at every corner; SS `db_` in +441.6, `wqe_` out +366.5, `hw_` in +254.7, out +361.0, least `rr_` in +169.3 ps | port slacks timed on each run's parasitics; A run 015, B run 016, grade run 019; compact on its SPEF view, run 024; derivative on its SPEF view, run 036 |
 | Disturbed instances, rev B | at most 3%; no clock cell or flop changed | - | 0.85%: 245 added, 302 resized, 0 moved of 64,566; 1,175 clock cells and 15,784 registers and gates unchanged | - | - | - | sign-off goal and own check, run 016 |
-| Doorbells | 1 per cycle | 1.0 | same RTL | 1.0 | 1.0 | 1.0 | bench `workload`; run 015, grade run 019, compact run 024; derivative run 028 |
-| WQEs | 1 per 2 cycles | 0.4996 | same RTL | 0.4996 | 0.4996 | 0.4992 | bench `workload`; run 015, grade run 019, compact run 024; derivative run 028 |
-| CQEs | 1 per 2 cycles | 0.50 (`workload`, `event_storm`, `arm_macro`); 0.4995 with paired CQ numbers; **0.40** with arms to a CQ macro that missing records keep busy | same RTL | 0.50; 0.4993 paired; **0.40** | 0.50; 0.4995 paired; **0.40** | 0.50 in every run: `workload`, `event_storm`, `arm_macro`, `paired_cq` and `one_macro` | bench; run 015, grade run 019, compact run 024; derivative run 028 |
-| Completion record to CQE | at most 5 cycles | 5 | same RTL | 5 | 5 | 5 | bench `latency`; run 015, grade run 019, compact run 024; derivative run 028 |
-| Bench | every run passes | 16 of 16 | 16 of 16 | 16 of 16 at 1.0 ns | 16 of 16 | 16 of 16 on its own RTL | sign-off; runs 032 and 034 (bench of 4213a82) for all five; before it runs 015, 021, 024 and 028 |
-| Coverage | 90% of lines and of branches | 99.2% of lines (1,306 of 1,317), 99.0% of branches (618 of 624) | 99.2% of lines, 99.0% of branches | 99.2% of lines, 99.0% of branches at 1.0 ns | 99.2% of lines, 99.0% of branches | 99.15% of lines (1,284 of 1,295), 99.03% of branches (610 of 616) | sign-off; run 032, the same as runs 021 and 028 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 at 1.0 ns | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off; runs 032 and 034 (bench of 4213a82); 27 of 30 before it (runs 021 and 028) |
-| Cells | about 50,000 | 51,041 from synthesis; 64,552 placed with clock tree, buffers and hold cells | 64,797 placed | 51,161 from synthesis; 66,293 placed | 51,041 from synthesis; 68,076 placed | 50,669 from synthesis; 67,095 placed | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
+| Doorbells | 1 per cycle | 1.0 | same RTL | 1.0 | 1.0 | 1.0 | bench `workload`; run 015, grade run 019, compact run 024; derivative run 036 |
+| WQEs | 1 per 2 cycles | 0.4996 | same RTL | 0.4996 | 0.4996 | 0.4992 | bench `workload`; run 015, grade run 019, compact run 024; derivative run 036 |
+| CQEs | 1 per 2 cycles | 0.50 (`workload`, `event_storm`, `arm_macro`); 0.4995 with paired CQ numbers; **0.40** with arms to a CQ macro that missing records keep busy | same RTL | 0.50; 0.4993 paired; **0.40** | 0.50; 0.4995 paired; **0.40** | 0.50 in every run: `workload`, `event_storm`, `arm_macro`, `paired_cq` and `one_macro` | bench; run 015, grade run 019, compact run 024; derivative run 036 |
+| Completion record to CQE | at most 5 cycles | 5 | same RTL | 5 | 5 | 5 | bench `latency`; run 015, grade run 019, compact run 024; derivative run 036 |
+| Bench | every run passes | 16 of 16 | 16 of 16 | 16 of 16 at 1.0 ns | 16 of 16 | 16 of 16 on its own RTL | sign-off; runs 032 and 034 (bench of 4213a82) for all five, and run 036 for the derivative; before it runs 015, 021, 024 and 028 |
+| Coverage | 90% of lines and of branches | 99.2% of lines (1,306 of 1,317), 99.0% of branches (618 of 624) | 99.2% of lines, 99.0% of branches | 99.2% of lines, 99.0% of branches at 1.0 ns | 99.2% of lines, 99.0% of branches | 99.15% of lines (1,284 of 1,295), 99.03% of branches (610 of 616) | sign-off; run 032, the same as runs 021 and 028; derivative run 036 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 at 1.0 ns | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off; runs 032 and 034 (bench of 4213a82), derivative run 036; 27 of 30 before it (runs 021 and 028) |
+| Cells | about 50,000 | 51,041 from synthesis; 64,552 placed with clock tree, buffers and hold cells | 64,797 placed | 51,161 from synthesis; 66,293 placed | 51,041 from synthesis; 68,076 placed | 50,669 from synthesis; 64,478 placed and 1,225 spare cells | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative run 036 |
 | SRAM macros | 14 | 14 | 14 | 14 | 14 | 16 (4 register files in place of 2 CQ-state macros) | design |
-| SLVT share | at most 35% of cells; LVT unrestricted | 4.3% | 4.5% | 4.7% SLVT, 5.4% LVT | 4.0% SLVT, 2.7% LVT | 4.3% | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
-| Starting utilization | A: 50%; compact: 65% (own check 64.5 to 65.5%) | 50.0% at the floorplan, 53.4% routed, in the fixed core | 53.5% routed | 53.7% routed | 64.91% at the floorplan, 69.87% routed | 49.2% at the floorplan, 52.9% routed | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
-| `clk` skew, insertion delay | 80 ps, 350 ps | 41.8 / 271.1 ps (SS), 29.0 / 204.8 (TT), 28.3 / 171.9 (FF) | 41.9 / 271.2 (SS), 29.0 / 204.8 (TT), 28.3 / 171.9 (FF) | 54.9 / 284.1 (SS), 48.2 / 222.2 (TT), 46.0 / 189.8 (FF) | 60.6 / 290.9 (SS), 51.7 / 223.3 (TT), 47.3 / 187.0 (FF) | 44.6 / 275.9 (SS), 30.6 / 206.0 (TT), 26.3 / 169.8 (FF) | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
-| Signal layers | M1 to M7 | 0 router violations, 0 DRC markers in the windows judged, LVS clean | same | same | same | same | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
-| Power | estimate | 96.4 mW | 96.4 mW | 120.1 mW | 96.3 mW | **not signed off** (locked limits, pending row); own estimate 114.0 mW, against 98.9 mW by the same method on revision A | sign-off; run 016, grade run 019, compact run 024; derivative own estimate run 030 |
-| Static IR drop | 3% per rail | 2.17% VDD, 1.60% VSS (estimate: typical-only SRAM power) | 2.17% VDD, 1.60% VSS | 2.69% VDD, 1.98% VSS (estimate) | 1.31% VDD, 1.30% VSS (estimate) | **not signed off**; own estimate 2.28% VDD, 2.23% VSS at its estimated power | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative own estimate run 030 |
-| Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | same chains | 30 chains, longest 556, shift simulated | 30 chains, longest 556, shift simulated | 30 chains, longest 556, shift simulated | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 028 |
-| Die | A and derivative: at most 43,600 um2; compact: at most 34,000 um2; 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | same outline | 231.120 x 146.070 um (33,760 um2) | same outline as revision A | sign-off; runs 015, 016, 019, 024; derivative run 028 |
+| SLVT share | at most 35% of cells; LVT unrestricted | 4.3% | 4.5% | 4.7% SLVT, 5.4% LVT | 4.0% SLVT, 2.7% LVT | 5.1% (spares counted) | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 036 |
+| Starting utilization | A: 50%; compact: 65% (own check 64.5 to 65.5%) | 50.0% at the floorplan, 53.4% routed, in the fixed core | 53.5% routed | 53.7% routed | 64.91% at the floorplan, 69.87% routed | 49.2% at the floorplan, 52.8% routed | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 036 |
+| `clk` skew, insertion delay | 80 ps, 350 ps | 41.8 / 271.1 ps (SS), 29.0 / 204.8 (TT), 28.3 / 171.9 (FF) | 41.9 / 271.2 (SS), 29.0 / 204.8 (TT), 28.3 / 171.9 (FF) | 54.9 / 284.1 (SS), 48.2 / 222.2 (TT), 46.0 / 189.8 (FF) | 60.6 / 290.9 (SS), 51.7 / 223.3 (TT), 47.3 / 187.0 (FF) | 43.3 / 281.0 (SS), 31.8 / 211.6 (TT), 26.1 / 173.1 (FF) | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 036 |
+| Signal layers | M1 to M7 | 0 router violations, 0 DRC markers in the windows judged, LVS clean | same | same | same | same | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative run 036 |
+| Power | estimate | 96.4 mW | 96.4 mW | 120.1 mW | 96.3 mW | 111.5 mW (estimate: assumed SRAM power) | sign-off; run 016, grade run 019, compact run 024; derivative run 036 |
+| Static IR drop | 3% per rail | 2.17% VDD, 1.60% VSS (estimate: typical-only SRAM power) | 2.17% VDD, 1.60% VSS | 2.69% VDD, 1.98% VSS (estimate) | 1.31% VDD, 1.30% VSS (estimate) | 2.20% VDD, 2.94% VSS (estimate) | sign-off; A run 015, B run 016, grade run 019, compact run 024; derivative run 036 |
+| Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | same chains | 30 chains, longest 556, shift simulated | 30 chains, longest 556, shift simulated | 30 chains with the 98 spare flops, longest 560, shift simulated | own script; A run 015, B run 016, grade run 019, compact run 024; derivative run 036 |
+| Die | A and derivative: at most 43,600 um2; compact: at most 34,000 um2; 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | same outline | 231.120 x 146.070 um (33,760 um2) | same outline as revision A | sign-off; runs 015, 016, 019, 024; derivative run 036 |
 
 Revision A's figures from run 015 (commit 22c20b6) equal those of runs
 016, 020, 021, 025, 029 and 034, whose layouts of revision A are byte for
@@ -114,10 +110,10 @@ grade's figures from run 019 (layout of da03fdb) hold for releases 1.1 to
 1.4 and run 034, whose grade DEFs are byte for byte the same. The compact outline's
 figures from run 024 hold for releases 1.3 and 1.4 and run 034, whose
 compact DEFs are the same. The
-register-file derivative's figures are from run 028, on the layout of
-runs 027 and 028 (RTL of de8bb52, flow of 3f4ac1e), which runs 029 and
-034 rebuilt byte for byte, and its power and drop estimates from run 030
-on the same layout. `runs/` holds
+register-file derivative's figures are from run 036, on its layout with
+spare cells (RTL of de8bb52, flow of 911c914, final DEF sha256
+411eb0ff...); release 1.4's layout of the derivative is that of runs 027
+to 034. `runs/` holds
 the record of each run named here: `runs/015-cq-macro-select.rst` the ten
 worst setup and hold paths of revision A, `runs/016-release-1.0.rst`
 revision A against revision B, `runs/017-grade-first-layout.rst` the
@@ -134,42 +130,36 @@ comparison, `runs/031-hold-eco-ends.rst` the slack before the hold ECO of
 the ends its cells delay, `runs/032-staging-sweep.rst` the bench's staging
 sweep and the bench-based checks on it, `runs/033-shift-links.rst` the
 shift links near hold on four routed layouts, `runs/034-main-signoff.rst`
-the whole sign-off of main after the bench change, and
+the whole sign-off of main after the bench change,
+`runs/035-cqrf-spares-placement.rst` and `runs/036-cqrf-spares-signoff.rst`
+the derivative's spare cells from placement to sign-off with tables against
+release 1.4 and revision A, and
 `runs/route_1g.png`, `runs/place_compact.png`, `runs/route_compact.png`,
-`runs/ir_compact_place.png`, `runs/route_cqrf.png`,
+`runs/ir_compact_place.png`, `runs/route_cqrf.png`, `runs/spares_cqrf.png`,
 `runs/ir_cqrf_place.png` and `runs/ir_cqrf_final_vss.png` the pictures.
 
 ## Open
 
-- **Register-file derivative, power and IR drop.** Its locked limits are
-  revision A's and give `power.macro_mw` for `fakeram_256x64`, which the
-  derivative does not hold, so the sign-off's power and IR checks stop
-  and the derivative is not signed off (rows `qps_cqrf:power` and
-  `qps_cqrf:ir`). The limits, not the design, would have to change. The
-  project's own checks stand in, in the derivative's part of `make signoff`
-  (run 030): `make power-estimate` simulates the bench's workload run on
-  the final netlist, dumps its measured window, checks the window against
-  the bench's figures and reports power at the typical corner with the
-  assumed macro power; it reads 114.0 mW, and 98.9 mW on revision A, whose
-  sign-off reads 96.4 mW. The static drop at that power reads 2.28% of VDD
-  and 2.23% of VSS, within 3%. The derivative draws 15.1 mW more than
-  revision A, all in its register files, whose Liberty views draw 4.43 mW
-  each against 2.29 mW for each `fakeram_256x64`; the plan counted only
-  the assumed power.
-- The register-file derivative's hold ECO added 1,608 cells, twice the
-  compact outline's count. Most of them pad ends that already met the
-  8 ps margin: of the 1,470 register inputs that the functional pass
-  delays, 52 were under the margin before it and 1,418 met it, 1,087 of
-  them scan inputs, 788 of those by 7 ps or more (`make hold-eco-ends`,
-  run 031); the repair keeps that much in hand against coupling and
-  variation. The derivative has more scan inputs near hold than the
-  compact outline, but as many as revision A on the same outline (276 and
-  169 links under 15 ps at FF, against 67 in the compact outline and 40 in
-  the grade): they join neighbouring registers without skew, and their
-  launch-to-input delay is 1.2 to 1.8 ps shorter on average on revision
-  A's outline, for a reason not traced (`make hold-ends`, run 033). The
-  padding is kept; the routed utilization keeps 2.09 points of the own
-  check's room.
+- **Metal-only change of the derivative (`qps_cqrf_eco`), not made yet.**
+  Its specification, RTL patch, faults, patch netlist and binding, routing
+  and splicing scripts exist (`eco/qps_cqrf_eco/`, `flow/eco_bind.tcl`,
+  `flow/eco_route.tcl`); its bench patch, layout, sign-off and views do
+  not. Its sign-off configuration `signoff/qps_cqrf_eco.toml` is a first
+  draft without its `[frozen]` table.
+- The derivative's VSS drop of 2.94% lies 0.06% under the 3% limit, at the
+  even pair's high file (run 036), on revision A's grid and the assumed
+  register-file power.
+- The derivative's FF hold keeps +7.8 ps against the 6 ps kept for the
+  chip (run 036). Its hold ECO now delays only the inputs under its 8 ps
+  margin and no longer pads the rest. The derivative has as many scan
+  inputs near hold as revision A on the same outline, 276 and 169 links
+  under 15 ps at FF on release 1.4's layouts against 67 in the compact
+  outline and 40 in the grade, between neighbouring registers without
+  skew, with a launch-to-input delay 1.2 to 1.8 ps shorter on revision
+  A's outline for a reason not traced (`make hold-ends`, run 033). With
+  an ideal edge at the pin, 18 bits of `cmp_data` need up to 6.7 ps of
+  delay outside the block at FF (integration notes, run 036), where
+  release 1.4's padded inputs needed none.
 
 - In revisions A and B, the 1 GHz grade and the compact outline, with arms
   to uncached CQs of a CQ macro that records keep busy (records rotating
@@ -250,7 +240,7 @@ own RTL; the flow through placement for revision A, the 1 GHz grade, the
 compact outline and the register-file derivative side by side, the early
 sign-off on each placed DEF, equivalence of each placed netlist with the
 RTL, the floorplan check of all four with the compact outline's 64% bad
-case and the derivative's stacked-files bad case, the bad cases of the
+case and the derivative's stacked-files and missing-cluster bad cases, the bad cases of the
 abstract, revision B, view, power estimate and drop verdict checks, the
 lock and design checks of the
 revision B, grade and compact configurations, the project's own checks and
