@@ -253,6 +253,61 @@ eco-faults: eco-sources
 	@for fault in $(ECO_FAULTS); do \
 	  sed -E 's#^(---|\+\+\+) ([ab])/#\1 \2/$(ECO)/src/#' $$fault > $(ECO)/faults/$$(basename $$fault); done
 
+# METAL-ONLY LAYOUT
+# With CONFIG=qps_cqrf_eco: the patch's gates are synthesized onto the
+# spare types, bound to spares of the derivative's final layout and timed,
+# the changed nets are routed in a session of their own with every other
+# net held, and their wiring is spliced into the patched layout.
+ECO_FILES = eco/qps_cqrf_eco/patch.v eco/qps_cqrf_eco/taps.tsv eco/qps_cqrf_eco/flops.tsv constraints/eco_patch.sdc
+.PHONY: eco-patch eco-bind eco-layout eco-layers
+
+ifeq ($(CONFIG),qps_cqrf_eco)
+$(BUILD)/synth/inputs.sum: $(ECO)/src/applied.sum
+endif
+
+eco-patch: $(ECO)/patch/patch.synth.v
+
+$(ECO)/patch/inputs.sum: FORCE
+	@$(stamp) $@ "$(ECO_GATES) $(CELL_LIBS_SLOW)" eco/qps_cqrf_eco/patch.v constraints/eco_patch.sdc tools/eco_synth.tcl
+
+$(ECO)/patch/patch.synth.v: $(ECO)/patch/inputs.sum
+	THREADS=$(THREADS) ECO_PATCH=eco/qps_cqrf_eco/patch.v ECO_SDC=constraints/eco_patch.sdc ECO_GATES="$(ECO_GATES)" \
+	  $(synthesize_patch) $(@D) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@cat $(@D)/cells.txt
+
+eco-bind: $(ECO)/bind/bound.def
+
+$(ECO)/bind/inputs.sum: $(ECO)/patch/patch.synth.v FORCE
+	@$(stamp) $@ "$(ECO_ROUNDS) $(CELL_LIBS_SLOW) $(CELL_LIBS_TYPICAL) $(CELL_LIBS_FAST)" $< $(ECO_BASE)/qps.def \
+	  $(ECO_FILES) flow/setup.tcl flow/scan.tcl flow/eco_bind.tcl
+
+$(ECO)/bind/bound.def: $(ECO)/bind/inputs.sum
+	STAGE_DIR=$(@D) START_DB=$(ECO_BASE)/qps.odb ECO_NETLIST=$(ECO)/patch/patch.synth.v ECO_TAPS=eco/qps_cqrf_eco/taps.tsv \
+	  ECO_FLOPS=eco/qps_cqrf_eco/flops.tsv ECO_ROUNDS=$(ECO_ROUNDS) \
+	  $(layout) flow/eco_bind.tcl > $(@D)/bind.log 2>&1 || (tail -30 $(@D)/bind.log; exit 1)
+	scripts/check_log.sh $(@D)/bind.log
+	@cat $(@D)/bound_timing.txt
+
+eco-layout: $(ECO)/final/qps.def
+
+$(ECO)/route/inputs.sum: $(ECO)/bind/bound.def FORCE
+	@$(stamp) $@ "$(ECO_TOP_LAYER) $(MIN_ROUTING_LAYER)" $< $(ECO)/bind/changed_nets.txt flow/eco_route.tcl scripts/eco_splice.py
+
+$(ECO)/final/qps.def: $(ECO)/route/inputs.sum
+	@mkdir -p $(ECO)/route $(ECO)/final
+	STAGE_DIR=$(ECO)/route ECO_DEF=$(ECO)/bind/bound.def ECO_NETS=$(ECO)/bind/changed_nets.txt ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	  ECO_OUT=$(ECO)/route/scratch.def $(layout) flow/eco_route.tcl > $(ECO)/route/eco_route.log 2>&1 \
+	  || (tail -30 $(ECO)/route/eco_route.log; exit 1)
+	python3 scripts/eco_splice.py $(ECO)/bind/bound.def $(ECO)/route/scratch.def $(ECO)/bind/changed_nets.txt -o $@.new
+	mv $@.new $@
+
+# The layers whose shapes differ between the base and the change, from the
+# two DEFs; a held layer that differs fails.
+eco-layers: $(ECO)/final/qps.def
+	python3 scripts/eco_layers.py $(ECO_BASE)/qps.def $< --nets $(ECO)/bind/changed_nets.txt --lef $(TECH_LEF) \
+	  --top-layer $(ECO_TOP_LAYER) > $(ECO)/final/layers.txt || (cat $(ECO)/final/layers.txt; exit 1)
+	@cat $(ECO)/final/layers.txt
+
 # PICTURES
 picture: runs/place.png
 
