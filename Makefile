@@ -301,6 +301,23 @@ $(ECO)/final/qps.def: $(ECO)/route/inputs.sum
 	python3 scripts/eco_splice.py $(ECO)/bind/bound.def $(ECO)/route/scratch.def $(ECO)/bind/changed_nets.txt -o $@.new
 	mv $@.new $@
 
+# The spliced layout's database, netlist, extraction and timing, with the
+# change's endpoints apart.
+$(ECO)/final/qps.odb: $(ECO)/final/qps.def flow/eco_final.tcl
+	STAGE_DIR=$(@D) ECO_FINAL_DEF=$< ECO_ENDPOINTS=$(ECO)/bind/endpoints.txt \
+	  $(layout) flow/eco_final.tcl > $(@D)/final.log 2>&1 || (tail -30 $(@D)/final.log; exit 1)
+	scripts/check_log.sh $(@D)/final.log
+	@cat $(@D)/summary.txt
+
+$(ECO)/final/qps.gds: $(ECO)/final/qps.odb flow/gds.py
+	klayout -zz -rd layout_def=$(ECO)/final/qps.def -rd gds=$@ -rd lefs="$(abspath $(TECH_LEF) $(LEFS))" -rd cells="$(CELL_GDS)" \
+	  -rd layers=$(KLAYOUT_TECH) -rd allow_empty="$(GDS_ALLOW_EMPTY)" -r flow/gds.py > $(ECO)/final/gds.log 2>&1 \
+	  || (tail -20 $(ECO)/final/gds.log; exit 1)
+
+.PHONY: qps_cqrf_eco
+qps_cqrf_eco: qps_cqrf
+	$(MAKE) CONFIG=qps_cqrf_eco $(ECO)/final/qps.gds
+
 # The layers whose shapes differ between the base and the change, from the
 # two DEFs; a held layer that differs fails.
 eco-layers: $(ECO)/final/qps.def

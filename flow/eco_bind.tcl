@@ -170,8 +170,12 @@ foreach row [read_table $::env(ECO_TAPS)] {
 set flop_master SDFHx1_ASAP7_75t_R
 set flop_ports {}
 set bound {}
+# A flop that does not move stays at the spare nearest its anchor, as the
+# drop's first register stays beside stage B.
+set held_cells {}
 foreach row [read_table $::env(ECO_FLOPS)] {
-  lassign $row register near qn_port d_port
+  lassign $row register near qn_port d_port moves
+  if {$moves eq "no"} { dict set held_cells "flop:$register" 1 }
   lassign [centre [base_inst $near]] x y
   set name "flop:$register"
   lappend patch_cells [list $name $flop_master [dict create QN $qn_port D $d_port]]
@@ -287,6 +291,7 @@ proc improve_binding {round} {
     set improved 0
     foreach cell $patch_cells {
       set name [lindex $cell 0]
+      if {[dict exists $::held_cells $name]} continue
       set function [dict get $masters $name]
       set here [dict get $bound $name]
       set before [cells_length [list $name]]
@@ -304,7 +309,7 @@ proc improve_binding {round} {
       dict set bound $name $here
       # Bound cells of the same function
       foreach other [dict keys $bound] {
-        if {$other eq $name || [dict get $masters $other] ne $function} continue
+        if {$other eq $name || [dict get $masters $other] ne $function || [dict exists $::held_cells $other]} continue
         set there [dict get $bound $other]
         set pair_before [cells_length [list $name $other]]
         dict set bound $name $there

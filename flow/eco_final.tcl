@@ -1,10 +1,19 @@
+# LIBRARIES
 set corners {slow fast}
-source flow/setup.tcl
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat $::env(CELL_LIBS_[string toupper $corner]) $::env(MACRO_LIBS)] { read_liberty -corner $corner $lib }
+}
+set_thread_count $::env(THREADS)
 set stage_dir $::env(STAGE_DIR)
 
 # NETLIST AND LAYOUT
 # The spliced layout is read from its DEF, and nothing is placed or routed
 # here: fill and every base cell are the base's.
+read_def $::env(ECO_FINAL_DEF)
+source $::env(RC_TCL)
 write_db $stage_dir/qps.odb
 write_verilog $stage_dir/qps.final.v
 

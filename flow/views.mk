@@ -64,6 +64,18 @@ stages_cqrf = $(build_cqrf)/synth/stages
 design_cqrf = design_cqrf.json
 SIGNOFF_SPEF_CQRF ?= build/signoff-qps_cqrf/parasitics/SS.spef
 
+# Metal-only change of the derivative
+# The derivative's pins and constraints; its equivalence is with the
+# patched RTL that its synthesis built.
+build_eco = build/qps_cqrf_eco
+name_eco = qps_cqrf_eco
+func_eco = constraints/func.sdc
+shift_eco = constraints/shift.sdc
+pin_order_eco = doc/pin_order_rev_a.txt
+stages_eco = $(build_eco)/synth/stages
+design_eco = design_cqrf_eco.json
+SIGNOFF_SPEF_ECO ?= build/signoff-qps_cqrf_eco/parasitics/SS.spef
+
 # Every other configuration builds the RTL of design.json.
 design_file = $(or $(design_$(1)),design.json)
 design_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
@@ -71,7 +83,7 @@ design_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1
 .PHONY: views views-a views-b views-1g views-compact views-cqrf check-views-a check-views-b check-views-1g \
   check-views-compact check-views-cqrf check-views-spef-a check-views-spef-b check-views-spef-1g check-views-spef-compact \
   check-views-spef-cqrf check-views-bad equivalence-final-a equivalence-final-b equivalence-final-1g \
-  equivalence-final-compact equivalence-final-cqrf
+  equivalence-final-compact equivalence-final-cqrf views-eco check-views-eco check-views-spef-eco equivalence-final-eco
 views: views-a views-b views-1g views-compact views-cqrf
 
 define revision_views
@@ -202,6 +214,7 @@ $(eval $(call revision_views,b,B))
 $(eval $(call revision_views,1g,1G))
 $(eval $(call revision_views,compact,COMPACT))
 $(eval $(call revision_views,cqrf,CQRF))
+$(eval $(call revision_views,eco,ECO))
 
 # READ-BACK CHECK
 # Arguments: work folder, DEF and the views' common stem.
