@@ -249,7 +249,7 @@ def compare_nets(base, final, keyword, readers, paths):
     before_nets = base["sections"].get(keyword, {})
     after_nets = final["sections"].get(keyword, {})
     special = keyword == "SPECIALNETS"
-    differing = set()
+    differing = {}
     removed = Counter()
     added = Counter()
     for name in set(before_nets) | set(after_nets):
@@ -265,9 +265,11 @@ def compare_nets(base, final, keyword, readers, paths):
                 raise Unparsed("%s: %s" % (path, error))
         if views[0] == views[1]:
             continue
-        differing.add(name)
-        removed.update(views[0][1] - views[1][1])
-        added.update(views[1][1] - views[0][1])
+        gone = views[0][1] - views[1][1]
+        new = views[1][1] - views[0][1]
+        differing[name] = (sum(views[0][1].values()), sum(gone.values()), sum(new.values()))
+        removed.update(gone)
+        added.update(new)
     return differing, removed, added
 
 
@@ -327,6 +329,21 @@ def main():
         print("%-6s %8d %8d %6d %10d %10d" % (layer, net_row[0], net_row[1], len(net_row[2]), special_row[0],
                                             special_row[1]))
 
+    # LISTED NETS
+    # Each listed net that differs, by what became of its base shapes.
+    kinds = Counter()
+    for name in sorted(set(nets) & listed):
+        base_count, gone, new = nets[name]
+        if base_count == 0:
+            kinds["new"] += 1
+        elif gone == 0:
+            kinds["kept and extended" if new else "kept"] += 1
+        elif gone < base_count:
+            kinds["kept in part and extended" if new else "trimmed"] += 1
+        else:
+            kinds["routed again" if new else "without wiring"] += 1
+    print("listed nets that differ: %s" % ", ".join("%d %s" % (count, kind) for kind, count in sorted(kinds.items())))
+
     # CHECKS
     failed = 0
 
@@ -339,9 +356,9 @@ def main():
     held = [layer for layer in layers + sorted(changed - set(layers)) if layer in changed and layer not in free]
     item("held layers", not held, "shapes differ on %s" % " ".join(held) if held
          else "no shape differs above %s" % args.top_layer)
-    others = sorted(nets - listed)
+    others = sorted(set(nets) - listed)
     item("other nets", not others, "%d unlisted nets differ: %s" % (len(others), " ".join(others[:10])) if others
-         else "%d of the %d listed nets differ, no other" % (len(nets & listed), len(listed)))
+         else "%d of the %d listed nets differ, no other" % (len(set(nets) & listed), len(listed)))
     item("special nets", not specials, "%d differ: %s" % (len(specials), " ".join(sorted(specials)[:10])) if specials
          else "%d the same" % len(base["sections"].get("SPECIALNETS", {})))
     for keyword in COMPARED:

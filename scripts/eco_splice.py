@@ -88,6 +88,61 @@ def split_net(lines, path, name):
     return head, wiring, tail
 
 
+def wiring_key(line, path, name):
+    # One path of a net's wiring, without its keyword and end: the same
+    # shape is written the same way by both writers.
+    words = line.split()
+    if words[-1:] == [";"]:
+        words = words[:-1]
+    if words[:1] == ["NEW"]:
+        words = words[1:]
+    elif words[:1] == ["+"] and len(words) > 1 and words[1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+        words = words[2:]
+    if not words or "NEW" in words or "+" in words:
+        raise Unparsed("%s: net %s has a wiring line that is not one path: '%s'" % (path, name, line.strip()[:80]))
+    return " ".join(words)
+
+
+def with_keyword(line, keyword):
+    # The line with its path under the given keyword, kept as it is when
+    # it already has that keyword.
+    words = line.split()
+    current = words[0] if words[0] == "NEW" else " ".join(words[:2])
+    if current == keyword:
+        return line
+    body = line.lstrip()
+    indent = line[:len(line) - len(body)]
+    return indent + keyword + body[len(current):]
+
+
+def merge_wiring(base, routed, patched_path, routed_path, name):
+    # The base lines that the routed wiring still holds, in their own
+    # order and text, then the routed lines that are new.
+    if routed and routed[0].split()[:2] != ["+", "ROUTED"]:
+        raise Unparsed("%s: net %s has wiring that is not ROUTED" % (routed_path, name))
+    if base and base[0].split()[:2] != ["+", "ROUTED"]:
+        raise Unparsed("%s: net %s has wiring that is not ROUTED" % (patched_path, name))
+    left = {}
+    for line in routed:
+        key = wiring_key(line, routed_path, name)
+        left[key] = left.get(key, 0) + 1
+    kept = []
+    for line in base:
+        key = wiring_key(line, patched_path, name)
+        if left.get(key, 0) > 0:
+            left[key] -= 1
+            kept.append(line)
+    added = []
+    for line in routed:
+        key = wiring_key(line, routed_path, name)
+        if left.get(key, 0) > 0:
+            left[key] -= 1
+            added.append(line)
+    lines = kept + added
+    lines = [with_keyword(without_end(line), "+ ROUTED" if index == 0 else "NEW") for index, line in enumerate(lines)]
+    return lines, len(kept), len(base) - len(kept), len(added)
+
+
 def connections(head):
     words = " ".join(line.strip() for line in head).split()
     found = []
@@ -139,14 +194,14 @@ def splice(patched_path, routed_path, names):
     new_vias = via_names(routed, routed_path) - patched_vias
 
     replaced = {}
-    wiring_lines = 0
+    counts = {"kept": 0, "removed": 0, "added": 0}
     for name in names:
         if name not in patched_nets:
             raise Unparsed("net %s is not in %s" % (name, patched_path))
         if name not in routed_nets:
             raise Unparsed("net %s is not among the routed nets of %s" % (name, routed_path))
         first, last = patched_nets[name]
-        head, _, tail = split_net(patched[first:last], patched_path, name)
+        head, base, tail = split_net(patched[first:last], patched_path, name)
         first, last = routed_nets[name]
         routed_head, wiring, _ = split_net(routed[first:last], routed_path, name)
         if not wiring:
@@ -157,12 +212,15 @@ def splice(patched_path, routed_path, names):
             used = new_vias.intersection(line.split())
             if used:
                 raise Unparsed("net %s uses via %s, which %s does not define" % (name, sorted(used)[0], patched_path))
+        lines, kept, removed, added = merge_wiring(base, wiring, patched_path, routed_path, name)
+        counts["kept"] += kept
+        counts["removed"] += removed
+        counts["added"] += added
 
         # The statement's semicolon moves to its new last line.
-        body = [without_end(line) for line in head + wiring + tail]
+        body = [without_end(line) for line in head] + lines + [without_end(line) for line in tail]
         body[-1] = with_end(body[-1])
         replaced[patched_nets[name][0]] = (patched_nets[name][1], body)
-        wiring_lines += len(wiring)
 
     out = []
     index = 0
@@ -174,11 +232,12 @@ def splice(patched_path, routed_path, names):
         else:
             out.append(patched[index])
             index += 1
-    return out, wiring_lines
+    return out, counts
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Put the routed wiring of the listed nets into the patched DEF.")
+    parser = argparse.ArgumentParser(description="Put the routed wiring of the listed nets into the patched DEF, "
+                                     "keeping the base lines that it still holds.")
     parser.add_argument("patched", help="patched DEF")
     parser.add_argument("routed", help="DEF written by the routing session")
     parser.add_argument("nets", help="file of the changed net names, one a line")
@@ -186,14 +245,14 @@ def main():
     args = parser.parse_args()
     try:
         names = read_net_names(args.nets)
-        out, wiring_lines = splice(args.patched, args.routed, names)
+        out, counts = splice(args.patched, args.routed, names)
     except (Unparsed, OSError, UnicodeDecodeError) as error:
         print("eco_splice: %s" % error, file=sys.stderr)
         return 1
     with open(args.output, "w", newline="") as handle:
         handle.writelines(out)
-    print("eco_splice: %d nets with %d wiring lines from %s written to %s" % (len(names), wiring_lines, args.routed,
-                                                                             args.output))
+    print("eco_splice: %d nets written to %s: %d base wiring lines kept, %d taken off, %d added from %s"
+          % (len(names), args.output, counts["kept"], counts["removed"], counts["added"], args.routed))
     return 0
 
 
