@@ -9,7 +9,7 @@ export FUNC_SDC = constraints/func.sdc
 ifneq ($(CONFIG),qps)
 include flow/$(CONFIG).mk
 endif
-BUILD = build/$(CONFIG)
+BUILD = $(or $(CONFIG_BUILD),build/$(CONFIG))
 REVB = build/qps_revb
 GRADE = build/qps_1g
 COMPACT = build/qps_compact

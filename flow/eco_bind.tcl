@@ -3,6 +3,10 @@ source flow/setup.tcl
 source flow/scan.tcl
 set stage_dir $::env(STAGE_DIR)
 set ::clock_tree_built 1
+
+# The change is routed on M2 to M4 alone, so its wires are estimated with
+# those layers' resistance and capacitance, not the average of M2 to M7.
+set_wire_rc -signal -layers {M2 M3 M4}
 set_propagated_clock [all_clocks]
 
 # BASE NAMES
@@ -457,7 +461,7 @@ for {set round 0} {$round < $rounds} {incr round} {
     set paths [find_timing_paths -path_delay max -corner slow -through [get_pins [$inst getName]/[[$output getMTerm] getName]]]
     set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
     foreach net [dict get $cell_nets $name] {
-      set factor [expr {1.0 + 40.0 * exp(($worst - $slack) / 150.0)}]
+      set factor [expr {1.0 + 60.0 * exp(($worst - $slack) / 100.0)}]
       if {![dict exists $weight $net] || [dict get $weight $net] < $factor} { dict set weight $net $factor }
     }
   }

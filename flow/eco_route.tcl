@@ -596,17 +596,26 @@ proc ruled_intrusions {name} {
   return $count
 }
 
+# A round under the rule can move other changed nets that the router may
+# still move, so the rounds go on, each adding the nets that now lie too
+# close, up to four, and every spaced net keeps the rule until the last.
 set spaced {}
-dict for {name net} $changed { if {[ruled_intrusions $name]} { lappend spaced $name } }
-if {[llength $spaced]} {
-  set spacing_rule [odb::dbTechNonDefaultRule_create $block eco_spacing]
-  dict for {layer_name spacing} $rule_spacing {
-    set layer [$tech findLayer $layer_name]
-    set layer_rule [odb::dbTechLayerRule_create $spacing_rule $layer]
-    $layer_rule setWidth [$layer getWidth]
-    $layer_rule setSpacing $spacing
+set close {}
+dict for {name net} $changed { if {[ruled_intrusions $name]} { lappend close $name } }
+set spacing_rounds 0
+while {[llength $close]} {
+  if {$spacing_rounds == 4} { error "eco_route: nets within the rule spacing of a clock wire after round $round: $close" }
+  incr spacing_rounds
+  if {$spacing_rounds == 1} {
+    set spacing_rule [odb::dbTechNonDefaultRule_create $block eco_spacing]
+    dict for {layer_name spacing} $rule_spacing {
+      set layer [$tech findLayer $layer_name]
+      set layer_rule [odb::dbTechLayerRule_create $spacing_rule $layer]
+      $layer_rule setWidth [$layer getWidth]
+      $layer_rule setSpacing $spacing
+    }
   }
-  foreach name $spaced {
+  foreach name $close {
     set net [dict get $changed $name]
     set left {}
     if {[dict exists $kept $name]} {
@@ -621,22 +630,22 @@ if {[llength $spaced]} {
     }
     encode_paths $net $paths
     $net setNonDefaultRule $spacing_rule
+    if {$name ni $spaced} { lappend spaced $name }
   }
   incr round
-  puts "eco_route: nets routed again for round $round under the clock spacing: $spaced"
+  puts "eco_route: nets routed again for round $round under the clock spacing: $close"
   set violations [route_round $round]
   if {$violations > 0} {
     write_def $stage_dir/eco_review.def
     error "eco_route: $violations router violations, see $drc_report"
   }
-  foreach name $spaced {
-    set net [dict get $changed $name]
-    $net setNonDefaultRule NULL
-    if {[$net getWire] ne "NULL"} { encode_paths $net [lmap path [wire_paths $net] { dict set path rule NULL }] }
-  }
   set close {}
   dict for {name net} $changed { if {[ruled_intrusions $name]} { lappend close $name } }
-  if {[llength $close]} { error "eco_route: nets within the rule spacing of a clock wire after round $round: $close" }
+}
+foreach name $spaced {
+  set net [dict get $changed $name]
+  $net setNonDefaultRule NULL
+  if {[$net getWire] ne "NULL"} { encode_paths $net [lmap path [wire_paths $net] { dict set path rule NULL }] }
 }
 
 # CHECKS

@@ -7,6 +7,9 @@
 include flow/qps_cqrf.mk
 DESIGN_FILE = design_cqrf_eco.json
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+# Synthesis of the patched RTL builds in a folder of its own, apart from
+# the layout stages of the change.
+CONFIG_BUILD = build/qps_cqrf_eco/rtl
 
 # BASE
 ECO_BASE = build/qps_cqrf/final
@@ -16,7 +19,7 @@ ECO_BASE = build/qps_cqrf/final
 # repair.
 ECO_GATES = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
   OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R
-ECO_ROUNDS = 8
+ECO_ROUNDS = 12
 
 # HELD LAYERS
 # The change is routed on M2 to M4, below the held M5 and above.

@@ -72,7 +72,7 @@ name_eco = qps_cqrf_eco
 func_eco = constraints/func.sdc
 shift_eco = constraints/shift.sdc
 pin_order_eco = doc/pin_order_rev_a.txt
-stages_eco = $(build_eco)/synth/stages
+stages_eco = $(build_eco)/rtl/synth/stages
 design_eco = design_cqrf_eco.json
 SIGNOFF_SPEF_ECO ?= build/signoff-qps_cqrf_eco/parasitics/SS.spef
 

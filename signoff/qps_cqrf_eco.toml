@@ -2,7 +2,7 @@ include = "signoff/qps_cqrf.limits.toml"
 design = "design_cqrf_eco.json"
 
 [files]
-synth = "build/qps_cqrf_eco/synth/qps.synth.v"
+synth = "build/qps_cqrf_eco/rtl/synth/qps.synth.v"
 def = "build/qps_cqrf_eco/final/qps.def"
 gds = "build/qps_cqrf_eco/final/qps.gds"
 
