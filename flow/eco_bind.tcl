@@ -398,10 +398,11 @@ proc connect_patch {} {
         default { set net [patch_net [dict get $connections $source]] }
       }
       if {[$iterm getNet] eq $net} continue
-      if {[$iterm getNet] ne "NULL"} {
-        if {![dict exists $tie_of [$inst getName] $pin]} { dict set tie_of [$inst getName] $pin [$iterm getNet] }
-        release_tie $iterm
+      if {![dict exists $tie_of [$inst getName] $pin]} {
+        set original [$iterm getNet]
+        dict set tie_of [$inst getName] $pin [expr {$original eq "NULL" ? "" : $original}]
       }
+      if {[$iterm getNet] ne "NULL"} { release_tie $iterm }
       set kept [$net isDoNotTouch]
       $net setDoNotTouch 0
       $iterm connect $net
@@ -418,6 +419,10 @@ proc release_patch {} {
     if {!$flop} { $inst setDoNotTouch 0 }
     dict for {pin net} $pins {
       set iterm [$inst findITerm $pin]
+      if {$net eq ""} {
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        continue
+      }
       if {[$iterm getNet] eq $net} continue
       release_tie $iterm
       set kept [$net isDoNotTouch]
@@ -481,7 +486,16 @@ foreach cell $patch_cells {
     dict set changed_nets [[$iterm getNet] getName] 1
   }
 }
-dict for {name pins} $tie_of { dict for {pin net} $pins { dict set changed_nets [$net getName] 1 } }
+dict for {name pins} $tie_of { dict for {pin net} $pins { if {$net ne ""} { dict set changed_nets [$net getName] 1 } } }
+
+# Every changed net must have exactly one driver.
+foreach name [dict keys $changed_nets] {
+  set drivers 0
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { incr drivers } }
+  incr drivers [llength [$net getBTerms]]
+  if {$drivers != 1} { error "eco: net $name has $drivers drivers" }
+}
 
 # BOUND TIMING
 # Before routing, every net on its placement estimate, at each corner, on
