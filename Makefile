@@ -261,9 +261,10 @@ eco-faults: eco-sources
 ECO_FILES = eco/qps_cqrf_eco/patch.v eco/qps_cqrf_eco/taps.tsv eco/qps_cqrf_eco/flops.tsv constraints/eco_patch.sdc
 .PHONY: eco-patch eco-bind eco-layout eco-layers
 
+# The stages exist under CONFIG=qps_cqrf_eco alone, whose settings their
+# stamps hold.
 ifeq ($(CONFIG),qps_cqrf_eco)
 $(BUILD)/synth/inputs.sum: $(ECO)/src/applied.sum
-endif
 
 eco-patch: $(ECO)/patch/patch.synth.v
 
@@ -314,6 +315,8 @@ $(ECO)/final/qps.gds: $(ECO)/final/qps.odb flow/gds.py
 	  -rd layers=$(KLAYOUT_TECH) -rd allow_empty="$(GDS_ALLOW_EMPTY)" -r flow/gds.py > $(ECO)/final/gds.log 2>&1 \
 	  || (tail -20 $(ECO)/final/gds.log; exit 1)
 
+endif
+
 .PHONY: qps_cqrf_eco
 qps_cqrf_eco: qps_cqrf
 	$(MAKE) CONFIG=qps_cqrf_eco $(ECO)/final/qps.gds
@@ -358,6 +361,12 @@ runs/route_cqrf.png: build/qps_cqrf/final/qps.def flow/picture.tcl
 # flops in red.
 runs/spares_cqrf.png: build/qps_cqrf/place/qps.def scripts/spare_map.py
 	python3 scripts/spare_map.py --def $< --lef $(LEFS) --out $@
+
+# The metal-only change over the derivative's final layout: its routed
+# nets in blue and the spares it took in green.
+runs/eco_cqrf.png: $(ECO)/final/qps.def $(ECO)/bind/spares_taken.txt scripts/spare_map.py
+	python3 scripts/spare_map.py --def $< --lef $(LEFS) --out $@ --nets $(ECO)/bind/changed_nets.txt \
+	  --taken $(ECO)/bind/spares_taken.txt
 
 # The drop map of the register-file derivative's placement, from make
 # CONFIG=qps_cqrf ir-drop with revision A's sign-off powers.
@@ -473,8 +482,10 @@ equivalence: $(BUILD)/place/qps.def
 
 CHECK_PLACED ?= $(BUILD)/place/qps.def
 
+CHECK_FLOORPLAN ?= $(BUILD)/floorplan/qps.def
+
 check-floorplan: $(CHECK_PLACED)
-	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/qps.def --placed $< --lef $(LEFS) \
+	python3 scripts/check_floorplan.py --floorplan $(CHECK_FLOORPLAN) --placed $< --lef $(LEFS) \
 	  --pin-order $(PIN_ORDER) --signoff signoff/$(CONFIG).toml --die $(DIE_AREA) --core $(CORE_AREA) \
 	  --cq-state $(CQ_STATE_PLACE) $(if $(START_UTILIZATION),--utilization $(START_UTILIZATION)) \
 	  $(if $(SPARE_PITCH),--spares $(SPARE_PITCH) $(SPARE_TIMER_CLUSTERS)) $(if $(findstring /place/,$<),,--routed)
@@ -564,20 +575,24 @@ SIGNOFF_FLAGS_REVB ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_1G ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_COMPACT ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_CQRF ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_ECO ?= $(SIGNOFF_FLAGS)
 verdicts = grep -E '^(FAIL|OPEN|N/A) |^ +(fail|note)|^SIGNOFF' $(1)
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) --out $(3) > $(4) 2>&1
 revb_checks = CHECKS=build/checks-revb CHECK_NETLIST=$(REVB)/final/qps.final.v CHECK_DEF=$(REVB)/final/qps.def HOLD_SDC=$(REVB_SDC)
 grade = CONFIG=qps_1g CHECKS=build/checks-qps_1g
 compact = CONFIG=qps_compact CHECKS=build/checks-qps_compact
 cqrf = CONFIG=qps_cqrf CHECKS=build/checks-qps_cqrf
+eco = CONFIG=qps_cqrf_eco CHECKS=build/checks-qps_cqrf_eco CHECK_STAGE=final CHECK_NETLIST=$(ECO)/final/qps.final.v \
+  CHECK_DEF=$(ECO)/final/qps.def CHECK_CHAINS=build/qps_cqrf/place/scan_chains.txt
 mk = $(MAKE) --no-print-directory
-SIGNOFF_PARTS = signoff-a signoff-b signoff-1g signoff-compact signoff-cqrf
+SIGNOFF_PARTS = signoff-a signoff-b signoff-1g signoff-compact signoff-cqrf signoff-eco
 .PHONY: $(SIGNOFF_PARTS)
 
 signoff: $(BUILD)/final/qps.gds $(REVB)/final/qps.gds
 	@$(mk) qps_1g
 	@$(mk) qps_compact
 	@$(mk) qps_cqrf
+	@$(mk) qps_cqrf_eco
 	@$(mk) views
 	@status=0; \
 	  $(mk) -j$(SIGNOFF_PARALLEL) -k $(SIGNOFF_PARTS) || status=1; \
@@ -659,6 +674,21 @@ signoff-cqrf:
 	  $(mk) own-checks $(cqrf) CHECK_STAGE=final || status=1; \
 	  $(mk) equivalence-final-cqrf || status=1; \
 	  $(mk) check-views-spef-cqrf || status=1; \
+	  exit $$status; } > build/$@.txt 2>&1
+
+# The change's layout is the derivative's with spares bound, so its
+# floorplan check reads the derivative's floorplan, and its chains are the
+# derivative's.
+signoff-eco:
+	@{ status=0; echo "== metal-only change of the derivative"; \
+	  $(call signoff_run,qps_cqrf_eco,$(SIGNOFF_FLAGS_ECO),build/signoff-qps_cqrf_eco,$(ECO)/signoff.log) || status=1; \
+	  $(call verdicts,$(ECO)/signoff.log); \
+	  $(mk) check-clock-tree $(eco) CLOCK_TREE_STAGE=$(ECO)/final || status=1; \
+	  $(mk) check-floorplan $(eco) CHECK_FLOORPLAN=build/qps_cqrf/floorplan/qps.def CHECK_PLACED=$(ECO)/final/qps.def || status=1; \
+	  $(mk) own-checks $(eco) || status=1; \
+	  $(mk) equivalence-final-eco || status=1; \
+	  $(mk) check-views-spef-eco || status=1; \
+	  $(mk) eco-layers CONFIG=qps_cqrf_eco || status=1; \
 	  exit $$status; } > build/$@.txt 2>&1
 
 # CI

@@ -1568,8 +1568,52 @@ top connects it to an input of that name on the decoder.
   decode cycle of a READ_REG, and the reply carries the count in its bits
   [111:96].
 
-The change takes about 120 cells and 18 flops. It is made on the base's
-spare cells, and the run record lists those it took by type and cluster.
+The plan counted about 120 cells and 18 flops. As synthesized onto the
+spare types the patch has 177 gates and the 18 flops (below), and the run
+record lists the spares it took by type and cluster.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist has no named nets inside the units, so the change is written
+once more as a patch over the base's registers and pins
+(``eco/qps_cqrf_eco/patch.v``), with the same registers and the same
+function, which the final equivalence proves against the patched RTL.
+
+* The drop condition is taken from registers of stage B and the CQE
+  register with the CQE clock gate's enable: a record of kind ``OP_CMP``
+  leaves stage B when ``b_valid`` is set and the CQE register is not full
+  and waiting (``cqe_held`` without ``cqe_ready_q``), and the ones among
+  them that do not enable the CQE register are drops.
+* The STATUS join is made at the D pins of ``payload[47:32]``. In the
+  base the payload takes zeros there in exactly the case of a STATUS read
+  (decode state, READ_REG, no framing error, index 7, no packet accepted
+  in the cycle), so the new D value is the base's value or'ed with that
+  case and the count.
+* The spare flops have QN only, so the patch reads the inverted value of
+  every register and drives every D pin with the true value.
+
+The patch is synthesized onto the spare gates' types only, for its
+shallowest logic and a fan-out of at most four, and binds to free spares
+(``flow/eco_bind.tcl``). A spare of another type can take an INV, NAND2,
+NOR2 or BUF with some of its inputs on its cluster's tie nets (a NAND2 on
+an AOI22 with one pair tied low, an INV on an XOR2 with one input tied
+high), because INV, NAND2 and NOR2 make 164 of the patch's 177 gates, where
+they are 10 of a cluster's 20 gates. Each gate then moves to
+another free spare, or swaps with a bound gate of its function, while that
+shortens the patch's wires, weighed by how late each net's paths are on
+the placement estimate at SS. The drop's first flop stays at the spare
+flop nearest stage B, and the other 17 flops move with the gates.
+
+The change's nets are routed in a session of their own, started from the
+bound layout's DEF, in which every other net, clock nets included, is held
+as fixed wiring. A changed net that had wiring keeps it, less the paths to
+pins that left it, and the router adds only the wiring to its new pins on
+M2 to M4. The routed wiring of the changed nets is spliced into the bound
+DEF, and a report from the base and final DEFs holds every layer above M4
+and every other net unchanged (``make CONFIG=qps_cqrf_eco eco-layers``).
+The bound netlist's changed nets, 270, set the ceiling of nets routed
+again in the change's sign-off.
 
 Metal-only rule
 ~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Usage: spare_map.py --def PLACED_DEF --lef LEF... --out PNG [--scale PX_PER_UM]
+# Usage: spare_map.py --def DEF --lef LEF... --out PNG [--scale PX_PER_UM] [--nets NETS --taken SPARES]
 import argparse
 import re
 import sys
@@ -12,6 +12,8 @@ CELL = (200, 200, 200)
 MACRO = (90, 100, 120)
 SPARE_GATE = (240, 160, 0)
 SPARE_FLOP = (210, 0, 0)
+TAKEN = (0, 150, 0)
+WIRE = (20, 60, 220)
 
 
 def main():
@@ -20,6 +22,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--scale", type=float, default=4.0)
+    parser.add_argument("--nets", help="file of net names whose wiring is drawn")
+    parser.add_argument("--taken", help="spares taken by a change, drawn in green (the binding's spares_taken.txt)")
     args = parser.parse_args()
 
     _, sizes = read_lef_pins(args.lef)
@@ -52,9 +56,35 @@ def main():
     if not spares:
         sys.exit("spare_map: %s has no spare cells" % args.layout)
     # Spares are drawn a pixel larger, so that a cluster shows at this scale.
-    for component in spares:
+    taken = set()
+    if args.taken:
+        taken = {line.split("\t")[2] for line in open(args.taken).read().splitlines()[1:] if line}
+    for name, component in design["components"].items():
+        if component[1] is None or not re.match(r"spare_\d+_\d+_", name):
+            continue
         colour = SPARE_FLOP if component[0].startswith("SDF") else SPARE_GATE
-        fill(box_of(component, sizes), colour, grow=1)
+        fill(box_of(component, sizes), TAKEN if name in taken else colour, grow=1)
+    if args.nets:
+        wanted = set(open(args.nets).read().split())
+        text = open(args.layout).read()
+        section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+        drawn = 0
+        for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section, re.M | re.S):
+            if match.group(1) not in wanted:
+                continue
+            drawn += 1
+            for route in re.split(r"\b(?:ROUTED|NEW|FIXED)\b", match.group(2))[1:]:
+                points = []
+                last = None
+                for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", route):
+                    x = last[0] if x == "*" else int(x) / design["units"]
+                    y = last[1] if y == "*" else int(y) / design["units"]
+                    last = (x, y)
+                    points.append(last)
+                for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                    fill([min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)], WIRE)
+        if drawn != len(wanted):
+            sys.exit("spare_map: %d of %d listed nets found in %s" % (drawn, len(wanted), args.layout))
     write_png(args.out, pixels, width, height)
     print("spare_map: %d spare cells drawn, %d x %d pixels" % (len(spares), width, height))
 
