@@ -279,7 +279,7 @@ $(ECO)/patch/patch.synth.v: $(ECO)/patch/inputs.sum
 eco-bind: $(ECO)/bind/bound.def
 
 $(ECO)/bind/inputs.sum: $(ECO)/patch/patch.synth.v FORCE
-	@$(stamp) $@ "$(ECO_ROUNDS) $(CELL_LIBS_SLOW) $(CELL_LIBS_TYPICAL) $(CELL_LIBS_FAST)" $< $(ECO_BASE)/qps.def \
+	@$(stamp) $@ "$(ECO_ROUNDS) $(ECO_SLEW_PS) $(CELL_LIBS_SLOW) $(CELL_LIBS_TYPICAL) $(CELL_LIBS_FAST)" $< $(ECO_BASE)/qps.def \
 	  $(ECO_FILES) flow/setup.tcl flow/scan.tcl flow/eco_bind.tcl
 
 $(ECO)/bind/bound.def: $(ECO)/bind/inputs.sum

@@ -373,7 +373,7 @@ dict for {port iterm} $moved_pins {
 
 # A spare that a round gives back takes its tie nets again.
 set tie_of {}
-proc connect_patch {} {
+proc connect_patch {{only {}}} {
   global patch_cells bound tie_of port_net
   foreach cell $patch_cells {
     lassign $cell name master connections
@@ -382,6 +382,7 @@ proc connect_patch {} {
   }
   foreach cell $patch_cells {
     lassign $cell name master connections
+    if {[llength $only] && $name ni $only} continue
     set inst [dict get $bound $name]
     set flop [string match flop:* $name]
     if {!$flop} { $inst setDoNotTouch 0 }
@@ -478,6 +479,90 @@ lassign $best_binding bound free
 connect_patch
 estimate_parasitics -placement
 puts [format "ECO: best round kept, setup %.1f ps at slow" $best_worst]
+
+# SLEW
+# A long patch net on an x1 spare gives its loads slow transitions, so a
+# net whose estimate leaves any load over the margin gets a spare buffer
+# beside its driver. A patch gate's net hands the buffer all its loads, and
+# a net of the base only the patch's loads. The rounds end when no load is
+# over the margin, or fail after four.
+set slew_margin $::env(ECO_SLEW_PS)
+set buffers 0
+proc late_slew_nets {} {
+  global patch_cells bound slew_margin
+  set nets {}
+  foreach cell $patch_cells {
+    set inst [dict get $bound [lindex $cell 0]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+      set net [$iterm getNet]
+      if {[regexp {^spare_\d+_\d+_(low|high)$} [$net getName]]} continue
+      set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew > $slew_margin} { dict set nets [$net getName] $net }
+    }
+  }
+  return $nets
+}
+proc buffer_net {net} {
+  global patch_cells bound port_net block
+  set driver {}
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+  if {$driver eq ""} { error "eco: net [$net getName] has no driver to buffer" }
+  set patch_insts [lmap cell $patch_cells { dict get $bound [lindex $cell 0] }]
+  set from_patch [expr {[$driver getInst] in $patch_insts}]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {$from_patch || [$iterm getInst] in $patch_insts} { lappend loads $iterm }
+  }
+  set name "slew_buffer_$::buffers"
+  incr ::buffers
+  lassign [centre [$driver getInst]] x y
+  set inst [take_nearest BUFx2_ASAP7_75t_R $x $y]
+  dict set port_net "net:[$net getName]" $net
+  dict set bound $name $inst
+  lappend patch_cells [list $name BUFx2_ASAP7_75t_R [dict create A "net:[$net getName]" Y $name]]
+  set output [patch_net $name]
+  # The loads' own entries follow, so that a later connection keeps them
+  # on the buffer.
+  set cell_of {}
+  foreach cell $patch_cells { dict set cell_of [dict get $bound [lindex $cell 0]] [lindex $cell 0] }
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    $load setDoNotTouch $kept
+    if {![dict exists $cell_of $load]} continue
+    set index [lsearch -index 0 $patch_cells [dict get $cell_of $load]]
+    lassign [lindex $patch_cells $index] cell_name function connections
+    set spare_pin [[$iterm getMTerm] getName]
+    if {[string match flop:* $cell_name]} {
+      set function_pins [list $spare_pin]
+    } else {
+      set function_pins {}
+      foreach {pin source} [dict get $::substitutes $function [[$load getMaster] getName]] {
+        if {$pin eq $spare_pin} { lappend function_pins $source }
+      }
+    }
+    foreach function_pin $function_pins { dict set connections $function_pin $name }
+    lset patch_cells $index [list $cell_name $function $connections]
+  }
+  connect_patch [list $name]
+}
+for {set round 0} {1} {incr round} {
+  estimate_parasitics -placement
+  set late [late_slew_nets]
+  if {![dict size $late]} break
+  if {$round == 4} { error "eco: [dict size $late] patch nets still give a load over $slew_margin ps of slew" }
+  puts "ECO: slew round $round, buffers on [dict keys $late]"
+  dict for {name net} $late { buffer_net $net }
+}
+puts "ECO: $buffers spare buffers against slew"
+estimate_parasitics -placement
+
 foreach cell $patch_cells {
   lassign $cell name master connections
   foreach iterm [[dict get $bound $name] getITerms] {
