@@ -483,7 +483,7 @@ puts [format "ECO: best round kept, setup %.1f ps at slow" $best_worst]
 # SLEW
 # A long patch net on an x1 spare gives its loads slow transitions, so a
 # net whose estimate leaves any load over the margin gets a spare buffer
-# beside its driver. A patch gate's net hands the buffer all its loads, and
+# halfway to its loads. A patch gate's net hands the buffer all its loads, and
 # a net of the base only the patch's loads. The rounds end when no load is
 # over the margin, or fail after four.
 set slew_margin $::env(ECO_SLEW_PS)
@@ -518,7 +518,17 @@ proc buffer_net {net} {
   }
   set name "slew_buffer_$::buffers"
   incr ::buffers
+  # Halfway between the driver and the middle of the loads it takes over.
   lassign [centre [$driver getInst]] x y
+  set load_x 0
+  set load_y 0
+  foreach iterm $loads {
+    lassign [centre [$iterm getInst]] lx ly
+    incr load_x $lx
+    incr load_y $ly
+  }
+  set x [expr {($x + $load_x / [llength $loads]) / 2}]
+  set y [expr {($y + $load_y / [llength $loads]) / 2}]
   set inst [take_nearest BUFx2_ASAP7_75t_R $x $y]
   dict set port_net "net:[$net getName]" $net
   dict set bound $name $inst

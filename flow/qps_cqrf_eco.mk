@@ -21,9 +21,10 @@ ECO_GATES = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7
   OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R
 ECO_ROUNDS = 12
 # The sign-off bars transitions over 320 ps at SS. A bound net whose
-# estimate gives a load more than 270 ps takes a spare buffer: on the first
-# routed change the sign-off read 435 ps where the estimate gave 422.
-export ECO_SLEW_PS = 270
+# estimate gives a load more than 240 ps takes a spare buffer: routed
+# loads read up to 35 ps over the estimate's bound of 270 ps, and the
+# sign-off 13 ps over the flow's extraction.
+export ECO_SLEW_PS = 240
 
 # HELD LAYERS
 # The change is routed on M2 to M4, below the held M5 and above.
