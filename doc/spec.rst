@@ -1799,6 +1799,43 @@ checks the held writes against the model in the order they were written.
 All twelve runs took 2.8 s of simulation in the derivative's sign-off bench
 and 2.4 s in revision A's (run 032, the runs' own wall times added up).
 
+The metal-only change (``qps_cqrf_eco``, see Disabled-CQ record count)
+adds eight runs to the end of that list, in its own bench patch
+(``eco/qps_cqrf_eco/tb.patch``), and every STATUS read of every run checks
+[47:32] against the model. The model bounds the count at each read by the
+records that may and must have been counted by then, since the ports show
+neither the cycle a record leaves stage B nor the cycle a read is decoded,
+so a read after a quiet record path is exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - Traffic
+     - Checks and figures
+   * - ``drop_count``
+     - Records for disabled CQs between records for enabled ones at the
+       full rate, STATUS read every 23 cycles, CQ_SETs that enable and
+       disable CQs next to records in both orders, records held in stage B
+       while ``hw_ready`` is low
+     - Every read within the model's bounds, exact once settled
+   * - ``drop_reset``
+     - A ``tmr_clk`` reset alone, without and with records flowing, then a
+       ``clk`` reset alone with a record for a disabled CQ in flight
+     - The count kept through the first and cleared by the second, read
+       as early as the ports allow after each
+   * - ``drop_saturation``
+     - 65,535 and more records for disabled CQs and as many framing errors
+     - Both STATUS counts read one short of 65,535, at it and 40 past it
+   * - ``backpressure_drops``, ``cq_rows_drops``, ``rf_bypass_drops``,
+       ``cq_set_meet_drops``, ``set_fill_drops``
+     - The runs of those names with records for disabled CQs mixed in
+     - An exact STATUS read at the end, records taken less CQEs written
+
+Arms to a disabled CQ are not part of the change's runs, and the
+specification gives them no rule of their own.
+
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic. In run 013 (RTL of 1ca498b) the bench caught 27 of 30 and 20
 of 20, and at the grade's 1.0 ns it caught the same 27 of 30 and 20 of 20
