@@ -697,3 +697,32 @@ output rests at a fixed value.
 The register-file abstract exception above applies to the four CQ-state
 files as well: they are placed and routed against the same derived
 abstract as the two ready-tree leaves, six instances in all.
+
+Metal-only change: disabled-CQ record count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``qps_cqrf_eco`` is the register-file derivative with one functional
+change, made on its spare cells and in wiring only. Software sees one new
+field: STATUS [47:32] counts the completion records consumed for a CQ that
+was not enabled, since the last ``clk`` reset, and stops at 65,535 (the
+interface note gives the read timing). A driver that tears a CQ down while
+completions are in flight reads how many it lost. Everything else at the
+ports is the derivative's, cycle for cycle.
+
+Every base cell, its place and orientation, the fill, the clock tree and
+its sinks, the pins and the outline are the derivative's. The change binds
+spare gates and spare flops that the base holds already and adds wiring on
+M1 to M4 with the vias V1 to V3; M5 and above, V4 and above and every
+other mask are the base's, which the change's layer report holds from the
+two layouts (``make CONFIG=qps_cqrf_eco eco-layers``). A chip that has made
+the derivative's base masks makes only those seven metal and via masks
+again.
+
+Its views are ``build/qps_cqrf_eco/views`` with the stem ``qps_cqrf_eco``.
+The abstract's 1,223 pins, their shapes and the obstruction are the
+derivative's, as is the pin order file. The timing views and SPEF are
+written again from the change's layout, since the taken spare flops load
+their scan chains and a few base registers load the change; the input hold
+table reads within 1.3 ps of the derivative's, and the 18 ``cmp_data``
+inputs that need delay outside the block at FF are the same. The chip's
+integration of the derivative holds for the change.
