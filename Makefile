@@ -319,7 +319,7 @@ endif
 
 .PHONY: qps_cqrf_eco
 qps_cqrf_eco: qps_cqrf
-	$(MAKE) CONFIG=qps_cqrf_eco $(ECO)/final/qps.gds
+	$(MAKE) CONFIG=qps_cqrf_eco synth eco-faults $(ECO)/final/qps.gds
 
 # The layers whose shapes differ between the base and the change, from the
 # two DEFs; a held layer that differs fails.
