@@ -174,8 +174,9 @@ foreach row [read_table $::env(ECO_TAPS)] {
 set flop_master SDFHx1_ASAP7_75t_R
 set flop_ports {}
 set bound {}
-# A flop that does not move stays at the spare nearest its anchor, as the
-# drop's first register stays beside stage B.
+# A flop that does not move stays at the spare nearest its anchor: the
+# drop's first register beside stage B and its second at the decoder, so
+# that the crossing has its own cycle.
 set held_cells {}
 foreach row [read_table $::env(ECO_FLOPS)] {
   lassign $row register near qn_port d_port moves

@@ -100,7 +100,7 @@ layers = [
 reason = "a metal-only change of the derivative on its spare cells: base layers, clock tree, ports, pins, pin order and outline stay, and the change is routed on M2 to M4 under the held layers"
 
 # Nothing is added, removed, resized or moved, and no more nets are routed
-# again than the bound netlist changes before routing (280).
+# again than the bound netlist changes before routing (282).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -119,7 +119,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 280
+max = 282
 
 # FAULTS OF THE CHANGE
 [[fault]]

@@ -1,6 +1,6 @@
 # Register	Near	QN port	D port	Moves
 disabled_drop	u_cmp_engine.b_valid	disabled_drop_n	disabled_drop_d	no
-disabled_drop_seen	u_cfg_decode.payload[40]	disabled_drop_seen_n	disabled_drop_seen_d	yes
+disabled_drop_seen	u_cfg_decode.payload[40]	disabled_drop_seen_n	disabled_drop_seen_d	no
 disabled_count[0]	u_cfg_decode.payload[40]	disabled_count_n[0]	disabled_count_d[0]	yes
 disabled_count[1]	u_cfg_decode.payload[40]	disabled_count_n[1]	disabled_count_d[1]	yes
 disabled_count[2]	u_cfg_decode.payload[40]	disabled_count_n[2]	disabled_count_d[2]	yes
