@@ -510,8 +510,11 @@ proc buffer_net {net} {
   set driver {}
   foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
   if {$driver eq ""} { error "eco: net [$net getName] has no driver to buffer" }
+  # A spare flop's QN net is also its scan chain, whose next register stays
+  # where it is, so only a patch gate hands over all of its loads.
   set patch_insts [lmap cell $patch_cells { dict get $bound [lindex $cell 0] }]
-  set from_patch [expr {[$driver getInst] in $patch_insts}]
+  set patch_gates [lmap cell $patch_cells { if {[string match flop:* [lindex $cell 0]]} continue; dict get $bound [lindex $cell 0] }]
+  set from_patch [expr {[$driver getInst] in $patch_gates}]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
