@@ -890,8 +890,9 @@ the kit's slow Liberty with an assumed wire load.
        base DEF with every other net, clock nets included, held as special
        wiring, only the changed nets routed up to the named top layer, and
        their wiring spliced into the patched DEF.
-     - the change's frozen check with its layer list and its FF hold, in
-       the change's sign-off (not run yet)
+     - the change's frozen check with its layer list (0 changes on M5 to
+       M9 and V4 to V8) and its FF hold of +7.8 ps, and the layer report
+       (run 038)
    * - E-2
      - The drop crosses up to about 300 um on spare ``BUFx2`` (0.6 to
        1.0 ns at SS) into a 16-stage ripple incrementer whose bits lie in
@@ -902,8 +903,8 @@ the kit's slow Liberty with an assumed wire load.
        cycles, as the interface note states. The incrementer has 4-bit
        carry-lookahead groups with saturation from the group carries, and
        the bound netlist is timed before routing.
-     - the change's timing on the bound netlist and its sign-off (not run
-       yet)
+     - the change's timing on the bound netlist and its sign-off, +60.6 ps
+       at SS (run 038)
    * - E-3
      - With lookahead, reset, saturation and a read mux of AOI22 and INV,
        the change needs about 120 cells and 18 flops, about 72 of them
@@ -912,7 +913,7 @@ the kit's slow Liberty with an assumed wire load.
      - Four each of NAND2 and NOR2 in a cluster, about 9 clusters around
        the decoder for the counter, and the paths timed with that spread.
      - the base's floorplan check (mix of every cluster, run 035); the
-       change's run record, spares used by type and cluster (not run yet)
+       change's run record, spares used by type and cluster (run 038)
    * - E-4
      - ``NAND2xp5``, ``NOR2xp33``, ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``
        and ``XNOR2xp5`` match the ``xp`` pattern of the dont-use list, so
@@ -922,7 +923,7 @@ the kit's slow Liberty with an assumed wire load.
      - The x1 sizes of those gates, which the list allows. ``HB1xp67``
        stays and is bound by hand.
      - the base's floorplan check (run 035); the change's synthesis onto
-       the spare types (not run yet)
+       the spare types (run 038)
    * - E-5
      - A late fix in the event timers needs a ``tmr_clk`` flop. Every spare
        flop is a ``clk`` sink, and moving one changes both trees' sinks,
@@ -944,5 +945,5 @@ the kit's slow Liberty with an assumed wire load.
        directed runs with disabled-CQ records mixed in, and a fault that
        counts a stalled record in every cycle must fail the bench.
      - those bench reads and the fault
-       ``stalled_record_counted_each_cycle`` in the change's sign-off (not
-       run yet)
+       ``stalled_record_counted_each_cycle`` in the change's sign-off
+       (run 038)

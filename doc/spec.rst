@@ -1602,7 +1602,10 @@ high), because INV, NAND2 and NOR2 make 164 of the patch's 177 gates, where
 they are 10 of a cluster's 20 gates. Each gate then moves to
 another free spare, or swaps with a bound gate of its function, while that
 shortens the patch's wires, weighed by how late each net's paths are on
-the placement estimate at SS. The drop's first flop stays at the spare
+the placement estimate at SS. A patch net whose estimate leaves a load over
+240 ps of transition then takes a spare buffer halfway to its loads,
+because the sign-off bars 320 ps; a spare flop's own net hands the buffer
+only the patch's loads, so that its scan chain stays as it was. The drop's first flop stays at the spare
 flop nearest stage B, and the other 17 flops move with the gates.
 
 The change's nets are routed in a session of their own, started from the

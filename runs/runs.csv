@@ -36,3 +36,4 @@ run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,r
 035-cqrf-spares-placement,de8bb52,placement (911c914),72.9,0.0,-3.9,,not run,9893.5,"derivative with 49 spare clusters (1225 cells, 151.5 um2, 98 flops, 4 on tmr_clk) on an 11 x 7 grid of 23.49 x 23.07 um; floorplan check 51 of 51 with the spare items, chains 522 and 560; the cluster-missing case fails; a cluster centre in a pin strip first raised it to 60%, fixed by moving centres out of strips"
 036-cqrf-spares-signoff,de8bb52,signoff (911c914),130.3,0.0,7.8,0,0,10533.4,"SIGNOFF PASS for the derivative with spares, 29 passed, with the mended limits; power 111.50 mW (own estimate 113.94), drop 2.20% VDD and 2.94% VSS; hold ECO at the loads: 3 cells for 3 inputs (52 for 52 on release 1.4's routed layout, against 1,470 delayed there); every own check passed"
 037-release-1.5,22c20b6 and de8bb52,signoff --release (bb6eb28),130.3,0.0,7.8,0,0,10533.4,"release 1.5 from a clean clone, 116 min, exit 0: SIGNOFF PASS for revisions A and B, the 1 GHz grade, the compact outline and the derivative with spare cells, every own check passed; the four released final DEFs equal release 1.4's, the derivative's equals run 036's (411eb0ff); a first start was stopped after two of its sign-offs were killed for memory"
+038-eco-cqrf-signoff,de8bb52 with eco/qps_cqrf_eco,signoff (cec4c8b),60.6,0.0,7.8,0,0,10533.4,"metal-only change qps_cqrf_eco: SIGNOFF PASS 30 passed with --record; frozen 0 cells added/removed/resized/moved, 280 nets rerouted (ceiling 282), only M1-M4 and V1-V3 differ; 188 spare gates and 18 spare flops in 13 clusters; own equivalence with the patched RTL inconclusive (spare flop names), pending"

@@ -111,6 +111,34 @@ qps_cqrf,setup_slack_ns,0.130294
 qps_cqrf,synth_cells,50669
 qps_cqrf,timed_endpoints,68574
 qps_cqrf,wire_length_um,713082
+qps_cqrf_eco,bench_cqe_latency_cycles,5
+qps_cqrf_eco,bench_cqes_per_cycle,0.5
+qps_cqrf_eco,bench_cqes_per_cycle_arm_idle_macro,0.5
+qps_cqrf_eco,bench_cqes_per_cycle_arm_macro,0.5
+qps_cqrf_eco,bench_cqes_per_cycle_event_storm,0.5
+qps_cqrf_eco,bench_cqes_per_cycle_one_macro,0.5
+qps_cqrf_eco,bench_cqes_per_cycle_paired_cq,0.5
+qps_cqrf_eco,bench_cycles,9561
+qps_cqrf_eco,bench_doorbells_per_cycle,1
+qps_cqrf_eco,bench_doorbells_per_cycle_arm_idle_macro,1
+qps_cqrf_eco,bench_doorbells_per_cycle_arm_macro,1
+qps_cqrf_eco,bench_doorbells_per_cycle_one_macro,1
+qps_cqrf_eco,bench_doorbells_per_cycle_paired_cq,1
+qps_cqrf_eco,bench_wqes_per_cycle,0.4992
+qps_cqrf_eco,bench_wqes_per_cycle_miss,0.2827
+qps_cqrf_eco,cell_area_um2,10533.4
+qps_cqrf_eco,core_area_um2,41719.6
+qps_cqrf_eco,die_area_um2,43552.1
+qps_cqrf_eco,excepted_endpoints,164
+qps_cqrf_eco,exceptions,20
+qps_cqrf_eco,hold_slack_ns,0.007759
+qps_cqrf_eco,max_delays_ns,1.25
+qps_cqrf_eco,period_ns,1.25
+qps_cqrf_eco,power_mw,111.506
+qps_cqrf_eco,setup_slack_ns,0.060628
+qps_cqrf_eco,synth_cells,50656
+qps_cqrf_eco,timed_endpoints,68610
+qps_cqrf_eco,wire_length_um,718274
 qps_revb,bench_cqe_latency_cycles,5
 qps_revb,bench_cqes_per_cycle,0.5
 qps_revb,bench_cqes_per_cycle_arm_idle_macro,0.5

@@ -12,30 +12,28 @@ at 800 MHz, with 14 SRAM macros and full scan.
 
 ## Status
 
-Release 1.4 is commit 62836bc. One `make signoff` with `--release` from a
-clean checkout of it (run 029) rebuilt all five configurations with their
+Release 1.5 is commit bb6eb28. One `make signoff` with `--release` from a
+clean checkout of it (run 037) rebuilt all five configurations with their
 views, printed **`SIGNOFF PASS`** for revision A, revision B, the 1 GHz
-grade and the compact outline, and passed every check of the project's own
-for those four. The final DEFs of revisions A and B are byte for byte
-those of run 016 and release 1.3, the grade's that of run 019 and the
-compact outline's that of runs 023 and 024. Revision A, revision B, the
-1 GHz grade and the compact outline are **signed off**.
-The register-file derivative passed 28 checks of its sign-off in the same
-run and failed power and IR drop, which stop on its locked limits (below);
-it is not part of what release 1.4 signs off.
+grade, the compact outline and the register-file derivative, and passed
+every check of the project's own for all five. The final DEFs of the four
+configurations released before are byte for byte those of release 1.4
+(revision A's and revision B's those of run 016, the grade's of run 019,
+the compact outline's of runs 023 and 024), and the derivative's is that
+of run 036. All five configurations are **signed off**.
 
 Since release 1.4 the register-file derivative's base layers hold spare
 cells for a later change in metal only, its hold ECO puts its delay cells
 at the failing inputs, and its locked limits no longer name
-`fakeram_256x64`. Its sign-off now prints **`SIGNOFF PASS`** (run 036),
-with every own check passing. The other four configurations, their sources
-and their final DEFs are those of release 1.4. Before that, the bench's
-staging sweep came to test every entry and gained the run `idle_credit`
-(run 032), and the whole `make signoff` of 0bd823a from a clean checkout
-printed **`SIGNOFF PASS`** for revision A, revision B, the 1 GHz grade and
-the compact outline, with all five final DEFs byte for byte those of
-release 1.4 (run 034). Release 1.5, with all five configurations, is not
-made yet.
+`fakeram_256x64` (runs 035 and 036). The four configurations released
+before, their sources and their final DEFs are those of release 1.4.
+
+After release 1.5 the first metal-only change, `qps_cqrf_eco`, was made on
+the derivative's signed-off base: STATUS [47:32] counts the completion
+records consumed for a disabled CQ. It binds 188 spare gates, 11 of them
+spare buffers against slew, and 18 spare flops in 13 clusters, and adds
+wiring on M1 to M4 only. Its state is given in run 038 and the Open list;
+release 1.6, with six configurations, is not made yet.
 
 The register-file derivative (`qps_cqrf`) is revision A with the CQ state
 in four two-port register files (`fakeregfile_128x64`) in place of the two
@@ -140,12 +138,16 @@ release 1.4 and revision A, and
 
 ## Open
 
-- **Metal-only change of the derivative (`qps_cqrf_eco`), not made yet.**
-  Its specification, RTL patch, faults, patch netlist and binding, routing
-  and splicing scripts exist (`eco/qps_cqrf_eco/`, `flow/eco_bind.tcl`,
-  `flow/eco_route.tcl`); its bench patch, layout, sign-off and views do
-  not. Its sign-off configuration `signoff/qps_cqrf_eco.toml` is a first
-  draft without its `[frozen]` table.
+- **Metal-only change of the derivative (`qps_cqrf_eco`), not released.**
+  Its layout prints `SIGNOFF PASS` with every frozen item held (run 038),
+  but the project's own equivalence of its final netlist with the patched
+  RTL ends undecided, because the taken spare flops keep their spare names
+  (pending row `equivalence_final_eco`; the sign-off's equiv check passes).
+  Its setup at SS keeps +60.6 ps, on the base's read mux into the new
+  payload join. Release 1.6 with six configurations is not made. The
+  interface note does not give the cycles between a READ_REG's last `db_`
+  beat and its decode, which the change's bench had to infer, and arms to
+  a disabled CQ have no rule of their own.
 - The derivative's VSS drop of 2.94% lies 0.06% under the 3% limit, at the
   even pair's high file (run 036), on revision A's grid and the assumed
   register-file power.
