@@ -77,6 +77,10 @@ against = "mean"
 figure = "bench_doorbells_per_cycle"
 min = 0.99
 
+[[goal]]                           # one doorbell a cycle also when the picks clear ready bits (zero credit, QP not enabled)
+figure = "bench_doorbells_per_cycle_clears"
+min = 0.99
+
 [[goal]]
 figure = "bench_wqes_per_cycle"
 min = 0.495
