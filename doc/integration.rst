@@ -42,11 +42,11 @@ Other behaviour the neighbours will see:
 
 * ``rd_ready`` is high except while the ``clk`` domain is in reset or
   sweeping, because the block issues only reads it has room for.
-* ``cmp_ready`` is low in the cycle after each ``cmp_`` transfer, so the
-  receive engine delivers at most one record every two cycles. It also
-  falls while ``hw_`` is slow, since replies, EQEs and write-backs take a
-  ``hw_`` beat after two CQEs, and for one record slot when an arm or
-  CQ_SET has waited for a busy CQ macro.
+* ``cmp_ready`` is high at most every other cycle, also when the block is
+  idle, so the receive engine delivers at most one record every two cycles.
+  It also stays low while ``hw_`` is slow, since replies, EQEs and
+  write-backs take a ``hw_`` beat after two CQEs, and for one record slot
+  when an arm or CQ_SET has waited for a busy CQ macro.
 * EQEs of one EQ are not spaced in time and can follow each other on
   consecutive ``hw_`` beats.
 * Every output holds valid and payload until ready, and no output valid
@@ -68,12 +68,15 @@ Clocks and resets
      - 100 MHz (10 ns) moderation timer clock, asynchronous to ``clk``.
    * - ``rst_n``
      - Reset of the ``clk`` domain, active low, asynchronous at the pin.
+       Must stay low for at least four ``clk`` cycles.
    * - ``tmr_rst_n``
      - Reset of the ``tmr_clk`` domain, active low, asynchronous at the pin.
+       Must stay low for at least two ``tmr_clk`` cycles.
 
 Both resets are synchronized inside the block by three stages. The port
 handshake flops are cleared from the second stage, so no port accepts a
-transfer in the cycle its logic enters reset.
+transfer in the cycle its logic enters reset. A shorter reset pulse can
+leave the port handshakes and held output beats in an undefined state.
 
 A reset of ``rst_n`` alone clears the ``clk`` domain and then sweeps the SRAM
 state for 256 cycles. ``db_ready``, ``rd_ready`` and ``cmp_ready`` stay low

@@ -40,10 +40,12 @@ ready.
      - in
      - 1
      - Reset of the ``clk`` domain, active low, asynchronous at the pin.
+       Must stay low for at least four ``clk`` cycles.
    * - ``tmr_rst_n``
      - in
      - 1
      - Reset of the ``tmr_clk`` domain, active low, asynchronous at the pin.
+       Must stay low for at least two ``tmr_clk`` cycles.
    * - ``scan_en``
      - in
      - 1
@@ -144,7 +146,8 @@ ready.
 Every port is registered next to its pin. ``db_ready``, ``rd_ready`` and
 ``cmp_ready`` are low while the ``clk`` domain is in reset and until the
 SRAM sweep after reset has ended (see Reset). ``rd_ready`` is otherwise high:
-the block only issues reads that it has room for.
+the block only issues reads that it has room for. ``cmp_ready`` is high at
+most every other cycle, also when the block is idle.
 
 Doorbell and configuration stream
 ---------------------------------
@@ -197,8 +200,9 @@ CQ arm doorbell
 The arm doorbell writes the CQ's consumer index and arms the CQ for one
 event. With solicited only set, only a completion record with its solicited
 bit set raises the event. If the CQ's producer index already differs from
-the consumer index given, the event is raised at once. An event disarms the
-CQ.
+the consumer index given, the event is raised at once, with solicited only
+set or not. An event disarms the CQ. An arm of a CQ that is not enabled has
+no effect.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -246,8 +250,9 @@ The second beat is the 64-bit payload.
      -
      - Status BAD_COMMAND
 
-An index out of range (a register number that does not exist, a CQN above
-511, an EQN above 15) gives status BAD_INDEX and changes nothing.
+An index out of range (a register number that does not exist, a QPN above
+16,383, a CQN above 511, an EQN above 15) gives status BAD_INDEX and changes
+nothing. A WRITE_REG of STATUS is answered OK and changes nothing.
 
 QP_SET_SQ and QP_SET_STATE write those fields of the context and leave the
 rest. QP_SET_STATE does not touch the ready bit. QP_CREDIT adds to the send
@@ -280,8 +285,8 @@ Registers
    * - 2
      - CQ_LOG
      - 0
-     - log2 of the entries in each CQ ring, [3:0]. CQ c's ring starts at
-       CQ_BASE + 32 c 2^CQ_LOG.
+     - log2 of the entries in each CQ ring, [3:0]. Other bits are ignored
+       and read 0. CQ c's ring starts at CQ_BASE + 32 c 2^CQ_LOG.
    * - 3
      - EQ_BASE
      - 0
@@ -289,8 +294,8 @@ Registers
    * - 4
      - EQ_LOG
      - 0
-     - log2 of the entries in each EQ ring, [3:0]. EQ e's ring starts at
-       EQ_BASE + 32 e 2^EQ_LOG.
+     - log2 of the entries in each EQ ring, [3:0]. Other bits are ignored
+       and read 0. EQ e's ring starts at EQ_BASE + 32 e 2^EQ_LOG.
    * - 5
      - REPLY_BASE
      - 0
@@ -298,11 +303,14 @@ Registers
    * - 6
      - REPLY_LOG
      - 0
-     - log2 of the entries in the reply ring, [3:0].
+     - log2 of the entries in the reply ring, [3:0]. Other bits are ignored
+       and read 0.
    * - 7
      - STATUS
      - read only
-     - Status fields, in the table below.
+     - Status fields, in the table below. With the decoder idle, the block
+       accepts a packet two cycles after the ``db_`` transfer of its last beat
+       and decodes it in the next cycle.
 
 STATUS has the fields below, and its other bits read 0.
 
@@ -317,7 +325,8 @@ STATUS has the fields below, and its other bits read 0.
    * - [0]
      - Timer domain ready
      - 0
-     - All moderation periods delivered (see Reset).
+     - All moderation periods delivered (see Reset). Falls only on a reset
+       of either domain.
    * - [31:16]
      - Error packets
      - 0 on a ``clk`` reset, kept on a ``tmr_clk`` reset
@@ -344,7 +353,8 @@ Reply
 ~~~~~
 
 A reply is 32 bytes, written to REPLY_BASE + 32 (p mod 2^REPLY_LOG), where p
-counts replies since reset.
+counts replies since reset. The reply to a WRITE_REG of REPLY_BASE or
+REPLY_LOG goes to the new ring.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +430,7 @@ context cache can leave after a later pick that hit.
 
 A WQE that is not posted is dropped, and so is every later fetched WQE of
 the same QP. The QP's fetch index and PSN are returned to those of the
-unposted WQE and its credit to its value before the first dropped fetch. Its
+unposted WQE, and its credit is raised by the number of dropped fetches. Its
 ready bit is cleared, unless an SQ doorbell for that QP was accepted after the
 unposted WQE's fetch was made. In that case the rewind sets the ready bit when
 it is applied, and while the rewind is outstanding a pick of the QP at zero
@@ -553,8 +563,8 @@ Throughput and latency
      - sustained
    * - WQEs issued
      - 1 per 2 cycles
-     - warm context cache, backlogged SQs, ``wqe_ready`` and ``rr_ready`` high,
-       read data returned at the full ``rd_`` rate
+     - warm context cache, one or more backlogged SQs, ``wqe_ready`` and
+       ``rr_ready`` high, read data returned at the full ``rd_`` rate
    * - CQEs written
      - 1 per 2 cycles
      - sustained, with arm doorbells in the traffic, ``hw_ready`` high and
@@ -569,8 +579,8 @@ Throughput and latency
        ``hw_valid`` rises for the CQE in cycle 5 or earlier
 
 With every pick missing the context cache and a host round trip of 10
-cycles, issue falls to the least of (lock slots / 16), 1/3 and 1/2 WQEs per
-cycle.
+cycles, issue falls to about 0.28 WQE a cycle with six lock slots
+(*Lechwe-QPS specification*, Sizes and margins, Lock slots).
 
 Where requests meet
 -------------------
@@ -615,6 +625,10 @@ Where requests meet
      - Applied in pipeline order. The host must stop ringing a QP and wait for
        its WQEs to leave before QP_SET_SQ or QP_SET_STATE, or the WQEs in
        flight may be issued with the old state.
+   * - Doorbell or arm and QP_SET_SQ, QP_SET_STATE or CQ_SET of its QP or CQ
+     - A doorbell or arm accepted before the reply to a QP_SET_SQ,
+       QP_SET_STATE or CQ_SET of its QP or CQ may be applied before the
+       command. The host waits for that reply.
    * - Two host writes to one address
      - Written in ``hw_`` order.
 

@@ -144,10 +144,7 @@ release 1.4 and revision A, and
   RTL ends undecided, because the taken spare flops keep their spare names
   (pending row `equivalence_final_eco`; the sign-off's equiv check passes).
   Its setup at SS keeps +60.6 ps, on the base's read mux into the new
-  payload join. Release 1.6 with six configurations is not made. The
-  interface note does not give the cycles between a READ_REG's last `db_`
-  beat and its decode, which the change's bench had to infer, and arms to
-  a disabled CQ have no rule of their own.
+  payload join. Release 1.6 with six configurations is not made.
 - The derivative's VSS drop of 2.94% lies 0.06% under the 3% limit, at the
   even pair's high file (run 036), on revision A's grid and the assumed
   register-file power.
