@@ -383,11 +383,11 @@ module qps_tb;
 
   // QUEUE PAIRS
   function automatic void setup_qp(int unsigned qpn, int unsigned log, int unsigned credit, bit [15:0] fetch,
-                                   bit [23:0] psn);
+                                   bit [23:0] psn, bit enable = 1'b1);
     bit [255:0] bits = random256();
     if (model.qps.exists(qpn))
       bench_fail($sformatf("bench set up QP %0d again, whose context the block may hold", qpn));
-    model.load_qp(qpn, sq_base(qpn), log, fetch, psn, credit, 1'b1, bits[129:0]);
+    model.load_qp(qpn, sq_base(qpn), log, fetch, psn, credit, enable, bits[129:0]);
     init_ring(qpn);
     next_post[qpn] = fetch;
     post_budget[qpn] = 0;
@@ -4443,6 +4443,73 @@ module qps_tb;
     send_beat(arm_beat(cqn, model.cqs[cqn].pi, 1'b0), 1'b1);
   endfunction
 
+  // RUN: CLEARS
+  // 256 QPs fill every way of the context cache, each enabled at zero credit
+  // or not enabled, so every pick hits and clears the bit that its doorbell
+  // set. Doorbells to random QPs are then offered in every cycle. The QPs
+  // that are not enabled hold credit, and every ring is posted, so a pick
+  // that missed either rule would fetch and issue.
+  // Way k of set s takes the QP of leaf row 4s + k, so that no two QPs share
+  // a row. A clear then never joins a doorbell's write, as it often would
+  // with QPs 0 to 255 in four rows.
+  localparam int CLEAR_DOORBELLS = 4000;
+
+  task automatic run_clears();
+    int unsigned qpns [$];
+    int unsigned waited = 0;
+    int unsigned fills;
+    int unsigned valid_start;
+    int unsigned fires_start;
+    longint unsigned start;
+    real doorbell_rate;
+
+    read_latency = 10;
+    read_jitter = 0;
+    setup_registers();
+    for (int unsigned n = 0; n < 256; n++) begin
+      int unsigned qpn = 64 * (4 * (n % 64) + n / 64) + n % 64;
+      bit enable = chance(50);
+      setup_qp(qpn, 2, enable ? 0 : 4, $urandom, $urandom, enable);
+      void'(post(qpn, 4));
+      qpns.push_back(qpn);
+    end
+
+    // WARM CACHE
+    // Each QP misses once and takes an invalid way of its set.
+    ring_all(qpns);
+    wait_db_idle();
+    while (rr_count < qpns.size() || reads.size() > 0 || serving || cycle - last_activity < 100) begin
+      step(1);
+      waited++;
+      if (waited > 5000) begin
+        bench_fail($sformatf("%0d context fills for %0d QPs within 5000 cycles", rr_count, qpns.size()));
+        break;
+      end
+    end
+    fills = rr_count;
+
+    // DOORBELLS
+    start = cycle;
+    valid_start = db_valid_cycles;
+    fires_start = db_fires;
+    for (int i = 0; i < CLEAR_DOORBELLS; i++)
+      ring(qpns[$urandom_range(qpns.size() - 1, 0)]);
+    wait_db_idle();
+    doorbell_rate = rate(db_fires - fires_start, db_valid_cycles - valid_start);
+    $display("FIGURE doorbells_per_cycle_clears %0.4f", doorbell_rate);
+    $display("clears: %0d doorbells in %0d cycles, %0d context fills before them, %0d reads during them",
+             db_fires - fires_start, cycle - start, fills, rr_count - fills);
+
+    drain();
+    if (rr_count != fills)
+      bench_fail($sformatf("%0d reads on rr_ while the doorbells ran, so a pick missed or fetched", rr_count - fills));
+    if (wqe_count != 0)
+      bench_fail($sformatf("%0d WQEs issued by QPs at zero credit or not enabled", wqe_count));
+    if (doorbell_rate < 0.99)
+      bench_fail($sformatf("db_ took %0.4f of the doorbells offered while every pick cleared its ready bit",
+                           doorbell_rate));
+  endtask
+
   // RUN: IDLE_CREDIT
   // Six QPs hold more send credit than they have posted WQEs and are rung
   // once. Each issues its posted WQEs and fetches at least one unposted WQE,
@@ -4613,6 +4680,7 @@ module qps_tb;
       "miss_in_flight": run_miss_in_flight();
       "set_fill":       run_set_fill();
       "idle_credit":    run_idle_credit();
+      "clears":         run_clears();
       default:          bench_fail($sformatf("no run is called %s", name));
     endcase
   endtask
