@@ -98,9 +98,10 @@ each packet's first beat and routes the packet:
   as a framing error, which the decoder answers.
 
 The merge takes one beat every cycle. ``db_ready`` falls when the unit that
-the next beat goes to cannot take it (a clear or a refill set on the leaf
-write port, a full arm path, or the decoder still busy with an earlier
-packet), and while the ``clk`` domain is in reset or sweeping.
+the next beat goes to cannot take it (an urgent clear or a refill set on the
+write port of the doorbell's leaf macro, a full arm path, or the decoder
+still busy with an earlier packet), and while the ``clk`` domain is in reset
+or sweeping.
 
 Ready tree
 ----------
@@ -115,16 +116,21 @@ flops marks the rows that may hold a set bit.
   a rewind that carries a doorbell) is one masked write of a 1, and marks the
   row in the summary in the same cycle.
 * A clear comes from the context cache (a pick at zero credit or of a
-  disabled QP) or from the staging (an unposted WQE). It waits in an
-  eight-entry clear queue. A set of the same bit in the same cycle or later
-  turns the waiting clear into a bubble, which is popped without a write.
+  disabled QP) or from the staging (an unposted WQE). It waits in the clear
+  queue of its macro, which has eight entries. A set of the same bit in the
+  same cycle or later turns the waiting clear into a bubble, which is popped
+  without a write.
 * Each macro's write port takes a set from the context cache first, then the
-  doorbell set. The head clear goes ahead of doorbells once it has waited a
-  cycle or a second clear is queued, so a doorbell in every cycle cannot hold
-  clears off. Requests for one row share a single masked write, and a set
-  beats a clear of the same bit.
+  head clear if it is urgent, then the doorbell set, then the head clear. A
+  clear therefore waits for a cycle in which the doorbell goes to the other
+  macro or to the clear's own row, and costs the doorbell stream nothing. The
+  head becomes urgent once it has waited seven cycles or five clears are
+  queued, so a doorbell in every cycle cannot hold clears off. Requests for
+  one row share a single masked write, and a set beats a clear of the same
+  bit.
 * A clear reads its row in the cycle it is written. If the row is then empty
-  and no set reaches it in that cycle, its summary bit is cleared.
+  and no set reaches it in that cycle, its summary bit is cleared. Each macro
+  checks its own clear, so two clears can be written in one cycle.
 
 The pick searches the summary round robin for the next marked row after the
 last one, reads that row, and takes its set bits in QPN order, one each cycle,
@@ -878,9 +884,9 @@ Budgets
    * - Each CQ macro
      - 1 read and 1 write a cache miss with eviction, none on a hit
      - 1 a cycle
-   * - Leaf write port
+   * - Leaf write ports
      - 1 a doorbell, plus clears and refill sets
-     - 1 a cycle
+     - 1 a cycle in each of the two macros
 
 The sustained WQE rate therefore holds with a warm context cache, backlogged
 send queues and read data at the full ``rd_`` rate. Fills, rewinds, refills
@@ -890,6 +896,24 @@ the CQ-state cache and need no macro cycle. With an EQE after every CQE the
 ``hw_`` beats are full, and each reply or write-back then takes its beat from
 a CQE through the share of the host write unit, so the CQE rate holds only
 while EQEs, write-backs and replies need at most one beat in two.
+
+Clear queues
+~~~~~~~~~~~~
+
+A clear queue takes at most two clears in a cycle, one from the context
+cache and one from the staging. Clears and refill sets from the context
+cache leave one loop pass each, so they come at most every second cycle, and
+a cycle in which a refill set is written brings no clear from the cache. A
+staging clear opens a rewind window, and the next one waits for the rewind's
+loop pass. Once five clears are queued, the head is written in every cycle
+without a refill set to its macro, so a queue holds at most seven clears and
+eight entries are enough.
+
+An urgent clear takes the port from the doorbell. With doorbells spread over
+both macros, a head finds a free cycle with a probability of one half or
+more in each cycle, so it waits seven cycles in under 1% of cases, and the
+doorbell stream keeps its rate while picks clear their bits (``clears`` run,
+Verification).
 
 Lock slots
 ~~~~~~~~~~

@@ -159,120 +159,131 @@ module qps_ready_tree (
     end
   end
 
-  // CLEAR QUEUE
-  // A set that arrives while a clear of the same bit waits turns that entry
-  // into a bubble, which is popped without a write. The head clear goes
-  // before doorbells once it has waited a cycle or a second clear is queued,
-  // so a doorbell at every cycle cannot hold it off.
-  reg [7:0]  clear_live;
-  reg [13:0] clear_qpn [0:7];
-  reg [2:0]  clear_head;
-  reg [2:0]  clear_tail;
-  reg [3:0]  clear_count;
-  reg        clear_waited;
-
-  wire        clear_occupied;
-  wire        clear_valid;
-  wire [13:0] clear_head_qpn;
-  wire        clear_taken;
-  wire        clear_pop;
-  wire        clear_urgent;
-  wire [2:0]  second_slot;
+  // CLEAR QUEUES
+  // Each leaf macro has its own queue, so a clear waits for a cycle in which
+  // the doorbell set goes to the other macro or to the clear's own row. The
+  // head becomes urgent and goes before doorbells once it has waited seven
+  // cycles or five clears are queued, so a doorbell at every cycle cannot
+  // hold clears off. A set that arrives while a clear of the same bit waits
+  // turns that entry into a bubble, which is popped without a write.
   wire        cancel_ctx_clear;
   wire        cancel_stage_clear;
-
-  assign clear_occupied = (clear_count != 4'd0);
-  assign clear_valid = clear_occupied & clear_live[clear_head];
-  assign clear_head_qpn = clear_qpn[clear_head];
-  assign clear_pop = clear_occupied & (clear_taken | ~clear_live[clear_head]);
-  assign clear_urgent = clear_waited | (clear_count[3:1] != 3'd0);
-  assign second_slot = clear_tail + {2'd0, rt_clr_valid};
+  wire [1:0]  clear_valid;
+  wire [13:0] clear_head_qpn [0:1];
+  wire [1:0]  clear_urgent;
+  wire [1:0]  take_refill;
+  wire [1:0]  take_doorbell;
+  wire [1:0]  take_clear;
 
   assign cancel_ctx_clear = (doorbell_arrival & (rt_clr_qpn == sqdb_qpn)) | (rt_set_valid & (rt_clr_qpn == rt_set_qpn));
   assign cancel_stage_clear = (doorbell_arrival & (st_clr_qpn == sqdb_qpn)) | (rt_set_valid & (st_clr_qpn == rt_set_qpn));
 
-  integer slot;
+  genvar m;
 
-  always @(posedge clk) begin
-    if (rst) begin
-      clear_live <= 8'd0;
-      clear_head <= 3'd0;
-      clear_tail <= 3'd0;
-      clear_count <= 4'd0;
-      clear_waited <= 1'b0;
-    end else begin
-      clear_waited <= clear_valid & ~clear_taken;
-      for (slot = 0; slot < 8; slot = slot + 1) begin
-        if ((doorbell_arrival & (clear_qpn[slot] == sqdb_qpn)) | (rt_set_valid & (clear_qpn[slot] == rt_set_qpn))) begin
-          clear_live[slot] <= 1'b0;
+  generate
+    for (m = 0; m < 2; m = m + 1) begin : g_clear
+      reg [7:0]  live;
+      reg [13:0] qpn [0:7];
+      reg [2:0]  head;
+      reg [2:0]  tail;
+      reg [3:0]  count;
+      reg [2:0]  waited;
+
+      wire       ctx_here;
+      wire       stage_here;
+      wire [2:0] second_slot;
+      wire       occupied;
+      wire       pop;
+
+      assign ctx_here = rt_clr_valid & (rt_clr_qpn[6] == m);
+      assign stage_here = st_clr_valid & (st_clr_qpn[6] == m);
+      assign second_slot = tail + {2'd0, ctx_here};
+      assign occupied = (count != 4'd0);
+      assign pop = occupied & (take_clear[m] | ~live[head]);
+
+      assign clear_valid[m] = occupied & live[head];
+      assign clear_head_qpn[m] = qpn[head];
+      assign clear_urgent[m] = (waited == 3'd7) | (count >= 4'd5);
+
+      integer slot;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          live <= 8'd0;
+          head <= 3'd0;
+          tail <= 3'd0;
+          count <= 4'd0;
+          waited <= 3'd0;
+        end else begin
+          if (clear_valid[m] & ~take_clear[m]) begin
+            waited <= waited + {2'd0, (waited != 3'd7)};
+          end else begin
+            waited <= 3'd0;
+          end
+          for (slot = 0; slot < 8; slot = slot + 1) begin
+            if ((doorbell_arrival & (qpn[slot] == sqdb_qpn)) | (rt_set_valid & (qpn[slot] == rt_set_qpn))) begin
+              live[slot] <= 1'b0;
+            end
+          end
+          if (ctx_here) begin
+            live[tail] <= ~cancel_ctx_clear;
+          end
+          if (stage_here) begin
+            live[second_slot] <= ~cancel_stage_clear;
+          end
+          head <= head + {2'd0, pop};
+          tail <= tail + {2'd0, ctx_here} + {2'd0, stage_here};
+          count <= count + {3'd0, ctx_here} + {3'd0, stage_here} - {3'd0, pop};
         end
       end
-      if (rt_clr_valid) begin
-        clear_live[clear_tail] <= ~cancel_ctx_clear;
-      end
-      if (st_clr_valid) begin
-        clear_live[second_slot] <= ~cancel_stage_clear;
-      end
-      clear_head <= clear_head + {2'd0, clear_pop};
-      clear_tail <= clear_tail + {2'd0, rt_clr_valid} + {2'd0, st_clr_valid};
-      clear_count <= clear_count + {3'd0, rt_clr_valid} + {3'd0, st_clr_valid} - {3'd0, clear_pop};
-    end
-  end
 
-  always @(posedge clk) begin
-    if (rt_clr_valid) begin
-      clear_qpn[clear_tail] <= rt_clr_qpn;
+      always @(posedge clk) begin
+        if (ctx_here) begin
+          qpn[tail] <= rt_clr_qpn;
+        end
+        if (stage_here) begin
+          qpn[second_slot] <= st_clr_qpn;
+        end
+      end
     end
-    if (st_clr_valid) begin
-      clear_qpn[second_slot] <= st_clr_qpn;
-    end
-  end
+  endgenerate
 
   // WRITE ARBITRATION
-  // Per macro, a refill set comes first, then the doorbell set, or the head
-  // clear when it is urgent. Every candidate on the chosen row joins the
-  // masked write, and a set beats a clear of the same bit.
-  wire [1:0]  take_refill;
-  wire [1:0]  take_doorbell;
-  wire [1:0]  take_clear;
+  // Per macro, a refill set comes first, then an urgent clear, then the
+  // doorbell set, then a clear that is not urgent. Every candidate on the
+  // chosen row joins the masked write, and a set beats a clear of the same
+  // bit.
   wire [6:0]  write_row [0:1];
   wire [63:0] set_bits [0:1];
   wire [63:0] clear_bits [0:1];
   wire [63:0] refill_onehot;
   wire [63:0] doorbell_onehot;
-  wire [63:0] clear_onehot;
 
   assign refill_onehot = 64'd1 << refill_qpn[5:0];
   assign doorbell_onehot = 64'd1 << doorbell_qpn[5:0];
-  assign clear_onehot = 64'd1 << clear_head_qpn[5:0];
-
-  genvar m;
 
   generate
     for (m = 0; m < 2; m = m + 1) begin : g_arbiter
       wire refill_here;
       wire doorbell_here;
-      wire clear_here;
       wire clear_first;
 
       assign refill_here = refill_valid & (refill_qpn[6] == m);
       assign doorbell_here = doorbell_valid & (doorbell_qpn[6] == m);
-      assign clear_here = clear_valid & (clear_head_qpn[6] == m);
-      assign clear_first = clear_here & (clear_urgent | ~doorbell_here);
+      assign clear_first = clear_valid[m] & (clear_urgent[m] | ~doorbell_here);
 
-      assign write_row[m] = refill_here ? refill_qpn[13:7] : (clear_first ? clear_head_qpn[13:7] : doorbell_qpn[13:7]);
+      assign write_row[m] = refill_here ? refill_qpn[13:7] : (clear_first ? clear_head_qpn[m][13:7] : doorbell_qpn[13:7]);
 
       assign take_refill[m] = refill_here;
       assign take_doorbell[m] = doorbell_here & (doorbell_qpn[13:7] == write_row[m]);
-      assign take_clear[m] = clear_here & (clear_head_qpn[13:7] == write_row[m]);
+      assign take_clear[m] = clear_valid[m] & (clear_head_qpn[m][13:7] == write_row[m]);
 
       assign set_bits[m] = ({64{take_refill[m]}} & refill_onehot) | ({64{take_doorbell[m]}} & doorbell_onehot);
-      assign clear_bits[m] = {64{take_clear[m]}} & clear_onehot;
+      assign clear_bits[m] = {64{take_clear[m]}} & (64'd1 << clear_head_qpn[m][5:0]);
     end
   endgenerate
 
   assign doorbell_taken = |take_doorbell;
-  assign clear_taken = |take_clear;
 
   // PICK SEARCH
   // The next non-empty row after the last one searched, round robin, is
@@ -344,7 +355,7 @@ module qps_ready_tree (
   generate
     for (m = 0; m < 2; m = m + 1) begin : g_leaf
       assign read_enable[m] = take_clear[m] | (row_read & (row[0] == m));
-      assign read_row[m] = take_clear[m] ? clear_head_qpn[13:7] : row[7:1];
+      assign read_row[m] = take_clear[m] ? clear_head_qpn[m][13:7] : row[7:1];
 
       assign write_enable[m] = ~sweep_done | take_refill[m] | take_doorbell[m] | take_clear[m];
       assign write_address[m] = sweep_done ? write_row[m] : sweep_row;
@@ -366,41 +377,48 @@ module qps_ready_tree (
   endgenerate
 
   // SUMMARY
-  // A clear that was written alone checks its row one cycle later, on the
-  // data read before its write with its own bit removed. A set in that cycle
-  // keeps the row marked.
-  reg         check_valid;
-  reg  [7:0]  check_row;
-  reg  [5:0]  check_bit;
-
-  wire [63:0] check_data;
-  wire        check_empty;
-  wire        clear_alone;
-
-  assign clear_alone = (take_clear[0] & ~take_refill[0] & ~take_doorbell[0]) | (take_clear[1] & ~take_refill[1] & ~take_doorbell[1]);
-  assign check_data = read_data[check_row[0]] & ~(64'd1 << check_bit);
-  assign check_empty = ~(|check_data);
-
-  always @(posedge clk) begin
-    if (rst) begin
-      check_valid <= 1'b0;
-    end else begin
-      check_valid <= clear_alone;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (clear_taken) begin
-      check_row <= clear_head_qpn[13:6];
-      check_bit <= clear_head_qpn[5:0];
-    end
-  end
-
+  // A clear that was written alone in its macro checks its row one cycle
+  // later, on the data read before its write with its own bit removed. A set
+  // in that cycle keeps the row marked.
+  reg  [1:0]   check_valid;
+  reg  [6:0]   check_row [0:1];
+  reg  [5:0]   check_bit [0:1];
   wire [255:0] check_clears;
+
+  generate
+    for (m = 0; m < 2; m = m + 1) begin : g_check
+      wire [63:0]  check_data;
+      wire         check_empty;
+      wire [127:0] row_clears;
+
+      assign check_data = read_data[m] & ~(64'd1 << check_bit[m]);
+      assign check_empty = ~(|check_data);
+      assign row_clears = {128{check_valid[m] & check_empty}} & (128'd1 << check_row[m]);
+
+      always @(posedge clk) begin
+        if (rst) begin
+          check_valid[m] <= 1'b0;
+        end else begin
+          check_valid[m] <= take_clear[m] & ~take_refill[m] & ~take_doorbell[m];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (take_clear[m]) begin
+          check_row[m] <= clear_head_qpn[m][13:7];
+          check_bit[m] <= clear_head_qpn[m][5:0];
+        end
+      end
+
+      for (g = 0; g < 128; g = g + 1) begin : g_row
+        assign check_clears[2 * g + m] = row_clears[g];
+      end
+    end
+  endgenerate
+
   wire [127:0] row_sets [0:1];
   wire [255:0] summary_sets;
 
-  assign check_clears = {256{check_valid & check_empty}} & (256'd1 << check_row);
   assign row_sets[0] = {128{sweep_done & (|set_bits[0])}} & (128'd1 << write_row[0]);
   assign row_sets[1] = {128{sweep_done & (|set_bits[1])}} & (128'd1 << write_row[1]);
 
@@ -433,7 +451,7 @@ module qps_ready_tree (
   assign pick_bit = lowest64(pick_source);
   assign pick_load = (|pick_source) & (~pick_valid | pick_ready);
   assign pick_left = pick_load ? (pick_source & ~(64'd1 << pick_bit)) : pick_source;
-  assign clear_to_row = (clear_taken & (clear_head_qpn[13:6] == pick_row)) ? clear_onehot : 64'd0;
+  assign clear_to_row = (write_row[pick_row[0]] == pick_row[7:1]) ? clear_bits[pick_row[0]] : 64'd0;
 
   always @(posedge clk) begin
     if (rst) begin
