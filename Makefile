@@ -223,7 +223,9 @@ qps_cqrf-place:
 # The change's RTL, model and bench are patches in eco/qps_cqrf_eco, applied
 # to copies of the derivative's sources, so that the derivative and the
 # locked files stay as they are. The copies are made again whenever a
-# source or a patch changes.
+# source or a patch changes. The change was made on the derivative's layout
+# of release 1.5 (commit 7634c57), whose ready tree the present RTL has
+# replaced, so neither make signoff, make views nor CI runs these targets.
 ECO = build/qps_cqrf_eco
 ECO_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design_cqrf.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 ECO_PATCHES = $(sort $(wildcard eco/qps_cqrf_eco/*.patch))
@@ -585,14 +587,13 @@ cqrf = CONFIG=qps_cqrf CHECKS=build/checks-qps_cqrf
 eco = CONFIG=qps_cqrf_eco CHECKS=build/checks-qps_cqrf_eco CHECK_STAGE=final CHECK_NETLIST=$(ECO)/final/qps.final.v \
   CHECK_DEF=$(ECO)/final/qps.def CHECK_CHAINS=build/qps_cqrf/place/scan_chains.txt
 mk = $(MAKE) --no-print-directory
-SIGNOFF_PARTS = signoff-a signoff-b signoff-1g signoff-compact signoff-cqrf signoff-eco
+SIGNOFF_PARTS = signoff-a signoff-b signoff-1g signoff-compact signoff-cqrf
 .PHONY: $(SIGNOFF_PARTS)
 
 signoff: $(BUILD)/final/qps.gds $(REVB)/final/qps.gds
 	@$(mk) qps_1g
 	@$(mk) qps_compact
 	@$(mk) qps_cqrf
-	@$(mk) qps_cqrf_eco
 	@$(mk) views
 	@status=0; \
 	  $(mk) -j$(SIGNOFF_PARALLEL) -k $(SIGNOFF_PARTS) || status=1; \

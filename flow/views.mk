@@ -84,7 +84,7 @@ design_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1
   check-views-compact check-views-cqrf check-views-spef-a check-views-spef-b check-views-spef-1g check-views-spef-compact \
   check-views-spef-cqrf check-views-bad equivalence-final-a equivalence-final-b equivalence-final-1g \
   equivalence-final-compact equivalence-final-cqrf views-eco check-views-eco check-views-spef-eco equivalence-final-eco
-views: views-a views-b views-1g views-compact views-cqrf views-eco
+views: views-a views-b views-1g views-compact views-cqrf
 
 define revision_views
 views_$(1) = $$(build_$(1))/views

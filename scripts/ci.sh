@@ -22,8 +22,7 @@ step() {
 # FUNCTION CHECKS
 # The sign-off's function checks run on cores 8 to 14 while the flow, pinned
 # to cores 0 to 7, runs beside them. The register-file derivative's bench
-# follows revision A's checks on the same cores, and the metal-only
-# change's on its patched copies follows that.
+# follows revision A's checks on the same cores.
 mkdir -p build
 {
   taskset -c 8-14 signoff run signoff/qps.toml --only lock,design,bench,coverage,mutants -j 6 \
@@ -32,10 +31,6 @@ mkdir -p build
   taskset -c 8-14 signoff run signoff/qps_cqrf.toml --only lock,design,bench -j 6 \
     --out build/signoff-ci-qps_cqrf > build/signoff-ci-qps_cqrf.log 2>&1 < /dev/null
   echo $? > build/signoff-ci-qps_cqrf.status
-  { make eco-sources > build/eco-sources.log 2>&1 < /dev/null && \
-    taskset -c 8-14 signoff run signoff/qps_cqrf_eco.toml --only lock,design,bench -j 6 \
-      --out build/signoff-ci-qps_cqrf_eco; } > build/signoff-ci-qps_cqrf_eco.log 2>&1 < /dev/null
-  echo $? > build/signoff-ci-qps_cqrf_eco.status
 } &
 function_checks=$!
 
@@ -112,7 +107,6 @@ step "compact outline: early sign-off on the placed DEF" background_result "$ear
 step "register-file derivative: early sign-off on the placed DEF" background_result "$early_cqrf" build/early-qps_cqrf.log
 step "sign-off: lock, design, bench, coverage, mutants" function_result signoff-ci
 step "register-file derivative sign-off configuration: lock, design, bench" function_result signoff-ci-qps_cqrf
-step "metal-only change sign-off configuration on the patched RTL: lock, design, bench" function_result signoff-ci-qps_cqrf_eco
 
 echo "CI took $((SECONDS - start)) s"
 echo "$passed passed, $failed failed"
