@@ -699,6 +699,22 @@ ci:
 model:
 	$(MAKE) -C model
 
+# READY-TREE RATES
+# The doorbell rate of the ready tree alone for six doorbell patterns, with
+# every pick returned as a clear. The figures are measurements, not checks.
+RATES = build/ready_tree_rates
+RATE_FILES = rtl/qps_ready_tree.v rtl/qps_sram_128x64.v macros/fakeregfile_128x64.v \
+  tests/cases/ready_tree_rates/ready_tree_rates.sv
+.PHONY: ready-tree-rates
+ready-tree-rates:
+	@mkdir -p $(RATES)
+	@printf '%s\n' $(RATE_FILES) > $(RATES)/files.f
+	@for pattern in 0 1 2 3 4 5; do \
+	  $(call simulate_rtl,ready_tree_rates,$(RATES)/files.f) +pattern=$$pattern > $(RATES)/pattern_$$pattern.log 2>&1 \
+	    || { tail -20 $(RATES)/pattern_$$pattern.log; exit 1; }; \
+	  grep -h '^FIGURE' $(RATES)/pattern_$$pattern.log || { echo "pattern $$pattern: no figure"; exit 1; }; \
+	done
+
 FORCE:
 
 -include scripts/checks.mk

@@ -118,19 +118,24 @@ flops marks the rows that may hold a set bit.
 * A clear comes from the context cache (a pick at zero credit or of a
   disabled QP) or from the staging (an unposted WQE). It waits in the clear
   queue of its macro, which has eight entries. A set of the same bit in the
-  same cycle or later turns the waiting clear into a bubble, which is popped
-  without a write.
-* Each macro's write port takes a set from the context cache first, then the
-  head clear if it is urgent, then the doorbell set, then the head clear. A
-  clear therefore waits for a cycle in which the doorbell goes to the other
-  macro or to the clear's own row, and costs the doorbell stream nothing. The
-  head becomes urgent once it has waited seven cycles or five clears are
-  queued, so a doorbell in every cycle cannot hold clears off. Requests for
-  one row share a single masked write, and a set beats a clear of the same
-  bit.
-* A clear reads its row in the cycle it is written. If the row is then empty
-  and no set reaches it in that cycle, its summary bit is cleared. Each macro
-  checks its own clear, so two clears can be written in one cycle.
+  same cycle or later turns every waiting clear of that bit into a bubble,
+  which is popped without a write.
+* Each macro's write port takes a set from the context cache (a refill, or a
+  rewind that carries a doorbell) first, then the head clear if it is urgent,
+  then the doorbell set, then the head clear. A clear therefore waits for a
+  cycle in which the doorbell goes to the other macro or to the clear's own
+  row. The head becomes urgent once it has waited 15 cycles or six clears
+  are queued, so a doorbell in every cycle cannot hold clears off.
+* Requests for one row share a single masked write. Every waiting clear of
+  the row being written joins it and leaves a bubble, so the clears of the
+  row that the pick works through are written together. A set beats a clear
+  of the same bit.
+* A clear written alone in its macro reads its row in the cycle it is
+  written, ahead of the pick's read of that macro. In the next cycle, if the
+  row read holds no set bit besides the clears written and no set reaches
+  the row in that cycle, its summary bit is cleared. A set in the cycle of
+  the write joins the write, so there is no check then. Each macro checks its
+  own clears, so clears of both macros can be written in one cycle.
 
 The pick searches the summary round robin for the next marked row after the
 last one, reads that row, and takes its set bits in QPN order, one each cycle,
@@ -901,18 +906,45 @@ Clear queues
 ~~~~~~~~~~~~
 
 A clear queue takes at most two clears in a cycle, one from the context
-cache and one from the staging. Clears and refill sets from the context
-cache leave one loop pass each, so they come at most every second cycle, and
-a cycle in which a refill set is written brings no clear from the cache. A
-staging clear opens a rewind window, and the next one waits for the rewind's
-loop pass. Once five clears are queued, the head is written in every cycle
-without a refill set to its macro, so a queue holds at most seven clears and
-eight entries are enough.
+cache and one from the staging. Clears and sets from the context cache leave
+one loop pass each, so they come at most every second cycle, and a cycle in
+which such a set is written brings no clear from the cache. A staging clear
+opens a rewind window, and the next one waits for the rewind's loop pass.
+Once six clears are queued, the head is written or popped in every cycle
+without a set from the context cache to its macro, so a queue holds at most
+seven clears and eight entries are enough.
 
-An urgent clear takes the port from the doorbell. With doorbells spread over
-both macros, a head finds a free cycle with a probability of one half or
-more in each cycle, so it waits seven cycles in under 1% of cases, and the
-doorbell stream keeps its rate while picks clear their bits (``clears`` run,
+The pick takes the set bits of one row at up to one every two cycles (one
+loop pass each), so the clears of a busy row arrive in one macro at that
+rate. They wait together and are written in one masked write, and an urgent
+head costs the doorbell a cycle only when 15 cycles or six clears have built
+up. The doorbell rates below were measured on the ready tree alone, with a
+doorbell offered in every cycle, a pick taken every second cycle and each
+pick returned as a clear three cycles later, over 16,000 cycles
+(``make ready-tree-rates``, run 039).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Doorbells offered
+     - Taken a cycle
+   * - Random over QPs 0 to 255
+     - 1.000
+   * - Random over all 16,384 QPs
+     - 1.000
+   * - Random over 256 QPs in the rows of one macro
+     - 0.990
+   * - QPs 0 to 255 in turn
+     - 0.980
+   * - QPs 0 to 16,383 in turn
+     - 0.962
+   * - 256 QPs in the rows of one macro, in turn
+     - 0.935
+
+Doorbells rung in QPN order follow the pick from row to row, so for stretches
+of a row both land in one macro. There the clears build up to six and take
+one cycle in about twelve, and the rate stays under one a cycle. The
+testbench measures the random case through the whole block (``clears`` run,
 Verification).
 
 Lock slots

@@ -162,23 +162,30 @@ module qps_ready_tree (
   // CLEAR QUEUES
   // Each leaf macro has its own queue, so a clear waits for a cycle in which
   // the doorbell set goes to the other macro or to the clear's own row. The
-  // head becomes urgent and goes before doorbells once it has waited seven
-  // cycles or five clears are queued, so a doorbell at every cycle cannot
-  // hold clears off. A set that arrives while a clear of the same bit waits
-  // turns that entry into a bubble, which is popped without a write.
+  // head becomes urgent and goes before doorbells once it has waited 15
+  // cycles or six clears are queued, so a doorbell at every cycle cannot
+  // hold clears off. Every waiting clear of the row being written joins the
+  // write and leaves a bubble, which is popped without a write. A set that
+  // arrives while a clear of the same bit waits also turns that entry into a
+  // bubble.
   wire        cancel_ctx_clear;
   wire        cancel_stage_clear;
   wire [1:0]  clear_valid;
   wire [13:0] clear_head_qpn [0:1];
   wire [1:0]  clear_urgent;
+  wire [1:0]  port_busy;
   wire [1:0]  take_refill;
   wire [1:0]  take_doorbell;
   wire [1:0]  take_clear;
+  wire [1:0]  clear_alone;
+  wire [6:0]  write_row [0:1];
+  wire [63:0] clear_bits [0:1];
 
   assign cancel_ctx_clear = (doorbell_arrival & (rt_clr_qpn == sqdb_qpn)) | (rt_set_valid & (rt_clr_qpn == rt_set_qpn));
   assign cancel_stage_clear = (doorbell_arrival & (st_clr_qpn == sqdb_qpn)) | (rt_set_valid & (st_clr_qpn == rt_set_qpn));
 
   genvar m;
+  genvar slot;
 
   generate
     for (m = 0; m < 2; m = m + 1) begin : g_clear
@@ -187,25 +194,38 @@ module qps_ready_tree (
       reg [2:0]  head;
       reg [2:0]  tail;
       reg [3:0]  count;
-      reg [2:0]  waited;
+      reg [3:0]  waited;
 
-      wire       ctx_here;
-      wire       stage_here;
-      wire [2:0] second_slot;
-      wire       occupied;
-      wire       pop;
+      wire        ctx_here;
+      wire        stage_here;
+      wire [2:0]  second_slot;
+      wire        occupied;
+      wire        pop;
+      wire [7:0]  on_row;
+      wire [63:0] row_bits [0:8];
 
       assign ctx_here = rt_clr_valid & (rt_clr_qpn[6] == m);
       assign stage_here = st_clr_valid & (st_clr_qpn[6] == m);
       assign second_slot = tail + {2'd0, ctx_here};
       assign occupied = (count != 4'd0);
-      assign pop = occupied & (take_clear[m] | ~live[head]);
+      assign pop = occupied & (on_row[head] | ~live[head]);
 
       assign clear_valid[m] = occupied & live[head];
       assign clear_head_qpn[m] = qpn[head];
-      assign clear_urgent[m] = (waited == 3'd7) | (count >= 4'd5);
+      assign clear_urgent[m] = (waited == 4'd15) | (count >= 4'd6);
 
-      integer slot;
+      // Only queued entries are live, so a live entry on the row joins.
+      assign row_bits[0] = 64'd0;
+
+      for (slot = 0; slot < 8; slot = slot + 1) begin : g_join
+        assign on_row[slot] = live[slot] & port_busy[m] & (qpn[slot][13:7] == write_row[m]);
+        assign row_bits[slot + 1] = row_bits[slot] | ({64{on_row[slot]}} & (64'd1 << qpn[slot][5:0]));
+      end
+
+      assign take_clear[m] = |on_row;
+      assign clear_bits[m] = row_bits[8];
+
+      integer index;
 
       always @(posedge clk) begin
         if (rst) begin
@@ -213,16 +233,16 @@ module qps_ready_tree (
           head <= 3'd0;
           tail <= 3'd0;
           count <= 4'd0;
-          waited <= 3'd0;
+          waited <= 4'd0;
         end else begin
-          if (clear_valid[m] & ~take_clear[m]) begin
-            waited <= waited + {2'd0, (waited != 3'd7)};
+          if (clear_valid[m] & ~on_row[head]) begin
+            waited <= waited + {3'd0, (waited != 4'd15)};
           end else begin
-            waited <= 3'd0;
+            waited <= 4'd0;
           end
-          for (slot = 0; slot < 8; slot = slot + 1) begin
-            if ((doorbell_arrival & (qpn[slot] == sqdb_qpn)) | (rt_set_valid & (qpn[slot] == rt_set_qpn))) begin
-              live[slot] <= 1'b0;
+          for (index = 0; index < 8; index = index + 1) begin
+            if (on_row[index] | (doorbell_arrival & (qpn[index] == sqdb_qpn)) | (rt_set_valid & (qpn[index] == rt_set_qpn))) begin
+              live[index] <= 1'b0;
             end
           end
           if (ctx_here) begin
@@ -253,9 +273,7 @@ module qps_ready_tree (
   // doorbell set, then a clear that is not urgent. Every candidate on the
   // chosen row joins the masked write, and a set beats a clear of the same
   // bit.
-  wire [6:0]  write_row [0:1];
   wire [63:0] set_bits [0:1];
-  wire [63:0] clear_bits [0:1];
   wire [63:0] refill_onehot;
   wire [63:0] doorbell_onehot;
 
@@ -272,14 +290,14 @@ module qps_ready_tree (
       assign doorbell_here = doorbell_valid & (doorbell_qpn[6] == m);
       assign clear_first = clear_valid[m] & (clear_urgent[m] | ~doorbell_here);
 
+      assign port_busy[m] = refill_here | doorbell_here | clear_valid[m];
       assign write_row[m] = refill_here ? refill_qpn[13:7] : (clear_first ? clear_head_qpn[m][13:7] : doorbell_qpn[13:7]);
 
       assign take_refill[m] = refill_here;
       assign take_doorbell[m] = doorbell_here & (doorbell_qpn[13:7] == write_row[m]);
-      assign take_clear[m] = clear_valid[m] & (clear_head_qpn[m][13:7] == write_row[m]);
+      assign clear_alone[m] = take_clear[m] & ~take_refill[m] & ~take_doorbell[m];
 
       assign set_bits[m] = ({64{take_refill[m]}} & refill_onehot) | ({64{take_doorbell[m]}} & doorbell_onehot);
-      assign clear_bits[m] = {64{take_clear[m]}} & (64'd1 << clear_head_qpn[m][5:0]);
     end
   endgenerate
 
@@ -333,8 +351,8 @@ module qps_ready_tree (
   end
 
   // LEAF READ PORTS
-  // A clear reads its row in the cycle it is written, for the summary. The
-  // pick reads a row once the bits of the last one are used up.
+  // A clear written alone reads its row in the cycle it is written, for the
+  // summary. The pick reads a row once the bits of the last one are used up.
   reg         return_valid;
   reg  [7:0]  return_row;
   reg  [63:0] remainder;
@@ -350,12 +368,12 @@ module qps_ready_tree (
   wire [63:0] write_mask [0:1];
 
   assign row_read_wanted = row_valid & ~(|remainder) & ~return_valid;
-  assign row_read = row_read_wanted & ~take_clear[row[0]];
+  assign row_read = row_read_wanted & ~clear_alone[row[0]];
 
   generate
     for (m = 0; m < 2; m = m + 1) begin : g_leaf
-      assign read_enable[m] = take_clear[m] | (row_read & (row[0] == m));
-      assign read_row[m] = take_clear[m] ? clear_head_qpn[m][13:7] : row[7:1];
+      assign read_enable[m] = clear_alone[m] | (row_read & (row[0] == m));
+      assign read_row[m] = clear_alone[m] ? write_row[m] : row[7:1];
 
       assign write_enable[m] = ~sweep_done | take_refill[m] | take_doorbell[m] | take_clear[m];
       assign write_address[m] = sweep_done ? write_row[m] : sweep_row;
@@ -378,35 +396,32 @@ module qps_ready_tree (
 
   // SUMMARY
   // A clear that was written alone in its macro checks its row one cycle
-  // later, on the data read before its write with its own bit removed. A set
-  // in that cycle keeps the row marked.
+  // later, on the data read before its write with its own bits removed. A
+  // set to the row in the cycle of the write joins it, so there is no check,
+  // and a set in the cycle of the check keeps the row marked.
   reg  [1:0]   check_valid;
   reg  [6:0]   check_row [0:1];
-  reg  [5:0]   check_bit [0:1];
+  reg  [63:0]  check_bits [0:1];
   wire [255:0] check_clears;
 
   generate
     for (m = 0; m < 2; m = m + 1) begin : g_check
-      wire [63:0]  check_data;
-      wire         check_empty;
       wire [127:0] row_clears;
 
-      assign check_data = read_data[m] & ~(64'd1 << check_bit[m]);
-      assign check_empty = ~(|check_data);
-      assign row_clears = {128{check_valid[m] & check_empty}} & (128'd1 << check_row[m]);
+      assign row_clears = {128{check_valid[m] & ~(|(read_data[m] & ~check_bits[m]))}} & (128'd1 << check_row[m]);
 
       always @(posedge clk) begin
         if (rst) begin
           check_valid[m] <= 1'b0;
         end else begin
-          check_valid[m] <= take_clear[m] & ~take_refill[m] & ~take_doorbell[m];
+          check_valid[m] <= clear_alone[m];
         end
       end
 
       always @(posedge clk) begin
-        if (take_clear[m]) begin
-          check_row[m] <= clear_head_qpn[m][13:7];
-          check_bit[m] <= clear_head_qpn[m][5:0];
+        if (clear_alone[m]) begin
+          check_row[m] <= write_row[m];
+          check_bits[m] <= clear_bits[m];
         end
       end
 
