@@ -94,6 +94,12 @@ export ROUTE_HOLD_MARGIN = 15
 # gets them back: about 5,600 hold buffers crowded the macro pins without.
 # The smallest, HB1xp67, broke the slew limit on longer wires.
 export HOLD_CELLS = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# The gated cmp_ input register and the reference register of the port
+# budgets can move apart in detailed routing, which once left a cmp_data
+# input at +5.0 ps of FF hold. Hold is repaired once more on the routed
+# layout in both modes, with a delay cell at each input under the margin.
+export HOLD_ECO_MARGIN = 8
+export HOLD_ECO_AT_LOADS = 1
 export CTS_SRAM_BUFFER = BUFx4_ASAP7_75t_SL
 export CTS_SRAM_REACH = 40
 export CTS_SRAM_TRIES = 4

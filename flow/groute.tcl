@@ -96,9 +96,13 @@ puts $summary "instances [llength [$block getInsts]]"
 close $summary
 
 # Detailed routing starts only from a global route without overflow and
-# with setup nearly met. A route that misses is kept for review under
-# another name, so that make does not take it for a finished stage.
-if {$overflow > 0 || $worst_setup < -$::env(ROUTE_START_SLACK)} {
+# with setup nearly met. An edge over its adjusted capacity by one track
+# still has free tracks, because the adjustments hold back a quarter of M2
+# and M3 and a tenth of M5 to M7, so up to two such edges are let through
+# and the route stage must then end without a violation. A route that
+# misses is kept for review under another name, so that make does not take
+# it for a finished stage.
+if {($overflow > 0 && ($overflow != $congested_edges || $congested_edges > 2)) || $worst_setup < -$::env(ROUTE_START_SLACK)} {
   write_db $stage_dir/review.odb
   write_def $stage_dir/review.def
   error "groute: $overflow tracks over capacity on $congested_edges gcell edges, setup WNS [format %.1f $worst_setup] ps"
