@@ -947,3 +947,80 @@ the kit's slow Liberty with an assumed wire load.
      - those bench reads and the fault
        ``stalled_record_counted_each_cycle`` in the change's sign-off
        (run 038)
+
+Review of the clear queues
+--------------------------
+
+One reading of the ready tree's clear queues, write-port order and summary
+check, against ordinary operation, limits and the budgets. The reader built
+small cycle models of the queues and searched arrival sequences for an
+overflow, and found none over six entries. The first version of the change
+wrote one clear at a time, with the head urgent after seven cycles or five
+queued clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q-1
+     - The pick takes one row's bits in turn, so its clears reach one macro
+       at up to 0.5 a cycle for 64 to 128 cycles. Doorbells to that macro
+       then leave too few free cycles, and clears written one at a time
+       hold the doorbell rate under 0.99: about 0.96 over all 16,384 QPs,
+       0.72 with QPs 0 to 255 rung in turn, 0.50 with all QPs in one macro.
+     - serious
+     - Every waiting clear of the row being written joins the write, and
+       the head turns urgent after 15 cycles or six queued clears. Doorbells
+       that follow the pick in QPN order stay at 0.935 to 0.980, which the
+       specification lists.
+     - ``make ready-tree-rates`` (run 039); the bench's ``clears`` run
+   * - Q-2
+     - The plan said a set "in that cycle" keeps a row marked after a
+       clear's check. A set in the cycle after the clear's write, when the
+       read data returns, would otherwise clear the summary under a set
+       bit.
+     - minor
+     - No change to the design, which joins a set of the write cycle to the
+       write and lets a set of the check cycle win at the summary. The
+       specification now names both cycles.
+     - no directed test
+   * - Q-3
+     - A clear from a pick at zero credit and a staging clear of the same
+       QP can wait together. If a doorbell turned only one of them into a
+       bubble, the other would clear the doorbell's bit.
+     - minor
+     - No change to the design: a set turns every waiting clear of its bit
+       into a bubble, in both queues. The specification says so.
+     - the bench's ``ready_race`` and ``fetch_race`` runs, which do not
+       build this exact sequence
+   * - Q-4
+     - A doorbell written to the leaf before the staging learns of it lets
+       an unposted drop clear its bit.
+     - minor
+     - No change: the merge sends the staging its copy in the cycle it
+       offers the doorbell to the tree, so the staging never learns later
+       than the tree takes it, and a clear queued before the doorbell's
+       arrival becomes a bubble. The specification says so.
+     - ``fetch_race`` (model findings M1 and M2)
+   * - Q-5
+     - The order between a clear's read of its row and the pick's read on
+       the same port was not given.
+     - minor
+     - A clear written alone reads first, and only such a clear reads.
+     - specification
+   * - Q-6
+     - The write-port order and the queue bound named refill sets only,
+       not rewinds that carry a doorbell.
+     - minor
+     - Both are named as sets from the context cache.
+     - specification
+   * - Q-7
+     - No run measured the doorbell rate while picks clear their bits.
+     - minor
+     - The bench's ``clears`` run.
+     - sign-off goal ``bench_doorbells_per_cycle_clears`` (run 040)

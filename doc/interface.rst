@@ -560,7 +560,10 @@ Throughput and latency
      - Condition
    * - SQ doorbells
      - 1 per cycle
-     - sustained
+     - sustained, also while picks clear ready bits (QPs at zero credit or
+       not enabled), with doorbells spread over the QPs. Doorbells rung in
+       QPN order follow the pick from row to row and are taken at 0.93 a
+       cycle or more.
    * - WQEs issued
      - 1 per 2 cycles
      - warm context cache, one or more backlogged SQs, ``wqe_ready`` and

@@ -89,8 +89,9 @@ that ``db_ready`` comes from a flop. A framing state machine reads the type of
 each packet's first beat and routes the packet:
 
 * An SQ doorbell goes to the ready tree as a set. A second copy of its QPN
-  goes to the staging, which marks the fetches of that QP in flight as having
-  seen a doorbell.
+  goes to the staging in the same cycle, which marks the fetches of that QP
+  in flight as having seen a doorbell. The staging therefore learns of a
+  doorbell no later than the tree takes it.
 * An arm doorbell goes to the completion engine.
 * A configuration packet is assembled from its two beats and passed to the
   decoder.
@@ -1841,6 +1842,12 @@ reset. Runs are chosen with ``+test=NAME``.
      - No fetch for 400 cycles once the drops have landed, with credit
        left; the QPs rung after their unposted fetch are fetched again
        after the rewind; every later WQE leaves
+   * - ``clears``
+     - 256 warm QPs, each alone in its leaf row, half enabled at zero
+       credit and half not enabled; 4,000 SQ doorbells to them at random,
+       back to back, so that every pick clears its bit
+     - ``doorbells_per_cycle_clears`` at least 0.99; no fetch and no WQE
+       of those QPs
 
 ``+test=`` also takes a list of runs separated by commas, each started from
 a reset of both domains with a fresh host memory and reference model. The
