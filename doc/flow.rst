@@ -24,13 +24,14 @@ The tools behind each step are listed in the tools note in ``tools/``.
        read again, setup and hold repair at the slow and fast corners.
    * - ``make groute``
      - Global route, repair on its parasitics, and the gate to detailed
-       routing.
+       routing: no overflow, or at most two gcell edges one track over
+       their adjusted capacity, and setup within ``ROUTE_START_SLACK``.
    * - ``make route``
      - Detailed route and the antenna check.
    * - ``make hold-eco``
-     - Only where a configuration sets ``HOLD_ECO_MARGIN``: hold repair on
-       the routed layout's extraction, in the functional and then the shift
-       mode, and detailed routing of the touched nets.
+     - Hold repair on the routed layout's extraction at each input under
+       ``HOLD_ECO_MARGIN``, in the functional and then the shift mode, and
+       detailed routing of the touched nets.
    * - ``make final``
      - Fill, the final DEF and netlist, extraction and timing reports.
    * - ``make gds``
@@ -119,6 +120,9 @@ The tools behind each step are listed in the tools note in ``tools/``.
    * - ``make check-index-bounds``
      - The bench's runs in the simulator with the index range assertions
        bound into the RTL; ``check-index-bounds-bad`` on planted indices.
+   * - ``make ready-tree-rates``
+     - The ready tree's doorbell rate alone for six doorbell patterns, with
+       every pick returned as a clear (specification, Clear queues).
    * - ``make ci``
      - The CI steps (``scripts/ci.sh``).
 
@@ -402,7 +406,18 @@ route ends with an edge over capacity, every net is routed again, with the
 router's old markers cleared first.
 Detailed routing starts only from a global route with no gcell edge over its
 adjusted capacity and a setup WNS of -20 ps or better at the slow corner.
-A global route that misses is saved as ``review.odb`` and stops the flow.
+Up to two edges one track over are let through, because the adjustments
+leave such an edge free tracks, and detailed routing must then end without
+a violation. A global route that misses is saved as ``review.odb`` and stops
+the flow.
+
+After detailed routing, every configuration repairs hold once more on the
+extracted layout, with a delay cell at each input under 8 ps in the
+functional and then the shift mode (``HOLD_ECO_MARGIN``,
+``HOLD_ECO_AT_LOADS``). The gated ``cmp_`` input register and the port
+budgets' reference register can move apart in detailed routing; revision
+A's layout with the per-macro clear queues held a ``cmp_data`` input at
++5.0 ps before this repair (run 039).
 
 Detailed routing uses M2 to M7 on eight threads. The stage fails on any
 violation left by the router or found by the antenna check. The kit's LEF
@@ -629,7 +644,7 @@ constraints are revision A's.
      - The grade's margins, because the first layout kept +5.9 ps at FF on
        the sign-off's extraction (run 023).
    * - ``HOLD_ECO_MARGIN``
-     - 8 ps (none)
+     - 8 ps (8 ps)
      - ``cmp_data`` missed hold by 7.8 ps after detailed routing, where the
        gated input register's clock and the port budgets' reference
        register moved 22 ps apart. The margin covers the 6 ps kept for the
@@ -703,7 +718,7 @@ every other setting are revision A's.
      - Between the pairs' backs, leaving 6 um of rows between the halos
        for the file select and the bypass.
    * - ``HOLD_ECO_MARGIN``
-     - 8 ps (none)
+     - 8 ps (8 ps)
      - The first layout ended at -2.4 ps of FF hold on the flow's
        extraction, on ``scan_in``, ``rd_data`` and ``cmp_data`` inputs
        (run 027). The compact outline's margin and stage.

@@ -705,7 +705,10 @@ Metal-only change: disabled-CQ record count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``qps_cqrf_eco`` is the register-file derivative with one functional
-change, made on its spare cells and in wiring only. Software sees one new
+change, made on its spare cells and in wiring only. It was made on the
+derivative's layout of release 1.5 and is built at commit 7634c57. The
+derivative's present layout, with the new ready tree, has new masks, so the
+change is not built from it. Software sees one new
 field: STATUS [47:32] counts the completion records consumed for a CQ that
 was not enabled, since the last ``clk`` reset, and stops at 65,535 (the
 interface note gives the read timing). A driver that tears a CQ down while

@@ -334,8 +334,8 @@ STATUS has the fields below, and its other bits read 0.
    * - [47:32]
      - Disabled-CQ records
      - 0 on a ``clk`` reset, kept on a ``tmr_clk`` reset
-     - Reads 0 except in ``qps_cqrf_eco``, the register-file derivative's
-       metal-only change. There it counts the completion records consumed
+     - Reads 0 except in ``qps_cqrf_eco``, the metal-only change made on
+       the register-file derivative's layout of release 1.5. There it counts the completion records consumed
        without a write because their CQ is not enabled, each once, and
        stays at 65,535 once it gets there. A record is counted two cycles
        after it leaves the CQ stage, the point where a record of an enabled

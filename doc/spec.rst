@@ -1481,7 +1481,9 @@ nothing. A driver that tears a CQ down while completions are in flight
 therefore loses them without a trace. The configuration ``qps_cqrf_eco``
 counts these records in STATUS [47:32]. It is the register-file derivative
 (``qps_cqrf``, the base below) with this one change, made in metal only on
-the spare cells of the base's final layout. The base's rates, cycle figures,
+the spare cells of the base's final layout of release 1.5, and it is built
+at commit 7634c57, since the base's present layout differs in its ready
+tree. The base's rates, cycle figures,
 outline and pins hold unchanged. The change's RTL is kept apart
 from the base's, so no source of the base or of the released configurations
 changes. In ``qps_cqrf`` and in the other configurations the decoder drives
@@ -2029,6 +2031,11 @@ report, a review finding or a failing test, and each one is listed here.
        operation wants
      - S-6, failing ``paired_cq`` run (0.483 to 0.486 CQE a cycle)
      - ``paired_cq``, ``arm_macro``, ``one_macro``
+   * - A clear queue for each leaf macro, every waiting clear of the row
+       being written joins the write, and the head goes before the
+       doorbell only after 15 cycles or with six clears queued
+     - Failing ``clears`` run (0.8995 doorbells a cycle), Q-1
+     - ``clears``, ``ready_race``, ``fetch_race``, ``make ready-tree-rates``
 
 Revision B was made from revision A's final database by the ECO stage, with
 the RTL unchanged, and both revisions passed a whole sign-off in one run of
