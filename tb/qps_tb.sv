@@ -4452,7 +4452,20 @@ module qps_tb;
   // Way k of set s takes the QP of leaf row 4s + k, so that no two QPs share
   // a row. A clear then never joins a doorbell's write, as it often would
   // with QPs 0 to 255 in four rows.
+  // A ready bit left set is harmless at the ports except for the picks it
+  // takes, so after each burst one QP is granted credit and rung in every
+  // cycle, and the WQE rate shows any bit whose clear was lost. QP 0 keeps
+  // the port of macro 0 busy and QP 64 that of macro 1, each after a burst of
+  // its own, because a clear waits only while its macro's port is busy.
+  // The rate counts the WQEs of both QPs, because QP 0 still holds credit
+  // after the second burst and shares the picks with QP 64.
   localparam int CLEAR_DOORBELLS = 4000;
+  localparam int CLEAR_SECOND_DOORBELLS = 1000;
+  localparam int CLEAR_BUSY_LOG = 11;
+  localparam int CLEAR_BUSY_WQES = 850;
+  localparam int CLEAR_SETTLE = 600;
+  localparam int CLEAR_WINDOW = 1000;
+  localparam real CLEAR_BUSY_BOUND = 0.45;
 
   task automatic run_clears();
     int unsigned qpns [$];
@@ -4462,17 +4475,22 @@ module qps_tb;
     int unsigned fires_start;
     longint unsigned start;
     real doorbell_rate;
+    int unsigned busy [2];
+    int unsigned issued_start [2];
+    int unsigned issued [2];
+    real busy_rate;
 
     read_latency = 10;
     read_jitter = 0;
     setup_registers();
     for (int unsigned n = 0; n < 256; n++) begin
       int unsigned qpn = 64 * (4 * (n % 64) + n / 64) + n % 64;
-      bit enable = chance(50);
-      setup_qp(qpn, 2, enable ? 0 : 4, $urandom, $urandom, enable);
+      bit enable = chance(50) || n % 64 == 0 && n < 128;
+      setup_qp(qpn, n % 64 == 0 && n < 128 ? CLEAR_BUSY_LOG : 2, enable ? 0 : 4, $urandom, $urandom, enable);
       void'(post(qpn, 4));
       qpns.push_back(qpn);
     end
+    busy = '{qpns[0], qpns[64]};
 
     // WARM CACHE
     // Each QP misses once and takes an invalid way of its set.
@@ -4494,17 +4512,50 @@ module qps_tb;
     fires_start = db_fires;
     for (int i = 0; i < CLEAR_DOORBELLS; i++)
       ring(qpns[$urandom_range(qpns.size() - 1, 0)]);
+    stream_qps = '{busy[0]};
+    db_stream = 1;
     wait_db_idle();
     doorbell_rate = rate(db_fires - fires_start, db_valid_cycles - valid_start);
     $display("FIGURE doorbells_per_cycle_clears %0.4f", doorbell_rate);
     $display("clears: %0d doorbells in %0d cycles, %0d context fills before them, %0d reads during them",
              db_fires - fires_start, cycle - start, fills, rr_count - fills);
 
+    // BUSY QPS
+    // Credit is granted at once, because a credit return would take db_
+    // slots from the doorbells, and a cycle without one lets lost clears
+    // through. Each QP runs out of credit during the next burst or the drain.
+    foreach (busy[k]) begin
+      if (k > 0) begin
+        for (int i = 0; i < CLEAR_SECOND_DOORBELLS; i++)
+          ring(qpns[$urandom_range(qpns.size() - 1, 0)]);
+        stream_qps = '{busy[k]};
+        wait_db_idle();
+      end
+      void'(post(busy[k], CLEAR_BUSY_WQES));
+      void'(grant(busy[k], CLEAR_BUSY_WQES));
+      step(CLEAR_SETTLE);
+      foreach (busy[j])
+        issued_start[j] = model.qp(busy[j]).issued;
+      start = cycle;
+      step(CLEAR_WINDOW);
+      foreach (busy[j])
+        issued[j] = model.qp(busy[j]).issued - issued_start[j];
+      busy_rate = rate(issued[0] + issued[1], cycle - start);
+      $display("clears: %0d WQEs in %0d cycles after burst %0d, %0d from QP %0d and %0d from QP %0d",
+               issued[0] + issued[1], cycle - start, k + 1, issued[0], busy[0], issued[1], busy[1]);
+      // one WQE every two cycles is the sustained rate, less a margin
+      if (busy_rate < CLEAR_BUSY_BOUND)
+        bench_fail($sformatf("QPs %0d and %0d issued %0.4f WQEs per cycle after burst %0d, the bound is %0.2f",
+                             busy[0], busy[1], busy_rate, k + 1, CLEAR_BUSY_BOUND));
+    end
+
     drain();
-    if (rr_count != fills)
-      bench_fail($sformatf("%0d reads on rr_ while the doorbells ran, so a pick missed or fetched", rr_count - fills));
-    if (wqe_count != 0)
-      bench_fail($sformatf("%0d WQEs issued by QPs at zero credit or not enabled", wqe_count));
+    if (rr_count != fills + fetch_count(busy[0]) + fetch_count(busy[1]))
+      bench_fail($sformatf("%0d reads on rr_ besides the WQE fetches of QPs %0d and %0d, so a pick missed or fetched",
+                           rr_count - fills - fetch_count(busy[0]) - fetch_count(busy[1]), busy[0], busy[1]));
+    if (wqe_count != model.qp(busy[0]).issued + model.qp(busy[1]).issued)
+      bench_fail($sformatf("%0d WQEs issued by QPs at zero credit or not enabled",
+                           wqe_count - model.qp(busy[0]).issued - model.qp(busy[1]).issued));
     if (doorbell_rate < 0.99)
       bench_fail($sformatf("db_ took %0.4f of the doorbells offered while every pick cleared its ready bit",
                            doorbell_rate));
