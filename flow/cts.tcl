@@ -12,9 +12,10 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 unset_dont_use $::env(HOLD_CELLS)
 
 # PORT BUFFERS
-# An input that reaches logic other than registers gets a buffer of its own,
-# so that the port sees one known load. Clock pins, and inputs that drive
-# only registers or buffers, stay as they are.
+# Every input gets a buffer of its own, so that the port sees one known load
+# and the sign-off finds a buffer at each port that switches. Clock pins,
+# and inputs that drive only buffers, stay as they are. A register input
+# that needs no hold repair would otherwise stay wired straight to its port.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -24,7 +25,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
   set logic 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^(SDF|DFF|BUF)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
   }
   if {!$logic} continue
   insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name input_buffer -net_name input_buffer_net
