@@ -713,9 +713,11 @@ the macro fit and the record's crossing within the 5-cycle bound sound.
      - 64.0%, inside "65% within one point", gives a 34,220 um2 die, over
        the locked 34,000.
      - minor
-     - The floorplan check holds 64.5% to 65.5%. The outline is at 64.91%.
+     - The floorplan check holds 64.5% to 65.5%. The outline is at 65.99%
+       with the per-macro clear queues, outside the band (pending row
+       ``compact_utilization``).
      - ``check-floorplan``, and ``check-floorplan-band-bad`` on the
-       floorplan redone at 64.17%
+       floorplan redone at 63.97%
    * - O-4
      - The record path was called the one new long path. The stall back to
        ``cmp_ready`` and ``rd_`` to the middle register and the staging

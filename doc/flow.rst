@@ -331,9 +331,9 @@ chain drives its ``scan_out`` through a buffer, in place of the tie of the
 RTL. ``build/qps/place/scan_chains.txt`` lists each chain's length, its
 first and last register and whether it inverts.
 
-The RTL has 30 scan port pairs. With 16,246 registers the 29 ``clk`` chains
-hold 542 flops each (516 in the last) and the ``tmr_clk`` chain 556, against
-the target of 600.
+The RTL has 30 scan port pairs. With 15,948 scan flops the 29 ``clk``
+chains hold 531 flops each (524 in the last) and the ``tmr_clk`` chain 556,
+against the target of 600 (run 040).
 
 Placement
 ---------

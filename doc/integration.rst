@@ -345,22 +345,23 @@ is:
      - Latest arrival (insertion delay)
      - Skew
    * - SS
-     - 249.5 ps
-     - 271.1 ps
-     - 41.8 ps
+     - 247.7 ps
+     - 278.6 ps
+     - 54.1 ps
    * - TT
-     - 189.6 ps
-     - 204.8 ps
-     - 29.0 ps
+     - 187.5 ps
+     - 213.0 ps
+     - 42.1 ps
    * - FF
-     - 156.7 ps
-     - 171.9 ps
-     - 28.3 ps
+     - 154.4 ps
+     - 178.7 ps
+     - 37.8 ps
 
 Revision B leaves every clock cell of revision A in place, and its tree
-measures within 0.1 ps of these figures (run 016). The Liberty views carry
-the same latency in their arcs. The hold slack at FF is 7.9 ps in both
-revisions (run 016), above the 6 ps we keep for the chip's flat timing. The timing views are
+measures within 1.0 ps of these figures (run 040). The Liberty views carry
+the same latency in their arcs. The hold slack at FF is 6.1 ps in revision A
+and 6.5 ps in revision B (run 040), above the 6 ps we keep for the chip's
+flat timing. The timing views are
 written without input drivers, so an input seen with an ideal edge at the
 pin can show a few picoseconds of hold requirement that the chip's real
 driver and wire must meet.
@@ -374,7 +375,7 @@ per input and corner, the least delay after the rising edge at the block's
 clock pin that keeps the block's hold, with ideal edges and without clock
 uncertainty. The models are written on the SPEF view, which equals the
 sign-off's extraction. The worst of each interface, from the views of
-release 1.3 (run 025):
+run 040:
 
 .. list-table:: Least input delay after the clock pin edge, ps (SS / TT / FF)
    :header-rows: 1
@@ -385,45 +386,45 @@ release 1.3 (run 025):
      - 1 GHz grade
      - Compact outline
    * - ``rd_``
-     - 212.7 / 165.0 / 141.3
-     - 212.7 / 165.0 / 141.3
-     - 184.2 / 150.0 / 133.3
-     - 193.3 / 150.6 / 131.5
+     - 203.9 / 155.0 / 132.8
+     - 204.0 / 155.0 / 132.8
+     - 220.8 / 170.4 / 143.8
+     - 200.1 / 149.6 / 126.1
    * - ``cmp_``
-     - 189.9 / 153.1 / 132.5
-     - 189.9 / 153.1 / 132.5
-     - 226.3 / 172.4 / 141.9
-     - 169.2 / 138.3 / 124.5
+     - 158.2 / 130.9 / 119.2
+     - 158.2 / 130.9 / 119.2
+     - 148.4 / 125.0 / 116.0
+     - 144.4 / 121.7 / 111.8
    * - ``scan_in[0]`` to ``scan_in[28]``
-     - 187.6 / 146.5 / 128.6
-     - 187.6 / 146.5 / 128.6
-     - 174.2 / 140.8 / 124.0
-     - 175.2 / 140.4 / 123.2
+     - 180.7 / 143.7 / 127.3
+     - 180.7 / 143.7 / 127.3
+     - 166.7 / 136.9 / 123.4
+     - 162.7 / 133.6 / 120.7
    * - ``db_``
-     - 155.2 / 128.7 / 117.3
-     - 155.2 / 128.7 / 117.3
-     - 189.2 / 152.6 / 133.4
-     - 171.4 / 140.2 / 125.6
+     - 147.6 / 122.3 / 111.0
+     - 147.1 / 122.0 / 110.8
+     - 195.2 / 151.4 / 128.9
+     - 187.8 / 145.3 / 123.8
    * - ``rr_ready``
-     - 152.2 / 121.6 / 107.1
-     - 152.2 / 121.6 / 107.1
-     - 153.2 / 125.1 / 112.7
-     - 134.1 / 116.5 / 108.7
+     - 138.0 / 112.3 / 101.2
+     - 137.9 / 112.3 / 101.2
+     - 163.7 / 131.1 / 116.7
+     - 143.2 / 117.8 / 104.9
    * - ``hw_ready``
-     - 115.4 / 102.9 / 99.7
-     - 106.3 / 93.7 / 90.8
-     - 101.4 / 99.3 / 98.7
-     - 135.3 / 117.6 / 111.7
+     - 133.3 / 111.8 / 102.3
+     - 125.9 / 104.2 / 94.9
+     - 145.6 / 124.1 / 114.4
+     - 134.2 / 114.8 / 107.8
    * - ``wqe_ready``
-     - 94.7 / 92.4 / 94.1
-     - 94.7 / 92.4 / 94.1
-     - 128.7 / 113.8 / 107.6
-     - 107.7 / 96.9 / 92.1
+     - 123.0 / 107.3 / 100.9
+     - 123.0 / 107.3 / 100.9
+     - 130.7 / 110.3 / 98.6
+     - 114.6 / 102.3 / 94.9
    * - ``scan_in[29]``
-     - 114.0 / 84.3 / 69.3
-     - 114.4 / 84.6 / 69.5
-     - 26.1 / 33.2 / 38.3
-     - 126.5 / 98.5 / 84.8
+     - -1.2 / 17.6 / 31.3
+     - -1.2 / 17.6 / 31.3
+     - -15.6 / 9.7 / 26.4
+     - 40.3 / 44.6 / 48.4
 
 The port budgets give every input a minimum delay of 0 ps against the mean
 clock arrival. With an ideal edge at the pin, as the timing views are
@@ -442,45 +443,42 @@ corner lists these inputs in ``views/work/timing_CORNER.txt``.
      - TT
      - FF
    * - Revision A
-     - ``rd_tag[5]``
+     - ``rd_data[40]``
      - none
-     - 1.6 ps
-     - 5.5 ps
+     - none
+     - 0.9 ps
    * - Revision B
-     - ``rd_tag[5]``
+     - ``rd_data[40]``
      - none
-     - 1.5 ps
-     - 6.3 ps
+     - none
+     - 0.9 ps
    * - 1 GHz grade
-     - ``cmp_data``: 16 bits at SS, 26 at TT, 31 at FF
-     - 10.6 ps (``cmp_data[2]``)
-     - 8.2 ps (``cmp_data[113]``)
-     - 5.5 ps (``cmp_data[67]``)
+     - ``rd_data[239]``
+     - none
+     - 2.5 ps
+     - 5.9 ps
    * - Compact outline
      - none
      - none
      - none
      - none
    * - Register-file derivative
+     - ``rd_data``: 3 bits at TT, 19 at FF
      - none
-     - none
-     - none
-     - none
+     - 2.6 ps (``rd_data[173]``)
+     - 6.7 ps (``rd_data[201]``)
 
-In the grade only ``cmp_data`` needs delay outside the block. Its other
-inputs meet hold with an ideal edge and the 0 ps minimum. The compact
-outline and the register-file derivative need none. These figures are
-from the views of release 1.3 (run 025), and the views of release 1.4
-(run 029) give the same worst inputs; the views before it were written on the flow's extraction without via
-resistance and gave 6.0 and 5.9 ps for ``rd_tag[5]`` at FF in the
-revisions and 7.8 ps for the grade.
+In the revisions and the grade only one ``rd_data`` bit needs delay
+outside the block, and in the derivative only bits of ``rd_data``. Every
+other input meets hold with an ideal edge and the 0 ps minimum. The
+compact outline needs none. These figures are from the views of run 040.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-At the workload's power (96.4 mW, an estimate from assumed SRAM power) the
+At the workload's power (96.6 mW, an estimate from assumed SRAM power) the
 block adds a static drop of 2.17% of VDD (15.2 mV) and 1.60% of VSS
-(11.2 mV), measured from the bump pads, in both revisions (run 016). The chip's IR budget must
+(11.2 mV), measured from the bump pads, in both revisions (run 040). The chip's IR budget must
 count these on top of its own package and grid drops.
 
 Revision B status
@@ -517,7 +515,7 @@ registers. The minimum delay stays 0, with the same driver and load.
    * - Test ports (``func`` and ``shift``)
      - 40% of the period
 
-Its tree, from the clock tree check on the final layout (run 019):
+Its tree, from the clock tree check on the final layout (run 040):
 
 .. list-table::
    :header-rows: 1
@@ -527,27 +525,27 @@ Its tree, from the clock tree check on the final layout (run 019):
      - Latest arrival (insertion delay)
      - Skew
    * - SS
-     - 249.1 ps
-     - 284.1 ps
-     - 54.9 ps
+     - 256.8 ps
+     - 287.1 ps
+     - 48.1 ps
    * - TT
-     - 189.8 ps
-     - 222.2 ps
-     - 48.2 ps
+     - 194.5 ps
+     - 213.0 ps
+     - 32.7 ps
    * - FF
-     - 157.2 ps
-     - 189.8 ps
-     - 46.0 ps
+     - 160.3 ps
+     - 175.1 ps
+     - 28.1 ps
 
-The sign-off's mean at the port registers is 249.8 ps at SS, with 34.9 ps
-of skew among them. Hold at FF keeps +6.9 ps, above the 6 ps we keep for
-the chip's flat timing, and only ``cmp_data`` needs delay outside the block
-with an ideal edge at the pin (table above).
+The sign-off's mean at the port registers is 255.4 ps at SS, with 22.3 ps
+of skew among them. Hold at FF keeps +10.1 ps, above the 6 ps we keep for
+the chip's flat timing, and only ``rd_data[239]`` needs delay outside the
+block with an ideal edge at the pin (table above).
 
-At the workload's power (120.1 mW at 1 GHz, an estimate from the assumed
-SRAM power scaled with the clock) the grade adds a static drop of 2.69% of
+At the workload's power (120.9 mW at 1 GHz, an estimate from the assumed
+SRAM power scaled with the clock) the grade adds a static drop of 2.68% of
 VDD (18.8 mV) and 1.98% of VSS (13.9 mV), measured from the bump pads
-(run 019). The grid is revision A's. The chip's IR budget must count these
+(run 040). The grid is revision A's. The chip's IR budget must count these
 on top of its own drops.
 
 The register-file abstract exception above applies to the grade unchanged,
@@ -565,7 +563,7 @@ the same rule. The west edge carries its 728 pins at 0.181 um, the east
 edge 427 and the north edge 66. It is signed off at the same corners, OCV
 and uncertainties as revision A.
 
-Its tree, from the clock tree check on the final layout (run 024):
+Its tree, from the clock tree check on the final layout (run 040):
 
 .. list-table::
    :header-rows: 1
@@ -575,27 +573,28 @@ Its tree, from the clock tree check on the final layout (run 024):
      - Latest arrival (insertion delay)
      - Skew
    * - SS
-     - 255.2 ps
-     - 290.9 ps
-     - 60.6 ps
+     - 249.6 ps
+     - 297.0 ps
+     - 63.2 ps
    * - TT
-     - 193.4 ps
-     - 223.3 ps
-     - 51.7 ps
+     - 188.6 ps
+     - 221.5 ps
+     - 45.8 ps
    * - FF
-     - 159.4 ps
-     - 187.0 ps
-     - 47.3 ps
+     - 155.0 ps
+     - 179.2 ps
+     - 36.3 ps
 
-Hold at FF keeps +11.5 ps on the sign-off's extraction, and no input needs
+Hold at FF keeps +8.9 ps on the sign-off's extraction, and no input needs
 delay outside the block with an ideal edge at the pin: the least margin in
-the timing models is +0.5 ps at FF.
+the timing models is +7.3 ps at FF.
 
-At the workload's power the compact outline adds the static drop in the
-table of targets in the README (run 024). Its M8 and M9 mesh is 6 um apart
-over the whole core, twice as dense as revision A's outside the context
-block, and the bumps are revision A's: each rail's 50 um apart in a
-checkerboard, fed over 16 um pads.
+At the workload's power (96.6 mW) the compact outline adds a static drop of
+1.31% of VDD (9.2 mV) and 1.31% of VSS (9.1 mV), measured from the bump
+pads (run 040). Its M8 and M9 mesh is 6 um apart over the whole core, twice
+as dense as revision A's outside the context block, and the bumps are
+revision A's: each rail's 50 um apart in a checkerboard, fed over 16 um
+pads.
 
 The register-file abstract exception above applies unchanged, with the
 same two instances and pins.
@@ -616,7 +615,7 @@ the stem ``qps_cqrf``, and the pin order is revision A's. It is timed at
 the same corners, OCV and uncertainties as revision A.
 
 Its tree, from the clock tree check on the final layout with spare cells
-(run 036):
+(run 040):
 
 .. list-table::
    :header-rows: 1
@@ -626,27 +625,25 @@ Its tree, from the clock tree check on the final layout with spare cells
      - Latest arrival (insertion delay)
      - Skew
    * - SS
-     - 253.5 ps
-     - 281.0 ps
-     - 43.3 ps
+     - 248.6 ps
+     - 279.1 ps
+     - 46.4 ps
    * - TT
-     - 192.0 ps
-     - 211.6 ps
-     - 31.8 ps
+     - 187.5 ps
+     - 213.3 ps
+     - 38.6 ps
    * - FF
-     - 158.0 ps
-     - 173.1 ps
-     - 26.1 ps
+     - 153.6 ps
+     - 176.0 ps
+     - 35.2 ps
 
 Hold at FF keeps +7.8 ps on the sign-off's extraction, against the port
 budgets' minimum delay of 0 from the mean clock arrival. With an ideal edge
-at the pin, 18 bits of ``cmp_data`` need up to 6.7 ps of delay outside the
-block at FF (``cmp_data[72]``), and one of them 1.9 ps at TT; the FF timing
-view lists them, and SS needs none. Release 1.4's derivative needed none,
-because its hold repair padded every input of a shared driver; the repair
-now stops at the 8 ps margin inside the block. The worst input of each
-interface in ``qps_cqrf_hold.txt``, least delay after the clock pin edge,
-SS / TT / FF:
+at the pin, 19 bits of ``rd_data`` need up to 6.7 ps of delay outside the
+block at FF (``rd_data[201]``), and three of them up to 2.6 ps at TT
+(``rd_data[173]``). The TT and FF timing views list them, and SS needs
+none. The worst input of each interface in ``qps_cqrf_hold.txt``, least
+delay after the clock pin edge, SS / TT / FF:
 
 .. list-table::
    :header-rows: 1
@@ -654,28 +651,28 @@ SS / TT / FF:
    * - Inputs
      - Derivative
    * - ``cmp_``
-     - 215.5 / 167.6 / 143.1 ps
+     - 190.4 / 151.0 / 130.6 ps
    * - ``scan_in[0]`` to ``scan_in[28]``
-     - 186.6 / 151.3 / 132.8 ps
+     - 171.7 / 138.8 / 122.9 ps
    * - ``rd_``
-     - 209.1 / 157.6 / 132.1 ps
+     - 213.1 / 164.5 / 139.2 ps
    * - ``db_``
-     - 163.3 / 135.4 / 123.1 ps
+     - 182.7 / 143.4 / 123.2 ps
    * - ``hw_ready``
-     - 140.7 / 118.0 / 108.8 ps
+     - 180.0 / 139.2 / 120.5 ps
    * - ``wqe_ready``
-     - 133.2 / 114.2 / 106.5 ps
+     - 122.9 / 105.5 / 95.4 ps
    * - ``rr_ready``
-     - 146.0 / 118.3 / 104.5 ps
+     - 155.9 / 122.9 / 107.0 ps
    * - ``scan_in[29]``
-     - -32.0 / -4.5 / 13.6 ps
+     - 107.8 / 85.4 / 75.3 ps
 
-At the workload's power (111.5 mW at the typical corner, an estimate from
-the register files' Liberty and assumed power, run 036) the derivative adds
-a static drop of 2.20% of VDD (15.4 mV) and 2.94% of VSS (20.6 mV),
-measured from the bump pads, the worst VSS at the even pair's high file.
-That is 15.1 mW and 1.34 points of VSS more than revision A's signed-off
-96.4 mW and 1.60%, on revision A's grid and bumps, and leaves 0.06% of the
+At the workload's power (111.9 mW at the typical corner, an estimate from
+the register files' Liberty and assumed power, run 040) the derivative adds
+a static drop of 2.20% of VDD (15.4 mV) and 2.93% of VSS (20.5 mV),
+measured from the bump pads, the worst VSS at the odd pair's high file.
+That is 15.3 mW and 1.33 points of VSS more than revision A's signed-off
+96.6 mW and 1.60%, on revision A's grid and bumps, and leaves 0.07% of the
 block's 3% on VSS. The chip's IR budget must count these on top of its own
 drops.
 
@@ -691,7 +688,7 @@ holds four ``NAND2x1`` and four ``NOR2x1``, two each of ``INVx1``,
 ``HB1xp67``, a ``TIELOx1`` and a ``TIEHIx1`` that tie the cluster's inputs,
 and two ``SDFHx1`` scan flops with D tied low: 1,225 cells, 98 of them
 flops. The flops are clock sinks of the tree already, 94 on ``clk`` and 4
-on ``tmr_clk`` (clusters ``spare_1_0`` and ``spare_1_1``, nearest the
+on ``tmr_clk`` (clusters ``spare_10_0`` and ``spare_9_0``, nearest the
 event timers), and sit in the scan chains, so a change that takes one adds
 no sink and keeps the chains. The spares are named
 ``spare_COLUMN_ROW_KIND_N``; their outputs are unconnected, and every
@@ -729,6 +726,6 @@ The abstract's 1,223 pins, their shapes and the obstruction are the
 derivative's, as is the pin order file. The timing views and SPEF are
 written again from the change's layout, since the taken spare flops load
 their scan chains and a few base registers load the change; the input hold
-table reads within 1.3 ps of the derivative's, and the 18 ``cmp_data``
-inputs that need delay outside the block at FF are the same. The chip's
+table reads within 1.3 ps of its base layout's, and the 18 ``cmp_data``
+inputs that need delay outside the block at FF are the base layout's. The chip's
 integration of the derivative holds for the change.

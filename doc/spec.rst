@@ -1449,11 +1449,13 @@ The two flops of a cluster are scan flops of the design's own type, with
 D tied low. Their clock pins are on the clock net before the tree is
 built, so the tree drives them as sinks and a later change adds none. The
 two clusters nearest the middle of the ``tmr_clk`` registers put their
-flops on ``tmr_clk`` (spare_1_0 and spare_1_1, 4 flops), and every other
+flops on ``tmr_clk`` (spare_10_0 and spare_9_0 in the layout of run 040,
+4 flops), and every other
 spare flop is on ``clk`` (94 flops), so that a fix in either domain can
 take a flop without moving a sink between trees (E-5). The flops are
 stitched into the chains like any register. The 29 ``clk`` chains then
-hold 522 flops (the last 508), and the ``tmr_clk`` chain 560, within 600.
+hold 531 flops (the last 522), and the ``tmr_clk`` chain 560, within 600
+(run 040).
 
 The floorplan check holds the clusters: their count against the grid drawn
 from the rows and macros, the mix of each cluster, the spare flops on each

@@ -38,3 +38,4 @@ run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,r
 037-release-1.5,22c20b6 and de8bb52,signoff --release (bb6eb28),130.3,0.0,7.8,0,0,10533.4,"release 1.5 from a clean clone, 116 min, exit 0: SIGNOFF PASS for revisions A and B, the 1 GHz grade, the compact outline and the derivative with spare cells, every own check passed; the four released final DEFs equal release 1.4's, the derivative's equals run 036's (411eb0ff); a first start was stopped after two of its sign-offs were killed for memory"
 038-eco-cqrf-signoff,de8bb52 with eco/qps_cqrf_eco,signoff (cec4c8b),60.6,0.0,7.8,0,0,10533.4,"metal-only change qps_cqrf_eco: SIGNOFF PASS 30 passed with --record; frozen 0 cells added/removed/resized/moved, 280 nets rerouted (ceiling 282), only M1-M4 and V1-V3 differ; 188 spare gates and 18 spare flops in 13 clusters; own equivalence with the patched RTL inconclusive (spare flop names), pending"
 039-ready-tree-clears,7562e5b,final (b8020f4),85.5,0.0,8.5,0,0,10780.2,"bench clears run 0.8995 doorbells a cycle on the single clear queue (bench of dd3c87f), 1.0 with a clear queue per leaf macro and merged row writes; ready tree alone (make ready-tree-rates) 0.5000 to 0.9618 before and 0.9350 to 1.0000 after over six doorbell patterns; tree 1,478.3 um2 against 1,164.9 synthesized alone; all five configurations laid out in a scratch checkout with the flow's extraction: A +85.5 ps SS and FF hold +5.0 to +8.5 ps with a new routed hold ECO of 4 cells, grade +20.9 and +10.0, compact +40.2 and +8.4 with two edges one track over the adjusted capacity let through, derivative +68.6 and +8.0 with one; compact starting utilization 65.99% outside its band (pending)"
+040-signoff-92c36eb,7562e5b,signoff (92c36eb),52.0,0.0,6.1,0,0,10783.5,"one build of the five configurations and a whole sign-off of each with --record: SIGNOFF PASS for revisions A (29 passed) and B (30), the grade (29), the compact outline (29) and the derivative (29); setup at SS +52.0, +52.2, +111.8, +79.6 and +129.2 ps, FF hold +6.1, +6.5, +10.1, +8.9 and +7.8 ps; doorbells 1.0 in clears everywhere; own checks all passed but the compact outline's utilization (65.99% at the floorplan, 70.31% routed, pending) and its band bad case, since redrawn; a release attempt on 8ca7079 was stopped after cmp_data[21] and [23] met their registers without a port buffer"

@@ -10,23 +10,24 @@ qps,bench_cycles,9561
 qps,bench_doorbells_per_cycle,1
 qps,bench_doorbells_per_cycle_arm_idle_macro,1
 qps,bench_doorbells_per_cycle_arm_macro,1
+qps,bench_doorbells_per_cycle_clears,1
 qps,bench_doorbells_per_cycle_one_macro,1
 qps,bench_doorbells_per_cycle_paired_cq,1
 qps,bench_wqes_per_cycle,0.4996
 qps,bench_wqes_per_cycle_miss,0.2827
-qps,cell_area_um2,10541.1
+qps,cell_area_um2,10783.5
 qps,core_area_um2,41719.6
 qps,die_area_um2,43552.1
 qps,excepted_endpoints,164
 qps,exceptions,20
-qps,hold_slack_ns,0.007864
+qps,hold_slack_ns,0.00613
 qps,max_delays_ns,1.25
 qps,period_ns,1.25
-qps,power_mw,96.4065
-qps,setup_slack_ns,0.109385
-qps,synth_cells,51041
-qps,timed_endpoints,68524
-qps,wire_length_um,726466
+qps,power_mw,96.6076
+qps,setup_slack_ns,0.052016
+qps,synth_cells,53936
+qps,timed_endpoints,69588
+qps,wire_length_um,740439
 qps_1g,bench_cqe_latency_cycles,5
 qps_1g,bench_cqes_per_cycle,0.5
 qps_1g,bench_cqes_per_cycle_arm_idle_macro,0.5
@@ -38,23 +39,24 @@ qps_1g,bench_cycles,9561
 qps_1g,bench_doorbells_per_cycle,1
 qps_1g,bench_doorbells_per_cycle_arm_idle_macro,1
 qps_1g,bench_doorbells_per_cycle_arm_macro,1
+qps_1g,bench_doorbells_per_cycle_clears,1
 qps_1g,bench_doorbells_per_cycle_one_macro,1
 qps_1g,bench_doorbells_per_cycle_paired_cq,1
 qps_1g,bench_wqes_per_cycle,0.4996
 qps_1g,bench_wqes_per_cycle_miss,0.2827
-qps_1g,cell_area_um2,10642.3
+qps_1g,cell_area_um2,11125.1
 qps_1g,core_area_um2,41719.6
 qps_1g,die_area_um2,43552.1
 qps_1g,excepted_endpoints,164
 qps_1g,exceptions,20
-qps_1g,hold_slack_ns,0.006884
+qps_1g,hold_slack_ns,0.010068
 qps_1g,max_delays_ns,2.25
 qps_1g,period_ns,1
-qps_1g,power_mw,120.071
-qps_1g,setup_slack_ns,0.04123
-qps_1g,synth_cells,51161
-qps_1g,timed_endpoints,68524
-qps_1g,wire_length_um,704662
+qps_1g,power_mw,120.856
+qps_1g,setup_slack_ns,0.111767
+qps_1g,synth_cells,55257
+qps_1g,timed_endpoints,69588
+qps_1g,wire_length_um,757198
 qps_compact,bench_cqe_latency_cycles,5
 qps_compact,bench_cqes_per_cycle,0.5
 qps_compact,bench_cqes_per_cycle_arm_idle_macro,0.5
@@ -66,23 +68,24 @@ qps_compact,bench_cycles,9561
 qps_compact,bench_doorbells_per_cycle,1
 qps_compact,bench_doorbells_per_cycle_arm_idle_macro,1
 qps_compact,bench_doorbells_per_cycle_arm_macro,1
+qps_compact,bench_doorbells_per_cycle_clears,1
 qps_compact,bench_doorbells_per_cycle_one_macro,1
 qps_compact,bench_doorbells_per_cycle_paired_cq,1
 qps_compact,bench_wqes_per_cycle,0.4996
 qps_compact,bench_wqes_per_cycle_miss,0.2827
-qps_compact,cell_area_um2,10745
+qps_compact,cell_area_um2,10886
 qps_compact,core_area_um2,32148.9
 qps_compact,die_area_um2,33759.7
 qps_compact,excepted_endpoints,164
 qps_compact,exceptions,20
-qps_compact,hold_slack_ns,0.012011
+qps_compact,hold_slack_ns,0.008909
 qps_compact,max_delays_ns,1.25
 qps_compact,period_ns,1.25
-qps_compact,power_mw,96.3126
-qps_compact,setup_slack_ns,0.108034
-qps_compact,synth_cells,51041
-qps_compact,timed_endpoints,68524
-qps_compact,wire_length_um,690481
+qps_compact,power_mw,96.5829
+qps_compact,setup_slack_ns,0.079566
+qps_compact,synth_cells,53936
+qps_compact,timed_endpoints,69588
+qps_compact,wire_length_um,694746
 qps_cqrf,bench_cqe_latency_cycles,5
 qps_cqrf,bench_cqes_per_cycle,0.5
 qps_cqrf,bench_cqes_per_cycle_arm_idle_macro,0.5
@@ -94,23 +97,24 @@ qps_cqrf,bench_cycles,9561
 qps_cqrf,bench_doorbells_per_cycle,1
 qps_cqrf,bench_doorbells_per_cycle_arm_idle_macro,1
 qps_cqrf,bench_doorbells_per_cycle_arm_macro,1
+qps_cqrf,bench_doorbells_per_cycle_clears,1
 qps_cqrf,bench_doorbells_per_cycle_one_macro,1
 qps_cqrf,bench_doorbells_per_cycle_paired_cq,1
 qps_cqrf,bench_wqes_per_cycle,0.4992
 qps_cqrf,bench_wqes_per_cycle_miss,0.2827
-qps_cqrf,cell_area_um2,10533.4
+qps_cqrf,cell_area_um2,10817.6
 qps_cqrf,core_area_um2,41719.6
 qps_cqrf,die_area_um2,43552.1
 qps_cqrf,excepted_endpoints,164
 qps_cqrf,exceptions,20
-qps_cqrf,hold_slack_ns,0.007784
+qps_cqrf,hold_slack_ns,0.007769
 qps_cqrf,max_delays_ns,1.25
 qps_cqrf,period_ns,1.25
-qps_cqrf,power_mw,111.497
-qps_cqrf,setup_slack_ns,0.130294
-qps_cqrf,synth_cells,50669
-qps_cqrf,timed_endpoints,68574
-qps_cqrf,wire_length_um,713082
+qps_cqrf,power_mw,111.944
+qps_cqrf,setup_slack_ns,0.129184
+qps_cqrf,synth_cells,52800
+qps_cqrf,timed_endpoints,69638
+qps_cqrf,wire_length_um,724608
 qps_cqrf_eco,bench_cqe_latency_cycles,5
 qps_cqrf_eco,bench_cqes_per_cycle,0.5
 qps_cqrf_eco,bench_cqes_per_cycle_arm_idle_macro,0.5
@@ -150,21 +154,22 @@ qps_revb,bench_cycles,9561
 qps_revb,bench_doorbells_per_cycle,1
 qps_revb,bench_doorbells_per_cycle_arm_idle_macro,1
 qps_revb,bench_doorbells_per_cycle_arm_macro,1
+qps_revb,bench_doorbells_per_cycle_clears,1
 qps_revb,bench_doorbells_per_cycle_one_macro,1
 qps_revb,bench_doorbells_per_cycle_paired_cq,1
 qps_revb,bench_wqes_per_cycle,0.4996
 qps_revb,bench_wqes_per_cycle_miss,0.2827
-qps_revb,cell_area_um2,10558.9
+qps_revb,cell_area_um2,10785.8
 qps_revb,core_area_um2,41719.6
 qps_revb,die_area_um2,43552.1
-qps_revb,disturbed_pct,0.847379
+qps_revb,disturbed_pct,0.365866
 qps_revb,excepted_endpoints,164
 qps_revb,exceptions,20
-qps_revb,hold_slack_ns,0.007864
+qps_revb,hold_slack_ns,0.006537
 qps_revb,max_delays_ns,1.25
 qps_revb,period_ns,1.25
-qps_revb,power_mw,96.4496
-qps_revb,setup_slack_ns,0.109385
-qps_revb,synth_cells,51041
-qps_revb,timed_endpoints,68524
-qps_revb,wire_length_um,739882
+qps_revb,power_mw,96.6178
+qps_revb,setup_slack_ns,0.052177
+qps_revb,synth_cells,53936
+qps_revb,timed_endpoints,69588
+qps_revb,wire_length_um,745927

@@ -3,10 +3,10 @@
 import re
 import sys
 
-# The compact outline redone at 64%: 528 rows of 4,224 sites from the same
-# origin, a 232.416 x 146.880 um die.
-DIE = "DIEAREA ( 0 0 ) ( 232416 146880 ) ;"
-FAR_ROW = "ROW ROW_FAR asap7sc7p5t 2160 144450 N DO 4224 BY 1 STEP 54 0 ;\n"
+# The compact outline redone at 64%: 534 rows of 4,260 sites from the same
+# origin, a 234.360 x 148.500 um die.
+DIE = "DIEAREA ( 0 0 ) ( 234360 148500 ) ;"
+FAR_ROW = "ROW ROW_FAR asap7sc7p5t 2160 146070 N DO 4260 BY 1 STEP 54 0 ;\n"
 
 source, target = sys.argv[1:3]
 text = open(source).read()
