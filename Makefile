@@ -530,7 +530,7 @@ check-floorplan-bad:
 check-floorplan-band-bad: $(BUILD)/floorplan/qps.def
 	@mkdir -p $(BUILD)/floorplan_band_bad
 	@python3 tests/cases/floorplan_band_bad/outline_64pct.py $< $(BUILD)/floorplan_band_bad/qps.def
-	@python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan_band_bad/qps.def \
+	@python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan_band_bad/qps.def --pending /dev/null \
 	  --placed $(BUILD)/floorplan_band_bad/qps.def --lef $(LEFS) --pin-order $(PIN_ORDER) --signoff signoff/$(CONFIG).toml \
 	  --die $(DIE_AREA) --core $(CORE_AREA) --cq-state $(CQ_STATE_PLACE) --utilization 64.5 65.5 \
 	  > $(BUILD)/floorplan_band_bad.txt; \
