@@ -945,8 +945,8 @@ pick returned as a clear three cycles later, over 16,000 cycles
 Doorbells rung in QPN order follow the pick from row to row, so for stretches
 of a row both land in one macro. There the clears build up to six and take
 one cycle in about twelve, and the rate stays under one a cycle. The
-testbench measures the random case through the whole block (``clears`` run,
-Verification).
+testbench measures the rate through the whole block, in turn and at random,
+on QPs of one macro and of both (``clears`` run, Verification).
 
 Lock slots
 ~~~~~~~~~~
@@ -1847,11 +1847,16 @@ reset. Runs are chosen with ``+test=NAME``.
        left; the QPs rung after their unposted fetch are fetched again
        after the rewind; every later WQE leaves
    * - ``clears``
-     - 256 warm QPs, each alone in its leaf row, half enabled at zero
-       credit and half not enabled; 4,000 SQ doorbells to them at random,
-       back to back, so that every pick clears its bit
-     - ``doorbells_per_cycle_clears`` at least 0.99; no fetch and no WQE
-       of those QPs
+     - Warm QPs, half enabled at zero credit and half not enabled, so that
+       every pick clears its bit. Six patterns of 4,000 SQ doorbells, back
+       to back, each QP set from a reset: QP 128r + r mod 64 (r = 0 to
+       127, each alone in a row of macro 0) in turn and at random, the
+       QPs of rows 0, 2, 4 and 6 in turn and at random, QPs 0 to 255 in
+       turn, and 256 QPs each alone in a row of either macro at random.
+       Then two QPs are granted credit and rung in every cycle
+     - ``doorbells_per_cycle_clears``, the least rate of the six, at least
+       0.99; no fetch and no WQE of the QPs at zero credit or not enabled;
+       0.45 WQEs a cycle or more from the two QPs
 
 ``+test=`` also takes a list of runs separated by commas, each started from
 a reset of both domains with a fresh host memory and reference model. The

@@ -4444,21 +4444,28 @@ module qps_tb;
   endfunction
 
   // RUN: CLEARS
-  // 256 QPs fill every way of the context cache, each enabled at zero credit
-  // or not enabled, so every pick hits and clears the bit that its doorbell
-  // set. Doorbells to random QPs are then offered in every cycle. The QPs
-  // that are not enabled hold credit, and every ring is posted, so a pick
-  // that missed either rule would fetch and issue.
-  // Way k of set s takes the QP of leaf row 4s + k, so that no two QPs share
-  // a row. A clear then never joins a doorbell's write, as it often would
-  // with QPs 0 to 255 in four rows.
+  // Every QP is enabled at zero credit or not enabled, so every pick clears
+  // the bit that its doorbell set. The QPs that are not enabled hold credit,
+  // and every ring is posted, so a pick that missed either rule would fetch
+  // and issue. Each QP set starts from a reset and is rung once, so that
+  // every QP is cached. Doorbells are then offered in every cycle, 4,000 for
+  // each pattern, and the figure is the least rate of the six:
+  //   single rows    QP 128r + r mod 64 (r = 0 to 127), in turn, then at random
+  //   four rows      the QPs of leaf rows 0, 2, 4 and 6, in turn, then at random
+  //   both macros    QPs 0 to 255 in turn
+  //   spread rows    256 QPs at random, way k of set s in leaf row 4s + k
+  // Single rows puts each QP alone in an even leaf row, so every doorbell
+  // and every clear goes to macro 0 and no clear can share a doorbell's
+  // write. Four rows and both macros, rung in turn, follow the pick from
+  // row to row. Spread rows keeps each QP alone in its row, over both
+  // macros.
   // A ready bit left set is harmless at the ports except for the picks it
-  // takes, so after each burst one QP is granted credit and rung in every
-  // cycle, and the WQE rate shows any bit whose clear was lost. QP 0 keeps
-  // the port of macro 0 busy and QP 64 that of macro 1, each after a burst of
-  // its own, because a clear waits only while its macro's port is busy.
-  // The rate counts the WQEs of both QPs, because QP 0 still holds credit
-  // after the second burst and shares the picks with QP 64.
+  // takes, so after the spread rows one QP is granted credit and rung in
+  // every cycle, and the WQE rate shows any bit whose clear was lost. QP 0
+  // keeps the port of macro 0 busy and QP 64 that of macro 1, each after a
+  // burst of its own, because a clear waits only while its macro's port is
+  // busy. The rate counts the WQEs of both QPs, because QP 0 still holds
+  // credit after the second burst and shares the picks with QP 64.
   localparam int CLEAR_DOORBELLS = 4000;
   localparam int CLEAR_SECOND_DOORBELLS = 1000;
   localparam int CLEAR_BUSY_LOG = 11;
@@ -4468,57 +4475,62 @@ module qps_tb;
   localparam real CLEAR_BUSY_BOUND = 0.45;
 
   task automatic run_clears();
-    int unsigned qpns [$];
-    int unsigned waited = 0;
+    int unsigned single [$];
+    int unsigned four [$];
+    int unsigned low [$];
+    int unsigned spread [$];
+    int unsigned busy [$];
     int unsigned fills;
-    int unsigned valid_start;
-    int unsigned fires_start;
     longint unsigned start;
-    real doorbell_rate;
-    int unsigned busy [2];
+    real least = 1.0;
     int unsigned issued_start [2];
     int unsigned issued [2];
     real busy_rate;
 
-    read_latency = 10;
-    read_jitter = 0;
-    setup_registers();
+    // QP SETS
+    for (int unsigned r = 0; r < 128; r++)
+      single.push_back(128 * r + r % 64);
+    for (int unsigned row = 0; row < 8; row += 2)
+      for (int unsigned b = 0; b < 64; b++)
+        four.push_back(64 * row + b);
     for (int unsigned n = 0; n < 256; n++) begin
-      int unsigned qpn = 64 * (4 * (n % 64) + n / 64) + n % 64;
-      bit enable = chance(50) || n % 64 == 0 && n < 128;
-      setup_qp(qpn, n % 64 == 0 && n < 128 ? CLEAR_BUSY_LOG : 2, enable ? 0 : 4, $urandom, $urandom, enable);
-      void'(post(qpn, 4));
-      qpns.push_back(qpn);
+      low.push_back(n);
+      spread.push_back(64 * (4 * (n % 64) + n / 64) + n % 64);
     end
-    busy = '{qpns[0], qpns[64]};
 
-    // WARM CACHE
-    // Each QP misses once and takes an invalid way of its set.
-    ring_all(qpns);
-    wait_db_idle();
-    while (rr_count < qpns.size() || reads.size() > 0 || serving || cycle - last_activity < 100) begin
-      step(1);
-      waited++;
-      if (waited > 5000) begin
-        bench_fail($sformatf("%0d context fills for %0d QPs within 5000 cycles", rr_count, qpns.size()));
-        break;
-      end
-    end
-    fills = rr_count;
+    // SINGLE ROWS
+    // The pick clears one bit every two cycles, so the settle leaves no bit
+    // of the first pattern set when the second begins.
+    setup_clears(single, busy, fills);
+    measure_clears("single rows in turn", single, 1'b1, least);
+    step(CLEAR_SETTLE);
+    measure_clears("single rows at random", single, 1'b0, least);
+    check_clears(fills, busy);
 
-    // DOORBELLS
-    start = cycle;
-    valid_start = db_valid_cycles;
-    fires_start = db_fires;
-    for (int i = 0; i < CLEAR_DOORBELLS; i++)
-      ring(qpns[$urandom_range(qpns.size() - 1, 0)]);
+    // FOUR ROWS
+    restart_clears();
+    setup_clears(four, busy, fills);
+    measure_clears("four rows in turn", four, 1'b1, least);
+    step(CLEAR_SETTLE);
+    measure_clears("four rows at random", four, 1'b0, least);
+    check_clears(fills, busy);
+
+    // BOTH MACROS
+    restart_clears();
+    setup_clears(low, busy, fills);
+    measure_clears("both macros in turn", low, 1'b1, least);
+    check_clears(fills, busy);
+
+    // SPREAD ROWS
+    // The queued doorbells go ahead of the stream, so QP 0's doorbells
+    // follow them with no idle cycle on db_.
+    restart_clears();
+    busy = '{spread[0], spread[64]};
+    setup_clears(spread, busy, fills);
     stream_qps = '{busy[0]};
     db_stream = 1;
-    wait_db_idle();
-    doorbell_rate = rate(db_fires - fires_start, db_valid_cycles - valid_start);
-    $display("FIGURE doorbells_per_cycle_clears %0.4f", doorbell_rate);
-    $display("clears: %0d doorbells in %0d cycles, %0d context fills before them, %0d reads during them",
-             db_fires - fires_start, cycle - start, fills, rr_count - fills);
+    measure_clears("spread rows at random", spread, 1'b0, least);
+    $display("FIGURE doorbells_per_cycle_clears %0.4f", least);
 
     // BUSY QPS
     // Credit is granted at once, because a credit return would take db_
@@ -4527,7 +4539,7 @@ module qps_tb;
     foreach (busy[k]) begin
       if (k > 0) begin
         for (int i = 0; i < CLEAR_SECOND_DOORBELLS; i++)
-          ring(qpns[$urandom_range(qpns.size() - 1, 0)]);
+          ring(spread[$urandom_range(spread.size() - 1, 0)]);
         stream_qps = '{busy[k]};
         wait_db_idle();
       end
@@ -4548,17 +4560,84 @@ module qps_tb;
         bench_fail($sformatf("QPs %0d and %0d issued %0.4f WQEs per cycle after burst %0d, the bound is %0.2f",
                              busy[0], busy[1], busy_rate, k + 1, CLEAR_BUSY_BOUND));
     end
+    check_clears(fills, busy);
+  endtask
+
+  // The QP sets share QPs whose contexts the block may hold, so each set
+  // starts from a reset with a fresh host memory and model, as the runs of
+  // a list do.
+  task automatic restart_clears();
+    neighbour_defaults();
+    memory = new();
+    model = new(memory);
+    start_bench();
+  endtask
+
+  // The busy QPs are enabled at zero credit, with room for their bursts.
+  task automatic setup_clears(int unsigned qpns [$], int unsigned busy [$], output int unsigned fills);
+    int unsigned waited = 0;
+
+    read_latency = 10;
+    read_jitter = 0;
+    setup_registers();
+    foreach (qpns[i]) begin
+      bit keeps_busy = qpns[i] inside {busy};
+      bit enable = chance(50) || keeps_busy;
+      setup_qp(qpns[i], keeps_busy ? CLEAR_BUSY_LOG : 2, enable ? 0 : 4, $urandom, $urandom, enable);
+      void'(post(qpns[i], 4));
+    end
+
+    // WARM CACHE
+    // Each QP misses once and takes an invalid way of its set.
+    ring_all(qpns);
+    wait_db_idle();
+    while (rr_count < qpns.size() || reads.size() > 0 || serving || cycle - last_activity < 100) begin
+      step(1);
+      waited++;
+      if (waited > 5000) begin
+        bench_fail($sformatf("%0d context fills for %0d QPs within 5000 cycles", rr_count, qpns.size()));
+        break;
+      end
+    end
+    fills = rr_count;
+  endtask
+
+  // Doorbells to the QPs in turn or at random, each offered in the cycle
+  // after the last one was taken. The least rate so far is kept.
+  task automatic measure_clears(string pattern, int unsigned qpns [$], bit in_turn, inout real least);
+    longint unsigned start = cycle;
+    int unsigned valid_start = db_valid_cycles;
+    int unsigned fires_start = db_fires;
+    real doorbell_rate;
+
+    for (int i = 0; i < CLEAR_DOORBELLS; i++)
+      ring(qpns[in_turn ? i % qpns.size() : $urandom_range(qpns.size() - 1, 0)]);
+    wait_db_idle();
+    doorbell_rate = rate(db_fires - fires_start, db_valid_cycles - valid_start);
+    $display("clears: %s: %0d doorbells in %0d cycles, %0.4f a cycle", pattern, db_fires - fires_start,
+             cycle - start, doorbell_rate);
+    if (doorbell_rate < least)
+      least = doorbell_rate;
+    if (doorbell_rate < 0.99)
+      bench_fail($sformatf("db_ took %0.4f of the doorbells offered (%s) while every pick cleared its ready bit",
+                           doorbell_rate, pattern));
+  endtask
+
+  // Besides the context fills, only the busy QPs may read or issue.
+  task automatic check_clears(int unsigned fills, int unsigned busy [$]);
+    int unsigned fetched = 0;
+    int unsigned issued = 0;
 
     drain();
-    if (rr_count != fills + fetch_count(busy[0]) + fetch_count(busy[1]))
-      bench_fail($sformatf("%0d reads on rr_ besides the WQE fetches of QPs %0d and %0d, so a pick missed or fetched",
-                           rr_count - fills - fetch_count(busy[0]) - fetch_count(busy[1]), busy[0], busy[1]));
-    if (wqe_count != model.qp(busy[0]).issued + model.qp(busy[1]).issued)
-      bench_fail($sformatf("%0d WQEs issued by QPs at zero credit or not enabled",
-                           wqe_count - model.qp(busy[0]).issued - model.qp(busy[1]).issued));
-    if (doorbell_rate < 0.99)
-      bench_fail($sformatf("db_ took %0.4f of the doorbells offered while every pick cleared its ready bit",
-                           doorbell_rate));
+    foreach (busy[k]) begin
+      fetched += fetch_count(busy[k]);
+      issued += model.qp(busy[k]).issued;
+    end
+    if (rr_count != fills + fetched)
+      bench_fail($sformatf("%0d reads on rr_ besides the fills and the busy QPs' fetches, so a pick missed or fetched",
+                           rr_count - fills - fetched));
+    if (wqe_count != issued)
+      bench_fail($sformatf("%0d WQEs issued by QPs at zero credit or not enabled", wqe_count - issued));
   endtask
 
   // RUN: IDLE_CREDIT
