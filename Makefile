@@ -700,20 +700,39 @@ model:
 	$(MAKE) -C model
 
 # READY-TREE RATES
-# The doorbell rate of the ready tree alone for six doorbell patterns, with
-# every pick returned as a clear. The figures are measurements, not checks.
+# The doorbell rate of the ready tree alone for eleven doorbell patterns, and
+# a reference of its bits in each. The rates are measurements. A bit that the
+# reference holds and that is not picked fails the target.
 RATES = build/ready_tree_rates
+RATE_PATTERNS = 0 1 2 3 4 5 6 7 8 9 10
 RATE_FILES = rtl/qps_ready_tree.v rtl/qps_sram_128x64.v macros/fakeregfile_128x64.v \
   tests/cases/ready_tree_rates/ready_tree_rates.sv
 .PHONY: ready-tree-rates
 ready-tree-rates:
 	@mkdir -p $(RATES)
 	@printf '%s\n' $(RATE_FILES) > $(RATES)/files.f
-	@for pattern in 0 1 2 3 4 5; do \
+	@for pattern in $(RATE_PATTERNS); do \
 	  $(call simulate_rtl,ready_tree_rates,$(RATES)/files.f) +pattern=$$pattern > $(RATES)/pattern_$$pattern.log 2>&1 \
 	    || { tail -20 $(RATES)/pattern_$$pattern.log; exit 1; }; \
-	  grep -h '^FIGURE' $(RATES)/pattern_$$pattern.log || { echo "pattern $$pattern: no figure"; exit 1; }; \
+	  grep -h '^FIGURE' $(RATES)/pattern_$$pattern.log || { echo "FAIL pattern $$pattern: no figure"; exit 1; }; \
+	  grep -h '^PASS' $(RATES)/pattern_$$pattern.log || { grep -h '^FAIL' $(RATES)/pattern_$$pattern.log || echo "FAIL pattern $$pattern: no verdict"; exit 1; }; \
 	done
+
+# The bad case: a tree whose held sets keep only the last doorbell of their
+# row must lose a bit that the reference holds.
+.PHONY: ready-tree-rates-bad
+ready-tree-rates-bad:
+	@mkdir -p $(RATES)/bad
+	@sed 's/held_bits <= ({64{held_valid & ~take_held\[m\]}} & held_bits) | doorbell_onehot;/held_bits <= doorbell_onehot;/' \
+	  rtl/qps_ready_tree.v > $(RATES)/bad/qps_ready_tree.v
+	@! cmp -s rtl/qps_ready_tree.v $(RATES)/bad/qps_ready_tree.v || { echo "FAIL ready-tree-rates-bad: the held sets were not found"; exit 1; }
+	@if $(MAKE) --no-print-directory ready-tree-rates RATES=$(RATES)/bad \
+	    RATE_FILES="$(RATES)/bad/qps_ready_tree.v $(filter-out rtl/qps_ready_tree.v,$(RATE_FILES))" > $(RATES)/bad/run.log 2>&1; then \
+	  echo "FAIL ready-tree-rates-bad: the reference found no lost bit"; exit 1; \
+	else \
+	  grep -h '^FAIL pattern' $(RATES)/bad/run.log || { tail -5 $(RATES)/bad/run.log; exit 1; }; \
+	  echo "PASS ready-tree-rates-bad"; \
+	fi
 
 FORCE:
 

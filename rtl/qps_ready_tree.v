@@ -160,26 +160,39 @@ module qps_ready_tree (
   end
 
   // CLEAR QUEUES
-  // Each leaf macro has its own queue, so a clear waits for a cycle in which
-  // the doorbell set goes to the other macro or to the clear's own row. The
-  // head becomes urgent and goes before doorbells once it has waited 15
-  // cycles or six clears are queued, so a doorbell at every cycle cannot
-  // hold clears off. Every waiting clear of the row being written joins the
-  // write and leaves a bubble, which is popped without a write. A set that
-  // arrives while a clear of the same bit waits also turns that entry into a
-  // bubble.
+  // Each leaf macro has its own queue. The head first reads its row, and
+  // when the row holds no other bit, the head leaves without a write and the
+  // row's summary bit is cleared. The row then counts as empty whatever the
+  // macro still holds, and the next set writes it whole. A head whose row
+  // holds other bits is written once the write port is free of other rows'
+  // sets. The head becomes urgent and is written at once, without the first
+  // read, once it has waited 15 cycles or six clears are queued, so a
+  // doorbell at every cycle cannot hold clears off. Every waiting clear of
+  // the row being written joins the write and leaves a bubble, which is
+  // popped without a write. A set that arrives while a clear of the same bit
+  // waits also turns that entry into a bubble.
   wire        cancel_ctx_clear;
   wire        cancel_stage_clear;
   wire [1:0]  clear_valid;
-  wire [13:0] clear_head_qpn [0:1];
   wire [1:0]  clear_urgent;
+  wire [1:0]  clear_checked;
+  wire [1:0]  clear_write;
+  wire [1:0]  probe;
+  wire [1:0]  head_writes;
+  wire [6:0]  clear_head_row [0:1];
   wire [1:0]  port_busy;
   wire [1:0]  take_refill;
   wire [1:0]  take_doorbell;
   wire [1:0]  take_clear;
-  wire [1:0]  clear_alone;
   wire [6:0]  write_row [0:1];
   wire [63:0] clear_bits [0:1];
+  reg  [1:0]  check_valid;
+  reg  [6:0]  check_row [0:1];
+  reg  [63:0] check_bits [0:1];
+  reg  [1:0]  check_clean;
+  wire [1:0]  check_empty;
+  wire [1:0]  check_full;
+  wire [63:0] check_found [0:1];
 
   assign cancel_ctx_clear = (doorbell_arrival & (rt_clr_qpn == sqdb_qpn)) | (rt_set_valid & (rt_clr_qpn == rt_set_qpn));
   assign cancel_stage_clear = (doorbell_arrival & (st_clr_qpn == sqdb_qpn)) | (rt_set_valid & (st_clr_qpn == rt_set_qpn));
@@ -195,6 +208,7 @@ module qps_ready_tree (
       reg [2:0]  tail;
       reg [3:0]  count;
       reg [3:0]  waited;
+      reg        checked;  // head row seen holding other bits
 
       wire        ctx_here;
       wire        stage_here;
@@ -203,16 +217,19 @@ module qps_ready_tree (
       wire        pop;
       wire [7:0]  on_row;
       wire [63:0] row_bits [0:8];
+      wire        head_checked;
 
       assign ctx_here = rt_clr_valid & (rt_clr_qpn[6] == m);
       assign stage_here = st_clr_valid & (st_clr_qpn[6] == m);
       assign second_slot = tail + {2'd0, ctx_here};
       assign occupied = (count != 4'd0);
-      assign pop = occupied & (on_row[head] | ~live[head]);
+      assign head_checked = live[head] & check_valid[m] & (qpn[head][13:7] == check_row[m]);
+      assign pop = occupied & (on_row[head] | ~live[head] | (check_empty[m] & head_checked));
 
       assign clear_valid[m] = occupied & live[head];
-      assign clear_head_qpn[m] = qpn[head];
       assign clear_urgent[m] = (waited == 4'd15) | (count >= 4'd6);
+      assign clear_checked[m] = checked;
+      assign clear_head_row[m] = qpn[head][13:7];
 
       // Only queued entries are live, so a live entry on the row joins.
       assign row_bits[0] = 64'd0;
@@ -224,21 +241,28 @@ module qps_ready_tree (
 
       assign take_clear[m] = |on_row;
       assign clear_bits[m] = row_bits[8];
+      assign check_found[m] = {64{head_checked}} & (64'd1 << qpn[head][5:0]);
 
       integer index;
 
       always @(posedge clk) begin
         if (rst) begin
           live <= 8'd0;
+          checked <= 1'b0;
           head <= 3'd0;
           tail <= 3'd0;
           count <= 4'd0;
           waited <= 4'd0;
         end else begin
-          if (clear_valid[m] & ~on_row[head]) begin
+          if (clear_valid[m] & ~pop) begin
             waited <= waited + {3'd0, (waited != 4'd15)};
           end else begin
             waited <= 4'd0;
+          end
+          if (pop) begin
+            checked <= 1'b0;
+          end else if (head_checked & check_full[m]) begin
+            checked <= 1'b1;
           end
           for (index = 0; index < 8; index = index + 1) begin
             if (on_row[index] | (doorbell_arrival & (qpn[index] == sqdb_qpn)) | (rt_set_valid & (qpn[index] == rt_set_qpn))) begin
@@ -269,39 +293,75 @@ module qps_ready_tree (
   endgenerate
 
   // WRITE ARBITRATION
-  // Per macro, a refill set comes first, then an urgent clear, then the
-  // doorbell set, then a clear that is not urgent. Every candidate on the
-  // chosen row joins the masked write, and a set beats a clear of the same
-  // bit.
+  // Per macro, a refill set comes first, then an urgent clear, then the held
+  // sets when the doorbell goes to another row, then a clear whose row holds
+  // other bits, then the held sets and the doorbell. A doorbell that does
+  // not get the port is held with the other sets of its row, so doorbells to
+  // one row leave the port to the clears. Every candidate on the chosen row
+  // joins the masked write, and a set beats a clear of the same bit. A row
+  // without a summary bit is written whole.
   wire [63:0] set_bits [0:1];
   wire [63:0] refill_onehot;
   wire [63:0] doorbell_onehot;
+  wire [1:0]  take_held;
+  wire [1:0]  hold_doorbell;
+  wire [6:0]  held_rows [0:1];
 
   assign refill_onehot = 64'd1 << refill_qpn[5:0];
   assign doorbell_onehot = 64'd1 << doorbell_qpn[5:0];
 
   generate
     for (m = 0; m < 2; m = m + 1) begin : g_arbiter
+      reg        held_valid;
+      reg [6:0]  held_row;
+      reg [63:0] held_bits;
+
       wire refill_here;
       wire doorbell_here;
-      wire clear_first;
+      wire doorbell_with_held;
+      wire held_first;
 
       assign refill_here = refill_valid & (refill_qpn[6] == m);
       assign doorbell_here = doorbell_valid & (doorbell_qpn[6] == m);
-      assign clear_first = clear_valid[m] & (clear_urgent[m] | ~doorbell_here);
+      assign doorbell_with_held = ~held_valid | (doorbell_qpn[13:7] == held_row);
+      assign clear_write[m] = clear_valid[m] & (clear_urgent[m] | clear_checked[m]);
+      assign held_first = doorbell_here & ~doorbell_with_held;
 
-      assign port_busy[m] = refill_here | doorbell_here | clear_valid[m];
-      assign write_row[m] = refill_here ? refill_qpn[13:7] : (clear_first ? clear_head_qpn[m][13:7] : doorbell_qpn[13:7]);
+      assign port_busy[m] = refill_here | clear_write[m] | held_valid | doorbell_here;
+      assign write_row[m] = refill_here ? refill_qpn[13:7] :
+                            (clear_write[m] & clear_urgent[m]) ? clear_head_row[m] :
+                            held_first ? held_row :
+                            clear_write[m] ? clear_head_row[m] :
+                            held_valid ? held_row : doorbell_qpn[13:7];
 
       assign take_refill[m] = refill_here;
+      assign take_held[m] = held_valid & (held_row == write_row[m]);
       assign take_doorbell[m] = doorbell_here & (doorbell_qpn[13:7] == write_row[m]);
-      assign clear_alone[m] = take_clear[m] & ~take_refill[m] & ~take_doorbell[m];
+      assign hold_doorbell[m] = doorbell_here & ~take_doorbell[m] & (doorbell_with_held | take_held[m]);
+      assign head_writes[m] = clear_write[m] & ~refill_here & (clear_urgent[m] | ~held_first);
+      assign probe[m] = clear_valid[m] & ~clear_write[m] & ~(check_valid[m] & (clear_head_row[m] == check_row[m]));
 
-      assign set_bits[m] = ({64{take_refill[m]}} & refill_onehot) | ({64{take_doorbell[m]}} & doorbell_onehot);
+      assign held_rows[m] = held_row;
+      assign set_bits[m] = ({64{take_refill[m]}} & refill_onehot) | ({64{take_doorbell[m]}} & doorbell_onehot) | ({64{take_held[m]}} & held_bits);
+
+      always @(posedge clk) begin
+        if (rst) begin
+          held_valid <= 1'b0;
+        end else begin
+          held_valid <= (held_valid & ~take_held[m]) | hold_doorbell[m];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (hold_doorbell[m]) begin
+          held_row <= doorbell_qpn[13:7];
+          held_bits <= ({64{held_valid & ~take_held[m]}} & held_bits) | doorbell_onehot;
+        end
+      end
     end
   endgenerate
 
-  assign doorbell_taken = |take_doorbell;
+  assign doorbell_taken = |(take_doorbell | hold_doorbell);
 
   // PICK SEARCH
   // The next non-empty row after the last one searched, round robin, is
@@ -351,8 +411,9 @@ module qps_ready_tree (
   end
 
   // LEAF READ PORTS
-  // A clear written alone reads its row in the cycle it is written, for the
-  // summary. The pick reads a row once the bits of the last one are used up.
+  // A head clear reads its row in the cycle it wins the write port, or while
+  // it is not yet let write, both for the summary. The pick reads a row once
+  // the bits of the last one are used up.
   reg         return_valid;
   reg  [7:0]  return_row;
   reg  [63:0] remainder;
@@ -360,6 +421,13 @@ module qps_ready_tree (
 
   wire        row_read_wanted;
   wire [1:0]  read_enable;
+  wire [1:0]  check_read;
+  wire [1:0]  row_empty;
+  wire        refill_row_empty;
+  wire        doorbell_row_empty;
+
+  assign refill_row_empty = ~summary[refill_qpn[13:6]];
+  assign doorbell_row_empty = ~summary[doorbell_qpn[13:6]];
   wire [6:0]  read_row [0:1];
   wire [63:0] read_data [0:1];
   wire [1:0]  write_enable;
@@ -368,17 +436,19 @@ module qps_ready_tree (
   wire [63:0] write_mask [0:1];
 
   assign row_read_wanted = row_valid & ~(|remainder) & ~return_valid;
-  assign row_read = row_read_wanted & ~clear_alone[row[0]];
+  assign check_read = head_writes | probe;
+  assign row_read = row_read_wanted & ~check_read[row[0]];
 
   generate
     for (m = 0; m < 2; m = m + 1) begin : g_leaf
-      assign read_enable[m] = clear_alone[m] | (row_read & (row[0] == m));
-      assign read_row[m] = clear_alone[m] ? write_row[m] : row[7:1];
+      assign read_enable[m] = check_read[m] | (row_read & (row[0] == m));
+      assign read_row[m] = check_read[m] ? clear_head_row[m] : row[7:1];
 
-      assign write_enable[m] = ~sweep_done | take_refill[m] | take_doorbell[m] | take_clear[m];
+      assign row_empty[m] = (take_refill[m] & refill_row_empty) | (take_doorbell[m] & doorbell_row_empty) | (take_held[m] & ~summary[2 * held_rows[m] + m]);
+      assign write_enable[m] = ~sweep_done | take_refill[m] | take_doorbell[m] | take_held[m] | take_clear[m];
       assign write_address[m] = sweep_done ? write_row[m] : sweep_row;
       assign write_data[m] = sweep_done ? set_bits[m] : 64'd0;
-      assign write_mask[m] = sweep_done ? (set_bits[m] | clear_bits[m]) : {64{1'b1}};
+      assign write_mask[m] = (sweep_done & ~row_empty[m]) ? (set_bits[m] | clear_bits[m]) : {64{1'b1}};
 
       qps_sram_128x64 u_leaf (
         .clk           (clk),
@@ -395,33 +465,34 @@ module qps_ready_tree (
   endgenerate
 
   // SUMMARY
-  // A clear that was written alone in its macro checks its row one cycle
-  // later, on the data read before its write with its own bits removed. A
-  // set to the row in the cycle of the write joins it, so there is no check,
-  // and a set in the cycle of the check keeps the row marked.
-  reg  [1:0]   check_valid;
-  reg  [6:0]   check_row [0:1];
-  reg  [63:0]  check_bits [0:1];
+  // A row read for a clear is checked one cycle later, on the data read
+  // before the write of that cycle, less the clears written with the read
+  // and less the head clear if it still waits on that row. There is no check
+  // when a set reached the row in the cycle of the read, and a set in the
+  // cycle of the check keeps the row marked.
   wire [255:0] check_clears;
 
   generate
     for (m = 0; m < 2; m = m + 1) begin : g_check
       wire [127:0] row_clears;
 
-      assign row_clears = {128{check_valid[m] & ~(|(read_data[m] & ~check_bits[m]))}} & (128'd1 << check_row[m]);
+      assign check_empty[m] = check_valid[m] & check_clean[m] & ~(|(read_data[m] & ~check_bits[m] & ~check_found[m]));
+      assign check_full[m] = check_valid[m] & check_clean[m] & (|(read_data[m] & ~check_bits[m] & ~check_found[m]));
+      assign row_clears = {128{check_empty[m]}} & (128'd1 << check_row[m]);
 
       always @(posedge clk) begin
         if (rst) begin
           check_valid[m] <= 1'b0;
         end else begin
-          check_valid[m] <= clear_alone[m];
+          check_valid[m] <= check_read[m];
         end
       end
 
       always @(posedge clk) begin
-        if (clear_alone[m]) begin
-          check_row[m] <= write_row[m];
-          check_bits[m] <= clear_bits[m];
+        if (check_read[m]) begin
+          check_row[m] <= clear_head_row[m];
+          check_bits[m] <= {64{head_writes[m]}} & clear_bits[m];
+          check_clean[m] <= ~((take_refill[m] | take_doorbell[m] | take_held[m]) & (write_row[m] == clear_head_row[m]));
         end
       end
 
@@ -453,13 +524,15 @@ module qps_ready_tree (
 
   // PICK FROM THE ROW
   // Bits are taken from the freshly read row, or from what is left of it.
-  // A clear written to that row is removed from the remainder.
+  // A clear written to that row, or leaving it on an empty check, is removed
+  // from the remainder.
   wire [63:0] pick_source;
   wire [7:0]  pick_row;
   wire        pick_load;
   wire [5:0]  pick_bit;
   wire [63:0] pick_left;
   wire [63:0] clear_to_row;
+  wire [63:0] empty_to_row;
 
   assign pick_source = return_valid ? read_data[return_row[0]] : remainder;
   assign pick_row = return_valid ? return_row : remainder_row;
@@ -467,6 +540,7 @@ module qps_ready_tree (
   assign pick_load = (|pick_source) & (~pick_valid | pick_ready);
   assign pick_left = pick_load ? (pick_source & ~(64'd1 << pick_bit)) : pick_source;
   assign clear_to_row = (write_row[pick_row[0]] == pick_row[7:1]) ? clear_bits[pick_row[0]] : 64'd0;
+  assign empty_to_row = (check_empty[pick_row[0]] & (check_row[pick_row[0]] == pick_row[7:1])) ? check_found[pick_row[0]] : 64'd0;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -475,7 +549,7 @@ module qps_ready_tree (
       pick_valid <= 1'b0;
     end else begin
       return_valid <= row_read;
-      remainder <= pick_left & ~clear_to_row;
+      remainder <= pick_left & ~clear_to_row & ~empty_to_row;
       pick_valid <= (pick_valid & ~pick_ready) | pick_load;
     end
   end

@@ -99,6 +99,8 @@ step "grade sign-off configuration: lock, design" \
 step "compact outline sign-off configuration: lock, design" \
   signoff run signoff/qps_compact.toml --only lock,design -j 2 --out build/signoff-ci-qps_compact
 step "own checks: scan shift, reset, SLVT, utilization" make own-checks
+step "ready tree alone: doorbell rates and its bits against a reference" make ready-tree-rates
+step "ready tree alone: reference on a tree that loses held sets" make ready-tree-rates-bad
 step "index range assertions with the bench" make check-index-bounds
 step "index range assertions on planted bad indices" make check-index-bounds-bad
 step "early sign-off on the placed DEF" background_result "$early_a" build/early-qps.log
