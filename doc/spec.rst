@@ -1766,6 +1766,14 @@ reset. Runs are chosen with ``+test=NAME``.
      - A dirty QP evicted while ``hw_ready`` is low for 40 cycles and while
        CQEs hold the port, then picked again
      - No fill read before its write-back leaves, no PSN used twice
+   * - ``wb_order``
+     - For each even lock slot, dirty evictions in that slot and the next
+       whose write-backs wait together on a held ``hw_``, the next slot's
+       first, with clean misses in other sets holding the lower slots. Once
+       the first write-back has left, the even slot's victim is rung, and
+       later every victim again
+     - The victim waits until its own write-back leaves, every victim is
+       served again, contexts in host memory
    * - ``evict_hit``
      - A QP picked again while another QP's miss holds its way and the fill
        has not been written

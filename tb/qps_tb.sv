@@ -3007,6 +3007,155 @@ module qps_tb;
     $display("wb_overtake: %0d write-backs, %0d WQEs", model.writebacks, wqe_count);
   endtask
 
+  // RUN: WB_ORDER
+  // For each even lock slot s, a miss that evicts a dirty context takes slot
+  // s while hw_ready is low, and a second one takes slot s + 1. The first
+  // write-back is let go, and a third such miss takes slot s again, so that
+  // the write-backs of slots s + 1 and s wait on hw_ in that order. The
+  // first of them is let go, and the victim of slot s is rung while its own
+  // write-back stands on hw_, so its pick must wait. Then hw_ready rises
+  // and every victim is rung again.
+  //
+  // Slots are taken lowest first, so clean misses in sets 40 to 43 hold the
+  // slots below s while each of the three misses is made. A pick replayed
+  // behind a held fill keeps the ready tree back until such a burst is
+  // rung, and the burst is then picked in row order.
+  localparam int WB_ORDER_SLOTS = 6;       // NUM_LOCK_SLOTS of the block
+
+  task automatic run_wb_order();
+    int unsigned all [$];
+    int unsigned dirty [$];
+    int unsigned set;
+    int unsigned missing [3];
+    int unsigned victim [3];
+    int unsigned row;
+    int unsigned issued;
+
+    setup_registers();
+    for (int slot = 0; slot < WB_ORDER_SLOTS; slot += 2) begin
+      // FOUR DIRTY CONTEXTS IN EACH OF THREE SETS
+      set = 20 + 3 * slot / 2;
+      dirty.delete();
+      for (int k = 0; k < 3; k++)
+        for (int w = 0; w < 4; w++) begin
+          int unsigned qpn = order_qp(set + k, w);
+          setup_qp(qpn, 4, 16, $urandom, $urandom);
+          void'(post(qpn, 1));
+          dirty.push_back(qpn);
+          all.push_back(qpn);
+          ring(qpn);
+        end
+      foreach (dirty[i])
+        wait_issued(dirty[i], 1, 1000);
+      wait_sq_quiet(dirty);
+
+      // SLOT S, THEN SLOT S + 1
+      row = 12 * slot;
+      hw_ready_pct = 0;
+      slot_burst(row, slot, set, missing[0]);
+      wait_writeback_on_hw(set, victim[0]);
+      slot_burst(row + 8, slot, set + 1, missing[1]);
+      step(10);
+
+      // SLOT S AGAIN, BEHIND SLOT S + 1
+      let_one_write();
+      wait_writeback_on_hw(set + 1, victim[1]);
+      slot_burst(row + 16, slot, set + 2, missing[2]);
+      step(20);
+
+      // THE VICTIM OF SLOT S WHILE ITS WRITE-BACK WAITS
+      let_one_write();
+      wait_writeback_on_hw(set + 2, victim[2]);
+      issued = model.qp(victim[2]).issued;
+      void'(post(victim[2], 1));
+      ring(victim[2]);
+      wait_db_idle();
+      step(40);
+      if (model.qp(victim[2]).issued != issued)
+        bench_fail($sformatf("QP %0d issued a WQE while its write-back waited on hw_", victim[2]));
+      if (hw_valid !== 1'b1 || hw_addr != model.ctx_address(victim[2]))
+        bench_fail($sformatf("the write-back of QP %0d left hw_ while hw_ready was low", victim[2]));
+      hw_ready_pct = 100;
+      wait_issued(victim[2], issued + 1, 500);
+
+      // EVERY VICTIM AGAIN
+      for (int k = 0; k < 2; k++) begin
+        issued = model.qp(victim[k]).issued;
+        void'(post(victim[k], 1));
+        ring(victim[k]);
+        wait_issued(victim[k], issued + 1, 500);
+      end
+      for (int k = 0; k < 3; k++)
+        all.push_back(missing[k]);
+      wait_sq_quiet('{victim[0], victim[1], victim[2]});
+    end
+    drain();
+    check_contexts(all);
+    $display("wb_order: %0d write-backs, %0d WQEs", model.writebacks, wqe_count);
+  endtask
+
+  // Way w of a set whose contexts are made dirty
+  function automatic int unsigned order_qp(int unsigned set, int unsigned way);
+    return set + 64 * (240 + way);
+  endfunction
+
+  // Clean QPs in sets 40 and up miss in rows row + 1 and on, one for each
+  // slot below lower, and then QP qpn of the set given misses, in the row
+  // after them. A QP of set 50 in row row holds the picks back meanwhile.
+  task automatic slot_burst(int unsigned row, int unsigned lower, int unsigned set, output int unsigned qpn);
+    int unsigned blocker = 50 + 64 * row;
+    qpn = set + 64 * (row + 1 + lower);
+    setup_qp(qpn, 0, 0, $urandom, $urandom);
+    if (lower == 0) begin
+      ring(qpn);
+      wait_read_done(model.ctx_address(qpn), 300);
+      return;
+    end
+    setup_qp(blocker, 0, 0, $urandom, $urandom);
+    hold(model.ctx_address(blocker));
+    ring(blocker);
+    wait_read_pending(model.ctx_address(blocker), 200);
+    step(10);
+    for (int i = 0; i < lower; i++) begin
+      int unsigned filler = 40 + i + 64 * (row + 1 + i);
+      setup_qp(filler, 0, 0, $urandom, $urandom);
+      ring(filler);
+    end
+    ring(qpn);
+    wait_db_idle();
+    step(10);
+    release_line(model.ctx_address(blocker));
+    wait_read_done(model.ctx_address(qpn), 300);
+  endtask
+
+  // Waits until the write-back of one of the four dirty contexts of the set
+  // stands on hw_.
+  task automatic wait_writeback_on_hw(int unsigned set, output int unsigned qpn);
+    qpn = order_qp(set, 0);
+    for (int waited = 0; waited < 200; waited++) begin
+      for (int w = 0; w < 4; w++)
+        if (hw_valid === 1'b1 && hw_addr == model.ctx_address(order_qp(set, w))) begin
+          qpn = order_qp(set, w);
+          return;
+        end
+      @(posedge clk);
+    end
+    bench_fail($sformatf("no write-back of set %0d stood on hw_ within 200 cycles", set));
+  endtask
+
+  // One transfer on hw_ while hw_ready_pct holds it low.
+  task automatic let_one_write();
+    int unsigned count = hw_count;
+    hw_grants = 1;
+    for (int waited = 0; hw_count == count; waited++) begin
+      if (waited > 200) begin
+        bench_fail("hw_ took no write within 200 cycles of its grant");
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
   // RUN: EVICT_HIT
   // A dirty QP V shares its set with three clean QPs at zero credit. Each
   // attempt rings a fresh clean QP N, whose miss takes one of the four ways,
@@ -4796,6 +4945,7 @@ module qps_tb;
       "moderation":     run_moderation();
       "fetch_race":     run_fetch_race();
       "wb_overtake":    run_wb_overtake();
+      "wb_order":       run_wb_order();
       "evict_hit":      run_evict_hit();
       "rewind_credit":  run_rewind_credit();
       "event_storm":    run_event_storm();
