@@ -23,8 +23,10 @@ export SPARE_TIMER_CLUSTERS = 2
 # The first layout (run 027) ended at -2.4 ps of FF hold on the flow's
 # extraction, on input ports whose registers take the clock later than the
 # mean arrival that the port budgets count from. One more repair on the
-# routed layout in both modes, with the compact outline's margin.
-export HOLD_ECO_MARGIN = 8
+# routed layout in both modes. The layout of the held sets read +8.0 ps there
+# and +5.1 ps in the sign-off's extraction, at wqe_ready to the staging's
+# last-beat register (run 042), so the margin covers that 2.9 ps as well.
+export HOLD_ECO_MARGIN = 11
 # A delay cell at each input under the margin, not at the shared driver:
 # run 031 found 1,470 inputs delayed for 52 under the margin.
 export HOLD_ECO_AT_LOADS = 1
