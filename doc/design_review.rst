@@ -713,11 +713,11 @@ the macro fit and the record's crossing within the 5-cycle bound sound.
      - 64.0%, inside "65% within one point", gives a 34,220 um2 die, over
        the locked 34,000.
      - minor
-     - The floorplan check holds 64.5% to 65.5%. The outline is at 65.99%
-       with the per-macro clear queues, outside the band (pending row
-       ``compact_utilization``).
+     - The floorplan check holds 64.5% to 65.5%. The outline is at 66.78%
+       with the ready tree's clear queues, held sets and row checks,
+       outside the band (pending row ``compact_utilization``, run 042).
      - ``check-floorplan``, and ``check-floorplan-band-bad`` on the
-       floorplan redone at 63.97%
+       floorplan redone at 63.83%
    * - O-4
      - The record path was called the one new long path. The stall back to
        ``cmp_ready`` and ``rd_`` to the middle register and the staging
@@ -1026,3 +1026,78 @@ queued clears.
      - minor
      - The bench's ``clears`` run.
      - sign-off goal ``bench_doorbells_per_cycle_clears`` (run 040)
+
+Review of the held sets and row checks
+--------------------------------------
+
+One reading of the ready tree's held sets, the head clear's first read and
+the whole-row write, against the clear queues' rules above and the
+reference of ``make ready-tree-rates``. The Murphi models take a doorbell
+as a set at a point they choose and do not model the held sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-1
+     - Q-1's rest: clears of rows that the doorbells leave still cost the
+       doorbell a cycle when urgent, 0.50 with QPs each alone in a row of
+       one macro and 0.935 with the QPs of four rows of one macro, rung in
+       turn.
+     - serious
+     - A head whose row holds no other bit leaves without a write, and a
+       doorbell that does not get the port is held with the sets of its
+       row.
+     - ``clears`` (six patterns), ``make ready-tree-rates`` (run 041)
+   * - H-2
+     - A clear that leaves without a write leaves its bit in the macro. A
+       later set that writes only its own bit would bring it back.
+     - serious
+     - A set to a row whose summary bit is clear writes the whole row.
+     - ``make ready-tree-rates`` reference; the bench's ``clears`` run
+   * - H-3
+     - The first read of a head returns the row from before that cycle's
+       write. A set written to the row in that cycle would be missed, and
+       the row taken as empty under a set bit.
+     - serious
+     - The check is dropped when a set reached the row in the cycle of the
+       read.
+     - no directed test
+   * - H-4
+     - A first read in a cycle in which other clears join a write to
+       another row must not take those clears' bits as its own.
+     - serious
+     - Only a head that wins the write port removes the clears written
+       from its check.
+     - no directed test; found in the first version of the change, before
+       any run
+   * - H-5
+     - A clear arriving after a doorbell that is still held is beaten by
+       the held set, as one arriving behind a doorbell that waits for the
+       port always was. The bit then stays set one round too long.
+     - minor
+     - No change: the stale pick is allowed, and the interface note's
+       order for a doorbell and a clear of one QP is kept.
+     - ``ready_race``, ``fetch_race``
+   * - H-6
+     - A pick that chose a row before its summary bit was cleared reads the
+       bits that left without a write.
+     - minor
+     - No change: those picks are stale picks, which the specification
+       allows. A head leaving on an empty check is removed from the
+       remainder of the row being picked.
+     - no directed test
+   * - H-7
+     - Doorbells that go to another row of one macro in every cycle, while
+       the clears fall in rows that keep another bit, need a write each:
+       0.826 a cycle with 128 rows rung in turn.
+     - serious
+     - None in this memory, which writes one row of a macro a cycle. The
+       interface note states the condition and the least rate.
+     - ``make ready-tree-rates`` patterns 8 and 9 (run 041)
+

@@ -121,8 +121,10 @@ The tools behind each step are listed in the tools note in ``tools/``.
      - The bench's runs in the simulator with the index range assertions
        bound into the RTL; ``check-index-bounds-bad`` on planted indices.
    * - ``make ready-tree-rates``
-     - The ready tree's doorbell rate alone for six doorbell patterns, with
-       every pick returned as a clear (specification, Clear queues).
+     - The ready tree's doorbell rate alone for eleven doorbell patterns,
+       with picks returned as clears, and its bits against a reference in
+       each (specification, Clear queues); ``ready-tree-rates-bad`` on a
+       tree whose held sets keep only the last doorbell of their row.
    * - ``make ci``
      - The CI steps (``scripts/ci.sh``).
 
@@ -331,9 +333,9 @@ chain drives its ``scan_out`` through a buffer, in place of the tie of the
 RTL. ``build/qps/place/scan_chains.txt`` lists each chain's length, its
 first and last register and whether it inverts.
 
-The RTL has 30 scan port pairs. With 15,948 scan flops the 29 ``clk``
-chains hold 531 flops each (524 in the last) and the ``tmr_clk`` chain 556,
-against the target of 600 (run 040).
+The RTL has 30 scan port pairs. With 16,096 scan flops the 29 ``clk``
+chains hold 536 flops each (532 in the last) and the ``tmr_clk`` chain 556,
+against the target of 600 (run 042).
 
 Placement
 ---------
@@ -366,9 +368,10 @@ these the stage tries those whose predicted latency is nearest to the mean
 of the registers, and keeps the one that comes within 10 ps. Where none
 does, the reach doubles.
 
-Ahead of the tree, every input that reaches logic other than registers gets
-a ``BUFx2`` of its own, as the sign-off asks of a port that switches (108
-ports, most of them ``rd_data`` and ``cmp_data`` bits).
+Ahead of the tree, every input but the clocks gets a ``BUFx2`` of its own
+unless it drives only buffers, as the sign-off asks of a port that switches
+(444 ports in revision A, most of them ``rd_data`` and ``cmp_data`` bits,
+run 042).
 
 Port budgets count from the mean clock arrival, so the SDC is read again
 after the tree with ``clock_tree_built`` set. Then follow ``repair_design``,
@@ -439,7 +442,8 @@ Sign-off
 
 ``make signoff`` rebuilds the layouts from the committed files and runs
 ``signoff run`` on ``signoff/qps.toml``, ``signoff/qps_revb.toml``,
-``signoff/qps_1g.toml`` and ``signoff/qps_compact.toml`` two at a time,
+``signoff/qps_1g.toml``, ``signoff/qps_compact.toml`` and
+``signoff/qps_cqrf.toml`` two at a time,
 six jobs each, with our own checks after each. Each sign-off holds 8 to
 10 GB, and four side by side ran out of the machine's 47 GB (run 025). From
 a clean checkout the whole target takes about three hours (run 025).
@@ -740,9 +744,8 @@ the file select and the file write to the paths across the block, and
 gives the ``cmp_`` input register's clock arrival against the port
 budgets' reference on any layout with its tree.
 
-While the derivative's sign-off gives no power and no drop (the pending
-rows ``qps_cqrf:power`` and ``qps_cqrf:ir``), its part of ``make signoff``
-runs ``make power-estimate`` and the static drop at that power with
-``IR_JUDGE=1`` in their place, each with its bad case. The same estimate on
-revision A's final layout reads 2.6% above revision A's sign-off power
-(run 030).
+The derivative's sign-off gives its power and static drop like the other
+configurations' (run 042). ``make power-estimate`` and the static drop at
+that power with ``IR_JUDGE=1`` stay as the project's own estimates, each
+with its bad case. The estimate on revision A's final layout read 2.6%
+above revision A's sign-off power (run 030).

@@ -253,11 +253,13 @@ other budgets are the same in both.
 Hand-off
 --------
 
-``make views`` builds the views of both revisions, the 1 GHz grade and the
-compact outline from their final layouts, into ``build/qps/views``
-(revision A, stem ``qps_rev_a``), ``build/qps_revb/views`` (revision B,
-``qps_rev_b``), ``build/qps_1g/views`` (the grade, ``qps_1g``) and
-``build/qps_compact/views`` (the compact outline, ``qps_compact``), and
+``make views`` builds the views of both revisions, the 1 GHz grade, the
+compact outline and the register-file derivative from their final layouts,
+into ``build/qps/views`` (revision A, stem ``qps_rev_a``),
+``build/qps_revb/views`` (revision B, ``qps_rev_b``), ``build/qps_1g/views``
+(the grade, ``qps_1g``), ``build/qps_compact/views`` (the compact outline,
+``qps_compact``) and ``build/qps_cqrf/views`` (the derivative,
+``qps_cqrf``), and
 checks that they read back. ``make signoff`` builds them too. Built views
 are never committed.
 
@@ -345,23 +347,24 @@ is:
      - Latest arrival (insertion delay)
      - Skew
    * - SS
-     - 247.7 ps
-     - 278.6 ps
-     - 54.1 ps
+     - 250.0 ps
+     - 272.5 ps
+     - 44.2 ps
    * - TT
-     - 187.5 ps
-     - 213.0 ps
-     - 42.1 ps
+     - 189.2 ps
+     - 210.9 ps
+     - 37.6 ps
    * - FF
-     - 154.4 ps
-     - 178.7 ps
-     - 37.8 ps
+     - 155.5 ps
+     - 176.4 ps
+     - 37.1 ps
 
 Revision B leaves every clock cell of revision A in place, and its tree
-measures within 1.0 ps of these figures (run 040). The Liberty views carry
-the same latency in their arcs. The hold slack at FF is 6.1 ps in revision A
-and 6.5 ps in revision B (run 040), above the 6 ps we keep for the chip's
-flat timing. The timing views are
+measures the same figures (run 042). The Liberty views carry the same
+latency in their arcs. The hold slack at FF is 7.7 ps in revision A and
+8.1 ps in revision B on the sign-off, and our hold check reads 6.2 ps in
+both, in the ``shift`` mode at ``rd_data[254]`` (run 042). Both are above
+the 6 ps we keep for the chip's flat timing. The timing views are
 written without input drivers, so an input seen with an ideal edge at the
 pin can show a few picoseconds of hold requirement that the chip's real
 driver and wire must meet.
@@ -375,7 +378,7 @@ per input and corner, the least delay after the rising edge at the block's
 clock pin that keeps the block's hold, with ideal edges and without clock
 uncertainty. The models are written on the SPEF view, which equals the
 sign-off's extraction. The worst of each interface, from the views of
-run 040:
+run 042:
 
 .. list-table:: Least input delay after the clock pin edge, ps (SS / TT / FF)
    :header-rows: 1
@@ -386,45 +389,45 @@ run 040:
      - 1 GHz grade
      - Compact outline
    * - ``rd_``
-     - 203.9 / 155.0 / 132.8
-     - 204.0 / 155.0 / 132.8
-     - 220.8 / 170.4 / 143.8
-     - 200.1 / 149.6 / 126.1
+     - 201.5 / 148.2 / 127.2
+     - 201.5 / 148.2 / 127.2
+     - 196.6 / 150.9 / 128.9
+     - 232.7 / 172.3 / 141.8
    * - ``cmp_``
-     - 158.2 / 130.9 / 119.2
-     - 158.2 / 130.9 / 119.2
-     - 148.4 / 125.0 / 116.0
-     - 144.4 / 121.7 / 111.8
+     - 168.0 / 135.9 / 119.7
+     - 168.0 / 135.9 / 119.7
+     - 121.2 / 108.0 / 102.2
+     - 188.7 / 147.1 / 125.7
    * - ``scan_in[0]`` to ``scan_in[28]``
-     - 180.7 / 143.7 / 127.3
-     - 180.7 / 143.7 / 127.3
-     - 166.7 / 136.9 / 123.4
-     - 162.7 / 133.6 / 120.7
+     - 181.1 / 143.7 / 125.5
+     - 181.1 / 143.7 / 125.5
+     - 155.7 / 125.8 / 115.3
+     - 179.2 / 141.9 / 122.8
    * - ``db_``
-     - 147.6 / 122.3 / 111.0
-     - 147.1 / 122.0 / 110.8
-     - 195.2 / 151.4 / 128.9
-     - 187.8 / 145.3 / 123.8
+     - 174.3 / 141.3 / 124.2
+     - 174.2 / 141.2 / 124.1
+     - 152.7 / 119.9 / 112.7
+     - 195.4 / 148.9 / 124.0
    * - ``rr_ready``
-     - 138.0 / 112.3 / 101.2
-     - 137.9 / 112.3 / 101.2
-     - 163.7 / 131.1 / 116.7
-     - 143.2 / 117.8 / 104.9
+     - 137.3 / 108.1 / 95.8
+     - 137.4 / 108.1 / 95.8
+     - 123.6 / 103.1 / 93.8
+     - 160.0 / 126.9 / 112.2
    * - ``hw_ready``
-     - 133.3 / 111.8 / 102.3
-     - 125.9 / 104.2 / 94.9
-     - 145.6 / 124.1 / 114.4
-     - 134.2 / 114.8 / 107.8
+     - 173.1 / 141.9 / 126.2
+     - 167.0 / 135.8 / 120.2
+     - 132.6 / 113.6 / 105.4
+     - 153.9 / 127.5 / 115.9
    * - ``wqe_ready``
-     - 123.0 / 107.3 / 100.9
-     - 123.0 / 107.3 / 100.9
-     - 130.7 / 110.3 / 98.6
-     - 114.6 / 102.3 / 94.9
+     - 124.2 / 104.6 / 93.7
+     - 124.2 / 104.6 / 93.7
+     - 122.0 / 104.2 / 95.3
+     - 188.0 / 147.8 / 124.3
    * - ``scan_in[29]``
-     - -1.2 / 17.6 / 31.3
-     - -1.2 / 17.6 / 31.3
-     - -15.6 / 9.7 / 26.4
-     - 40.3 / 44.6 / 48.4
+     - 52.0 / 49.7 / 51.4
+     - 52.0 / 49.7 / 51.4
+     - -24.0 / 3.2 / 20.7
+     - -2.5 / 17.9 / 31.4
 
 The port budgets give every input a minimum delay of 0 ps against the mean
 clock arrival. With an ideal edge at the pin, as the timing views are
@@ -443,42 +446,42 @@ corner lists these inputs in ``views/work/timing_CORNER.txt``.
      - TT
      - FF
    * - Revision A
-     - ``rd_data[40]``
      - none
      - none
-     - 0.9 ps
+     - none
+     - none
    * - Revision B
-     - ``rd_data[40]``
      - none
      - none
-     - 0.9 ps
+     - none
+     - none
    * - 1 GHz grade
-     - ``rd_data[239]``
      - none
-     - 2.5 ps
-     - 5.9 ps
+     - none
+     - none
+     - none
    * - Compact outline
-     - none
-     - none
-     - none
-     - none
+     - ``rd_data``: 3 bits at SS, 2 at TT, 4 at FF
+     - 12.2 ps (``rd_data[180]``)
+     - 7.4 ps (``rd_data[180]``)
+     - 7.4 ps (``rd_data[180]``)
    * - Register-file derivative
-     - ``rd_data``: 3 bits at TT, 19 at FF
-     - none
-     - 2.6 ps (``rd_data[173]``)
-     - 6.7 ps (``rd_data[201]``)
+     - ``rd_data``: 3 bits at SS, 4 at TT, 15 at FF
+     - 4.0 ps (``rd_data[223]``)
+     - 4.9 ps (``rd_data[223]``)
+     - 10.0 ps (``rd_data[223]``)
 
-In the revisions and the grade only one ``rd_data`` bit needs delay
-outside the block, and in the derivative only bits of ``rd_data``. Every
-other input meets hold with an ideal edge and the 0 ps minimum. The
-compact outline needs none. These figures are from the views of run 040.
+In the revisions and the grade no input needs delay outside the block, and
+in the compact outline and the derivative only bits of ``rd_data``. Every
+other input meets hold with an ideal edge and the 0 ps minimum. These
+figures are from the views of run 042.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-At the workload's power (96.6 mW, an estimate from assumed SRAM power) the
+At the workload's power (97.0 mW, an estimate from assumed SRAM power) the
 block adds a static drop of 2.17% of VDD (15.2 mV) and 1.60% of VSS
-(11.2 mV), measured from the bump pads, in both revisions (run 040). The chip's IR budget must
+(11.2 mV), measured from the bump pads, in both revisions (run 042). The chip's IR budget must
 count these on top of its own package and grid drops.
 
 Revision B status
@@ -515,7 +518,7 @@ registers. The minimum delay stays 0, with the same driver and load.
    * - Test ports (``func`` and ``shift``)
      - 40% of the period
 
-Its tree, from the clock tree check on the final layout (run 040):
+Its tree, from the clock tree check on the final layout (run 042):
 
 .. list-table::
    :header-rows: 1
@@ -525,27 +528,27 @@ Its tree, from the clock tree check on the final layout (run 040):
      - Latest arrival (insertion delay)
      - Skew
    * - SS
-     - 256.8 ps
-     - 287.1 ps
-     - 48.1 ps
+     - 245.6 ps
+     - 269.5 ps
+     - 43.4 ps
    * - TT
-     - 194.5 ps
-     - 213.0 ps
-     - 32.7 ps
+     - 186.7 ps
+     - 205.1 ps
+     - 33.1 ps
    * - FF
-     - 160.3 ps
-     - 175.1 ps
-     - 28.1 ps
+     - 154.2 ps
+     - 169.2 ps
+     - 31.4 ps
 
-The sign-off's mean at the port registers is 255.4 ps at SS, with 22.3 ps
-of skew among them. Hold at FF keeps +10.1 ps, above the 6 ps we keep for
-the chip's flat timing, and only ``rd_data[239]`` needs delay outside the
-block with an ideal edge at the pin (table above).
+The sign-off's mean at the port registers is 245.7 ps at SS, with 23.8 ps
+of skew among them (run 042). Hold at FF keeps +9.7 ps, above the 6 ps we keep for
+the chip's flat timing, and no input needs delay outside the block with an
+ideal edge at the pin (table above).
 
-At the workload's power (120.9 mW at 1 GHz, an estimate from the assumed
+At the workload's power (120.8 mW at 1 GHz, an estimate from the assumed
 SRAM power scaled with the clock) the grade adds a static drop of 2.68% of
 VDD (18.8 mV) and 1.98% of VSS (13.9 mV), measured from the bump pads
-(run 040). The grid is revision A's. The chip's IR budget must count these
+(run 042). The grid is revision A's. The chip's IR budget must count these
 on top of its own drops.
 
 The register-file abstract exception above applies to the grade unchanged,
@@ -563,7 +566,7 @@ the same rule. The west edge carries its 728 pins at 0.181 um, the east
 edge 427 and the north edge 66. It is signed off at the same corners, OCV
 and uncertainties as revision A.
 
-Its tree, from the clock tree check on the final layout (run 040):
+Its tree, from the clock tree check on the final layout (run 042):
 
 .. list-table::
    :header-rows: 1
@@ -573,25 +576,26 @@ Its tree, from the clock tree check on the final layout (run 040):
      - Latest arrival (insertion delay)
      - Skew
    * - SS
-     - 249.6 ps
-     - 297.0 ps
-     - 63.2 ps
+     - 258.0 ps
+     - 294.7 ps
+     - 56.2 ps
    * - TT
-     - 188.6 ps
-     - 221.5 ps
-     - 45.8 ps
+     - 193.2 ps
+     - 215.9 ps
+     - 37.9 ps
    * - FF
-     - 155.0 ps
-     - 179.2 ps
-     - 36.3 ps
+     - 157.0 ps
+     - 172.6 ps
+     - 29.7 ps
 
-Hold at FF keeps +8.9 ps on the sign-off's extraction, and no input needs
-delay outside the block with an ideal edge at the pin: the least margin in
-the timing models is +7.3 ps at FF.
+Hold at FF keeps +9.1 ps on the sign-off's extraction (run 042). With an
+ideal edge at the pin, four bits of ``rd_data`` need up to 7.4 ps of delay
+outside the block at FF, two of them up to 7.4 ps at TT and three up to
+12.2 ps at SS, the most at ``rd_data[180]`` (table above).
 
-At the workload's power (96.6 mW) the compact outline adds a static drop of
-1.31% of VDD (9.2 mV) and 1.31% of VSS (9.1 mV), measured from the bump
-pads (run 040). Its M8 and M9 mesh is 6 um apart over the whole core, twice
+At the workload's power (96.8 mW) the compact outline adds a static drop of
+1.31% of VDD (9.2 mV) and 1.31% of VSS (9.2 mV), measured from the bump
+pads (run 042). Its M8 and M9 mesh is 6 um apart over the whole core, twice
 as dense as revision A's outside the context block, and the bumps are
 revision A's: each rail's 50 um apart in a checkerboard, fed over 16 um
 pads.
@@ -615,7 +619,7 @@ the stem ``qps_cqrf``, and the pin order is revision A's. It is timed at
 the same corners, OCV and uncertainties as revision A.
 
 Its tree, from the clock tree check on the final layout with spare cells
-(run 040):
+(run 042):
 
 .. list-table::
    :header-rows: 1
@@ -625,25 +629,27 @@ Its tree, from the clock tree check on the final layout with spare cells
      - Latest arrival (insertion delay)
      - Skew
    * - SS
-     - 248.6 ps
-     - 279.1 ps
-     - 46.4 ps
+     - 252.4 ps
+     - 278.6 ps
+     - 44.4 ps
    * - TT
-     - 187.5 ps
-     - 213.3 ps
-     - 38.6 ps
+     - 190.9 ps
+     - 212.4 ps
+     - 36.7 ps
    * - FF
-     - 153.6 ps
-     - 176.0 ps
-     - 35.2 ps
+     - 157.1 ps
+     - 176.9 ps
+     - 33.7 ps
 
-Hold at FF keeps +7.8 ps on the sign-off's extraction, against the port
-budgets' minimum delay of 0 from the mean clock arrival. With an ideal edge
-at the pin, 19 bits of ``rd_data`` need up to 6.7 ps of delay outside the
-block at FF (``rd_data[201]``), and three of them up to 2.6 ps at TT
-(``rd_data[173]``). The TT and FF timing views list them, and SS needs
-none. The worst input of each interface in ``qps_cqrf_hold.txt``, least
-delay after the clock pin edge, SS / TT / FF:
+Hold at FF keeps +8.4 ps on the sign-off's extraction, from ``wqe_ready``
+to the staging's ``beat1_valid`` register, against the port budgets'
+minimum delay of 0 from the mean clock arrival (run 042, with the routed
+hold repair at 11 ps of dd0d998). With an
+ideal edge at the pin, 15 bits of ``rd_data`` need up to 10.0 ps of delay
+outside the block at FF, four of them up to 4.9 ps at TT and three up to
+4.0 ps at SS, the most at ``rd_data[223]`` in each. The timing views of all
+three corners list them. The worst input of each interface in
+``qps_cqrf_hold.txt``, least delay after the clock pin edge, SS / TT / FF:
 
 .. list-table::
    :header-rows: 1
@@ -651,28 +657,28 @@ delay after the clock pin edge, SS / TT / FF:
    * - Inputs
      - Derivative
    * - ``cmp_``
-     - 190.4 / 151.0 / 130.6 ps
+     - 181.4 / 144.2 / 124.8 ps
    * - ``scan_in[0]`` to ``scan_in[28]``
-     - 171.7 / 138.8 / 122.9 ps
+     - 180.1 / 143.9 / 126.3 ps
    * - ``rd_``
-     - 213.1 / 164.5 / 139.2 ps
+     - 222.1 / 170.2 / 145.6 ps
    * - ``db_``
-     - 182.7 / 143.4 / 123.2 ps
+     - 201.9 / 153.5 / 129.5 ps
    * - ``hw_ready``
-     - 180.0 / 139.2 / 120.5 ps
+     - 173.2 / 141.7 / 126.6 ps
    * - ``wqe_ready``
-     - 122.9 / 105.5 / 95.4 ps
+     - 170.1 / 144.2 / 131.2 ps
    * - ``rr_ready``
-     - 155.9 / 122.9 / 107.0 ps
+     - 140.1 / 109.3 / 95.6 ps
    * - ``scan_in[29]``
-     - 107.8 / 85.4 / 75.3 ps
+     - 49.0 / 46.4 / 51.1 ps
 
-At the workload's power (111.9 mW at the typical corner, an estimate from
-the register files' Liberty and assumed power, run 040) the derivative adds
-a static drop of 2.20% of VDD (15.4 mV) and 2.93% of VSS (20.5 mV),
+At the workload's power (112.2 mW at the typical corner, an estimate from
+the register files' Liberty and assumed power, run 042) the derivative adds
+a static drop of 2.20% of VDD (15.4 mV) and 2.95% of VSS (20.6 mV),
 measured from the bump pads, the worst VSS at the odd pair's high file.
-That is 15.3 mW and 1.33 points of VSS more than revision A's signed-off
-96.6 mW and 1.60%, on revision A's grid and bumps, and leaves 0.07% of the
+That is 15.3 mW and 1.35 points of VSS more than revision A's signed-off
+97.0 mW and 1.60%, on revision A's grid and bumps, and leaves 0.05% of the
 block's 3% on VSS. The chip's IR budget must count these on top of its own
 drops.
 
@@ -688,8 +694,8 @@ holds four ``NAND2x1`` and four ``NOR2x1``, two each of ``INVx1``,
 ``HB1xp67``, a ``TIELOx1`` and a ``TIEHIx1`` that tie the cluster's inputs,
 and two ``SDFHx1`` scan flops with D tied low: 1,225 cells, 98 of them
 flops. The flops are clock sinks of the tree already, 94 on ``clk`` and 4
-on ``tmr_clk`` (clusters ``spare_10_0`` and ``spare_9_0``, nearest the
-event timers), and sit in the scan chains, so a change that takes one adds
+on ``tmr_clk`` (clusters ``spare_10_2`` and ``spare_10_3`` in the layout
+of run 042, nearest the event timers), and sit in the scan chains, so a change that takes one adds
 no sink and keeps the chains. The spares are named
 ``spare_COLUMN_ROW_KIND_N``; their outputs are unconnected, and every
 output rests at a fixed value.

@@ -561,9 +561,15 @@ Throughput and latency
    * - SQ doorbells
      - 1 per cycle
      - sustained, also while picks clear ready bits (QPs at zero credit or
-       not enabled), with doorbells spread over the QPs. Doorbells rung in
-       QPN order follow the pick from row to row and are taken at 0.93 a
-       cycle or more.
+       not enabled), unless both of these hold for one leaf macro (QPN
+       bit 6): each doorbell goes to another leaf row (QPN bits [13:6])
+       than the one before it in that macro, and the bits that picks clear
+       lie in rows that still hold another set bit (a QP with work beside
+       the QPs rung). Doorbells are then taken at 0.5 a cycle or more,
+       because each loop pass of the context cache brings at most one
+       clear or refill set, which can cost the doorbell one cycle. The
+       ready tree alone takes 0.826 a cycle with 128 such rows rung in
+       turn.
    * - WQEs issued
      - 1 per 2 cycles
      - warm context cache, one or more backlogged SQs, ``wqe_ready`` and

@@ -115,38 +115,52 @@ flops marks the rows that may hold a set bit.
 
 * A set (an SQ doorbell, a credit refill that raises the credit from zero, or
   a rewind that carries a doorbell) is one masked write of a 1, and marks the
-  row in the summary in the same cycle.
+  row in the summary in the same cycle. A set to a row whose summary bit is
+  clear writes the whole row, because the row may still hold bits of clears
+  that left without a write.
 * A clear comes from the context cache (a pick at zero credit or of a
   disabled QP) or from the staging (an unposted WQE). It waits in the clear
   queue of its macro, which has eight entries. A set of the same bit in the
   same cycle or later turns every waiting clear of that bit into a bubble,
   which is popped without a write.
+* The head clear first reads its row, ahead of the pick's read of that macro.
+  In the next cycle, if the row read holds no set bit but the head's, the
+  head leaves without a write and the row's summary bit is cleared, unless a
+  set reaches the row in that cycle. Otherwise the head may now be written.
+  A set written to the row in the cycle of the read takes the head into its
+  write, and there is no check.
 * Each macro's write port takes a set from the context cache (a refill, or a
-  rewind that carries a doorbell) first, then the head clear if it is urgent,
-  then the doorbell set, then the head clear. A clear therefore waits for a
-  cycle in which the doorbell goes to the other macro or to the clear's own
-  row. The head becomes urgent once it has waited 15 cycles or six clears
-  are queued, so a doorbell in every cycle cannot hold clears off.
-* Requests for one row share a single masked write. Every waiting clear of
-  the row being written joins it and leaves a bubble, so the clears of the
-  row that the pick works through are written together. A set beats a clear
-  of the same bit.
-* A clear written alone in its macro reads its row in the cycle it is
-  written, ahead of the pick's read of that macro. In the next cycle, if the
-  row read holds no set bit besides the clears written and no set reaches
-  the row in that cycle, its summary bit is cleared. A set in the cycle of
-  the write joins the write, so there is no check then. Each macro checks its
-  own clears, so clears of both macros can be written in one cycle.
+  rewind that carries a doorbell) first, then the head clear if it is
+  urgent, then the held sets if the doorbell goes to another row, then a
+  head clear whose row holds other bits, then the held sets and the
+  doorbell. The head becomes urgent once it has waited 15 cycles or six
+  clears are queued, and is then written without the first read, so a
+  doorbell in every cycle cannot hold clears off.
+* A doorbell that does not get its macro's write port is taken and held,
+  and later doorbells to the same row join it. Each macro holds the sets of
+  one row. Doorbells to one row therefore leave the write port to the
+  clears, and a doorbell to another row waits only while a set from the
+  context cache or an urgent clear has the port.
+* Requests for one row share a single masked write. The held sets, the
+  doorbell and every waiting clear of the row being written join it, and
+  the clears leave bubbles. A set beats a clear of the same bit.
+* A head clear that wins the write port reads its row in the same cycle,
+  ahead of the pick's read of that macro. In the next cycle, if the row read
+  holds no set bit besides the clears written and a new head on that row,
+  and no set reaches the row in that cycle, its summary bit is cleared. Each macro checks its own
+  clears, so clears of both macros can be checked in one cycle.
 
 The pick searches the summary round robin for the next marked row after the
 last one, reads that row, and takes its set bits in QPN order, one each cycle,
 first from the row read and then from what is left of it. A clear written to
-the row is removed from the remainder. The next row is found ahead of its
+the row, or a head clear that leaves it on an empty check, is removed from the
+remainder. The next row is found ahead of its
 read, so the pick yields up to one QPN every cycle into a two-entry pick
 buffer in the context cache. A bit set after its row was read is found on the
 next round.
 
-A stale pick (a bit cleared after its row was read) is harmless. The access
+A stale pick (a bit cleared after its row was read, or a bit left in a row
+whose summary bit was cleared after the pick chose it) is harmless. The access
 sees zero credit or fetches an unposted WQE again, and clears the bit again.
 
 Context cache
@@ -915,14 +929,15 @@ Once six clears are queued, the head is written or popped in every cycle
 without a set from the context cache to its macro, so a queue holds at most
 seven clears and eight entries are enough.
 
-The pick takes the set bits of one row at up to one every two cycles (one
-loop pass each), so the clears of a busy row arrive in one macro at that
-rate. They wait together and are written in one masked write, and an urgent
-head costs the doorbell a cycle only when 15 cycles or six clears have built
-up. The doorbell rates below were measured on the ready tree alone, with a
-doorbell offered in every cycle, a pick taken every second cycle and each
-pick returned as a clear three cycles later, over 16,000 cycles
-(``make ready-tree-rates``, run 039).
+A head that leaves on an empty check takes no write, and neither does a
+doorbell held with the sets of its row, so doorbells keep the write port in
+the usual traffic: QPs alone in their rows, whose clears empty them, and
+doorbells that stay in one row for a while, as in QPN order. The doorbell
+rates below were measured on the ready tree alone, with a doorbell offered in
+every cycle, a pick taken every second cycle and each pick returned as a clear
+three cycles later, over 16,000 cycles (``make ready-tree-rates``, run 041).
+The same run checks every pattern against a reference of the bits: after the
+doorbells stop, every bit last set is picked and cleared.
 
 .. list-table::
    :header-rows: 1
@@ -934,19 +949,30 @@ pick returned as a clear three cycles later, over 16,000 cycles
    * - Random over all 16,384 QPs
      - 1.000
    * - Random over 256 QPs in the rows of one macro
-     - 0.990
+     - 1.000
    * - QPs 0 to 255 in turn
-     - 0.980
+     - 1.000
    * - QPs 0 to 16,383 in turn
-     - 0.962
+     - 1.000
    * - 256 QPs in the rows of one macro, in turn
-     - 0.935
+     - 1.000
+   * - QPs 128r + r mod 64 (r = 0 to 127, each alone in a row of macro 0),
+       in turn and at random
+     - 1.000
+   * - The same, with a second QP in each row that keeps its bit, in turn
+       and at random
+     - 0.826 and 0.832
 
-Doorbells rung in QPN order follow the pick from row to row, so for stretches
-of a row both land in one macro. There the clears build up to six and take
-one cycle in about twelve, and the rate stays under one a cycle. The
+The last pattern is the one in which the write port is short. Each doorbell
+goes to another row of one macro, so no two share a write, and each clear
+falls in a row that keeps another bit, so it cannot leave without a write.
+Every doorbell and every clear then needs that macro's port, the clears wait
+until they are urgent, and each urgent clear costs the doorbell a cycle. A
+doorbell loses a cycle only to a refill set or an urgent clear of its macro,
+and the context cache sends at most one clear or set every two cycles. The
 testbench measures the rate through the whole block, in turn and at random,
-on QPs of one macro and of both (``clears`` run, Verification).
+on QPs of one macro and of both (``clears`` run, Verification), in patterns
+without QPs that keep their bits.
 
 Lock slots
 ~~~~~~~~~~
@@ -1449,20 +1475,20 @@ The two flops of a cluster are scan flops of the design's own type, with
 D tied low. Their clock pins are on the clock net before the tree is
 built, so the tree drives them as sinks and a later change adds none. The
 two clusters nearest the middle of the ``tmr_clk`` registers put their
-flops on ``tmr_clk`` (spare_10_0 and spare_9_0 in the layout of run 040,
+flops on ``tmr_clk`` (spare_10_2 and spare_10_3 in the layout of run 042,
 4 flops), and every other
 spare flop is on ``clk`` (94 flops), so that a fix in either domain can
 take a flop without moving a sink between trees (E-5). The flops are
 stitched into the chains like any register. The 29 ``clk`` chains then
-hold 531 flops (the last 522), and the ``tmr_clk`` chain 560, within 600
-(run 040).
+hold 536 flops (the last 530), and the ``tmr_clk`` chain 560, within 600
+(run 042).
 
 The floorplan check holds the clusters: their count against the grid drawn
 from the rows and macros, the mix of each cluster, the spare flops on each
 clock, no spare cell under a macro or its halo, and the farthest row point
 from a cluster's centre. That distance may exceed the pitch only where grid
 points fall on macros, and is bounded at 2.5 pitches. On the base it is
-58.1 um, in the row sliver between the staging macro and the die's north
+58.2 um, in the row sliver between the staging macro and the die's north
 edge.
 
 Hold repair at the loads
@@ -1950,6 +1976,14 @@ does not see them:
   on its own sweep alone, which is the longest of the three, so nothing
   changes after any reset.
 
+With the ready tree's held sets and row checks (3f8e64f) the draw changed.
+In revision A it left a compare of the context cache's write-back
+completion queue alive, which closed the wrong lock slot's write-back, and
+the ``wb_order`` run now catches it (84b6db9). The bench then catches 28 of
+30 and 19 of 20 in revision A (run 042). The control survivor is the write
+enable of ready leaf 0 stuck at true. With nothing taken the leaf's write
+mask is all zero, so that write changes nothing, and no bench can see it.
+
 Array index ranges
 ~~~~~~~~~~~~~~~~~~
 
@@ -2050,6 +2084,12 @@ report, a review finding or a failing test, and each one is listed here.
        being written joins the write, and the head goes before the
        doorbell only after 15 cycles or with six clears queued
      - Failing ``clears`` run (0.8995 doorbells a cycle), Q-1
+     - ``clears``, ``ready_race``, ``fetch_race``, ``make ready-tree-rates``
+   * - A head clear reads its row first and leaves without a write when
+       the row holds no other bit; a doorbell that does not get its macro's
+       write port is held with the other sets of its row
+     - Failing ``clears`` run (0.5015 doorbells a cycle with QPs each alone
+       in a row of one macro, rung in turn), Q-1
      - ``clears``, ``ready_race``, ``fetch_race``, ``make ready-tree-rates``
 
 Revision B was made from revision A's final database by the ECO stage, with

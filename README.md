@@ -12,30 +12,42 @@ at 800 MHz, with 14 SRAM macros and full scan.
 
 ## Status
 
-The figures below are from commit 92c36eb (RTL of 7562e5b). Each of the
-five configurations was laid out from it and passed its whole sign-off,
-run one configuration at a time with `--record` (run 040): **`SIGNOFF
-PASS`** for revision A, revision B, the 1 GHz grade, the compact outline
-and the register-file derivative. Every check of the project's own passed
-as well, except the compact outline's utilization: 65.99% at the
-floorplan against the band of 64.5% to 65.5% around its 65%, and 70.31%
-routed against the ceiling of 70% (pending row `compact_utilization`).
-The bad case of that band, drawn for the smaller netlist, failed in the
-same run and is drawn again since; it now fails as it must. All five
-configurations are signed off by the sign-off command, and the compact
-outline misses that own target.
+The figures below are from commit 3f8e64f, the RTL of the ready tree's
+held sets and row checks, and for the register-file derivative from
+dd0d998, which only widens its routed hold repair. Each of the five
+configurations was laid out and passed its whole sign-off, run one
+configuration at a time with `--record` (run 042): **`SIGNOFF PASS`** for
+revision A, revision B, the 1 GHz grade, the compact outline and the
+register-file derivative. Every check of the project's own passed as
+well, except three utilization targets: the compact outline at 66.78% of its core at the
+floorplan, against the band of 64.5% to 65.5%, and at 71.48% routed,
+against its ceiling of 70% (pending row `compact_utilization`), and the
+grade at 55.70% routed, against its ceiling of 55% (pending row
+`grade_utilization`). The compact outline's band bad case, drawn for the
+smaller netlist, read 64.73% and did not fail in that run. It is drawn
+again since (060797d) and fails as it must. All five configurations are
+signed off by the sign-off command, and the compact outline and the grade
+miss those own targets. The derivative's own hold check failed at
+3f8e64f (+5.1 ps at FF against the 6 ps kept for the chip) and passes at
+dd0d998. The other commits since 3f8e64f change the bench (`wb_order`,
+84b6db9), the compact band's bad case (060797d) and the documents.
 Release 1.6, one `make signoff` with `--release` from a clean checkout,
 is not made on this commit. The last release is 1.5 (bb6eb28, run 037),
 whose ready tree had one clear queue.
 
-Since release 1.5 the ready tree has a clear queue for each leaf macro,
-and the clears of the row being written go with it, so that doorbells
-keep one a cycle while the picks clear ready bits, at zero credit or on
-QPs that are not enabled (bench `clears`, run 039). The tree grew from
-1,165 to 1,478 um2 of cells, and revision A's netlist from 51,041 to
-53,936 cells. Every configuration now also repairs hold on its routed
-layout at the inputs under 8 ps, and every switching input has a port
-buffer.
+Since release 1.5 the ready tree has a clear queue for each leaf macro.
+A head clear first reads its row and leaves without a write when the row
+holds no other bit, and a doorbell that does not get its macro's write
+port is held with the other sets of its row. Doorbells are taken at one
+a cycle while picks clear ready bits, at zero credit or on QPs that are
+not enabled, in all six patterns of the bench's `clears` run: QPs each
+alone in a row of one leaf macro in turn and at random, the QPs of four
+rows of one macro in turn and at random, QPs 0 to 255 in turn and QPs
+spread over both macros (0.9998 or more, runs 041 and 042). One traffic
+pattern stays under one a cycle (below, and row
+`doorbell_rate_kept_rows`). Revision A's netlist grew from 51,041 cells
+to 55,496. Every configuration also repairs hold on its routed layout at
+the inputs under 8 ps, and every switching input has a port buffer.
 
 The metal-only change `qps_cqrf_eco` (STATUS [47:32], the count of
 records consumed for a disabled CQ) was made and signed off on the
@@ -54,7 +66,7 @@ every bench run, `one_macro` included (0.50 against 0.40). Its base holds
 151.5 um2: 196 each of `NAND2x1` and `NOR2x1`, 98 each of `INVx1`,
 `BUFx2`, `AOI22x1`, `OAI22x1`, `XOR2x1` and `XNOR2x1`, 49 `HB1xp67`, 49
 each of the two tie cells and 98 scan flops, 4 of them on `tmr_clk`
-(runs 035 and 040, `runs/spares_cqrf.png`).
+(runs 035 and 042, `runs/spares_cqrf.png`).
 
 The compact outline (`qps_compact`) is revision A's netlist, macros, clocks,
 port budgets and pin order on a 231.120 x 146.070 um die (33,760 um2), 22.5%
@@ -82,31 +94,32 @@ meets it.
 
 | Target | Specification | Revision A | Revision B | 1 GHz grade | Compact outline | Register-file derivative | Source |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Setup, SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | slack at least 0 (`clk` 1.25 ns; grade 1.0 ns) | func +52.0 ps (SS), +295.6 (TT), +377.2 (FF), TNS 0; shift +877.8, +981.6, +1,034.2 | func +52.2 ps (SS), +293.5 (TT), +377.5 (FF), TNS 0; shift +877.8, +981.0, +1,034.6 | func +111.8 ps (SS), +230.7 (TT), +293.7 (FF), TNS 0; shift +895.7, +993.1, +1,041.6 | func +79.6 ps (SS), +273.8 (TT), +367.8 (FF), TNS 0; shift +884.3, +983.9, +1,036.6 | func +129.2 ps (SS), +318.9 (TT), +391.8 (FF), TNS 0; shift +854.6, +965.9, +1,024.5 | sign-off, run 040 |
-| Hold, 8 ps uncertainty | slack at least 0; 6 ps kept at FF for the chip | +31.3 ps (SS), +18.9 (TT), +6.1 (FF), both modes | +31.3 (SS), +18.4 (TT), +6.5 (FF) | +40.3 (SS), +22.3 (TT), +10.1 (FF), both modes | +31.1 (SS), +19.2 (TT), +8.9 (FF), both modes | +21.4 (SS), +18.9 (TT), +7.8 (FF), both modes | sign-off, run 040 |
-| Port budgets | A, compact, derivative: 500 ps (`db_`, `wqe_`, `cmp_`), 560 ps (`rr_`, `rd_`, `hw_`); B: `db_` in, `wqe_` out 625 ps; grade: 400 and 448 ps | met at every corner; least output setup at SS +310.8 ps (`rr_tag`) | met at every corner; least output setup at SS +289.3 ps (`wqe_psn`) | met at every corner; least output setup at SS +185.2 ps (`rr_addr`) | met at every corner; least output setup at SS +302.4 ps (`rr_addr`) | met at every corner; least output setup at SS +317.0 ps (`db_ready`) | sign-off, run 040 |
-| Disturbed instances, rev B | at most 3%; no clock cell or flop changed | - | 0.37%: 32 added, 215 resized, 0 moved of 67,525; 1,151 clock cells and 16,050 registers and gates unchanged | - | - | - | sign-off goal and own check, run 040 |
-| Doorbells | 1 per cycle | 1.0; 1.0 while picks clear ready bits (`clears`) | same RTL | 1.0; 1.0 (`clears`) | 1.0; 1.0 (`clears`) | 1.0; 1.0 (`clears`) | bench, run 040 |
-| WQEs | 1 per 2 cycles | 0.4996 | same RTL | 0.4996 | 0.4996 | 0.4992 | bench `workload`, run 040 |
-| CQEs | 1 per 2 cycles | 0.50 (`workload`, `event_storm`, `arm_macro`); 0.4995 with paired CQ numbers; **0.40** with arms to a CQ macro that missing records keep busy | same RTL | 0.50; 0.4993 paired; **0.40** | 0.50; 0.4995 paired; **0.40** | 0.50 in every run: `workload`, `event_storm`, `arm_macro`, `paired_cq` and `one_macro` | bench, run 040 |
-| Completion record to CQE | at most 5 cycles | 5 | same RTL | 5 | 5 | 5 | bench `latency`, run 040 |
-| Bench | every run passes | 16 of 16 | 16 of 16 | 16 of 16 at 1.0 ns | 16 of 16 | 16 of 16 on its own RTL | sign-off, run 040 |
-| Coverage | 90% of lines and of branches | 99.17% of lines, 99.04% of branches | same | same at 1.0 ns | same | 99.15% of lines, 99.03% of branches | sign-off, run 040 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 at 1.0 ns | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off, run 040 |
-| Cells | about 50,000 | 53,936 from synthesis; 67,511 placed with clock tree, buffers and hold cells | 67,543 placed | 55,257 from synthesis; 71,085 placed | 53,936 from synthesis; 68,826 placed | 52,800 from synthesis; 67,094 placed with the 1,225 spare cells | sign-off, run 040 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | slack at least 0 (`clk` 1.25 ns; grade 1.0 ns) | func +128.5 ps (SS), +308.6 (TT), +385.9 (FF), TNS 0; shift +907.7, +1,001.4, +1,046.7 | func +128.1 ps (SS), +300.8 (TT), +385.2 (FF), TNS 0; shift +907.7, +1,001.4, +1,047.1 | func +33.5 ps (SS), +181.2 (TT), +256.0 (FF), TNS 0; shift +902.9, +1,002.0, +1,049.4 | func +71.4 ps (SS), +276.1 (TT), +374.3 (FF), TNS 0; shift +856.3, +968.9, +1,026.9 | func +49.3 ps (SS), +265.0 (TT), +355.4 (FF), TNS 0; shift +876.7, +980.0, +1,032.7 | sign-off, run 042 |
+| Hold, 8 ps uncertainty | slack at least 0; 6 ps kept at FF for the chip | +26.2 ps (SS), +17.9 (TT), +7.7 (FF), both modes | +26.2 ps (SS), +17.9 (TT), +8.1 (FF), both modes | +30.3 ps (SS), +18.6 (TT), +9.7 (FF), both modes | +22.3 ps (SS), +16.6 (TT), +9.1 (FF), both modes | +29.3 ps (SS), +19.1 (TT), +8.4 (FF), both modes | sign-off, run 042 |
+| Port budgets | A, compact, derivative: 500 ps (`db_`, `wqe_`, `cmp_`), 560 ps (`rr_`, `rd_`, `hw_`); B: `db_` in, `wqe_` out 625 ps; grade: 400 and 448 ps | met at every corner; least output setup at SS +243.4 ps (`rr_addr`) | met at every corner; least output setup at SS +251.7 ps (`rr_addr`) | met at every corner; least output setup at SS +143.3 ps (`rr_tag`) | met at every corner; least output setup at SS +316.6 ps (`hw_data`) | met at every corner; least output setup at SS +304.9 ps (`rr_addr`) | sign-off, run 042 |
+| Disturbed instances, rev B | at most 3%; no clock cell or flop changed | - | 0.45%: 85 added, 234 resized, 0 moved of 70,599; 1,116 clock cells and 16,198 registers and gates unchanged | - | - | - | sign-off goal and own check, run 042 |
+| Doorbells | 1 per cycle | 1.0; 0.9998 while picks clear ready bits (`clears`, least of six patterns); 0.826 in the ready tree alone when every doorbell and every clear needs a write of one leaf macro (pending row) | same RTL | 1.0; 1.0 (`clears`) | 1.0; 0.9998 (`clears`) | 1.0; 1.0 (`clears`) | bench, run 042; ready tree alone, run 041 |
+| WQEs | 1 per 2 cycles | 0.4996 | same RTL | 0.4996 | 0.4996 | 0.4992 | bench `workload`, run 042 |
+| CQEs | 1 per 2 cycles | 0.50 (`workload`, `event_storm`, `arm_macro`); 0.499 with paired CQ numbers; **0.40** with arms to a CQ macro that missing records keep busy | same RTL | 0.50; 0.4993 paired; **0.40** | 0.50; 0.499 paired; **0.40** | 0.50 in `workload`, `event_storm`, `arm_macro`, `one_macro` and paired CQ numbers | bench, run 042 |
+| Completion record to CQE | at most 5 cycles | 5 | same RTL | 5 | 5 | 5 | bench `latency`, run 042 |
+| Bench | every run passes | 16 of 16 | 16 of 16 | 16 of 16 at 1.0 ns | 16 of 16 | 16 of 16 on its own RTL | sign-off, run 042 |
+| Coverage | 90% of lines and of branches | 99.18% of lines, 99.06% of branches | same | same at 1.0 ns | same | 99.17% of lines, 99.05% of branches | sign-off, run 042 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20; 28 of 30, 19 of 20 with `wb_order` (84b6db9) | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 at 1.0 ns | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 with `wb_order` | sign-off, run 042 |
+| Cells | about 50,000 | 55,496 from synthesis; 70,585 placed with clock tree, buffers and hold cells | 70,670 placed | 55,701 from synthesis; 73,446 placed | 55,496 from synthesis; 71,908 placed | 55,621 from synthesis; 72,953 placed with the 1,225 spare cells | sign-off, run 042 |
 | SRAM macros | 14 | 14 | 14 | 14 | 14 | 16 (4 register files in place of 2 CQ-state macros) | design |
-| SLVT share | at most 35% of cells; LVT unrestricted | 3.3% | 3.6% | 9.6% SLVT, 8.0% LVT | 3.2% | 4.4% (spares counted) | own script, run 040 |
-| Starting utilization | A: 50%; compact: 65% (own check 64.5 to 65.5%) | 50.85% at the floorplan, 54.01% routed, in the fixed core | 54.02% routed | 50.98% at the floorplan, 54.83% routed | **65.99%** at the floorplan, outside 64.5 to 65.5%; **70.31%** routed, over the own check's 70% | 49.90% at the floorplan, 53.44% routed | own script, run 040 |
-| `clk` skew, insertion delay | 80 ps, 350 ps | 54.1 / 278.6 ps (SS), 42.1 / 213.0 (TT), 37.8 / 178.7 (FF) | 55.1 / 279.6 (SS), 42.1 / 213.0 (TT), 37.8 / 178.7 (FF) | 48.1 / 287.1 (SS), 32.7 / 213.0 (TT), 28.1 / 175.1 (FF) | 63.2 / 297.0 (SS), 45.8 / 221.5 (TT), 36.3 / 179.2 (FF) | 46.4 / 279.1 (SS), 38.6 / 213.3 (TT), 35.2 / 176.0 (FF) | own script, run 040 |
-| Signal layers | M1 to M7 | 0 router violations, 0 DRC markers in the windows judged, LVS clean | same | same | same | same | sign-off, run 040 |
-| Power | estimate | 96.6 mW | 96.6 mW | 120.9 mW | 96.6 mW | 111.9 mW (estimate: assumed SRAM power) | sign-off, run 040 |
-| Static IR drop | 3% per rail | 2.17% VDD, 1.60% VSS (estimate: typical-only SRAM power) | 2.17% VDD, 1.60% VSS | 2.68% VDD, 1.98% VSS (estimate) | 1.31% VDD, 1.31% VSS (estimate) | 2.20% VDD, 2.93% VSS (estimate) | sign-off, run 040 |
-| Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | same chains | 30 chains, longest 556, shift simulated | 30 chains, longest 556, shift simulated | 30 chains with the 98 spare flops, longest 560, shift simulated | own script, run 040 |
-| Die | A and derivative: at most 43,600 um2; compact: at most 34,000 um2; 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | same outline | 231.120 x 146.070 um (33,760 um2) | same outline as revision A | sign-off, run 040 |
+| SLVT share | at most 35% of cells; LVT unrestricted | 4.1% | 4.4% | 4.6% SLVT, 7.4% LVT | 3.0% | 2.5% (spares counted) | own script, run 042 |
+| Starting utilization | A: 50%; compact: 65% (own check 64.5 to 65.5%) | 51.94% at the floorplan, 54.96% routed, in the fixed core | 54.98% routed | 52.02% at the floorplan, **55.70%** routed, over the own check's 55% | **66.78%** at the floorplan, outside 64.5 to 65.5%; **71.48%** routed, over the own check's 70% | 51.17% at the floorplan, 54.70% routed | own script, run 042 |
+| `clk` skew, insertion delay | 80 ps, 350 ps | 44.2 / 272.5 ps (SS), 37.6 / 210.9 (TT), 37.1 / 176.4 (FF) | 44.2 / 272.5 ps (SS), 37.6 / 210.9 (TT), 37.1 / 176.4 (FF) | 43.4 / 269.5 ps (SS), 33.1 / 205.1 (TT), 31.4 / 169.2 (FF) | 56.2 / 294.7 ps (SS), 37.9 / 215.9 (TT), 29.7 / 172.6 (FF) | 44.4 / 278.6 ps (SS), 36.7 / 212.4 (TT), 33.7 / 176.9 (FF) | own script, run 042 |
+| Signal layers | M1 to M7 | 0 router violations, 0 DRC markers in the windows judged, LVS clean | same | same | same | same | sign-off, run 042 |
+| Power | estimate | 97.0 mW | 97.0 mW | 120.8 mW | 96.8 mW | 112.2 mW (estimate: assumed SRAM power) | sign-off, run 042 |
+| Static IR drop | 3% per rail | 2.17% VDD, 1.60% VSS (estimate: typical-only SRAM power) | 2.17% VDD, 1.60% VSS | 2.68% VDD, 1.98% VSS (estimate) | 1.31% VDD, 1.31% VSS (estimate) | 2.20% VDD, 2.95% VSS (estimate) | sign-off, run 042 |
+| Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | same chains | 30 chains, longest 556, shift simulated | 30 chains, longest 556, shift simulated | 30 chains with the 98 spare flops, longest 560, shift simulated | own script, run 042 |
+| Die | A and derivative: at most 43,600 um2; compact: at most 34,000 um2; 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | same outline | 231.120 x 146.070 um (33,760 um2) | same outline as revision A | sign-off, run 042 |
 
-Every figure above is from run 040: one build of the five layouts at
-commit 92c36eb, then one whole sign-off of each with `--record` and the
-project's own checks. `runs/` holds the record of each run: among them
+Every figure above is from run 042: one build of the five layouts at
+commit 3f8e64f, then one whole sign-off of each with `--record` and the
+project's own checks, the derivative's layout and sign-off again at
+dd0d998 with its routed hold repair at 11 ps. `runs/` holds the record of each run: among them
 `runs/015-cq-macro-select.rst` the ten worst setup and hold paths of
 revision A's first signed-off layout, `runs/016-release-1.0.rst` revision
 A against revision B, `runs/017-grade-first-layout.rst` to
@@ -119,8 +132,9 @@ drop estimates, `runs/031-hold-eco-ends.rst` the hold ECO's ends,
 `runs/035-cqrf-spares-placement.rst` and `runs/036-cqrf-spares-signoff.rst`
 the spare cells, `runs/037-release-1.5.rst` the last release,
 `runs/038-eco-cqrf-signoff.rst` the metal-only change on release 1.5's
-derivative, `runs/039-ready-tree-clears.rst` the doorbell rate while picks
-clear ready bits and `runs/040-signoff-92c36eb.rst` the present sign-off.
+derivative, `runs/039-ready-tree-clears.rst` and
+`runs/041-ready-tree-held-sets.rst` the doorbell rate while picks clear
+ready bits, and `runs/042-signoff-3f8e64f.rst` the present sign-off.
 The pictures are `runs/route.png`, `runs/place.png`, `runs/route_revb.png`,
 `runs/route_1g.png`, `runs/place_compact.png`, `runs/route_compact.png`,
 `runs/route_cqrf.png` and `runs/spares_cqrf.png` of the present layouts,
@@ -129,19 +143,28 @@ and `runs/ir_compact_place.png`, `runs/ir_cqrf_place.png`,
 
 ## Open
 
-- **Compact outline, utilization.** 65.99% of the core at the floorplan,
-  outside the own check's band of 64.5% to 65.5%, and 70.31% routed, over
-  its ceiling of 70% (pending row `compact_utilization`, run 040). The ready tree's per-macro clear queues
-  added about 313 um2 of cells, and the compact die, held at 33,760 um2
-  with its pins and pin order, would need about 34,250 um2 for 65%, over
-  its limit of 34,000 um2. A smaller merge of the clears is the open
-  work; the sign-off itself passes.
-- **Doorbells that follow the pick.** Doorbells spread over the QPs are
-  taken at one a cycle while picks clear ready bits. Rung in QPN order,
-  which makes them follow the pick from row to row, they are taken at
-  0.935 to 0.980 a cycle, and at 0.990 at random over QPs of one leaf
-  macro's rows (the ready tree alone, `make ready-tree-rates`, run 039).
-  The interface note states the condition.
+- **Doorbells where every write goes to a new row.** When each doorbell
+  goes to another leaf row of one leaf macro than the one before it, and
+  the picks clear bits in rows of that macro that keep another set bit (a
+  QP with work beside the QPs rung), every doorbell and every clear needs
+  that macro's one write port. The ready tree alone then takes 0.826
+  doorbells a cycle in turn and 0.832 at random over 128 such rows
+  (`make ready-tree-rates`, run 041), and the block at least 0.5, since
+  each loop pass of the context cache brings at most one clear or refill
+  set (pending row `doorbell_rate_kept_rows`). The interface note states
+  the condition. The bench's `clears` run has no such rows.
+- **Compact outline, utilization.** 66.78% of the core at the floorplan,
+  outside the own check's band of 64.5% to 65.5%, and 71.48% routed, over
+  its ceiling of 70% (pending row `compact_utilization`, run 042). The
+  ready tree's clear queues, held sets and row checks added about 560 um2
+  of cells since release 1.5, and the compact die, held at 33,760 um2
+  with its pins and pin order, would need about 34,700 um2 for 65%, over
+  its limit of 34,000 um2. The sign-off itself passes.
+- **1 GHz grade, utilization.** 55.70% routed, over the own check's
+  ceiling of 55% on revision A's outline (pending row `grade_utilization`,
+  run 042). The grade's hold repair, with its two stronger delay cells,
+  inserts 9,238 hold buffers against revision A's 7,289. One layout was
+  made; the sign-off itself passes.
 - **Metal-only change of the derivative (`qps_cqrf_eco`).** It was signed
   off on the derivative's layout of release 1.5 (run 038) and is built at
   commit 7634c57, where the project's own equivalence of its final netlist
@@ -149,16 +172,17 @@ and `runs/ir_compact_place.png`, `runs/ir_cqrf_place.png`,
   their spare names (pending row `equivalence_final_eco`; the sign-off's
   equiv check passes). It is not built from the derivative's present
   layout.
-- Revision A's FF hold is +6.1 ps and revision B's +6.5 ps against the
-  6 ps kept for the chip, both on the shift link from `scan_in[14]`
-  (run 040).
-- The derivative's VSS drop of 2.93% lies 0.07% under the 3% limit, at
-  the odd pair's high file (run 040), on revision A's grid and the assumed
+- The own hold check reads +6.2 ps at FF in revisions A and B against the
+  6 ps kept for the chip, on a shift link (run 042); the sign-off reads
+  +7.7 and +8.1 ps.
+- The derivative's VSS drop of 2.95% lies 0.05% under the 3% limit, at
+  the odd pair's high file (run 042), on revision A's grid and the assumed
   register-file power.
-- With an ideal edge at the pin, `rd_data[40]` needs 0.9 ps of delay
-  outside the block at FF in revisions A and B, `rd_data[239]` 5.9 ps in
-  the grade, and 19 `rd_data` inputs of the derivative up to 6.7 ps
-  (integration notes, run 040).
+- With an ideal edge at the pin, no input of revisions A and B or the grade
+  needs delay outside the block, while up to 4 `rd_data` inputs of the
+  compact outline need up to 12.2 ps (at SS) and 15 of the derivative up
+  to 10.0 ps (at FF) (integration notes, run 042). With the sign-off's
+  input driver every input meets hold.
 - In revisions A and B, the 1 GHz grade and the compact outline, with arms
   to uncached CQs of a CQ macro that records keep busy (records rotating
   over more than four CQs of one macro, which under the parity select takes
@@ -181,8 +205,11 @@ and `runs/ir_compact_place.png`, `runs/ir_cqrf_place.png`,
   its beat from a CQE (design review R-5).
 - With six lock slots the miss-heavy issue rate is about 0.28 WQE a cycle,
   below the plan's estimate of one third (run 010).
-- Two mutants survive the bench in every configuration (run 040, as in run
-  032); `doc/spec.rst` gives the reason for each.
+- The mutant draw of run 042 left four survivors in every configuration,
+  27 of 30 and 19 of 20 caught. The bench's `wb_order` run (84b6db9)
+  catches the write-back completion compare among them, 28 of 30 in
+  revision A. The other three, two of them those of run 032 and one an
+  equivalent write enable, are explained in `doc/spec.rst`.
 - After an unposted WQE is dropped, a QP with credit left can be fetched
   up to three more times by picks made before the ready-bit clear reached
   the ready tree (in `idle_credit`, a QP with three posted WQEs and a
@@ -231,6 +258,7 @@ sign-off on each placed DEF, equivalence of each placed netlist with the
 RTL, the floorplan check of all four with the compact outline's 64% bad
 case and the derivative's stacked-files and missing-cluster bad cases, the bad cases of the
 abstract, revision B, view, power estimate and drop verdict checks, the
+ready tree alone against a reference of its bits with its bad case, the
 lock and design checks of the
 revision B, grade and compact configurations, the project's own checks and
 the index range assertions, and ends with a line of passed and failed
