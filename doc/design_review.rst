@@ -652,9 +652,9 @@ the release's figures. Its own arithmetic held: a worst path of about
      - minor (serious at the chip)
      - Scan flops are barred from repair, so no flop changes threshold
        after synthesis: the grade's final layout has the 51 SLVT and 65 LVT
-       flops that synthesis chose, of 15,682. The grade repairs hold with 7
-       and 18 ps of margin, and the hold check holds FF to 6 ps on every
-       final layout.
+       flops that synthesis chose, of 15,682. The grade repaired hold with 7
+       and 18 ps of margin, with revision A's 5 and 15 ps since run 042,
+       and the hold check holds FF to 6 ps on every final layout.
      - ``check-hold``, run 019 (+6.9 ps in sign-off)
    * - G-4
      - 15,682 registers need at least 27 chains of 600. The release has 30

@@ -592,8 +592,8 @@ raises the ``db_`` input and ``wqe_`` output delays to 625 ps.
 The grade builds the same stages in ``build/qps_1g`` when make gets
 ``CONFIG=qps_1g``. ``flow/qps_1g.mk`` names its functional constraints
 (``constraints/func_1g.sdc``) and the settings that differ from revision A's:
-hold repair with HB3xp67 and HB4xp67 only, 7 ps of hold margin after the
-clock tree and 18 ps at global route (run 018). Everything else, the outline,
+hold repair with HB3xp67 and HB4xp67 only, at revision A's margins (run
+042; 7 and 18 ps from run 018 to run 042's first layout). Everything else, the outline,
 macros, pins, grid and the other settings, is revision A's, and revision A's
 final DEF stays byte for byte that of run 016. The flow times the scan
 enable's paths at the functional period with the 400 ps test-port budget,
@@ -645,8 +645,8 @@ constraints are revision A's.
        9,800 um2 of placed cells, 63%, and five points for legalization.
    * - ``HOLD_MARGIN``, ``ROUTE_HOLD_MARGIN``
      - 7 and 18 ps (5 and 15)
-     - The grade's margins, because the first layout kept +5.9 ps at FF on
-       the sign-off's extraction (run 023).
+     - 2 to 3 ps over revision A's, because the first layout kept +5.9 ps
+       at FF on the sign-off's extraction (run 023).
    * - ``HOLD_ECO_MARGIN``
      - 8 ps (8 ps)
      - ``cmp_data`` missed hold by 7.8 ps after detailed routing, where the

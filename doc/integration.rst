@@ -391,42 +391,42 @@ run 042:
    * - ``rd_``
      - 201.5 / 148.2 / 127.2
      - 201.5 / 148.2 / 127.2
-     - 196.6 / 150.9 / 128.9
+     - 212.9 / 162.7 / 136.2
      - 232.7 / 172.3 / 141.8
    * - ``cmp_``
      - 168.0 / 135.9 / 119.7
      - 168.0 / 135.9 / 119.7
-     - 121.2 / 108.0 / 102.2
+     - 130.7 / 114.3 / 107.2
      - 188.7 / 147.1 / 125.7
    * - ``scan_in[0]`` to ``scan_in[28]``
      - 181.1 / 143.7 / 125.5
      - 181.1 / 143.7 / 125.5
-     - 155.7 / 125.8 / 115.3
+     - 167.2 / 137.8 / 123.2
      - 179.2 / 141.9 / 122.8
    * - ``db_``
      - 174.3 / 141.3 / 124.2
      - 174.2 / 141.2 / 124.1
-     - 152.7 / 119.9 / 112.7
+     - 160.2 / 129.8 / 119.9
      - 195.4 / 148.9 / 124.0
    * - ``rr_ready``
      - 137.3 / 108.1 / 95.8
      - 137.4 / 108.1 / 95.8
-     - 123.6 / 103.1 / 93.8
+     - 135.2 / 107.5 / 94.7
      - 160.0 / 126.9 / 112.2
    * - ``hw_ready``
      - 173.1 / 141.9 / 126.2
      - 167.0 / 135.8 / 120.2
-     - 132.6 / 113.6 / 105.4
+     - 146.0 / 118.4 / 105.2
      - 153.9 / 127.5 / 115.9
    * - ``wqe_ready``
      - 124.2 / 104.6 / 93.7
      - 124.2 / 104.6 / 93.7
-     - 122.0 / 104.2 / 95.3
+     - 112.0 / 99.1 / 93.8
      - 188.0 / 147.8 / 124.3
    * - ``scan_in[29]``
      - 52.0 / 49.7 / 51.4
      - 52.0 / 49.7 / 51.4
-     - -24.0 / 3.2 / 20.7
+     - -43.0 / -9.9 / 10.5
      - -2.5 / 17.9 / 31.4
 
 The port budgets give every input a minimum delay of 0 ps against the mean
@@ -456,10 +456,10 @@ corner lists these inputs in ``views/work/timing_CORNER.txt``.
      - none
      - none
    * - 1 GHz grade
-     - none
-     - none
-     - none
-     - none
+     - ``rd_data[173]``
+     - 1.6 ps
+     - 1.3 ps
+     - 3.0 ps
    * - Compact outline
      - ``rd_data``: 3 bits at SS, 2 at TT, 4 at FF
      - 12.2 ps (``rd_data[180]``)
@@ -471,8 +471,8 @@ corner lists these inputs in ``views/work/timing_CORNER.txt``.
      - 4.9 ps (``rd_data[223]``)
      - 10.0 ps (``rd_data[223]``)
 
-In the revisions and the grade no input needs delay outside the block, and
-in the compact outline and the derivative only bits of ``rd_data``. Every
+In the revisions no input needs delay outside the block, and in the grade,
+the compact outline and the derivative only bits of ``rd_data``. Every
 other input meets hold with an ideal edge and the 0 ps minimum. These
 figures are from the views of run 042.
 
@@ -528,24 +528,24 @@ Its tree, from the clock tree check on the final layout (run 042):
      - Latest arrival (insertion delay)
      - Skew
    * - SS
-     - 245.6 ps
-     - 269.5 ps
-     - 43.4 ps
+     - 247.1 ps
+     - 271.1 ps
+     - 43.5 ps
    * - TT
-     - 186.7 ps
-     - 205.1 ps
-     - 33.1 ps
+     - 187.7 ps
+     - 206.4 ps
+     - 33.9 ps
    * - FF
-     - 154.2 ps
-     - 169.2 ps
-     - 31.4 ps
+     - 155.0 ps
+     - 170.3 ps
+     - 31.9 ps
 
-The sign-off's mean at the port registers is 245.7 ps at SS, with 23.8 ps
-of skew among them (run 042). Hold at FF keeps +9.7 ps, above the 6 ps we keep for
-the chip's flat timing, and no input needs delay outside the block with an
-ideal edge at the pin (table above).
+The sign-off's mean at the port registers is 246.4 ps at SS, with 24.3 ps
+of skew among them (run 042). Hold at FF keeps +10.0 ps, above the 6 ps we keep for
+the chip's flat timing, and with an ideal edge at the pin only
+``rd_data[173]`` needs delay outside the block, 3.0 ps at FF (table above).
 
-At the workload's power (120.8 mW at 1 GHz, an estimate from the assumed
+At the workload's power (120.9 mW at 1 GHz, an estimate from the assumed
 SRAM power scaled with the clock) the grade adds a static drop of 2.68% of
 VDD (18.8 mV) and 1.98% of VSS (13.9 mV), measured from the bump pads
 (run 042). The grid is revision A's. The chip's IR budget must count these

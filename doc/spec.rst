@@ -1192,8 +1192,8 @@ paths across the block were timed at the first placement (O-4, run 022).
 Placement's target density is 0.68: the pin strips at half density and the
 context gap at 30% leave about 15,500 um2 of the rows for 9,317 um2 of
 cells, about 63% once placement's repair has sized and buffered them, and
-five points are kept for legalization. Hold repair keeps the grade's 7 ps
-after the tree and 18 ps at global route. Between global and detailed
+five points are kept for legalization. Hold repair keeps 7 ps after the
+tree and 18 ps at global route. Between global and detailed
 routing, the clock of the gated ``cmp_`` input register and the reference
 register of the port budgets moved up to 22 ps apart, so hold is repaired
 once more on the routed layout's extraction, in the functional and then the

@@ -44,8 +44,8 @@ export MESH_DENSE_OVER_CONTEXT = 0
 export PLACE_DENSITY = 0.68
 
 # CLOCK TREE AND HOLD
-# Hold repair keeps the grade's margins, because the flow's extraction
-# reads more hold than the sign-off's. The gated cmp_ input register and
+# Hold repair keeps 2 to 3 ps more than revision A, because the flow's
+# extraction reads more hold than the sign-off's. The gated cmp_ input register and
 # the reference register of the port budgets still moved apart by up to
 # 22 ps between global and detailed routing, so hold is repaired once more
 # on the routed layout, in both modes.

@@ -8,7 +8,7 @@ signoff-a``, ``-b``, ``-1g``, ``-compact`` and ``-cqrf`` with its
 ``SIGNOFF_FLAGS_X=--record``), two at a time from checkouts of the same
 commit that share the build folder, and the rows of ``runs/signoff.csv``
 were merged into the committed file. The derivative was laid out and signed
-off once more at dd0d998 (below).
+off once more at dd0d998, and the grade at 5f17686 (below).
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,10 @@ off once more at dd0d998 (below).
    * - Revision B
      - ``SIGNOFF PASS qps_revb: 30 passed``
      - all passed
-   * - 1 GHz grade
+   * - 1 GHz grade, 3f8e64f
+     - ``SIGNOFF PASS qps_1g: 29 passed``
+     - all passed but ``check-utilization``
+   * - 1 GHz grade, 5f17686
      - ``SIGNOFF PASS qps_1g: 29 passed``
      - all passed but ``check-utilization``
    * - Compact outline
@@ -44,11 +47,21 @@ The grade's routed layout uses 55.70% of the core, over the ceiling of 55%
 
    FAIL check-utilization  55.70% of a 258.390 x 161.460 um core (cells 11486.0, taps 200.8, macros 11549.7 um2), allowed 49% to 55%
 
-Its cells take 306.5 um2 more than revision A's. Its hold repair at the
+Its cells took 306.5 um2 more than revision A's. Its hold repair at the
 clock tree and global route stages, with the two stronger delay cells that
-the grade keeps for their slew, inserts 9,238 hold buffers against revision
-A's 7,289. This is listed pending (``grade_utilization``), after one
-layout.
+the grade keeps for their slew and 2 to 3 ps more margin than revision A,
+inserted 9,238 hold buffers against revision A's 7,289. That margin was
+kept when the grade's FF hold came out at +6.9 ps, before the routed
+repair at the inputs existed, and it reads +9.7 ps here. The grade now
+keeps revision A's margins (5f17686). Laid out and signed off again, it
+inserts 7,912 hold buffers and reads::
+
+   FAIL check-utilization  55.44% of a 258.390 x 161.460 um core (cells 11376.9, taps 200.8, macros 11549.7 um2), allowed 49% to 55%
+   PASS check-hold  6 of 6 timed, 0 open; least ss +31.2 ps (func), tt +19.4 ps (func), ff +10.0 ps (func); margin 6 ps at ff
+
+Setup at SS went from +33.5 to +34.4 ps. The rest of the 197 um2 over
+revision A is the larger delay cells and the setup repair at 1.0 ns. The
+miss stays pending (``grade_utilization``) after these two layouts.
 
 The compact outline reads 66.78% at the floorplan and 71.48% routed, both
 pending (``compact_utilization``). Its band's bad case, the outline
@@ -76,7 +89,7 @@ hold check passed::
    PASS check-hold  6 of 6 timed, 0 open; least ss +29.3 ps (func), tt +19.1 ps (func), ff +8.4 ps (func); margin 6 ps at ff
 
 With ``wb_order`` in its bench (84b6db9 is an ancestor), its mutant check
-caught 28 of 30 and 19 of 20.
+caught 28 of 30 and 19 of 20, as did the grade's at 5f17686.
 
 Figures
 -------
@@ -87,37 +100,37 @@ Figures
    * - Figure
      - A
      - B
-     - Grade
+     - Grade (5f17686)
      - Compact
      - Derivative (dd0d998)
    * - Setup SS (func)
      - +128.5 ps
      - +128.1 ps
-     - +33.5 ps
+     - +34.4 ps
      - +71.4 ps
      - +49.3 ps
    * - Hold FF
      - +7.7 ps
      - +8.1 ps
-     - +9.7 ps
+     - +10.0 ps
      - +9.1 ps
      - +8.4 ps
    * - Power (TT, workload)
      - 97.0 mW
      - 97.0 mW
-     - 120.8 mW
+     - 120.9 mW
      - 96.8 mW
      - 112.2 mW
    * - Cell area
      - 11,179.5 um2
      - 11,185.7 um2
-     - 11,486.0 um2
+     - 11,376.9 um2
      - 11,262.3 um2
      - 11,342.4 um2
    * - Routed utilization (own check)
      - 54.96%
      - 54.98%
-     - 55.70%
+     - 55.44%
      - 71.48%
      - 54.70%
 
@@ -127,7 +140,7 @@ in the ready tree's clear queue::
 
    setup/func/SS  0.12848 ns, u_ready_tree.g_clear[0].head[2]$_SDFF_PP0_/QN to u_ready_tree.g_clear[0].count[3]$_SDFF_PP0_/D
 
-The grade lost 78.3 ps of setup at SS (+111.8 to +33.5 ps) and the compact
+The grade lost 77.4 ps of setup at SS (+111.8 to +34.4 ps) and the compact
 outline 8.2 ps. The own hold check reads +6.2 ps at FF in revisions A and
 B, on a shift link from ``rd_data[254]``, where the sign-off reads +7.7
 and +8.1 ps.

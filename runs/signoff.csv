@@ -34,7 +34,7 @@ qps_1g,bench_cqes_per_cycle_arm_idle_macro,0.5
 qps_1g,bench_cqes_per_cycle_arm_macro,0.5
 qps_1g,bench_cqes_per_cycle_event_storm,0.5
 qps_1g,bench_cqes_per_cycle_one_macro,0.4
-qps_1g,bench_cqes_per_cycle_paired_cq,0.4993
+qps_1g,bench_cqes_per_cycle_paired_cq,0.499
 qps_1g,bench_cycles,9561
 qps_1g,bench_doorbells_per_cycle,1
 qps_1g,bench_doorbells_per_cycle_arm_idle_macro,1
@@ -44,19 +44,19 @@ qps_1g,bench_doorbells_per_cycle_one_macro,1
 qps_1g,bench_doorbells_per_cycle_paired_cq,1
 qps_1g,bench_wqes_per_cycle,0.4996
 qps_1g,bench_wqes_per_cycle_miss,0.2827
-qps_1g,cell_area_um2,11486
+qps_1g,cell_area_um2,11376.9
 qps_1g,core_area_um2,41719.6
 qps_1g,die_area_um2,43552.1
 qps_1g,excepted_endpoints,164
 qps_1g,exceptions,20
-qps_1g,hold_slack_ns,0.009719
+qps_1g,hold_slack_ns,0.009966
 qps_1g,max_delays_ns,2.25
 qps_1g,period_ns,1
-qps_1g,power_mw,120.815
-qps_1g,setup_slack_ns,0.033516
+qps_1g,power_mw,120.862
+qps_1g,setup_slack_ns,0.034352
 qps_1g,synth_cells,55701
 qps_1g,timed_endpoints,70180
-qps_1g,wire_length_um,783963
+qps_1g,wire_length_um,781380
 qps_compact,bench_cqe_latency_cycles,5
 qps_compact,bench_cqes_per_cycle,0.5
 qps_compact,bench_cqes_per_cycle_arm_idle_macro,0.5

@@ -13,8 +13,9 @@ at 800 MHz, with 14 SRAM macros and full scan.
 ## Status
 
 The figures below are from commit 3f8e64f, the RTL of the ready tree's
-held sets and row checks, and for the register-file derivative from
-dd0d998, which only widens its routed hold repair. Each of the five
+held sets and row checks, for the register-file derivative from dd0d998,
+which only widens its routed hold repair, and for the 1 GHz grade from
+5f17686, which only lowers its hold repair margins to revision A's. Each of the five
 configurations was laid out and passed its whole sign-off, run one
 configuration at a time with `--record` (run 042): **`SIGNOFF PASS`** for
 revision A, revision B, the 1 GHz grade, the compact outline and the
@@ -22,7 +23,7 @@ register-file derivative. Every check of the project's own passed as
 well, except three utilization targets: the compact outline at 66.78% of its core at the
 floorplan, against the band of 64.5% to 65.5%, and at 71.48% routed,
 against its ceiling of 70% (pending row `compact_utilization`), and the
-grade at 55.70% routed, against its ceiling of 55% (pending row
+grade at 55.44% routed, against its ceiling of 55% (pending row
 `grade_utilization`). The compact outline's band bad case, drawn for the
 smaller netlist, read 64.73% and did not fail in that run. It is drawn
 again since (060797d) and fails as it must. All five configurations are
@@ -94,24 +95,24 @@ meets it.
 
 | Target | Specification | Revision A | Revision B | 1 GHz grade | Compact outline | Register-file derivative | Source |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Setup, SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | slack at least 0 (`clk` 1.25 ns; grade 1.0 ns) | func +128.5 ps (SS), +308.6 (TT), +385.9 (FF), TNS 0; shift +907.7, +1,001.4, +1,046.7 | func +128.1 ps (SS), +300.8 (TT), +385.2 (FF), TNS 0; shift +907.7, +1,001.4, +1,047.1 | func +33.5 ps (SS), +181.2 (TT), +256.0 (FF), TNS 0; shift +902.9, +1,002.0, +1,049.4 | func +71.4 ps (SS), +276.1 (TT), +374.3 (FF), TNS 0; shift +856.3, +968.9, +1,026.9 | func +49.3 ps (SS), +265.0 (TT), +355.4 (FF), TNS 0; shift +876.7, +980.0, +1,032.7 | sign-off, run 042 |
-| Hold, 8 ps uncertainty | slack at least 0; 6 ps kept at FF for the chip | +26.2 ps (SS), +17.9 (TT), +7.7 (FF), both modes | +26.2 ps (SS), +17.9 (TT), +8.1 (FF), both modes | +30.3 ps (SS), +18.6 (TT), +9.7 (FF), both modes | +22.3 ps (SS), +16.6 (TT), +9.1 (FF), both modes | +29.3 ps (SS), +19.1 (TT), +8.4 (FF), both modes | sign-off, run 042 |
-| Port budgets | A, compact, derivative: 500 ps (`db_`, `wqe_`, `cmp_`), 560 ps (`rr_`, `rd_`, `hw_`); B: `db_` in, `wqe_` out 625 ps; grade: 400 and 448 ps | met at every corner; least output setup at SS +243.4 ps (`rr_addr`) | met at every corner; least output setup at SS +251.7 ps (`rr_addr`) | met at every corner; least output setup at SS +143.3 ps (`rr_tag`) | met at every corner; least output setup at SS +316.6 ps (`hw_data`) | met at every corner; least output setup at SS +304.9 ps (`rr_addr`) | sign-off, run 042 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | slack at least 0 (`clk` 1.25 ns; grade 1.0 ns) | func +128.5 ps (SS), +308.6 (TT), +385.9 (FF), TNS 0; shift +907.7, +1,001.4, +1,046.7 | func +128.1 ps (SS), +300.8 (TT), +385.2 (FF), TNS 0; shift +907.7, +1,001.4, +1,047.1 | func +34.4 ps (SS), +189.2 (TT), +258.0 (FF), TNS 0; shift +882.4, +988.0, +1,045.0 | func +71.4 ps (SS), +276.1 (TT), +374.3 (FF), TNS 0; shift +856.3, +968.9, +1,026.9 | func +49.3 ps (SS), +265.0 (TT), +355.4 (FF), TNS 0; shift +876.7, +980.0, +1,032.7 | sign-off, run 042 |
+| Hold, 8 ps uncertainty | slack at least 0; 6 ps kept at FF for the chip | +26.2 ps (SS), +17.9 (TT), +7.7 (FF), both modes | +26.2 ps (SS), +17.9 (TT), +8.1 (FF), both modes | +31.2 ps (SS), +19.4 (TT), +10.0 (FF), both modes | +22.3 ps (SS), +16.6 (TT), +9.1 (FF), both modes | +29.3 ps (SS), +19.1 (TT), +8.4 (FF), both modes | sign-off, run 042 |
+| Port budgets | A, compact, derivative: 500 ps (`db_`, `wqe_`, `cmp_`), 560 ps (`rr_`, `rd_`, `hw_`); B: `db_` in, `wqe_` out 625 ps; grade: 400 and 448 ps | met at every corner; least output setup at SS +243.4 ps (`rr_addr`) | met at every corner; least output setup at SS +251.7 ps (`rr_addr`) | met at every corner; least output setup at SS +151.4 ps (`rr_addr`) | met at every corner; least output setup at SS +316.6 ps (`hw_data`) | met at every corner; least output setup at SS +304.9 ps (`rr_addr`) | sign-off, run 042 |
 | Disturbed instances, rev B | at most 3%; no clock cell or flop changed | - | 0.45%: 85 added, 234 resized, 0 moved of 70,599; 1,116 clock cells and 16,198 registers and gates unchanged | - | - | - | sign-off goal and own check, run 042 |
 | Doorbells | 1 per cycle | 1.0; 0.9998 while picks clear ready bits (`clears`, least of six patterns); 0.826 in the ready tree alone when every doorbell and every clear needs a write of one leaf macro (pending row) | same RTL | 1.0; 1.0 (`clears`) | 1.0; 0.9998 (`clears`) | 1.0; 1.0 (`clears`) | bench, run 042; ready tree alone, run 041 |
 | WQEs | 1 per 2 cycles | 0.4996 | same RTL | 0.4996 | 0.4996 | 0.4992 | bench `workload`, run 042 |
-| CQEs | 1 per 2 cycles | 0.50 (`workload`, `event_storm`, `arm_macro`); 0.499 with paired CQ numbers; **0.40** with arms to a CQ macro that missing records keep busy | same RTL | 0.50; 0.4993 paired; **0.40** | 0.50; 0.499 paired; **0.40** | 0.50 in `workload`, `event_storm`, `arm_macro`, `one_macro` and paired CQ numbers | bench, run 042 |
+| CQEs | 1 per 2 cycles | 0.50 (`workload`, `event_storm`, `arm_macro`); 0.499 with paired CQ numbers; **0.40** with arms to a CQ macro that missing records keep busy | same RTL | 0.50; 0.499 paired; **0.40** | 0.50; 0.499 paired; **0.40** | 0.50 in `workload`, `event_storm`, `arm_macro`, `one_macro` and paired CQ numbers | bench, run 042 |
 | Completion record to CQE | at most 5 cycles | 5 | same RTL | 5 | 5 | 5 | bench `latency`, run 042 |
 | Bench | every run passes | 16 of 16 | 16 of 16 | 16 of 16 at 1.0 ns | 16 of 16 | 16 of 16 on its own RTL | sign-off, run 042 |
 | Coverage | 90% of lines and of branches | 99.18% of lines, 99.06% of branches | same | same at 1.0 ns | same | 99.17% of lines, 99.05% of branches | sign-off, run 042 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20; 28 of 30, 19 of 20 with `wb_order` (84b6db9) | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 at 1.0 ns | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 with `wb_order` | sign-off, run 042 |
-| Cells | about 50,000 | 55,496 from synthesis; 70,585 placed with clock tree, buffers and hold cells | 70,670 placed | 55,701 from synthesis; 73,446 placed | 55,496 from synthesis; 71,908 placed | 55,621 from synthesis; 72,953 placed with the 1,225 spare cells | sign-off, run 042 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20; 28 of 30, 19 of 20 with `wb_order` (84b6db9) | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 at 1.0 ns with `wb_order` | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 with `wb_order` | sign-off, run 042 |
+| Cells | about 50,000 | 55,496 from synthesis; 70,585 placed with clock tree, buffers and hold cells | 70,670 placed | 55,701 from synthesis; 72,068 placed | 55,496 from synthesis; 71,908 placed | 55,621 from synthesis; 72,953 placed with the 1,225 spare cells | sign-off, run 042 |
 | SRAM macros | 14 | 14 | 14 | 14 | 14 | 16 (4 register files in place of 2 CQ-state macros) | design |
-| SLVT share | at most 35% of cells; LVT unrestricted | 4.1% | 4.4% | 4.6% SLVT, 7.4% LVT | 3.0% | 2.5% (spares counted) | own script, run 042 |
-| Starting utilization | A: 50%; compact: 65% (own check 64.5 to 65.5%) | 51.94% at the floorplan, 54.96% routed, in the fixed core | 54.98% routed | 52.02% at the floorplan, **55.70%** routed, over the own check's 55% | **66.78%** at the floorplan, outside 64.5 to 65.5%; **71.48%** routed, over the own check's 70% | 51.17% at the floorplan, 54.70% routed | own script, run 042 |
-| `clk` skew, insertion delay | 80 ps, 350 ps | 44.2 / 272.5 ps (SS), 37.6 / 210.9 (TT), 37.1 / 176.4 (FF) | 44.2 / 272.5 ps (SS), 37.6 / 210.9 (TT), 37.1 / 176.4 (FF) | 43.4 / 269.5 ps (SS), 33.1 / 205.1 (TT), 31.4 / 169.2 (FF) | 56.2 / 294.7 ps (SS), 37.9 / 215.9 (TT), 29.7 / 172.6 (FF) | 44.4 / 278.6 ps (SS), 36.7 / 212.4 (TT), 33.7 / 176.9 (FF) | own script, run 042 |
+| SLVT share | at most 35% of cells; LVT unrestricted | 4.1% | 4.4% | 5.6% SLVT, 9.1% LVT | 3.0% | 2.5% (spares counted) | own script, run 042 |
+| Starting utilization | A: 50%; compact: 65% (own check 64.5 to 65.5%) | 51.94% at the floorplan, 54.96% routed, in the fixed core | 54.98% routed | 52.02% at the floorplan, **55.44%** routed, over the own check's 55% | **66.78%** at the floorplan, outside 64.5 to 65.5%; **71.48%** routed, over the own check's 70% | 51.17% at the floorplan, 54.70% routed | own script, run 042 |
+| `clk` skew, insertion delay | 80 ps, 350 ps | 44.2 / 272.5 ps (SS), 37.6 / 210.9 (TT), 37.1 / 176.4 (FF) | 44.2 / 272.5 ps (SS), 37.6 / 210.9 (TT), 37.1 / 176.4 (FF) | 43.5 / 271.1 ps (SS), 33.9 / 206.4 (TT), 31.9 / 170.3 (FF) | 56.2 / 294.7 ps (SS), 37.9 / 215.9 (TT), 29.7 / 172.6 (FF) | 44.4 / 278.6 ps (SS), 36.7 / 212.4 (TT), 33.7 / 176.9 (FF) | own script, run 042 |
 | Signal layers | M1 to M7 | 0 router violations, 0 DRC markers in the windows judged, LVS clean | same | same | same | same | sign-off, run 042 |
-| Power | estimate | 97.0 mW | 97.0 mW | 120.8 mW | 96.8 mW | 112.2 mW (estimate: assumed SRAM power) | sign-off, run 042 |
+| Power | estimate | 97.0 mW | 97.0 mW | 120.9 mW | 96.8 mW | 112.2 mW (estimate: assumed SRAM power) | sign-off, run 042 |
 | Static IR drop | 3% per rail | 2.17% VDD, 1.60% VSS (estimate: typical-only SRAM power) | 2.17% VDD, 1.60% VSS | 2.68% VDD, 1.98% VSS (estimate) | 1.31% VDD, 1.31% VSS (estimate) | 2.20% VDD, 2.95% VSS (estimate) | sign-off, run 042 |
 | Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | same chains | 30 chains, longest 556, shift simulated | 30 chains, longest 556, shift simulated | 30 chains with the 98 spare flops, longest 560, shift simulated | own script, run 042 |
 | Die | A and derivative: at most 43,600 um2; compact: at most 34,000 um2; 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | same outline | 231.120 x 146.070 um (33,760 um2) | same outline as revision A | sign-off, run 042 |
@@ -119,7 +120,7 @@ meets it.
 Every figure above is from run 042: one build of the five layouts at
 commit 3f8e64f, then one whole sign-off of each with `--record` and the
 project's own checks, the derivative's layout and sign-off again at
-dd0d998 with its routed hold repair at 11 ps. `runs/` holds the record of each run: among them
+dd0d998 with its routed hold repair at 11 ps, and the grade's at 5f17686. `runs/` holds the record of each run: among them
 `runs/015-cq-macro-select.rst` the ten worst setup and hold paths of
 revision A's first signed-off layout, `runs/016-release-1.0.rst` revision
 A against revision B, `runs/017-grade-first-layout.rst` to
@@ -160,11 +161,13 @@ and `runs/ir_compact_place.png`, `runs/ir_cqrf_place.png`,
   of cells since release 1.5, and the compact die, held at 33,760 um2
   with its pins and pin order, would need about 34,700 um2 for 65%, over
   its limit of 34,000 um2. The sign-off itself passes.
-- **1 GHz grade, utilization.** 55.70% routed, over the own check's
+- **1 GHz grade, utilization.** 55.44% routed, over the own check's
   ceiling of 55% on revision A's outline (pending row `grade_utilization`,
-  run 042). The grade's hold repair, with its two stronger delay cells,
-  inserts 9,238 hold buffers against revision A's 7,289. One layout was
-  made; the sign-off itself passes.
+  run 042). Its hold repair with revision A's margins and the two stronger
+  delay cells that the grade keeps for their slew inserts 7,912 hold
+  buffers against revision A's 7,289, and its cells take 197 um2 more than
+  revision A's. Two layouts were made (55.70% with 2 to 3 ps more hold
+  margin); the sign-off itself passes.
 - **Metal-only change of the derivative (`qps_cqrf_eco`).** It was signed
   off on the derivative's layout of release 1.5 (run 038) and is built at
   commit 7634c57, where the project's own equivalence of its final netlist
@@ -178,10 +181,11 @@ and `runs/ir_compact_place.png`, `runs/ir_cqrf_place.png`,
 - The derivative's VSS drop of 2.95% lies 0.05% under the 3% limit, at
   the odd pair's high file (run 042), on revision A's grid and the assumed
   register-file power.
-- With an ideal edge at the pin, no input of revisions A and B or the grade
-  needs delay outside the block, while up to 4 `rd_data` inputs of the
-  compact outline need up to 12.2 ps (at SS) and 15 of the derivative up
-  to 10.0 ps (at FF) (integration notes, run 042). With the sign-off's
+- With an ideal edge at the pin, no input of revisions A and B needs
+  delay outside the block, while `rd_data[173]` of the grade needs 3.0 ps
+  (at FF), up to 4 `rd_data` inputs of the compact outline up to 12.2 ps
+  (at SS) and 15 of the derivative up to 10.0 ps (at FF) (integration
+  notes, run 042). With the sign-off's
   input driver every input meets hold.
 - In revisions A and B, the 1 GHz grade and the compact outline, with arms
   to uncached CQs of a CQ macro that records keep busy (records rotating
