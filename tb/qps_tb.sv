@@ -4598,15 +4598,22 @@ module qps_tb;
   // and every ring is posted, so a pick that missed either rule would fetch
   // and issue. Each QP set starts from a reset and is rung once, so that
   // every QP is cached. Doorbells are then offered in every cycle, 4,000 for
-  // each pattern, and the figure is the least rate of the six:
+  // each pattern, and the figure is the least rate of these eleven:
   //   single rows    QP 128r + r mod 64 (r = 0 to 127), in turn, then at random
   //   four rows      the QPs of leaf rows 0, 2, 4 and 6, in turn, then at random
   //   both macros    QPs 0 to 255 in turn
+  //   even rows      n QPs in each of 256 / n even leaf rows (n = 16, 8, 4
+  //                  and 2), QP 128i + (ni + j) mod 64 (j < n), at random
+  //   even and odd   QPs 128i + (4i + j) mod 64 and 128i + 64 + (4i + 2 + j)
+  //                  mod 64 (i < 64, j < 2), nine doorbells in ten to the
+  //                  even rows, at random
   //   spread rows    256 QPs at random, way k of set s in leaf row 4s + k
   // Single rows puts each QP alone in an even leaf row, so every doorbell
   // and every clear goes to macro 0 and no clear can share a doorbell's
   // write. Four rows and both macros, rung in turn, follow the pick from
-  // row to row. Spread rows keeps each QP alone in its row, over both
+  // row to row. Even rows keeps the doorbells and clears on macro 0 with
+  // other bits left in most rows that a clear reaches, so the clear must
+  // write its row. Spread rows keeps each QP alone in its row, over both
   // macros.
   // A ready bit left set is harmless at the ports except for the picks it
   // takes, so after the spread rows one QP is granted credit and rung in
@@ -4615,6 +4622,17 @@ module qps_tb;
   // burst of its own, because a clear waits only while its macro's port is
   // busy. The rate counts the WQEs of both QPs, because QP 0 still holds
   // credit after the second burst and shares the picks with QP 64.
+  // Two more patterns move to another even row at every doorbell while the
+  // clears write their rows. They may run below one doorbell a cycle, and
+  // their least rate is the figure doorbells_per_cycle_row_changes, bound
+  // at 0.5:
+  //   row by row     the QPs of the even rows with n = 2, doorbell k going
+  //                  to QP j = (k / 128) mod 2 of row 2i (i = k mod 128)
+  //   busy rows      single rows in turn, each row also holding a busy QP
+  //                  128r + (r + 32) mod 64
+  // The busy QPs hold credit 40 and 40 posted WQEs and are rung once before
+  // the doorbells, so they keep their ready bits through the measurement.
+  // They are the only QPs allowed to fetch and issue.
   localparam int CLEAR_DOORBELLS = 4000;
   localparam int CLEAR_SECOND_DOORBELLS = 1000;
   localparam int CLEAR_BUSY_LOG = 11;
@@ -4622,18 +4640,32 @@ module qps_tb;
   localparam int CLEAR_SETTLE = 600;
   localparam int CLEAR_WINDOW = 1000;
   localparam real CLEAR_BUSY_BOUND = 0.45;
+  localparam real CLEAR_BOUND = 0.99;
+  localparam real CLEAR_ROW_CHANGE_BOUND = 0.5;
+  localparam int CLEAR_NEIGHBOUR_WQES = 40;
+  localparam int CLEAR_SETUP_WQES = 4;     // posted to every QP by setup_clears
 
   task automatic run_clears();
     int unsigned single [$];
     int unsigned four [$];
     int unsigned low [$];
     int unsigned spread [$];
+    int unsigned per_row [4] = '{16, 8, 4, 2};
+    int unsigned even_rows [4][$];
+    int unsigned even [$];
+    int unsigned odd [$];
+    int unsigned weighted [$];
+    int unsigned row_by_row [$];
+    int unsigned neighbours [$];
     int unsigned busy [$];
     int unsigned fills;
     longint unsigned start;
     real least = 1.0;
+    real least_row_change = 1.0;
     int unsigned issued_start [2];
     int unsigned issued [2];
+    int unsigned neighbour_start;
+    int unsigned neighbour_wqes;
     real busy_rate;
 
     // QP SETS
@@ -4646,6 +4678,19 @@ module qps_tb;
       low.push_back(n);
       spread.push_back(64 * (4 * (n % 64) + n / 64) + n % 64);
     end
+    foreach (per_row[s])
+      for (int unsigned i = 0; i < 256 / per_row[s]; i++)
+        for (int unsigned j = 0; j < per_row[s]; j++)
+          even_rows[s].push_back(128 * i + (per_row[s] * i + j) % 64);
+    for (int unsigned i = 0; i < 64; i++)
+      for (int unsigned j = 0; j < 2; j++) begin
+        even.push_back(128 * i + (4 * i + j) % 64);
+        odd.push_back(128 * i + 64 + (4 * i + 2 + j) % 64);
+      end
+    for (int unsigned k = 0; k < 256; k++)
+      row_by_row.push_back(128 * (k % 128) + (2 * (k % 128) + k / 128) % 64);
+    for (int unsigned r = 0; r < 128; r++)
+      neighbours.push_back(128 * r + (r + 32) % 64);
 
     // SINGLE ROWS
     // The pick clears one bit every two cycles, so the settle leaves no bit
@@ -4668,6 +4713,27 @@ module qps_tb;
     restart_clears();
     setup_clears(low, busy, fills);
     measure_clears("both macros in turn", low, 1'b1, least);
+    check_clears(fills, busy);
+
+    // EVEN ROWS
+    foreach (per_row[s]) begin
+      restart_clears();
+      setup_clears(even_rows[s], busy, fills);
+      measure_clears($sformatf("%0d even rows at random", 256 / per_row[s]), even_rows[s], 1'b0, least);
+      check_clears(fills, busy);
+    end
+
+    // EVEN AND ODD ROWS
+    // Each even-row QP stands nine times in the pool, so a pick at random
+    // goes to the even rows nine times in ten.
+    restart_clears();
+    setup_clears({even, odd}, busy, fills);
+    repeat (9)
+      foreach (even[i])
+        weighted.push_back(even[i]);
+    foreach (odd[i])
+      weighted.push_back(odd[i]);
+    measure_clears("64 even and 64 odd rows at random, 9 to 1", weighted, 1'b0, least);
     check_clears(fills, busy);
 
     // SPREAD ROWS
@@ -4710,6 +4776,39 @@ module qps_tb;
                              busy[0], busy[1], busy_rate, k + 1, CLEAR_BUSY_BOUND));
     end
     check_clears(fills, busy);
+
+    // ROW BY ROW
+    restart_clears();
+    busy.delete();
+    setup_clears(row_by_row, busy, fills);
+    measure_clears("128 even rows row by row", row_by_row, 1'b1, least_row_change, CLEAR_ROW_CHANGE_BOUND);
+    check_clears(fills, busy);
+
+    // BUSY ROWS
+    // The neighbours are set up as busy QPs at zero credit, so that they are
+    // cached with the rest, then get their WQEs and credit.
+    restart_clears();
+    setup_clears({single, neighbours}, neighbours, fills);
+    foreach (neighbours[r]) begin
+      void'(post(neighbours[r], CLEAR_NEIGHBOUR_WQES - CLEAR_SETUP_WQES));
+      void'(grant(neighbours[r], CLEAR_NEIGHBOUR_WQES));
+    end
+    wait_replies();
+    ring_all(neighbours);
+    wait_db_idle();
+    neighbour_start = 0;
+    foreach (neighbours[r])
+      neighbour_start += model.qp(neighbours[r]).issued;
+    start = cycle;
+    measure_clears("busy rows in turn", single, 1'b1, least_row_change, CLEAR_ROW_CHANGE_BOUND);
+    neighbour_wqes = 0;
+    foreach (neighbours[r])
+      neighbour_wqes += model.qp(neighbours[r]).issued;
+    neighbour_wqes -= neighbour_start;
+    $display("clears: %0d WQEs from the %0d busy QPs in %0d cycles, %0.4f a cycle", neighbour_wqes,
+             neighbours.size(), cycle - start, rate(neighbour_wqes, cycle - start));
+    $display("FIGURE doorbells_per_cycle_row_changes %0.4f", least_row_change);
+    check_clears(fills, neighbours);
   endtask
 
   // The QP sets share QPs whose contexts the block may hold, so each set
@@ -4733,7 +4832,7 @@ module qps_tb;
       bit keeps_busy = qpns[i] inside {busy};
       bit enable = chance(50) || keeps_busy;
       setup_qp(qpns[i], keeps_busy ? CLEAR_BUSY_LOG : 2, enable ? 0 : 4, $urandom, $urandom, enable);
-      void'(post(qpns[i], 4));
+      void'(post(qpns[i], CLEAR_SETUP_WQES));
     end
 
     // WARM CACHE
@@ -4753,7 +4852,8 @@ module qps_tb;
 
   // Doorbells to the QPs in turn or at random, each offered in the cycle
   // after the last one was taken. The least rate so far is kept.
-  task automatic measure_clears(string pattern, int unsigned qpns [$], bit in_turn, inout real least);
+  task automatic measure_clears(string pattern, int unsigned qpns [$], bit in_turn, inout real least,
+                                input real bound = CLEAR_BOUND);
     longint unsigned start = cycle;
     int unsigned valid_start = db_valid_cycles;
     int unsigned fires_start = db_fires;
@@ -4767,9 +4867,9 @@ module qps_tb;
              cycle - start, doorbell_rate);
     if (doorbell_rate < least)
       least = doorbell_rate;
-    if (doorbell_rate < 0.99)
-      bench_fail($sformatf("db_ took %0.4f of the doorbells offered (%s) while every pick cleared its ready bit",
-                           doorbell_rate, pattern));
+    if (doorbell_rate < bound)
+      bench_fail($sformatf("db_ took %0.4f of the doorbells offered (%s) while picks cleared ready bits, bound %0.2f",
+                           doorbell_rate, pattern, bound));
   endtask
 
   // Besides the context fills, only the busy QPs may read or issue.
