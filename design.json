@@ -68,7 +68,7 @@
       "+test=collide",
       "+test=moderation",
       "+test=fetch_race",
-      "+test=wb_overtake,wb_order,evict_hit,rewind_credit,event_storm,hw_slow,arm_macro,paired_cq,one_macro,cq_rows,rf_bypass,cq_set_meet,arm_after_miss,miss_in_flight,set_fill,idle_credit,clears"
+      "+test=wb_overtake,wb_order,evict_hit,rewind_credit,event_storm,hw_slow,arm_macro,paired_cq,one_macro,cq_rows,rf_bypass,cq_set_meet,arm_after_miss,miss_in_flight,set_fill,idle_credit,clears,row_changes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4622,17 +4622,6 @@ module qps_tb;
   // burst of its own, because a clear waits only while its macro's port is
   // busy. The rate counts the WQEs of both QPs, because QP 0 still holds
   // credit after the second burst and shares the picks with QP 64.
-  // Two more patterns move to another even row at every doorbell while the
-  // clears write their rows. They may run below one doorbell a cycle, and
-  // their least rate is the figure doorbells_per_cycle_row_changes, bound
-  // at 0.5:
-  //   row by row     the QPs of the even rows with n = 2, doorbell k going
-  //                  to QP j = (k / 128) mod 2 of row 2i (i = k mod 128)
-  //   busy rows      single rows in turn, each row also holding a busy QP
-  //                  128r + (r + 32) mod 64
-  // The busy QPs hold credit 40 and 40 posted WQEs and are rung once before
-  // the doorbells, so they keep their ready bits through the measurement.
-  // They are the only QPs allowed to fetch and issue.
   localparam int CLEAR_DOORBELLS = 4000;
   localparam int CLEAR_SECOND_DOORBELLS = 1000;
   localparam int CLEAR_BUSY_LOG = 11;
@@ -4641,7 +4630,6 @@ module qps_tb;
   localparam int CLEAR_WINDOW = 1000;
   localparam real CLEAR_BUSY_BOUND = 0.45;
   localparam real CLEAR_BOUND = 0.99;
-  localparam real CLEAR_ROW_CHANGE_BOUND = 0.5;
   localparam int CLEAR_NEIGHBOUR_WQES = 40;
   localparam int CLEAR_SETUP_WQES = 4;     // posted to every QP by setup_clears
 
@@ -4655,17 +4643,12 @@ module qps_tb;
     int unsigned even [$];
     int unsigned odd [$];
     int unsigned weighted [$];
-    int unsigned row_by_row [$];
-    int unsigned neighbours [$];
     int unsigned busy [$];
     int unsigned fills;
     longint unsigned start;
     real least = 1.0;
-    real least_row_change = 1.0;
     int unsigned issued_start [2];
     int unsigned issued [2];
-    int unsigned neighbour_start;
-    int unsigned neighbour_wqes;
     real busy_rate;
 
     // QP SETS
@@ -4687,10 +4670,6 @@ module qps_tb;
         even.push_back(128 * i + (4 * i + j) % 64);
         odd.push_back(128 * i + 64 + (4 * i + 2 + j) % 64);
       end
-    for (int unsigned k = 0; k < 256; k++)
-      row_by_row.push_back(128 * (k % 128) + (2 * (k % 128) + k / 128) % 64);
-    for (int unsigned r = 0; r < 128; r++)
-      neighbours.push_back(128 * r + (r + 32) % 64);
 
     // SINGLE ROWS
     // The pick clears one bit every two cycles, so the settle leaves no bit
@@ -4776,12 +4755,42 @@ module qps_tb;
                              busy[0], busy[1], busy_rate, k + 1, CLEAR_BUSY_BOUND));
     end
     check_clears(fills, busy);
+  endtask
+
+  // RUN: ROW_CHANGES
+  // Two patterns of the clears run's kind move to another even row at every
+  // doorbell while the clears write their rows. Their least rate is the
+  // figure doorbells_per_cycle_row_changes, bound at 0.99 as in the clears
+  // run:
+  //   row by row     the QPs of the even rows with n = 2, doorbell k going
+  //                  to QP j = (k / 128) mod 2 of row 2i (i = k mod 128)
+  //   busy rows      single rows in turn, each row also holding a busy QP
+  //                  128r + (r + 32) mod 64
+  // The busy QPs hold credit 40 and 40 posted WQEs and are rung once before
+  // the doorbells, so they keep their ready bits through the measurement.
+  // They are the only QPs allowed to fetch and issue.
+  task automatic run_row_changes();
+    int unsigned single [$];
+    int unsigned row_by_row [$];
+    int unsigned neighbours [$];
+    int unsigned busy [$];
+    int unsigned fills;
+    longint unsigned start;
+    real least_row_change = 1.0;
+    int unsigned neighbour_start;
+    int unsigned neighbour_wqes;
+
+    // QP SETS
+    for (int unsigned r = 0; r < 128; r++) begin
+      single.push_back(128 * r + r % 64);
+      neighbours.push_back(128 * r + (r + 32) % 64);
+    end
+    for (int unsigned k = 0; k < 256; k++)
+      row_by_row.push_back(128 * (k % 128) + (2 * (k % 128) + k / 128) % 64);
 
     // ROW BY ROW
-    restart_clears();
-    busy.delete();
     setup_clears(row_by_row, busy, fills);
-    measure_clears("128 even rows row by row", row_by_row, 1'b1, least_row_change, CLEAR_ROW_CHANGE_BOUND);
+    measure_clears("128 even rows row by row", row_by_row, 1'b1, least_row_change);
     check_clears(fills, busy);
 
     // BUSY ROWS
@@ -4800,7 +4809,7 @@ module qps_tb;
     foreach (neighbours[r])
       neighbour_start += model.qp(neighbours[r]).issued;
     start = cycle;
-    measure_clears("busy rows in turn", single, 1'b1, least_row_change, CLEAR_ROW_CHANGE_BOUND);
+    measure_clears("busy rows in turn", single, 1'b1, least_row_change);
     neighbour_wqes = 0;
     foreach (neighbours[r])
       neighbour_wqes += model.qp(neighbours[r]).issued;
@@ -4852,8 +4861,7 @@ module qps_tb;
 
   // Doorbells to the QPs in turn or at random, each offered in the cycle
   // after the last one was taken. The least rate so far is kept.
-  task automatic measure_clears(string pattern, int unsigned qpns [$], bit in_turn, inout real least,
-                                input real bound = CLEAR_BOUND);
+  task automatic measure_clears(string pattern, int unsigned qpns [$], bit in_turn, inout real least);
     longint unsigned start = cycle;
     int unsigned valid_start = db_valid_cycles;
     int unsigned fires_start = db_fires;
@@ -4867,9 +4875,9 @@ module qps_tb;
              cycle - start, doorbell_rate);
     if (doorbell_rate < least)
       least = doorbell_rate;
-    if (doorbell_rate < bound)
+    if (doorbell_rate < CLEAR_BOUND)
       bench_fail($sformatf("db_ took %0.4f of the doorbells offered (%s) while picks cleared ready bits, bound %0.2f",
-                           doorbell_rate, pattern, bound));
+                           doorbell_rate, pattern, CLEAR_BOUND));
   endtask
 
   // Besides the context fills, only the busy QPs may read or issue.
@@ -5061,6 +5069,7 @@ module qps_tb;
       "set_fill":       run_set_fill();
       "idle_credit":    run_idle_credit();
       "clears":         run_clears();
+      "row_changes":    run_row_changes();
       default:          bench_fail($sformatf("no run is called %s", name));
     endcase
   endtask
