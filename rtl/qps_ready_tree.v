@@ -165,16 +165,19 @@ module qps_ready_tree (
   // row's summary bit is cleared. The row then counts as empty whatever the
   // macro still holds, and the next set writes it whole. A head whose row
   // holds other bits is written once the write port is free of other rows'
-  // sets. The head becomes urgent and is written at once, without the first
-  // read, once it has waited 15 cycles or six clears are queued, so a
-  // doorbell at every cycle cannot hold clears off. Every waiting clear of
-  // the row being written joins the write and leaves a bubble, which is
-  // popped without a write. A set that arrives while a clear of the same bit
-  // waits also turns that entry into a bubble.
+  // sets, so doorbells keep the port while clears wait. Picks from a macro's
+  // rows stop while eight entries wait in its queue, which bounds the
+  // clears on their way. The head becomes urgent and is written at once,
+  // without the first read, once it has waited 255 cycles or fourteen
+  // entries wait, so no traffic holds clears off for good. Every waiting
+  // clear of the row being written joins the write and leaves a bubble,
+  // which is popped without a write. A set that arrives while a clear of the
+  // same bit waits also turns that entry into a bubble.
   wire        cancel_ctx_clear;
   wire        cancel_stage_clear;
   wire [1:0]  clear_valid;
   wire [1:0]  clear_urgent;
+  wire [1:0]  pick_pause;
   wire [1:0]  clear_checked;
   wire [1:0]  clear_write;
   wire [1:0]  probe;
@@ -202,69 +205,70 @@ module qps_ready_tree (
 
   generate
     for (m = 0; m < 2; m = m + 1) begin : g_clear
-      reg [7:0]  live;
-      reg [13:0] qpn [0:7];
-      reg [2:0]  head;
-      reg [2:0]  tail;
-      reg [3:0]  count;
-      reg [3:0]  waited;
+      reg [15:0] live;
+      reg [13:0] qpn [0:15];
+      reg [3:0]  head;
+      reg [3:0]  tail;
+      reg [4:0]  count;
+      reg [7:0]  waited;
       reg        checked;  // head row seen holding other bits
 
       wire        ctx_here;
       wire        stage_here;
-      wire [2:0]  second_slot;
+      wire [3:0]  second_slot;
       wire        occupied;
       wire        pop;
-      wire [7:0]  on_row;
-      wire [63:0] row_bits [0:8];
+      wire [15:0] on_row;
+      wire [63:0] row_bits [0:16];
       wire        head_checked;
 
       assign ctx_here = rt_clr_valid & (rt_clr_qpn[6] == m);
       assign stage_here = st_clr_valid & (st_clr_qpn[6] == m);
-      assign second_slot = tail + {2'd0, ctx_here};
-      assign occupied = (count != 4'd0);
+      assign second_slot = tail + {3'd0, ctx_here};
+      assign occupied = (count != 5'd0);
       assign head_checked = live[head] & check_valid[m] & (qpn[head][13:7] == check_row[m]);
       assign pop = occupied & (on_row[head] | ~live[head] | (check_empty[m] & head_checked));
 
       assign clear_valid[m] = occupied & live[head];
-      assign clear_urgent[m] = (waited == 4'd15) | (count >= 4'd6);
+      assign clear_urgent[m] = (waited == 8'd255) | (count >= 5'd14);
+      assign pick_pause[m] = (count >= 5'd8);
       assign clear_checked[m] = checked;
       assign clear_head_row[m] = qpn[head][13:7];
 
       // Only queued entries are live, so a live entry on the row joins.
       assign row_bits[0] = 64'd0;
 
-      for (slot = 0; slot < 8; slot = slot + 1) begin : g_join
+      for (slot = 0; slot < 16; slot = slot + 1) begin : g_join
         assign on_row[slot] = live[slot] & port_busy[m] & (qpn[slot][13:7] == write_row[m]);
         assign row_bits[slot + 1] = row_bits[slot] | ({64{on_row[slot]}} & (64'd1 << qpn[slot][5:0]));
       end
 
       assign take_clear[m] = |on_row;
-      assign clear_bits[m] = row_bits[8];
+      assign clear_bits[m] = row_bits[16];
       assign check_found[m] = {64{head_checked}} & (64'd1 << qpn[head][5:0]);
 
       integer index;
 
       always @(posedge clk) begin
         if (rst) begin
-          live <= 8'd0;
+          live <= 16'd0;
           checked <= 1'b0;
-          head <= 3'd0;
-          tail <= 3'd0;
-          count <= 4'd0;
-          waited <= 4'd0;
+          head <= 4'd0;
+          tail <= 4'd0;
+          count <= 5'd0;
+          waited <= 8'd0;
         end else begin
           if (clear_valid[m] & ~pop) begin
-            waited <= waited + {3'd0, (waited != 4'd15)};
+            waited <= waited + {7'd0, (waited != 8'd255)};
           end else begin
-            waited <= 4'd0;
+            waited <= 8'd0;
           end
           if (pop) begin
             checked <= 1'b0;
           end else if (head_checked & check_full[m]) begin
             checked <= 1'b1;
           end
-          for (index = 0; index < 8; index = index + 1) begin
+          for (index = 0; index < 16; index = index + 1) begin
             if (on_row[index] | (doorbell_arrival & (qpn[index] == sqdb_qpn)) | (rt_set_valid & (qpn[index] == rt_set_qpn))) begin
               live[index] <= 1'b0;
             end
@@ -275,9 +279,9 @@ module qps_ready_tree (
           if (stage_here) begin
             live[second_slot] <= ~cancel_stage_clear;
           end
-          head <= head + {2'd0, pop};
-          tail <= tail + {2'd0, ctx_here} + {2'd0, stage_here};
-          count <= count + {3'd0, ctx_here} + {3'd0, stage_here} - {3'd0, pop};
+          head <= head + {3'd0, pop};
+          tail <= tail + {3'd0, ctx_here} + {3'd0, stage_here};
+          count <= count + {4'd0, ctx_here} + {4'd0, stage_here} - {4'd0, pop};
         end
       end
 
@@ -365,7 +369,8 @@ module qps_ready_tree (
 
   // PICK SEARCH
   // The next non-empty row after the last one searched, round robin, is
-  // registered ahead of its leaf read.
+  // registered ahead of its leaf read. A row of a macro whose picks are
+  // stopped is passed over without a read, and the search comes back to it.
   reg  [255:0] summary;
   reg  [7:0]   search_pointer;
   reg          row_valid;
@@ -378,6 +383,7 @@ module qps_ready_tree (
   wire [255:0] summary_above;
   wire [7:0]   next_row;
   wire         row_read;
+  wire         row_skip;
 
   assign group_equal = 16'd1 << search_pointer[7:4];
   assign group_above = ~(group_equal | (group_equal - 16'd1));
@@ -398,14 +404,14 @@ module qps_ready_tree (
     if (rst) begin
       row_valid <= 1'b0;
       search_pointer <= 8'd255;
-    end else if (~row_valid | row_read) begin
+    end else if (~row_valid | row_read | row_skip) begin
       row_valid <= |summary;
       search_pointer <= next_row;
     end
   end
 
   always @(posedge clk) begin
-    if (~row_valid | row_read) begin
+    if (~row_valid | row_read | row_skip) begin
       row <= next_row;
     end
   end
@@ -437,7 +443,8 @@ module qps_ready_tree (
 
   assign row_read_wanted = row_valid & ~(|remainder) & ~return_valid;
   assign check_read = head_writes | probe;
-  assign row_read = row_read_wanted & ~check_read[row[0]];
+  assign row_read = row_read_wanted & ~check_read[row[0]] & ~pick_pause[row[0]];
+  assign row_skip = row_read_wanted & pick_pause[row[0]];
 
   generate
     for (m = 0; m < 2; m = m + 1) begin : g_leaf
@@ -525,7 +532,8 @@ module qps_ready_tree (
   // PICK FROM THE ROW
   // Bits are taken from the freshly read row, or from what is left of it.
   // A clear written to that row, or leaving it on an empty check, is removed
-  // from the remainder.
+  // from the remainder. The row is dropped while its macro's picks are
+  // stopped, since its bits stay in the leaf and the search returns to it.
   wire [63:0] pick_source;
   wire [7:0]  pick_row;
   wire        pick_load;
@@ -537,7 +545,7 @@ module qps_ready_tree (
   assign pick_source = return_valid ? read_data[return_row[0]] : remainder;
   assign pick_row = return_valid ? return_row : remainder_row;
   assign pick_bit = lowest64(pick_source);
-  assign pick_load = (|pick_source) & (~pick_valid | pick_ready);
+  assign pick_load = (|pick_source) & (~pick_valid | pick_ready) & ~pick_pause[pick_row[0]];
   assign pick_left = pick_load ? (pick_source & ~(64'd1 << pick_bit)) : pick_source;
   assign clear_to_row = (write_row[pick_row[0]] == pick_row[7:1]) ? clear_bits[pick_row[0]] : 64'd0;
   assign empty_to_row = (check_empty[pick_row[0]] & (check_row[pick_row[0]] == pick_row[7:1])) ? check_found[pick_row[0]] : 64'd0;
@@ -549,7 +557,7 @@ module qps_ready_tree (
       pick_valid <= 1'b0;
     end else begin
       return_valid <= row_read;
-      remainder <= pick_left & ~clear_to_row & ~empty_to_row;
+      remainder <= {64{~pick_pause[pick_row[0]]}} & pick_left & ~clear_to_row & ~empty_to_row;
       pick_valid <= (pick_valid & ~pick_ready) | pick_load;
     end
   end
