@@ -704,7 +704,7 @@ model:
 # a reference of its bits in each. The rates are measurements. A bit that the
 # reference holds and that is not picked fails the target.
 RATES = build/ready_tree_rates
-RATE_PATTERNS = 0 1 2 3 4 5 6 7 8 9 10
+RATE_PATTERNS = 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 RATE_FILES = rtl/qps_ready_tree.v rtl/qps_sram_128x64.v macros/fakeregfile_128x64.v \
   tests/cases/ready_tree_rates/ready_tree_rates.sv
 .PHONY: ready-tree-rates

@@ -48,8 +48,10 @@ module ready_tree_rates;
   // in an even row, in turn and at random, 8 and 9 the same beside a QP in
   // each of those rows that keeps its bit, its picks returning no clear, 10
   // a mix over the 64 QPs of rows 0 to 7 with doorbells in 70% of cycles,
-  // refill sets, staging clears and picks that keep their bit. Even rows are
-  // held in leaf macro 0.
+  // refill sets, staging clears and picks that keep their bit, 11 to 14
+  // random over 256 QPs spread evenly over 16, 32, 64 and 128 even rows, 15
+  // random over 128 QPs in 64 even rows (90%) and 128 in 64 odd rows, 16 the
+  // QPs of 14 row by row. Even rows are held in leaf macro 0.
   int unsigned pattern;
   int unsigned seed;
   int unsigned sent;
@@ -75,11 +77,30 @@ module ready_tree_rates;
         pick = 8'($urandom_range(127));
         return 14'(128 * pick + pick % 64);
       end
+      11, 12, 13, 14: return spread_qpn(8'($urandom_range(255)));
+      15: begin
+        pick = 8'($urandom_range(127));
+        if ($urandom_range(99) < 90) begin
+          return 14'(128 * pick[6:1] + (4 * pick[6:1] + pick[0]) % 64);
+        end
+        return 14'(128 * pick[6:1] + 64 + (4 * pick[6:1] + 2 + pick[0]) % 64);
+      end
+      16: return spread_qpn(8'((count % 128) * 2 + (count / 128) % 2));
       default: begin
         pick = 8'(count % 256);
         return {5'd0, pick[7:6], 1'b0, pick[5:0]};
       end
     endcase
+  endfunction
+
+  // SPREAD OVER EVEN ROWS
+  // Pick p of pattern 11 to 14 goes to QP j = p mod per_row of row i.
+  function automatic logic [13:0] spread_qpn(logic [7:0] pick);
+    int unsigned per_row;
+    int unsigned i;
+    per_row = 256 >> (pattern == 16 ? 7 : pattern - 7);
+    i = pick / per_row;
+    return 14'(128 * i + (per_row * i + pick % per_row) % 64);
   endfunction
 
   // MIX
