@@ -535,7 +535,7 @@ check-floorplan-band-bad: $(BUILD)/floorplan/qps.def
 	  --die $(DIE_AREA) --core $(CORE_AREA) --cq-state $(CQ_STATE_PLACE) --utilization 64.5 65.5 \
 	  > $(BUILD)/floorplan_band_bad.txt; \
 	  status=$$?; cat $(BUILD)/floorplan_band_bad.txt; \
-	  test $$status -eq 1 && grep -q "^FAIL outline/utilization .*63.83%" $(BUILD)/floorplan_band_bad.txt \
+	  test $$status -eq 1 && grep -q "^FAIL outline/utilization .*63.95%" $(BUILD)/floorplan_band_bad.txt \
 	    && grep -q "^FAIL outline/die" $(BUILD)/floorplan_band_bad.txt
 
 # The derivative's floorplan with its files stacked as two pairs and one of

@@ -3,10 +3,10 @@
 import re
 import sys
 
-# The compact outline redone at 64%: 539 rows of 4,280 sites from the same
-# origin, a 235.440 x 149.850 um die.
-DIE = "DIEAREA ( 0 0 ) ( 235440 149850 ) ;"
-FAR_ROW = "ROW ROW_FAR asap7sc7p5t 2160 147420 N DO 4280 BY 1 STEP 54 0 ;\n"
+# The compact outline redone at 64%: 542 rows of 4,333 sites from the same
+# origin, a 238.302 x 150.660 um die.
+DIE = "DIEAREA ( 0 0 ) ( 238302 150660 ) ;"
+FAR_ROW = "ROW ROW_FAR asap7sc7p5t 2160 148230 N DO 4333 BY 1 STEP 54 0 ;\n"
 
 source, target = sys.argv[1:3]
 text = open(source).read()
