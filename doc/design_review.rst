@@ -713,11 +713,11 @@ the macro fit and the record's crossing within the 5-cycle bound sound.
      - 64.0%, inside "65% within one point", gives a 34,220 um2 die, over
        the locked 34,000.
      - minor
-     - The floorplan check holds 64.5% to 65.5%. The outline is at 66.78%
-       with the ready tree's clear queues, held sets and row checks,
-       outside the band (pending row ``compact_utilization``, run 042).
+     - The floorplan check holds 64.5% to 65.5%. The outline is at 68.11%
+       with the ready tree's changes since release 1.5, outside the band
+       (pending row ``compact_utilization``, run 044).
      - ``check-floorplan``, and ``check-floorplan-band-bad`` on the
-       floorplan redone at 63.83%
+       floorplan redone at 63.95%
    * - O-4
      - The record path was called the one new long path. The stall back to
        ``cmp_ready`` and ``rd_`` to the middle register and the staging
@@ -1097,7 +1097,65 @@ as a set at a point they choose and do not model the held sets.
        the clears fall in rows that keep another bit, need a write each:
        0.826 a cycle with 128 rows rung in turn.
      - serious
-     - None in this memory, which writes one row of a macro a cycle. The
-       interface note states the condition and the least rate.
-     - ``make ready-tree-rates`` patterns 8 and 9 (run 041)
+     - Clears wait for the port much longer, and the picks stop instead
+       (P-1).
+     - ``make ready-tree-rates`` patterns 8 and 9, ``row_changes``
 
+Review of the pick pause
+------------------------
+
+One reading of the ready tree with clear queues of sixteen entries, heads
+urgent after 255 cycles or with fourteen entries queued, and no picks from
+a macro's rows while eight entries are queued for it, against the rules
+above and the reference of ``make ready-tree-rates``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - H-7's rest: a clear whose row keeps other bits gets the port only
+       in a cycle whose doorbell joins the held sets, or once urgent. With
+       doorbells at random over 16 to 128 rows of one macro, 0.85 to 0.97
+       doorbells a cycle, and 0.78 with 128 rows rung row by row.
+     - serious
+     - A clear waits up to 255 cycles for its row to be written with the
+       held sets, and picks from the macro's rows stop while eight
+       entries wait, so the clears on their way stay within the queue.
+     - ``clears`` (eleven patterns), ``row_changes``, ``make
+       ready-tree-rates`` patterns 11 to 16 (run 043)
+   * - P-2
+     - While picks from a macro's rows stop, the QPs with work in those
+       rows issue more slowly: 0.122 WQE a cycle in ``row_changes``, where
+       the same traffic issued 0.254 before the change.
+     - minor
+     - No change: sets keep the write port first, as the plan has it. The
+       interface note's WQE condition states the pause.
+     - ``row_changes`` prints the rate; no bound is checked
+   * - P-3
+     - A row dropped from the pick while its macro is paused must not lose
+       its bits.
+     - serious
+     - The bits stay in the leaf and the summary bit stays set, so the
+       search returns to the row.
+     - ``make ready-tree-rates`` reference (every bit last set is picked)
+   * - P-4
+     - Bubbles count towards the pause and the urgent limit until they
+       reach the head, so a long wait at the head can pause the picks with
+       few live clears.
+     - minor
+     - No change: the head leaves within 255 cycles.
+     - no directed test
+   * - P-5
+     - A QP whose clear waits still reads as set in the leaf, so a pick can
+       take it again and queue a second clear of the same bit. Both join
+       the same write.
+     - minor
+     - No change: such picks are stale picks, which the specification
+       allows, and the pause bounds them.
+     - ``clears``, ``row_changes`` (no fetch and no WQE of those QPs)

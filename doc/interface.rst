@@ -561,19 +561,22 @@ Throughput and latency
    * - SQ doorbells
      - 1 per cycle
      - sustained, also while picks clear ready bits (QPs at zero credit or
-       not enabled), unless both of these hold for one leaf macro (QPN
-       bit 6): each doorbell goes to another leaf row (QPN bits [13:6])
-       than the one before it in that macro, and the bits that picks clear
-       lie in rows that still hold another set bit (a QP with work beside
-       the QPs rung). Doorbells are then taken at 0.5 a cycle or more,
-       because each loop pass of the context cache brings at most one
-       clear or refill set, which can cost the doorbell one cycle. The
-       ready tree alone takes 0.826 a cycle with 128 such rows rung in
-       turn.
+       not enabled). A doorbell gives a cycle of its leaf macro's write
+       port (QPN bit 6) only to a credit refill set, and to the clear at
+       the head of that macro's clear queue once it has been there 255
+       cycles or fourteen clears are queued. The context cache sends at most one clear
+       or refill set every two cycles, so doorbells are taken at 0.5 a
+       cycle or more in any traffic. The testbench measures 1.000 a cycle
+       in each of the 13 patterns of its ``clears`` and ``row_changes``
+       runs, on one leaf macro and on both (run 043)
    * - WQEs issued
      - 1 per 2 cycles
      - warm context cache, one or more backlogged SQs, ``wqe_ready`` and
-       ``rr_ready`` high, read data returned at the full ``rd_`` rate
+       ``rr_ready`` high, read data returned at the full ``rd_`` rate, and
+       picks that find work. A pick of a QP at zero credit or not enabled
+       takes a loop pass and issues nothing, and picks from the rows of a
+       leaf macro stop while eight clears wait for its write port, which
+       doorbells to other rows of that macro can keep busy
    * - CQEs written
      - 1 per 2 cycles
      - sustained, with arm doorbells in the traffic, ``hw_ready`` high and

@@ -120,7 +120,7 @@ flops marks the rows that may hold a set bit.
   that left without a write.
 * A clear comes from the context cache (a pick at zero credit or of a
   disabled QP) or from the staging (an unposted WQE). It waits in the clear
-  queue of its macro, which has eight entries. A set of the same bit in the
+  queue of its macro, which has sixteen entries. A set of the same bit in the
   same cycle or later turns every waiting clear of that bit into a bubble,
   which is popped without a write.
 * The head clear first reads its row, ahead of the pick's read of that macro.
@@ -133,9 +133,14 @@ flops marks the rows that may hold a set bit.
   rewind that carries a doorbell) first, then the head clear if it is
   urgent, then the held sets if the doorbell goes to another row, then a
   head clear whose row holds other bits, then the held sets and the
-  doorbell. The head becomes urgent once it has waited 15 cycles or six
-  clears are queued, and is then written without the first read, so a
-  doorbell in every cycle cannot hold clears off.
+  doorbell. The head becomes urgent once it has waited 255 cycles or
+  fourteen entries, bubbles included, are queued, and is then written without the first read,
+  so a doorbell in every cycle cannot hold clears off for good.
+* Picks from the rows of a macro stop while eight entries are queued for
+  it. The search passes over such a row without a read, and what is left
+  of a row already read is dropped. Its bits stay in the leaf, and the
+  search comes back to them. This bounds the clears on their way while
+  doorbells to other rows keep the write port.
 * A doorbell that does not get its macro's write port is taken and held,
   and later doorbells to the same row join it. Each macro holds the sets of
   one row. Doorbells to one row therefore leave the write port to the
@@ -925,54 +930,60 @@ cache and one from the staging. Clears and sets from the context cache leave
 one loop pass each, so they come at most every second cycle, and a cycle in
 which such a set is written brings no clear from the cache. A staging clear
 opens a rewind window, and the next one waits for the rewind's loop pass.
-Once six clears are queued, the head is written or popped in every cycle
-without a set from the context cache to its macro, so a queue holds at most
-seven clears and eight entries are enough.
+Once fourteen entries are queued, the head is written or popped in every
+cycle without a set from the context cache to its macro, so a queue holds at
+most fifteen entries and sixteen are enough.
 
-A head that leaves on an empty check takes no write, and neither does a
-doorbell held with the sets of its row, so doorbells keep the write port in
-the usual traffic: QPs alone in their rows, whose clears empty them, and
-doorbells that stay in one row for a while, as in QPN order. The doorbell
-rates below were measured on the ready tree alone, with a doorbell offered in
-every cycle, a pick taken every second cycle and each pick returned as a clear
-three cycles later, over 16,000 cycles (``make ready-tree-rates``, run 041).
-The same run checks every pattern against a reference of the bits: after the
-doorbells stop, every bit last set is picked and cleared.
+Doorbells have the write port before every clear that is not urgent. A clear
+whose row holds other bits therefore waits until a doorbell joins the held
+sets or goes to the other macro, or until the held sets of its own row are
+written and it joins them. A head that leaves on an empty check takes no
+write. A doorbell loses a cycle only to a refill set or an urgent clear of
+its macro. An urgent head takes at most one cycle in 256 of its macro, unless
+fourteen entries wait. The context cache sends at most one clear or set every
+two cycles, so doorbells are taken at 0.5 a cycle or more in any traffic.
+
+The picks pay for the waiting clears. While eight entries wait in a macro's
+queue its rows are not picked, so QPs with work in those rows issue more
+slowly while doorbells to other rows of that macro keep its port busy. In
+the testbench's ``row_changes`` run, 128 QPs with work beside 128 QPs rung
+in turn issue 0.122 WQE a cycle (run 043).
+
+The doorbell rates below were measured on the ready tree alone, with a
+doorbell offered in every cycle, a pick taken every second cycle and each
+pick returned as a clear three cycles later, over 16,000 cycles (``make
+ready-tree-rates``, run 043). The same run checks every pattern against a
+reference of the bits: after the doorbells stop, every bit last set is
+picked and cleared. The testbench measures the rate through the whole block
+in its ``clears`` and ``row_changes`` runs (Verification).
 
 .. list-table::
    :header-rows: 1
 
    * - Doorbells offered
      - Taken a cycle
-   * - Random over QPs 0 to 255
+   * - Random over QPs 0 to 255, over all 16,384 QPs, or over 256 QPs in
+       the rows of one macro
      - 1.000
-   * - Random over all 16,384 QPs
-     - 1.000
-   * - Random over 256 QPs in the rows of one macro
-     - 1.000
-   * - QPs 0 to 255 in turn
-     - 1.000
-   * - QPs 0 to 16,383 in turn
-     - 1.000
-   * - 256 QPs in the rows of one macro, in turn
+   * - QPs 0 to 255, QPs 0 to 16,383, or 256 QPs in the rows of one macro,
+       in turn
      - 1.000
    * - QPs 128r + r mod 64 (r = 0 to 127, each alone in a row of macro 0),
        in turn and at random
      - 1.000
    * - The same, with a second QP in each row that keeps its bit, in turn
        and at random
-     - 0.826 and 0.832
-
-The last pattern is the one in which the write port is short. Each doorbell
-goes to another row of one macro, so no two share a write, and each clear
-falls in a row that keeps another bit, so it cannot leave without a write.
-Every doorbell and every clear then needs that macro's port, the clears wait
-until they are urgent, and each urgent clear costs the doorbell a cycle. A
-doorbell loses a cycle only to a refill set or an urgent clear of its macro,
-and the context cache sends at most one clear or set every two cycles. The
-testbench measures the rate through the whole block, in turn and at random,
-on QPs of one macro and of both (``clears`` run, Verification), in patterns
-without QPs that keep their bits.
+     - 1.000 and 0.9998
+   * - Random over 256 QPs packed into 16, 32, 64 or 128 rows of macro 0
+     - 1.000, 1.000, 1.000 and 0.9995
+   * - The 256 QPs in 128 rows of macro 0, row by row
+     - 1.000
+   * - Random, nine in ten to 128 QPs in 64 rows of macro 0, the rest to
+       128 QPs in 64 rows of macro 1
+     - 1.000
+   * - Doorbells in 70% of cycles over the 64 QPs of rows 0 to 7, with
+       refill sets, staging clears and picks that keep their bits
+     - 0.9971
 
 Lock slots
 ~~~~~~~~~~
@@ -1475,13 +1486,13 @@ The two flops of a cluster are scan flops of the design's own type, with
 D tied low. Their clock pins are on the clock net before the tree is
 built, so the tree drives them as sinks and a later change adds none. The
 two clusters nearest the middle of the ``tmr_clk`` registers put their
-flops on ``tmr_clk`` (spare_10_2 and spare_10_3 in the layout of run 042,
+flops on ``tmr_clk`` (spare_10_1 and spare_10_2 in the layout of run 044,
 4 flops), and every other
 spare flop is on ``clk`` (94 flops), so that a fix in either domain can
 take a flop without moving a sink between trees (E-5). The flops are
 stitched into the chains like any register. The 29 ``clk`` chains then
-hold 536 flops (the last 530), and the ``tmr_clk`` chain 560, within 600
-(run 042).
+hold 545 flops (one 532), and the ``tmr_clk`` chain 560, within 600
+(run 044).
 
 The floorplan check holds the clusters: their count against the grid drawn
 from the rows and macros, the mix of each cluster, the spare flops on each
@@ -1882,19 +1893,31 @@ reset. Runs are chosen with ``+test=NAME``.
        after the rewind; every later WQE leaves
    * - ``clears``
      - Warm QPs, half enabled at zero credit and half not enabled, so that
-       every pick clears its bit. Six patterns of 4,000 SQ doorbells, back
-       to back, each QP set from a reset: QP 128r + r mod 64 (r = 0 to
-       127, each alone in a row of macro 0) in turn and at random, the
+       every pick clears its bit. Eleven patterns of 4,000 SQ doorbells,
+       back to back, each QP set from a reset: QP 128r + r mod 64 (r = 0
+       to 127, each alone in a row of macro 0) in turn and at random, the
        QPs of rows 0, 2, 4 and 6 in turn and at random, QPs 0 to 255 in
-       turn, and 256 QPs each alone in a row of either macro at random.
-       Then two QPs are granted credit and rung in every cycle
-     - ``doorbells_per_cycle_clears``, the least rate of the six, at least
-       0.99; no fetch and no WQE of the QPs at zero credit or not enabled;
-       0.45 WQEs a cycle or more from the two QPs
+       turn, 256 QPs packed n to a row into 256/n rows of macro 0 (QP
+       128i + (ni + j) mod 64, n = 16, 8, 4 and 2) at random, 128 QPs in
+       64 rows of macro 0 and 128 in 64 rows of macro 1 at random, nine
+       doorbells in ten to the first, and 256 QPs each alone in a row of
+       either macro at random. Then two QPs are granted credit and rung in
+       every cycle
+     - ``doorbells_per_cycle_clears``, the least rate of the eleven, at
+       least 0.99; no fetch and no WQE of the QPs at zero credit or not
+       enabled; 0.45 WQEs a cycle or more from the two QPs
+   * - ``row_changes``
+     - As ``clears``, with every doorbell going to another row of macro 0:
+       the 256 QPs of two to a row rung row by row, and the QPs alone in
+       their rows rung in turn beside a QP in each row with 40 WQEs and
+       credit for 40, rung once before the doorbells
+     - ``doorbells_per_cycle_row_changes``, the least rate of the two, at
+       least 0.99; only the QPs with WQEs fetch and issue; their WQE rate
+       is printed
 
 ``+test=`` also takes a list of runs separated by commas, each started from
 a reset of both domains with a fresh host memory and reference model. The
-sign-off runs the last fifteen rows as one such list, because its bench
+sign-off runs the last sixteen rows as one such list, because its bench
 list holds at most twelve entries, so one failure there is reported for the
 list and the log names the run. The five rows from ``rf_bypass`` to
 ``set_fill`` are the register-file derivative's directed cases (design
@@ -1980,7 +2003,8 @@ With the ready tree's held sets and row checks (3f8e64f) the draw changed.
 In revision A it left a compare of the context cache's write-back
 completion queue alive, which closed the wrong lock slot's write-back, and
 the ``wb_order`` run now catches it (84b6db9). The bench then catches 28 of
-30 and 19 of 20 in revision A (run 042). The control survivor is the write
+30 and 19 of 20 in revision A (run 042), and again with the clear queues
+of sixteen entries (run 044). The control survivor is the write
 enable of ready leaf 0 stuck at true. With nothing taken the leaf's write
 mask is all zero, so that write changes nothing, and no bench can see it.
 
@@ -2081,8 +2105,8 @@ report, a review finding or a failing test, and each one is listed here.
      - S-6, failing ``paired_cq`` run (0.483 to 0.486 CQE a cycle)
      - ``paired_cq``, ``arm_macro``, ``one_macro``
    * - A clear queue for each leaf macro, every waiting clear of the row
-       being written joins the write, and the head goes before the
-       doorbell only after 15 cycles or with six clears queued
+       being written joins the write, and an urgent head goes before the
+       doorbell
      - Failing ``clears`` run (0.8995 doorbells a cycle), Q-1
      - ``clears``, ``ready_race``, ``fetch_race``, ``make ready-tree-rates``
    * - A head clear reads its row first and leaves without a write when
@@ -2091,6 +2115,12 @@ report, a review finding or a failing test, and each one is listed here.
      - Failing ``clears`` run (0.5015 doorbells a cycle with QPs each alone
        in a row of one macro, rung in turn), Q-1
      - ``clears``, ``ready_race``, ``fetch_race``, ``make ready-tree-rates``
+   * - Clear queues of sixteen entries, a head urgent only after 255
+       cycles or with fourteen entries queued, and no picks from a macro's
+       rows while eight entries are queued for it
+     - Failing ``clears`` run (0.8457 doorbells a cycle with 256 QPs in
+       128 rows of one macro at random), P-1
+     - ``clears``, ``row_changes``, ``make ready-tree-rates``
 
 Revision B was made from revision A's final database by the ECO stage, with
 the RTL unchanged, and both revisions passed a whole sign-off in one run of

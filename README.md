@@ -12,43 +12,41 @@ at 800 MHz, with 14 SRAM macros and full scan.
 
 ## Status
 
-The figures below are from commit 3f8e64f, the RTL of the ready tree's
-held sets and row checks, for the register-file derivative from dd0d998,
-which only widens its routed hold repair, and for the 1 GHz grade from
-5f17686, which only lowers its hold repair margins to revision A's. Each of the five
-configurations was laid out and passed its whole sign-off, run one
-configuration at a time with `--record` (run 042): **`SIGNOFF PASS`** for
-revision A, revision B, the 1 GHz grade, the compact outline and the
-register-file derivative. Every check of the project's own passed as
-well, except three utilization targets: the compact outline at 66.78% of its core at the
-floorplan, against the band of 64.5% to 65.5%, and at 71.48% routed,
-against its ceiling of 70% (pending row `compact_utilization`), and the
-grade at 55.44% routed, against its ceiling of 55% (pending row
-`grade_utilization`). The compact outline's band bad case, drawn for the
-smaller netlist, read 64.73% and did not fail in that run. It is drawn
-again since (060797d) and fails as it must. All five configurations are
-signed off by the sign-off command, and the compact outline and the grade
-miss those own targets. The derivative's own hold check failed at
-3f8e64f (+5.1 ps at FF against the 6 ps kept for the chip) and passes at
-dd0d998. The other commits since 3f8e64f change the bench (`wb_order`,
-84b6db9), the compact band's bad case (060797d) and the documents.
-Release 1.6, one `make signoff` with `--release` from a clean checkout,
-is not made on this commit. The last release is 1.5 (bb6eb28, run 037),
-whose ready tree had one clear queue.
+The figures below are from commit 505f265, whose RTL (9e59992) gives the
+ready tree clear queues of sixteen entries and stops the picks of a leaf
+macro while its clears wait, and for the compact outline from 4bd99fd,
+which only redraws its band's bad case. Each of the five configurations
+was laid out and passed its whole sign-off, run one configuration at a
+time with `--record` (run 044): **`SIGNOFF PASS`** for revision A,
+revision B, the 1 GHz grade, the compact outline and the register-file
+derivative. Every check of the
+project's own passed as well, except the routed utilization, which the
+clear queues pushed over its ceiling of 55% in revisions A and B (56.03%
+and 56.04%) and in the register-file derivative (55.64%, pending row
+`routed_utilization`), further over it in the grade (56.30%, row
+`grade_utilization`), and the compact outline's, at 68.11% of its core at
+the floorplan against the band of 64.5% to 65.5% and 72.72% routed
+against 70% (row `compact_utilization`). Release 1.6, one `make signoff`
+with `--release` from a clean checkout, is not made on this commit. The
+last release is 1.5 (bb6eb28, run 037), whose ready tree had one clear
+queue.
 
 Since release 1.5 the ready tree has a clear queue for each leaf macro.
 A head clear first reads its row and leaves without a write when the row
 holds no other bit, and a doorbell that does not get its macro's write
-port is held with the other sets of its row. Doorbells are taken at one
-a cycle while picks clear ready bits, at zero credit or on QPs that are
-not enabled, in all six patterns of the bench's `clears` run: QPs each
-alone in a row of one leaf macro in turn and at random, the QPs of four
-rows of one macro in turn and at random, QPs 0 to 255 in turn and QPs
-spread over both macros (0.9998 or more, runs 041 and 042). One traffic
-pattern stays under one a cycle (below, and row
-`doorbell_rate_kept_rows`). Revision A's netlist grew from 51,041 cells
-to 55,496. Every configuration also repairs hold on its routed layout at
-the inputs under 8 ps, and every switching input has a port buffer.
+port is held with the other sets of its row. Doorbells have the write
+port before every clear but one that has waited 255 cycles at the head,
+or while fourteen entries are queued, and picks from a macro's rows stop
+while eight entries wait for it. Doorbells are then taken at one a cycle
+while picks clear ready bits, at zero credit or on QPs that are not
+enabled, in all thirteen patterns of the bench's `clears` and
+`row_changes` runs, on one leaf macro and on both (1.0000, run 044). The
+pause costs the picks: QPs with work in the rows of a macro whose clears
+wait issue more slowly (below). Revision A's netlist grew from 51,041
+cells to 58,625. Revision A, the grade and the compact outline repair
+hold once more on their routed layouts at the inputs under 8 ps, and the
+register-file derivative under 11 ps; revision B keeps revision A's
+repair. Every switching input has a port buffer.
 
 The metal-only change `qps_cqrf_eco` (STATUS [47:32], the count of
 records consumed for a disabled CQ) was made and signed off on the
@@ -95,32 +93,32 @@ meets it.
 
 | Target | Specification | Revision A | Revision B | 1 GHz grade | Compact outline | Register-file derivative | Source |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Setup, SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | slack at least 0 (`clk` 1.25 ns; grade 1.0 ns) | func +128.5 ps (SS), +308.6 (TT), +385.9 (FF), TNS 0; shift +907.7, +1,001.4, +1,046.7 | func +128.1 ps (SS), +300.8 (TT), +385.2 (FF), TNS 0; shift +907.7, +1,001.4, +1,047.1 | func +34.4 ps (SS), +189.2 (TT), +258.0 (FF), TNS 0; shift +882.4, +988.0, +1,045.0 | func +71.4 ps (SS), +276.1 (TT), +374.3 (FF), TNS 0; shift +856.3, +968.9, +1,026.9 | func +49.3 ps (SS), +265.0 (TT), +355.4 (FF), TNS 0; shift +876.7, +980.0, +1,032.7 | sign-off, run 042 |
-| Hold, 8 ps uncertainty | slack at least 0; 6 ps kept at FF for the chip | +26.2 ps (SS), +17.9 (TT), +7.7 (FF), both modes | +26.2 ps (SS), +17.9 (TT), +8.1 (FF), both modes | +31.2 ps (SS), +19.4 (TT), +10.0 (FF), both modes | +22.3 ps (SS), +16.6 (TT), +9.1 (FF), both modes | +29.3 ps (SS), +19.1 (TT), +8.4 (FF), both modes | sign-off, run 042 |
-| Port budgets | A, compact, derivative: 500 ps (`db_`, `wqe_`, `cmp_`), 560 ps (`rr_`, `rd_`, `hw_`); B: `db_` in, `wqe_` out 625 ps; grade: 400 and 448 ps | met at every corner; least output setup at SS +243.4 ps (`rr_addr`) | met at every corner; least output setup at SS +251.7 ps (`rr_addr`) | met at every corner; least output setup at SS +151.4 ps (`rr_addr`) | met at every corner; least output setup at SS +316.6 ps (`hw_data`) | met at every corner; least output setup at SS +304.9 ps (`rr_addr`) | sign-off, run 042 |
-| Disturbed instances, rev B | at most 3%; no clock cell or flop changed | - | 0.45%: 85 added, 234 resized, 0 moved of 70,599; 1,116 clock cells and 16,198 registers and gates unchanged | - | - | - | sign-off goal and own check, run 042 |
-| Doorbells | 1 per cycle | 1.0; 0.9998 while picks clear ready bits (`clears`, least of six patterns); 0.826 in the ready tree alone when every doorbell and every clear needs a write of one leaf macro (pending row) | same RTL | 1.0; 1.0 (`clears`) | 1.0; 0.9998 (`clears`) | 1.0; 1.0 (`clears`) | bench, run 042; ready tree alone, run 041 |
-| WQEs | 1 per 2 cycles | 0.4996 | same RTL | 0.4996 | 0.4996 | 0.4992 | bench `workload`, run 042 |
-| CQEs | 1 per 2 cycles | 0.50 (`workload`, `event_storm`, `arm_macro`); 0.499 with paired CQ numbers; **0.40** with arms to a CQ macro that missing records keep busy | same RTL | 0.50; 0.499 paired; **0.40** | 0.50; 0.499 paired; **0.40** | 0.50 in `workload`, `event_storm`, `arm_macro`, `one_macro` and paired CQ numbers | bench, run 042 |
-| Completion record to CQE | at most 5 cycles | 5 | same RTL | 5 | 5 | 5 | bench `latency`, run 042 |
-| Bench | every run passes | 16 of 16 | 16 of 16 | 16 of 16 at 1.0 ns | 16 of 16 | 16 of 16 on its own RTL | sign-off, run 042 |
-| Coverage | 90% of lines and of branches | 99.18% of lines, 99.06% of branches | same | same at 1.0 ns | same | 99.17% of lines, 99.05% of branches | sign-off, run 042 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20; 28 of 30, 19 of 20 with `wb_order` (84b6db9) | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 at 1.0 ns with `wb_order` | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 with `wb_order` | sign-off, run 042 |
-| Cells | about 50,000 | 55,496 from synthesis; 70,585 placed with clock tree, buffers and hold cells | 70,670 placed | 55,701 from synthesis; 72,068 placed | 55,496 from synthesis; 71,908 placed | 55,621 from synthesis; 72,953 placed with the 1,225 spare cells | sign-off, run 042 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | slack at least 0 (`clk` 1.25 ns; grade 1.0 ns) | func +74.2 ps (SS), +297.1 (TT), +373.8 (FF), TNS 0; shift +882.9, +982.9, +1,035.9 | func +74.2 ps (SS), +270.0 (TT), +358.4 (FF), TNS 0; shift +881.6, +982.6, +1,035.2 | func +53.0 ps (SS), +236.2 (TT), +298.3 (FF), TNS 0; shift +869.5, +977.9, +1,034.8 | func +50.8 ps (SS), +266.2 (TT), +356.6 (FF), TNS 0; shift +867.3, +973.2, +1,029.7 | func +68.9 ps (SS), +296.7 (TT), +372.4 (FF), TNS 0; shift +895.5, +997.0, +1,051.4 | sign-off, run 044 |
+| Hold, 8 ps uncertainty | slack at least 0; 6 ps kept at FF for the chip | +30.2 ps (SS), +21.4 (TT), +8.9 (FF), both modes | +30.2 ps (SS), +21.4 (TT), +8.9 (FF), both modes | +31.3 ps (SS), +20.6 (TT), +9.7 (FF), both modes | +37.7 ps (SS), +22.9 (TT), +10.5 (FF), both modes | +30.6 ps (SS), +20.1 (TT), +9.9 (FF), both modes | sign-off, run 044 |
+| Port budgets | A, compact, derivative: 500 ps (`db_`, `wqe_`, `cmp_`), 560 ps (`rr_`, `rd_`, `hw_`); B: `db_` in, `wqe_` out 625 ps; grade: 400 and 448 ps | met at every corner; least output setup at SS +245.5 ps (`rr_addr`) | met at every corner; least output setup at SS +251.3 ps (`rr_addr`) | met at every corner; least output setup at SS +163.5 ps (`rr_addr`) | met at every corner; least output setup at SS +278.4 ps (`rr_valid`) | met at every corner; least output setup at SS +322.3 ps (`hw_valid`) | sign-off, run 044 |
+| Disturbed instances, rev B | at most 3%; no clock cell or flop changed | - | 0.40%: 82 added, 209 resized, 0 moved of 73,347; 1,105 clock cells and 16,452 registers and gates unchanged | - | - | - | sign-off goal and own check, run 044 |
+| Doorbells | 1 per cycle | 1.0; 1.0 while picks clear ready bits (`clears`, least of eleven patterns; `row_changes`, two patterns that change row at every doorbell); at least 0.5 in any traffic, since a refill set or an urgent clear takes a cycle of its leaf macro's write port (interface note) | same RTL | 1.0; 1.0 (`clears`, `row_changes`) | 1.0; 1.0 (`clears`, `row_changes`) | 1.0; 1.0 (`clears`, `row_changes`) | bench, run 044 |
+| WQEs | 1 per 2 cycles | 0.4996 | same RTL | 0.4996 | 0.4996 | 0.4992 | bench `workload`, run 044 |
+| CQEs | 1 per 2 cycles | 0.50 (`workload`, `event_storm`, `arm_macro`); 0.4995 with paired CQ numbers; **0.40** with arms to a CQ macro that missing records keep busy | same RTL | 0.50; 0.499 paired; **0.40** | 0.50; 0.4995 paired; **0.40** | 0.50 in `workload`, `event_storm`, `arm_macro`, `one_macro` and paired CQ numbers | bench, run 044 |
+| Completion record to CQE | at most 5 cycles | 5 | same RTL | 5 | 5 | 5 | bench `latency`, run 044 |
+| Bench | every run passes | 16 of 16 | 16 of 16 | 16 of 16 at 1.0 ns | 16 of 16 | 16 of 16 on its own RTL | sign-off, run 044 |
+| Coverage | 90% of lines and of branches | 99.18% of lines, 99.06% of branches | same | same at 1.0 ns | same | 99.17% of lines, 99.05% of branches | sign-off, run 044 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 at 1.0 ns | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off, run 044 |
+| Cells | about 50,000 | 58,625 from synthesis; 73,333 placed with clock tree, buffers and hold cells | 73,415 placed | 59,169 from synthesis; 74,814 placed | 58,625 from synthesis; 74,917 placed | 58,281 from synthesis; 75,831 placed with the 1,225 spare cells | sign-off, run 044 |
 | SRAM macros | 14 | 14 | 14 | 14 | 14 | 16 (4 register files in place of 2 CQ-state macros) | design |
-| SLVT share | at most 35% of cells; LVT unrestricted | 4.1% | 4.4% | 5.6% SLVT, 9.1% LVT | 3.0% | 2.5% (spares counted) | own script, run 042 |
-| Starting utilization | A: 50%; compact: 65% (own check 64.5 to 65.5%) | 51.94% at the floorplan, 54.96% routed, in the fixed core | 54.98% routed | 52.02% at the floorplan, **55.44%** routed, over the own check's 55% | **66.78%** at the floorplan, outside 64.5 to 65.5%; **71.48%** routed, over the own check's 70% | 51.17% at the floorplan, 54.70% routed | own script, run 042 |
-| `clk` skew, insertion delay | 80 ps, 350 ps | 44.2 / 272.5 ps (SS), 37.6 / 210.9 (TT), 37.1 / 176.4 (FF) | 44.2 / 272.5 ps (SS), 37.6 / 210.9 (TT), 37.1 / 176.4 (FF) | 43.5 / 271.1 ps (SS), 33.9 / 206.4 (TT), 31.9 / 170.3 (FF) | 56.2 / 294.7 ps (SS), 37.9 / 215.9 (TT), 29.7 / 172.6 (FF) | 44.4 / 278.6 ps (SS), 36.7 / 212.4 (TT), 33.7 / 176.9 (FF) | own script, run 042 |
-| Signal layers | M1 to M7 | 0 router violations, 0 DRC markers in the windows judged, LVS clean | same | same | same | same | sign-off, run 042 |
-| Power | estimate | 97.0 mW | 97.0 mW | 120.9 mW | 96.8 mW | 112.2 mW (estimate: assumed SRAM power) | sign-off, run 042 |
-| Static IR drop | 3% per rail | 2.17% VDD, 1.60% VSS (estimate: typical-only SRAM power) | 2.17% VDD, 1.60% VSS | 2.68% VDD, 1.98% VSS (estimate) | 1.31% VDD, 1.31% VSS (estimate) | 2.20% VDD, 2.95% VSS (estimate) | sign-off, run 042 |
-| Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | same chains | 30 chains, longest 556, shift simulated | 30 chains, longest 556, shift simulated | 30 chains with the 98 spare flops, longest 560, shift simulated | own script, run 042 |
-| Die | A and derivative: at most 43,600 um2; compact: at most 34,000 um2; 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | same outline | 231.120 x 146.070 um (33,760 um2) | same outline as revision A | sign-off, run 042 |
+| SLVT share | at most 35% of cells; LVT unrestricted | 4.6% | 4.8% | 11.4% SLVT, 8.8% LVT | 3.8% | 5.1% (spares counted) | own script, run 044 |
+| Starting utilization | A: 50%; compact: 65% (own check 64.5 to 65.5%) | 52.49% at the floorplan; **56.03%** routed, over the own check's 55% | **56.04%** routed | 52.55% at the floorplan, **56.30%** routed, over the own check's 55% | **68.11%** at the floorplan, outside 64.5 to 65.5%; **72.72%** routed, over the own check's 70% | 51.60% at the floorplan, **55.64%** routed, over the own check's 55% | own script, run 044 |
+| `clk` skew, insertion delay | 80 ps, 350 ps | 48.8 / 280.3 ps (SS), 34.3 / 210.1 (TT), 31.0 / 173.1 (FF) | 48.8 / 280.3 ps (SS), 34.3 / 210.1 (TT), 31.0 / 173.1 (FF) | 40.4 / 279.0 ps (SS), 27.0 / 207.2 (TT), 22.7 / 167.5 (FF) | 60.6 / 305.3 ps (SS), 46.6 / 229.7 (TT), 41.0 / 188.1 (FF) | 46.4 / 281.9 ps (SS), 33.2 / 204.7 (TT), 29.6 / 165.5 (FF) | own script, run 044 |
+| Signal layers | M1 to M7 | 0 router violations, 0 DRC markers in the windows judged, LVS clean | same | same | same | same | sign-off, run 044 |
+| Power | estimate | 97.5 mW | 97.5 mW | 121.4 mW | 97.2 mW | 112.5 mW (estimate: assumed SRAM power) | sign-off, run 044 |
+| Static IR drop | 3% per rail | 2.17% VDD, 1.60% VSS (estimate: typical-only SRAM power) | 2.17% VDD, 1.60% VSS | 2.69% VDD, 1.99% VSS (estimate) | 1.31% VDD, 1.31% VSS (estimate) | 2.20% VDD, 2.95% VSS (estimate) | sign-off, run 044 |
+| Scan | full, chains of at most 600 flops | 30 chains, longest 556; shift simulated through every chain | same chains | 30 chains, longest 556, shift simulated | 30 chains, longest 556, shift simulated | 30 chains with the 98 spare flops, longest 560, shift simulated | own script, run 044 |
+| Die | A and derivative: at most 43,600 um2; compact: at most 34,000 um2; 1.6:1, long side east-west | 262.710 x 165.780 um (43,552 um2), fixed | same outline | same outline | 231.120 x 146.070 um (33,760 um2) | same outline as revision A | sign-off, run 044 |
 
-Every figure above is from run 042: one build of the five layouts at
-commit 3f8e64f, then one whole sign-off of each with `--record` and the
-project's own checks, the derivative's layout and sign-off again at
-dd0d998 with its routed hold repair at 11 ps, and the grade's at 5f17686. `runs/` holds the record of each run: among them
+Every figure above is from run 044: one build of the five layouts at
+commit 505f265 (run 043), then one whole sign-off of each with `--record`
+and the project's own checks, the compact outline's from 4bd99fd.
+`runs/` holds the record of each run: among them
 `runs/015-cq-macro-select.rst` the ten worst setup and hold paths of
 revision A's first signed-off layout, `runs/016-release-1.0.rst` revision
 A against revision B, `runs/017-grade-first-layout.rst` to
@@ -133,9 +131,10 @@ drop estimates, `runs/031-hold-eco-ends.rst` the hold ECO's ends,
 `runs/035-cqrf-spares-placement.rst` and `runs/036-cqrf-spares-signoff.rst`
 the spare cells, `runs/037-release-1.5.rst` the last release,
 `runs/038-eco-cqrf-signoff.rst` the metal-only change on release 1.5's
-derivative, `runs/039-ready-tree-clears.rst` and
-`runs/041-ready-tree-held-sets.rst` the doorbell rate while picks clear
-ready bits, and `runs/042-signoff-3f8e64f.rst` the present sign-off.
+derivative, `runs/039-ready-tree-clears.rst`,
+`runs/041-ready-tree-held-sets.rst` and
+`runs/043-ready-tree-pick-pause.rst` the doorbell rate while picks clear
+ready bits, and `runs/044-signoff-505f265.rst` the present sign-off.
 The pictures are `runs/route.png`, `runs/place.png`, `runs/route_revb.png`,
 `runs/route_1g.png`, `runs/place_compact.png`, `runs/route_compact.png`,
 `runs/route_cqrf.png` and `runs/spares_cqrf.png` of the present layouts,
@@ -144,30 +143,34 @@ and `runs/ir_compact_place.png`, `runs/ir_cqrf_place.png`,
 
 ## Open
 
-- **Doorbells where every write goes to a new row.** When each doorbell
-  goes to another leaf row of one leaf macro than the one before it, and
-  the picks clear bits in rows of that macro that keep another set bit (a
-  QP with work beside the QPs rung), every doorbell and every clear needs
-  that macro's one write port. The ready tree alone then takes 0.826
-  doorbells a cycle in turn and 0.832 at random over 128 such rows
-  (`make ready-tree-rates`, run 041), and the block at least 0.5, since
-  each loop pass of the context cache brings at most one clear or refill
-  set (pending row `doorbell_rate_kept_rows`). The interface note states
-  the condition. The bench's `clears` run has no such rows.
-- **Compact outline, utilization.** 66.78% of the core at the floorplan,
-  outside the own check's band of 64.5% to 65.5%, and 71.48% routed, over
-  its ceiling of 70% (pending row `compact_utilization`, run 042). The
-  ready tree's clear queues, held sets and row checks added about 560 um2
-  of cells since release 1.5, and the compact die, held at 33,760 um2
-  with its pins and pin order, would need about 34,700 um2 for 65%, over
-  its limit of 34,000 um2. The sign-off itself passes.
-- **1 GHz grade, utilization.** 55.44% routed, over the own check's
+- **Routed utilization of revisions A and B and the derivative.** 56.03%,
+  56.04% and 55.64% of the core routed, over the own check's ceiling of
+  55% (the 50% start plus 5 points) on the fixed outline (pending row
+  `routed_utilization`, run 043). The clear queues of sixteen entries,
+  each entry with a row compare and a bit decoder for the joined write,
+  took revision A's netlist from 20,002.1 to 20,411.6 um2 synthesized.
+  The 1.03 points over are 430 um2, nearly all the area of the hold
+  repair, and the sign-off itself passes.
+- **Compact outline, utilization.** 68.11% of the core at the floorplan,
+  outside the own check's band of 64.5% to 65.5%, and 72.72% routed, over
+  its ceiling of 70% (pending row `compact_utilization`, run 043). The
+  ready tree's changes since release 1.5 added about 960 um2 of cells,
+  and the compact die, held at 33,760 um2 with its pins and pin order,
+  would need about 35,300 um2 for 65%, over its limit of 34,000 um2. The
+  sign-off itself passes.
+- **1 GHz grade, utilization.** 56.30% routed, over the own check's
   ceiling of 55% on revision A's outline (pending row `grade_utilization`,
-  run 042). Its hold repair with revision A's margins and the two stronger
-  delay cells that the grade keeps for their slew inserts 7,912 hold
-  buffers against revision A's 7,289, and its cells take 197 um2 more than
-  revision A's. Two layouts were made (55.70% with 2 to 3 ps more hold
-  margin); the sign-off itself passes.
+  run 043). Its cells take about 110 um2 more than revision A's, and two
+  layouts before the sixteen-entry queues read 55.70% and 55.44%. The
+  sign-off itself passes.
+- **WQEs while clears wait.** Picks from the rows of a leaf macro stop
+  while eight clears wait for its write port, which doorbells to other
+  rows of that macro can keep busy. QPs with work in those rows then
+  issue more slowly: 0.122 WQE a cycle from 128 QPs with WQEs and credit,
+  each beside a QP at zero credit that is rung in turn (`row_changes`,
+  run 043), against 0.254 before the pause, when the doorbells were
+  taken at 0.790. No run bounds that rate. The interface note's WQE
+  condition states the pause.
 - **Metal-only change of the derivative (`qps_cqrf_eco`).** It was signed
   off on the derivative's layout of release 1.5 (run 038) and is built at
   commit 7634c57, where the project's own equivalence of its final netlist
@@ -175,11 +178,8 @@ and `runs/ir_compact_place.png`, `runs/ir_cqrf_place.png`,
   their spare names (pending row `equivalence_final_eco`; the sign-off's
   equiv check passes). It is not built from the derivative's present
   layout.
-- The own hold check reads +6.2 ps at FF in revisions A and B against the
-  6 ps kept for the chip, on a shift link (run 042); the sign-off reads
-  +7.7 and +8.1 ps.
 - The derivative's VSS drop of 2.95% lies 0.05% under the 3% limit, at
-  the odd pair's high file (run 042), on revision A's grid and the assumed
+  the odd pair's high file (runs 042 and 044), on revision A's grid and the assumed
   register-file power.
 - With an ideal edge at the pin, no input of revisions A and B needs
   delay outside the block, while `rd_data[173]` of the grade needs 3.0 ps
@@ -209,11 +209,9 @@ and `runs/ir_compact_place.png`, `runs/ir_cqrf_place.png`,
   its beat from a CQE (design review R-5).
 - With six lock slots the miss-heavy issue rate is about 0.28 WQE a cycle,
   below the plan's estimate of one third (run 010).
-- The mutant draw of run 042 left four survivors in every configuration,
-  27 of 30 and 19 of 20 caught. The bench's `wb_order` run (84b6db9)
-  catches the write-back completion compare among them, 28 of 30 in
-  revision A. The other three, two of them those of run 032 and one an
-  equivalent write enable, are explained in `doc/spec.rst`.
+- The mutant draw of run 044 left three survivors in every
+  configuration, 28 of 30 and 19 of 20 caught: the two of run 032 and an
+  equivalent write enable of a ready leaf, explained in `doc/spec.rst`.
 - After an unposted WQE is dropped, a QP with credit left can be fetched
   up to three more times by picks made before the ready-bit clear reached
   the ready tree (in `idle_credit`, a QP with three posted WQEs and a
