@@ -564,11 +564,12 @@ Throughput and latency
        not enabled). A doorbell gives a cycle of its leaf macro's write
        port (QPN bit 6) only to a credit refill set, and to the clear at
        the head of that macro's clear queue once it has been there 255
-       cycles or fourteen clears are queued. The context cache sends at most one clear
-       or refill set every two cycles, so doorbells are taken at 0.5 a
-       cycle or more in any traffic. The testbench measures 1.000 a cycle
-       in each of the 13 patterns of its ``clears`` and ``row_changes``
-       runs, on one leaf macro and on both (run 043)
+       cycles or fourteen clears are queued. The context cache sends at
+       most one clear or refill set every two cycles, so doorbells are
+       taken at 0.5 a cycle or more in any traffic. The testbench
+       measures 1.000 a cycle in each of the 13 patterns of its
+       ``clears`` and ``row_changes`` runs, on one leaf macro and on both
+       (runs 043 and 044)
    * - WQEs issued
      - 1 per 2 cycles
      - warm context cache, one or more backlogged SQs, ``wqe_ready`` and
