@@ -1131,8 +1131,7 @@ above and the reference of ``make ready-tree-rates``.
        ready-tree-rates`` patterns 11 to 16 (run 043)
    * - P-2
      - While picks from a macro's rows stop, the QPs with work in those
-       rows issue more slowly: 0.122 WQE a cycle in ``row_changes``, where
-       the same traffic issued 0.254 before the change.
+       rows issue more slowly: 0.122 WQE a cycle in ``row_changes``.
      - minor
      - No change: sets keep the write port first, as the plan has it. The
        interface note's WQE condition states the pause.

@@ -168,8 +168,7 @@ and `runs/ir_compact_place.png`, `runs/ir_cqrf_place.png`,
   rows of that macro can keep busy. QPs with work in those rows then
   issue more slowly: 0.122 WQE a cycle from 128 QPs with WQEs and credit,
   each beside a QP at zero credit that is rung in turn (`row_changes`,
-  run 043), against 0.254 before the pause, when the doorbells were
-  taken at 0.790. No run bounds that rate. The interface note's WQE
+  run 043). No run bounds that rate. The interface note's WQE
   condition states the pause.
 - **Metal-only change of the derivative (`qps_cqrf_eco`).** It was signed
   off on the derivative's layout of release 1.5 (run 038) and is built at
