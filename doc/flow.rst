@@ -333,9 +333,9 @@ chain drives its ``scan_out`` through a buffer, in place of the tie of the
 RTL. ``build/qps/place/scan_chains.txt`` lists each chain's length, its
 first and last register and whether it inverts.
 
-The RTL has 30 scan port pairs. With 16,096 scan flops the 29 ``clk``
-chains hold 536 flops each (532 in the last) and the ``tmr_clk`` chain 556,
-against the target of 600 (run 042).
+The RTL has 30 scan port pairs. With 16,350 scan flops the 29 ``clk``
+chains hold 545 flops each (534 in the last) and the ``tmr_clk`` chain 556,
+against the target of 600 (run 044).
 
 Placement
 ---------
@@ -370,8 +370,8 @@ does, the reach doubles.
 
 Ahead of the tree, every input but the clocks gets a ``BUFx2`` of its own
 unless it drives only buffers, as the sign-off asks of a port that switches
-(444 ports in revision A, most of them ``rd_data`` and ``cmp_data`` bits,
-run 042).
+(442 ports in revision A, most of them ``rd_data`` and ``cmp_data`` bits,
+run 044).
 
 Port budgets count from the mean clock arrival, so the SDC is read again
 after the tree with ``clock_tree_built`` set. Then follow ``repair_design``,
@@ -415,9 +415,10 @@ a violation. A global route that misses is saved as ``review.odb`` and stops
 the flow.
 
 After detailed routing, every configuration repairs hold once more on the
-extracted layout, with a delay cell at each input under 8 ps in the
-functional and then the shift mode (``HOLD_ECO_MARGIN``,
-``HOLD_ECO_AT_LOADS``). The gated ``cmp_`` input register and the port
+extracted layout, with a delay cell at each input under 8 ps (11 ps in the
+register-file derivative) in the functional and then the shift mode
+(``HOLD_ECO_MARGIN``, ``HOLD_ECO_AT_LOADS``). Revision B keeps revision A's
+repair. The gated ``cmp_`` input register and the port
 budgets' reference register can move apart in detailed routing; revision
 A's layout with the per-macro clear queues held a ``cmp_data`` input at
 +5.0 ps before this repair (run 039).
@@ -722,10 +723,11 @@ every other setting are revision A's.
      - Between the pairs' backs, leaving 6 um of rows between the halos
        for the file select and the bypass.
    * - ``HOLD_ECO_MARGIN``
-     - 8 ps (8 ps)
+     - 11 ps (8 ps)
      - The first layout ended at -2.4 ps of FF hold on the flow's
        extraction, on ``scan_in``, ``rd_data`` and ``cmp_data`` inputs
-       (run 027). The compact outline's margin and stage.
+       (run 027), and with 8 ps the layout of the held sets left
+       ``wqe_ready`` at +5.1 ps on the sign-off's extraction (run 042).
    * - ``IR_SPLIT``
      - the two CQ-state macros' power, each shared by its pair's two files
        (none)
@@ -745,7 +747,7 @@ gives the ``cmp_`` input register's clock arrival against the port
 budgets' reference on any layout with its tree.
 
 The derivative's sign-off gives its power and static drop like the other
-configurations' (run 042). ``make power-estimate`` and the static drop at
+configurations' (run 044). ``make power-estimate`` and the static drop at
 that power with ``IR_JUDGE=1`` stay as the project's own estimates, each
 with its bad case. The estimate on revision A's final layout read 2.6%
 above revision A's sign-off power (run 030).

@@ -347,24 +347,24 @@ is:
      - Latest arrival (insertion delay)
      - Skew
    * - SS
-     - 250.0 ps
-     - 272.5 ps
-     - 44.2 ps
+     - 248.3 ps
+     - 280.3 ps
+     - 48.8 ps
    * - TT
-     - 189.2 ps
-     - 210.9 ps
-     - 37.6 ps
+     - 188.3 ps
+     - 210.1 ps
+     - 34.3 ps
    * - FF
-     - 155.5 ps
-     - 176.4 ps
-     - 37.1 ps
+     - 155.1 ps
+     - 173.1 ps
+     - 31.0 ps
 
 Revision B leaves every clock cell of revision A in place, and its tree
-measures the same figures (run 042). The Liberty views carry the same
-latency in their arcs. The hold slack at FF is 7.7 ps in revision A and
-8.1 ps in revision B on the sign-off, and our hold check reads 6.2 ps in
-both, in the ``shift`` mode at ``rd_data[254]`` (run 042). Both are above
-the 6 ps we keep for the chip's flat timing. The timing views are
+measures the same figures (run 044). The Liberty views carry the same
+latency in their arcs. The hold slack at FF is 8.9 ps in both revisions on
+the sign-off, and our hold check reads 8.9 ps in both, in the ``func`` mode
+at the scan input of ``u_cfg_decode.rep_addr[36]`` (run 044). Both are
+above the 6 ps we keep for the chip's flat timing. The timing views are
 written without input drivers, so an input seen with an ideal edge at the
 pin can show a few picoseconds of hold requirement that the chip's real
 driver and wire must meet.
@@ -378,7 +378,7 @@ per input and corner, the least delay after the rising edge at the block's
 clock pin that keeps the block's hold, with ideal edges and without clock
 uncertainty. The models are written on the SPEF view, which equals the
 sign-off's extraction. The worst of each interface, from the views of
-run 042:
+run 044:
 
 .. list-table:: Least input delay after the clock pin edge, ps (SS / TT / FF)
    :header-rows: 1
@@ -389,45 +389,45 @@ run 042:
      - 1 GHz grade
      - Compact outline
    * - ``rd_``
-     - 201.5 / 148.2 / 127.2
-     - 201.5 / 148.2 / 127.2
-     - 212.9 / 162.7 / 136.2
-     - 232.7 / 172.3 / 141.8
+     - 205.9 / 153.5 / 128.5
+     - 205.9 / 153.5 / 128.5
+     - 222.8 / 166.2 / 137.3
+     - 215.5 / 162.3 / 135.0
    * - ``cmp_``
-     - 168.0 / 135.9 / 119.7
-     - 168.0 / 135.9 / 119.7
-     - 130.7 / 114.3 / 107.2
-     - 188.7 / 147.1 / 125.7
+     - 120.5 / 107.9 / 103.5
+     - 120.5 / 107.9 / 103.5
+     - 159.3 / 129.9 / 114.3
+     - 188.4 / 150.3 / 130.9
    * - ``scan_in[0]`` to ``scan_in[28]``
-     - 181.1 / 143.7 / 125.5
-     - 181.1 / 143.7 / 125.5
-     - 167.2 / 137.8 / 123.2
-     - 179.2 / 141.9 / 122.8
+     - 170.7 / 137.4 / 120.5
+     - 170.7 / 137.4 / 120.5
+     - 157.5 / 130.4 / 117.0
+     - 156.1 / 127.3 / 114.2
    * - ``db_``
-     - 174.3 / 141.3 / 124.2
-     - 174.2 / 141.2 / 124.1
-     - 160.2 / 129.8 / 119.9
-     - 195.4 / 148.9 / 124.0
+     - 154.9 / 127.5 / 114.2
+     - 160.7 / 128.5 / 114.3
+     - 190.0 / 146.6 / 123.5
+     - 209.8 / 158.5 / 131.1
    * - ``rr_ready``
-     - 137.3 / 108.1 / 95.8
-     - 137.4 / 108.1 / 95.8
-     - 135.2 / 107.5 / 94.7
-     - 160.0 / 126.9 / 112.2
+     - 125.3 / 99.1 / 85.3
+     - 125.4 / 99.2 / 85.3
+     - 144.0 / 115.0 / 99.7
+     - 154.8 / 122.8 / 107.9
    * - ``hw_ready``
-     - 173.1 / 141.9 / 126.2
-     - 167.0 / 135.8 / 120.2
-     - 146.0 / 118.4 / 105.2
-     - 153.9 / 127.5 / 115.9
+     - 149.7 / 120.4 / 108.3
+     - 145.9 / 116.1 / 103.6
+     - 154.0 / 124.4 / 111.7
+     - 149.6 / 125.5 / 113.9
    * - ``wqe_ready``
-     - 124.2 / 104.6 / 93.7
-     - 124.2 / 104.6 / 93.7
-     - 112.0 / 99.1 / 93.8
-     - 188.0 / 147.8 / 124.3
+     - 134.1 / 114.6 / 105.2
+     - 134.1 / 114.6 / 105.2
+     - 124.9 / 110.7 / 104.1
+     - 158.7 / 125.1 / 106.1
    * - ``scan_in[29]``
-     - 52.0 / 49.7 / 51.4
-     - 52.0 / 49.7 / 51.4
-     - -43.0 / -9.9 / 10.5
-     - -2.5 / 17.9 / 31.4
+     - 106.2 / 85.4 / 75.1
+     - 106.2 / 85.4 / 75.1
+     - 12.3 / 24.8 / 35.7
+     - -1.9 / 19.7 / 35.0
 
 The port budgets give every input a minimum delay of 0 ps against the mean
 clock arrival. With an ideal edge at the pin, as the timing views are
@@ -456,32 +456,32 @@ corner lists these inputs in ``views/work/timing_CORNER.txt``.
      - none
      - none
    * - 1 GHz grade
-     - ``rd_data[173]``
-     - 1.6 ps
-     - 1.3 ps
-     - 3.0 ps
+     - ``rd_data``: 2 bits at SS, 1 at TT, 1 at FF
+     - 5.9 ps (``rd_data[27]``)
+     - 1.9 ps (``rd_data[27]``)
+     - 3.3 ps (``rd_data[27]``)
    * - Compact outline
-     - ``rd_data``: 3 bits at SS, 2 at TT, 4 at FF
-     - 12.2 ps (``rd_data[180]``)
-     - 7.4 ps (``rd_data[180]``)
-     - 7.4 ps (``rd_data[180]``)
+     - none
+     - none
+     - none
+     - none
    * - Register-file derivative
-     - ``rd_data``: 3 bits at SS, 4 at TT, 15 at FF
-     - 4.0 ps (``rd_data[223]``)
-     - 4.9 ps (``rd_data[223]``)
-     - 10.0 ps (``rd_data[223]``)
+     - ``rd_data``: 5 bits at SS, 1 at TT
+     - 10.1 ps (``rd_data[219]``)
+     - 0.9 ps (``rd_data[219]``)
+     - none
 
-In the revisions no input needs delay outside the block, and in the grade,
-the compact outline and the derivative only bits of ``rd_data``. Every
+In the revisions and the compact outline no input needs delay outside the
+block, and in the grade and the derivative only bits of ``rd_data``. Every
 other input meets hold with an ideal edge and the 0 ps minimum. These
-figures are from the views of run 042.
+figures are from the views of run 044.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-At the workload's power (97.0 mW, an estimate from assumed SRAM power) the
+At the workload's power (97.5 mW, an estimate from assumed SRAM power) the
 block adds a static drop of 2.17% of VDD (15.2 mV) and 1.60% of VSS
-(11.2 mV), measured from the bump pads, in both revisions (run 042). The chip's IR budget must
+(11.2 mV), measured from the bump pads, in both revisions (run 044). The chip's IR budget must
 count these on top of its own package and grid drops.
 
 Revision B status
@@ -518,7 +518,7 @@ registers. The minimum delay stays 0, with the same driver and load.
    * - Test ports (``func`` and ``shift``)
      - 40% of the period
 
-Its tree, from the clock tree check on the final layout (run 042):
+Its tree, from the clock tree check on the final layout (run 044):
 
 .. list-table::
    :header-rows: 1
@@ -528,27 +528,28 @@ Its tree, from the clock tree check on the final layout (run 042):
      - Latest arrival (insertion delay)
      - Skew
    * - SS
-     - 247.1 ps
-     - 271.1 ps
-     - 43.5 ps
+     - 252.0 ps
+     - 279.0 ps
+     - 40.4 ps
    * - TT
-     - 187.7 ps
-     - 206.4 ps
-     - 33.9 ps
+     - 190.3 ps
+     - 207.2 ps
+     - 27.0 ps
    * - FF
-     - 155.0 ps
-     - 170.3 ps
-     - 31.9 ps
+     - 156.2 ps
+     - 167.5 ps
+     - 22.7 ps
 
-The sign-off's mean at the port registers is 246.4 ps at SS, with 24.3 ps
-of skew among them (run 042). Hold at FF keeps +10.0 ps, above the 6 ps we keep for
-the chip's flat timing, and with an ideal edge at the pin only
-``rd_data[173]`` needs delay outside the block, 3.0 ps at FF (table above).
+The sign-off's mean at the port registers is 252.1 ps at SS, with 23.8 ps
+of skew among them (run 044). Hold at FF keeps +9.7 ps, above the 6 ps we keep for
+the chip's flat timing. With an ideal edge at the pin only
+``rd_data[27]`` needs delay outside the block at every corner, 3.3 ps at FF
+and 5.9 ps at SS, and ``rd_data[33]`` 2.8 ps at SS (table above).
 
-At the workload's power (120.9 mW at 1 GHz, an estimate from the assumed
-SRAM power scaled with the clock) the grade adds a static drop of 2.68% of
-VDD (18.8 mV) and 1.98% of VSS (13.9 mV), measured from the bump pads
-(run 042). The grid is revision A's. The chip's IR budget must count these
+At the workload's power (121.4 mW at 1 GHz, an estimate from the assumed
+SRAM power scaled with the clock) the grade adds a static drop of 2.69% of
+VDD (18.9 mV) and 1.99% of VSS (13.9 mV), measured from the bump pads
+(run 044). The grid is revision A's. The chip's IR budget must count these
 on top of its own drops.
 
 The register-file abstract exception above applies to the grade unchanged,
@@ -566,7 +567,7 @@ the same rule. The west edge carries its 728 pins at 0.181 um, the east
 edge 427 and the north edge 66. It is signed off at the same corners, OCV
 and uncertainties as revision A.
 
-Its tree, from the clock tree check on the final layout (run 042):
+Its tree, from the clock tree check on the final layout (run 044):
 
 .. list-table::
    :header-rows: 1
@@ -576,26 +577,24 @@ Its tree, from the clock tree check on the final layout (run 042):
      - Latest arrival (insertion delay)
      - Skew
    * - SS
-     - 258.0 ps
-     - 294.7 ps
-     - 56.2 ps
+     - 265.2 ps
+     - 305.3 ps
+     - 60.6 ps
    * - TT
-     - 193.2 ps
-     - 215.9 ps
-     - 37.9 ps
+     - 199.2 ps
+     - 229.7 ps
+     - 46.6 ps
    * - FF
-     - 157.0 ps
-     - 172.6 ps
-     - 29.7 ps
+     - 162.4 ps
+     - 188.1 ps
+     - 41.0 ps
 
-Hold at FF keeps +9.1 ps on the sign-off's extraction (run 042). With an
-ideal edge at the pin, four bits of ``rd_data`` need up to 7.4 ps of delay
-outside the block at FF, two of them up to 7.4 ps at TT and three up to
-12.2 ps at SS, the most at ``rd_data[180]`` (table above).
+Hold at FF keeps +10.5 ps on the sign-off's extraction (run 044). No input
+needs delay outside the block with an ideal edge at the pin (table above).
 
-At the workload's power (96.8 mW) the compact outline adds a static drop of
-1.31% of VDD (9.2 mV) and 1.31% of VSS (9.2 mV), measured from the bump
-pads (run 042). Its M8 and M9 mesh is 6 um apart over the whole core, twice
+At the workload's power (97.2 mW) the compact outline adds a static drop of
+1.31% of VDD (9.2 mV) and 1.31% of VSS (9.1 mV), measured from the bump
+pads (run 044). Its M8 and M9 mesh is 6 um apart over the whole core, twice
 as dense as revision A's outside the context block, and the bumps are
 revision A's: each rail's 50 um apart in a checkerboard, fed over 16 um
 pads.
@@ -619,7 +618,7 @@ the stem ``qps_cqrf``, and the pin order is revision A's. It is timed at
 the same corners, OCV and uncertainties as revision A.
 
 Its tree, from the clock tree check on the final layout with spare cells
-(run 042):
+(run 044):
 
 .. list-table::
    :header-rows: 1
@@ -629,26 +628,25 @@ Its tree, from the clock tree check on the final layout with spare cells
      - Latest arrival (insertion delay)
      - Skew
    * - SS
-     - 252.4 ps
-     - 278.6 ps
-     - 44.4 ps
+     - 252.9 ps
+     - 281.9 ps
+     - 46.4 ps
    * - TT
-     - 190.9 ps
-     - 212.4 ps
-     - 36.7 ps
+     - 186.3 ps
+     - 204.7 ps
+     - 33.2 ps
    * - FF
-     - 157.1 ps
-     - 176.9 ps
-     - 33.7 ps
+     - 149.7 ps
+     - 165.5 ps
+     - 29.6 ps
 
-Hold at FF keeps +8.4 ps on the sign-off's extraction, from ``wqe_ready``
-to the staging's ``beat1_valid`` register, against the port budgets'
-minimum delay of 0 from the mean clock arrival (run 042, with the routed
-hold repair at 11 ps of dd0d998). With an
-ideal edge at the pin, 15 bits of ``rd_data`` need up to 10.0 ps of delay
-outside the block at FF, four of them up to 4.9 ps at TT and three up to
-4.0 ps at SS, the most at ``rd_data[223]`` in each. The timing views of all
-three corners list them. The worst input of each interface in
+Hold at FF keeps +9.9 ps on the sign-off's extraction, on the scan link
+from ``u_cmp_engine.cache_cqn[3][4]`` to ``u_cmp_engine.cqe_record[88]``
+(run 044, with the routed hold repair at 11 ps of dd0d998). With an
+ideal edge at the pin, five bits of ``rd_data`` need up to 10.1 ps of delay
+outside the block at SS and one of them 0.9 ps at TT, the most at
+``rd_data[219]`` in both, and FF needs none. The SS and TT timing views
+list them. The worst input of each interface in
 ``qps_cqrf_hold.txt``, least delay after the clock pin edge, SS / TT / FF:
 
 .. list-table::
@@ -657,28 +655,28 @@ three corners list them. The worst input of each interface in
    * - Inputs
      - Derivative
    * - ``cmp_``
-     - 181.4 / 144.2 / 124.8 ps
+     - 161.5 / 124.4 / 105.7 ps
    * - ``scan_in[0]`` to ``scan_in[28]``
-     - 180.1 / 143.9 / 126.3 ps
+     - 150.0 / 123.4 / 109.3 ps
    * - ``rd_``
-     - 222.1 / 170.2 / 145.6 ps
+     - 205.0 / 147.3 / 118.8 ps
    * - ``db_``
-     - 201.9 / 153.5 / 129.5 ps
+     - 159.7 / 123.1 / 104.7 ps
    * - ``hw_ready``
-     - 173.2 / 141.7 / 126.6 ps
+     - 126.7 / 103.6 / 93.1 ps
    * - ``wqe_ready``
-     - 170.1 / 144.2 / 131.2 ps
+     - 123.3 / 102.5 / 91.1 ps
    * - ``rr_ready``
-     - 140.1 / 109.3 / 95.6 ps
+     - 112.1 / 89.8 / 81.6 ps
    * - ``scan_in[29]``
-     - 49.0 / 46.4 / 51.1 ps
+     - 17.3 / 33.7 / 45.9 ps
 
-At the workload's power (112.2 mW at the typical corner, an estimate from
-the register files' Liberty and assumed power, run 042) the derivative adds
-a static drop of 2.20% of VDD (15.4 mV) and 2.95% of VSS (20.6 mV),
+At the workload's power (112.5 mW at the typical corner, an estimate from
+the register files' Liberty and assumed power, run 044) the derivative adds
+a static drop of 2.20% of VDD (15.4 mV) and 2.95% of VSS (20.7 mV),
 measured from the bump pads, the worst VSS at the odd pair's high file.
-That is 15.3 mW and 1.35 points of VSS more than revision A's signed-off
-97.0 mW and 1.60%, on revision A's grid and bumps, and leaves 0.05% of the
+That is 15.0 mW and 1.35 points of VSS more than revision A's signed-off
+97.5 mW and 1.60%, on revision A's grid and bumps, and leaves 0.05% of the
 block's 3% on VSS. The chip's IR budget must count these on top of its own
 drops.
 
@@ -694,8 +692,8 @@ holds four ``NAND2x1`` and four ``NOR2x1``, two each of ``INVx1``,
 ``HB1xp67``, a ``TIELOx1`` and a ``TIEHIx1`` that tie the cluster's inputs,
 and two ``SDFHx1`` scan flops with D tied low: 1,225 cells, 98 of them
 flops. The flops are clock sinks of the tree already, 94 on ``clk`` and 4
-on ``tmr_clk`` (clusters ``spare_10_2`` and ``spare_10_3`` in the layout
-of run 042, nearest the event timers), and sit in the scan chains, so a change that takes one adds
+on ``tmr_clk`` (clusters ``spare_10_1`` and ``spare_10_2`` in the layout
+of run 044, nearest the event timers), and sit in the scan chains, so a change that takes one adds
 no sink and keeps the chains. The spares are named
 ``spare_COLUMN_ROW_KIND_N``; their outputs are unconnected, and every
 output rests at a fixed value.

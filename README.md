@@ -180,12 +180,12 @@ and `runs/ir_compact_place.png`, `runs/ir_cqrf_place.png`,
 - The derivative's VSS drop of 2.95% lies 0.05% under the 3% limit, at
   the odd pair's high file (runs 042 and 044), on revision A's grid and the assumed
   register-file power.
-- With an ideal edge at the pin, no input of revisions A and B needs
-  delay outside the block, while `rd_data[173]` of the grade needs 3.0 ps
-  (at FF), up to 4 `rd_data` inputs of the compact outline up to 12.2 ps
-  (at SS) and 15 of the derivative up to 10.0 ps (at FF) (integration
-  notes, run 042). With the sign-off's
-  input driver every input meets hold.
+- With an ideal edge at the pin, no input of revisions A and B or of the
+  compact outline needs delay outside the block, while up to 2 `rd_data`
+  inputs of the grade need up to 5.9 ps (`rd_data[27]`, at SS) and up to
+  5 of the derivative up to 10.1 ps (`rd_data[219]`, at SS) (integration
+  notes, run 044). With the sign-off's input driver every input meets
+  hold.
 - In revisions A and B, the 1 GHz grade and the compact outline, with arms
   to uncached CQs of a CQ macro that records keep busy (records rotating
   over more than four CQs of one macro, which under the parity select takes
