@@ -26,10 +26,11 @@ and 56.04%) and in the register-file derivative (55.64%, pending row
 `routed_utilization`), further over it in the grade (56.30%, row
 `grade_utilization`), and the compact outline's, at 68.11% of its core at
 the floorplan against the band of 64.5% to 65.5% and 72.72% routed
-against 70% (row `compact_utilization`). Release 1.6, one `make signoff`
-with `--release` from a clean checkout, is not made on this commit. The
-last release is 1.5 (bb6eb28, run 037), whose ready tree had one clear
-queue.
+against 70% (row `compact_utilization`). The commits after 505f265
+change the compact band's bad case (4bd99fd) and the documents. Release
+1.6, one `make signoff` with `--release` from a clean checkout, is not
+made on this commit. The last release is 1.5 (bb6eb28, run 037), whose
+ready tree had one clear queue.
 
 Since release 1.5 the ready tree has a clear queue for each leaf macro.
 A head clear first reads its row and leaves without a write when the row
