@@ -121,7 +121,7 @@ The tools behind each step are listed in the tools note in ``tools/``.
      - The bench's runs in the simulator with the index range assertions
        bound into the RTL; ``check-index-bounds-bad`` on planted indices.
    * - ``make ready-tree-rates``
-     - The ready tree's doorbell rate alone for eleven doorbell patterns,
+     - The ready tree's doorbell rate alone for seventeen doorbell patterns,
        with picks returned as clears, and its bits against a reference in
        each (specification, Clear queues); ``ready-tree-rates-bad`` on a
        tree whose held sets keep only the last doorbell of their row.
