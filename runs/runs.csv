@@ -43,3 +43,4 @@ run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,r
 042-signoff-3f8e64f,3f8e64f,signoff (3f8e64f; derivative dd0d998, grade 5f17686),128.5,0.0,7.7,0,0,11179.5,"one build of the five configurations and a whole sign-off of each with --record: SIGNOFF PASS for revisions A (29 passed) and B (30), the grade (29), the compact outline (29) and the derivative (29); setup at SS +128.5, +128.1, +34.4, +71.4 and +49.3 ps, FF hold +7.7, +8.1, +10.0, +9.1 and +8.4 ps; doorbells in clears 0.9998 or more everywhere; own checks all passed but the grade's routed utilization (55.70%, and 55.44% at 5f17686 with revision A's hold margins, pending), the compact outline's (66.78% at the floorplan and 71.48% routed, pending) and its band bad case, since redrawn, and the derivative's FF hold at 3f8e64f (+5.1 ps), repaired at dd0d998 with the routed hold repair at 11 ps; mutants 27 of 30 and 19 of 20, 28 of 30 with the bench's wb_order run"
 043-ready-tree-pick-pause,9e59992,final (9e59992),61.2,0.0,8.9,0,0,11624.3,"bench clears run over eleven patterns 0.8457 doorbells a cycle on the tree of 3f8e64f (256 QPs in 128 rows of one leaf macro at random; bench of 5ede5f4) and row_changes 0.7776, both 1.0000 with clear queues of sixteen entries, heads urgent after 255 cycles or fourteen entries and no picks from a macro's rows while eight entries wait; busy QPs beside the rung ones issue 0.1220 WQE a cycle against 0.2542; ready tree alone 0.9995 or more in seventeen patterns; synthesis 58,639 cells, 20,411.6 um2 (+409 um2); all five configurations laid out with the flow's extraction: A +61.2 ps SS and +8.9 ps FF hold, B +60.0 and +8.7, grade +38.9 and +9.2, compact +38.1 and +8.5, derivative +55.2 and +11.1, 0 router violations; routed utilization A 56.03%, B 56.04%, grade 56.30%, compact 72.72%, derivative 55.64%, over the own ceilings (pending)"
 044-signoff-505f265,9e59992,signoff (505f265; compact 4bd99fd),74.2,0.0,8.9,0,0,11624.3,"one build of the five configurations (run 043) and a whole sign-off of each with --record: SIGNOFF PASS for revisions A (29 passed) and B (30), the grade (29), the compact outline (29) and the derivative (29); setup at SS +74.2, +74.2, +53.0, +50.8 and +68.9 ps, FF hold +8.9, +8.9, +9.7, +10.5 and +9.9 ps; doorbells 1.0000 in clears and row_changes everywhere; mutants 28 of 30 and 19 of 20 in each; own checks all passed but the routed utilization (A 56.03%, B 56.04%, grade 56.30%, compact 72.72%, derivative 55.64%, pending) and the compact band at the floorplan (68.11%, pending); the compact band's bad case redrawn at 63.95% (4bd99fd)"
+045-release-1.6,9e59992,release (e21f4a4),74.2,0.0,8.9,0,0,11624.3,"make signoff SIGNOFF_FLAGS=--release in a fresh clone: SIGNOFF PASS for revisions A (30 passed) and B (31), the grade (30), the compact outline (30) and the derivative (30); exit 2 on the own utilization checks only (pending); a first start stopped on a full disk"
